@@ -1,0 +1,233 @@
+=============
+Design review
+=============
+
+The design plan, from which the Hoarfrost-PIC specification grew, was reviewed
+against the requirements before design work started, by engineers who had no
+part in it. Every finding below was shown with a concrete failing case, and the
+plan was changed before the RTL was written. A second review of the plan, read
+against the requirements, added five cases (R2-1 to R2-5), which are settled in
+the specification in the same way.
+
+Each row names the bench run or flow check that covers it. The last column says
+whether that has been run on the design as it stands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 28 27 22 10
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - DR-1
+     - serious
+     - With a 9-bit offset from a fixed anchor, paths at 508 and 516 half-chips
+       cannot both be held, and a path drifting from 511 to 512 is read again in
+       the next window. A symbol is repeated or lost, and R subtracts the wrong
+       one.
+     - Each finger holds its absolute 12-bit delay and D follows the earliest
+       path. A finger whose offset leaves 0 to 511 is skipped and flagged. The
+       spread of 511 half-chips follows from the latency bound.
+     - ``workload`` (offsets 0 and 511), ``table_update`` (path drifting across
+       511 with D following)
+     - not run yet
+   * - DR-2
+     - serious
+     - A finger entry and the long code take two APB words each. A window that
+       starts between the words runs with the new delay and half of the old
+       mask, and the wrong decision is subtracted from every other user.
+     - The low word is staged and the entry is queued whole with the high word.
+       The long code's high word arms it, and LC_APPLIED reports when it is
+       applied.
+     - ``table_update`` (word pairs across a window start), ``pnroll``
+       (long-code words across a roll)
+     - not run yet
+   * - DR-3
+     - serious
+     - Backoff, stage count, D and scale written mid-window act on any cycle.
+       Stage count 2 to 1 during R loses all 40 records, 1 to 2 during S1 sends
+       some users twice, and D changed between S1 and R regenerates at the wrong
+       place.
+     - The registers are shadowed and applied with queued entries in the commit
+       slot after the window.
+     - ``stage1`` and ``backoff`` (writes at random points of S1, R and S2, the
+       change seen from the next window, one record per user and symbol)
+     - not run yet
+   * - DR-4
+     - serious
+     - 120 fingers on one antenna make R 3,990 cycles and the window 25,810. The
+       lag grows by 210 cycles per window, the latency bound fails from the
+       sixth window, ingest overwrites live samples, and with no commit slot
+       software cannot repair the table.
+     - Capacity is 80 fingers per antenna. A start event during a running window
+       skips that window, flags and counts it, and the commit slot still runs.
+     - ``overrun`` (fingers split 3 and 1 between the antennas)
+     - not run yet
+   * - DR-5
+     - serious
+     - Saturating the ring after each sweep makes the result depend on sweep
+       order. A sample at -120 with sweep sums of +20 and -30 ends at -98, where
+       one saturation of the total gives -110.
+     - No change to the arithmetic, since one saturation of the total needs an
+       accumulator wider than any macro word. The specification defines the
+       per-sweep write-back saturation, with membership and order from the
+       regeneration order, and the model follows it.
+     - model case near full scale, ``backoff`` (k = 8 with clipping)
+     - not run yet
+   * - DR-6
+     - serious
+     - A table write answered OKAY waits in the queue and is lost if ``rst_n``
+       falls before the commit slot. An asynchronous reset inside an SRAM
+       write's hold window changes its pins and corrupts a whole entry.
+     - Lost writes set BRIDGE.LOST in the APB domain. Flops that drive SRAM pins
+       have a synchronous reset or none.
+     - ``core_reset`` (entry written, reset before the slot, status and entry
+       read in the first access after), the SRAM pin-driver check in synthesis
+     - not run yet
+   * - DR-7
+     - serious
+     - The units add to 35,400 synthesized cells and near 43,000 placed, about
+       40% over 31,000. The sum and saturation of eight respreaders alone took
+       4,305 cells per engine.
+     - Four respreaders per engine, with sweeps in an offset order that software
+       keeps sorted in spare context entries (R at most 2,930 cycles). One tie
+       cell serves up to eight pins, and ties, buffers and hold cells are in the
+       estimate.
+     - cell count at the first synthesis and ``placed_cells`` at global
+       placement against 31,000, ``FIGURE window_cycles`` in ``workload``
+     - not run yet
+   * - DR-8
+     - serious
+     - Gating only the lane, transform, detector and engines puts about 6,200 of
+       7,550 flops behind gates, 82% against 85%.
+     - Capture registers, ingest words, context prefetch, staging register,
+       queues, register file and result queue are gated by their own enables.
+     - the gating count on the synthesized and final netlists
+     - not run yet
+   * - DR-9
+     - minor
+     - An SRAM clock 0.5 ns early leaves hold at A_DIN negative by about 0.3 ns
+       at the slow corner, on 461 pins.
+     - The early offset is derived from the SRAM hold tables, 1.0 ns at the slow
+       corner, which also adds read-path slack at the capture registers.
+     - hold at every SRAM input at slow and fast after the clock tree, sign-off
+       hold
+     - not run yet
+   * - DR-10
+     - minor
+     - The latency wait runs to the write of the word that holds sample 1024, up
+       to 25,800 cycles rather than 25,550. A sweep gains a word when its start
+       is not word-aligned, and serial parameter loads add to every sweep.
+     - The budget is corrected to 24,750 cycles per window and 50,550 for
+       latency, and parameter loads overlap the sweep.
+     - ``workload`` (D a multiple of 4, an offset-0 user last in S2,
+       ``FIGURE latency_cycles``)
+     - not run yet
+   * - DR-11
+     - minor
+     - The amplitude (winning bin divided by 64, times k/8) is eight times a
+       sample's amplitude at k = 8, so respreading it unscaled leaves a residual
+       of -70 on a 10-count signal.
+     - The amplitude is kept in eighths of an LSB, and the regenerated sum is
+       divided by 8 with one rounding per sample, in R and in the add-back alike.
+     - model check of a single noiseless user, ``backoff`` (noiseless user,
+       residual near zero)
+     - not run yet
+   * - DR-12
+     - minor
+     - A long code loaded at the PN-roll strobe reaches windows 126 and 127 of
+       the old period, which start after the strobe.
+     - The armed state is applied to window 0 of the selected period, counted by
+       window number.
+     - ``pnroll`` (windows 126, 127 and 0)
+     - not run yet
+   * - DR-13
+     - minor
+     - The winning bin is known about six cycles after the last bin of finger 3
+       is written, and the next user's finger 0 has overwritten entry 0 by then.
+     - Four idle cycles per user, with the finger-store write stream delayed to
+       line up with the read-backs.
+     - ``workload`` (winning bin 0 on a user's first finger)
+     - not run yet
+   * - DR-14
+     - minor
+     - ``irq`` built from core status has a 10 ns output budget that cannot be
+       met against ``clk``, and is an unlisted crossing against ``apb_pclk``.
+     - ``irq`` is driven from an APB-domain flop through a synchronizer.
+     - sign-off output timing of ``irq``, the crossings check
+     - not run yet
+   * - DR-15
+     - minor
+     - With ``LANES`` = 2 the second lane's table does not fit a 12-bit APB
+       address.
+     - ``apb_paddr`` is 13 bits and the second table sits at 0x1000.
+     - ``apb`` (0x1000 refused with one lane). ``LANES`` = 2 is not built.
+     - not run yet
+   * - R2-1
+     - serious
+     - An antenna's order fills ten entries. Moving one finger past another
+       rewrites two entries, and a commit slot between the two writes gives one
+       window the new first entry and the old second one. R subtracts one finger
+       twice and another never, the ring stays wrong for the next window, and
+       nothing is flagged.
+     - Changes wait for a COMMIT request and are applied in one slot. The order
+       has two copies, and software fills the idle one and switches ORDER_SEL in
+       the same slot as the finger entries.
+     - ``table_update`` (order rewritten through the idle copy, commits between
+       its writes)
+     - not run yet
+   * - R2-2
+     - serious
+     - At 40 users, lowering D from 100 to 60 moves the next window's start onto
+       a word written before the commit slot. An edge trigger then waits for an
+       event that has passed, and a level compare starts the window so late that
+       the one after it is skipped for every user.
+     - The active D is lowered by at most 8 half-chips per slot, and windows
+       start on a reached-or-passed compare.
+     - ``table_update`` (D lowered by 40 at full load, no window skipped)
+     - not run yet
+   * - R2-3
+     - serious
+     - ``rst_n`` falls just before a ``clk`` edge while the commit slot writes an
+       entry. The SRAM address falls to 0 through a short path while write
+       enable stays high through a long one, and entry 0 is overwritten. RTL
+       simulation and static timing do not show it, and ``soft_valid`` can
+       glitch the same way.
+     - ``rst_n`` is synchronized on assertion. ``core_block`` stops SRAM writes
+       and ``soft_valid`` at their final flops, and the asynchronous core reset
+       follows 16 cycles later.
+     - ``core_reset`` (reset during a commit slot, table read back), the SRAM
+       pin-driver check in synthesis
+     - not run yet
+   * - R2-4
+     - serious
+     - Software arms the long code between a PN strobe and that period's window
+       0, meaning the period that the next strobe opens. A design that applies
+       it at the coming window 0 runs every user 32,768 chips ahead while
+       LC_APPLIED reports success.
+     - The first roll after the arming write selects the period, and the state
+       applies at that period's window 0.
+     - ``pnroll`` (arming write between a roll and window 0)
+     - not run yet
+   * - R2-5
+     - serious
+     - At power-up the context SRAM holds random data and nothing enables
+       processing. Commit slots come only after windows, which need samples and
+       a roll, so the queue fills and the table cannot be loaded. Starting
+       windows by themselves would send records for users that do not exist.
+     - CTRL.EN resets to 0, a requested slot opens within 64 cycles when no
+       window runs, and every finger and order entry must be written before EN
+       is set.
+     - ``apb`` (whole table loaded with EN at 0 and no samples), gate-level
+       bench runs from random memory contents
+     - not run yet
+
+The review also checked and found sound the rates, ring depth and wrap, the bit
+widths through the lane, read-modify-write on the single-port ring, the read path
+to the capture registers, the port budgets, the outline and both macro rows with
+their pin gaps, pins per edge, clock tree depth under a fanout of 8, the static
+drop, the idle and 10-user power estimates, and the form of the APB timing
+exceptions.

@@ -1,0 +1,872 @@
+===========================
+Hoarfrost-PIC specification
+===========================
+
+Hoarfrost-PIC (block ``pic``, top module ``pic_top``) is a two-stage parallel
+interference canceller for the IS-95 reverse link. One instance serves one
+sector of the cdma2000 1X channel card, between the sample distributor to the
+north and the symbol decoder to the south. It takes chip x2 samples of two
+antennas, detects every user's 64-ary Walsh symbol noncoherently, subtracts the
+regenerated signal of every finger from the received samples, detects every user
+again with its own signal added back, and sends six soft metrics per user and
+symbol to the decoder.
+
+The canceller follows the structure in "An FPGA-Based Multiuser Receiver
+Employing Parallel Interference Cancellation", sections 2.3 and 4.4. The
+residual is formed once per window at sample rate, a conventional detector
+follows it, cancellation is partial through a backoff factor common to all
+users, and users are time-multiplexed through one shared lane.
+
+The block is signed off flat on IHP SG13G2 at 122.88 MHz with one lane
+(``LANES`` = 1). It holds seven single-port SRAM macros and about 31,000 placed
+cells.
+
+Ports, registers, the result record and the rules for configuration changes are
+given in the interface specification (Hoarfrost-PIC interface).
+
+Rates and the window
+====================
+
+The core clock ``clk`` runs at 100 times the chip rate of 1.2288 Mcps. Each
+antenna delivers one sample (a half-chip) every 50 cycles. A Walsh symbol is
+64 Walsh chips of 4 PN chips, so it spans 256 chips, 512 samples per antenna and
+25,600 cycles. The short PN period of 32,768 chips holds 128 symbols.
+
+Ingest numbers samples with an 18-bit extended count N, made of a 2-bit period
+and a 16-bit index. The sample flagged by ``smp_pnroll`` gets index 0 of the
+next period, and the first roll after a core reset opens period 0. Samples
+before that first roll are dropped. Ring address of sample N is N mod 4096.
+
+A window is one Walsh symbol k (9 bits, counted modulo 512) of every user. The
+window delay register D (12 bits) holds the sector's earliest path, and every
+finger holds its own path delay d (12 bits) in half-chips. The finger's symbol
+starts at sample s = 512k + d, independent of D. Its offset o = (d - D) mod 4096
+must lie in 0 to 511. A finger outside that range is skipped in every phase and
+sets STATUS.RANGE.
+
+Window k may start once the ring holds every sample that it touches. Its target
+is T = 512k + D + 1024 (modulo 2^18), and its start event fires when the last
+sample index of the newest ring word, N_w, has reached or passed T, that is when
+(N_w - T) mod 2^18 is below 2^17. The comparison uses the active D at the time
+it is made, so a lowered D never leaves an event behind.
+
+Event numbering starts when the PN phase becomes known, at the first roll or at
+a realignment roll of period P. The first event is k0 = (128P - (D >> 9)) mod 512,
+the first window whose earliest sample 512k + D is not before the roll. Events
+then fire in order k0, k0 + 1 and so on, whether processing is enabled or not.
+At an event:
+
+* With CTRL.EN = 1 and no window running, window k starts.
+* With a window running, window k is skipped. No results leave for symbol k,
+  STATUS.OVERRUN is set and the overrun count rises by one.
+* With CTRL.EN = 0, nothing starts and nothing is flagged.
+
+The long code advances at every event in all three cases.
+
+A started window runs stage-1 detection of every active finger (S1),
+regeneration (R) and stage-2 detection (S2), never overlapped, and then the
+commit slot. With the stage count at 1 only S1 runs, and its records leave. The
+ring is changed in place, so R of window k also cancels part of the samples that
+window k+1 reads, and the model follows the same order.
+
+Cycle budget
+------------
+
+The budget below is for full load: 40 users of four fingers (two per antenna),
+160 fingers on the lane, 80 per antenna.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 64 12
+
+   * - Phase
+     - Work
+     - Cycles
+   * - S1
+     - 160 fingers of 64 cycles plus one alignment word each (10,400), and four
+       idle cycles per user for the finger-store read-backs (160)
+     - 10,560
+   * - drain
+     - transform, energy, decision and amplitude of the last user
+     - 200
+   * - R
+     - two engines, one per antenna, each running 20 sweeps of four fingers in
+       offset order. The spans add to at most 20 x 128 + 128 + 40 = 2,728 words,
+       plus 10 cycles per sweep for the parameter loads
+     - 2,930
+   * - S2
+     - as S1
+     - 10,560
+   * - drain and stalls
+     - last user, the commit slot, and lane reads lost to ingest writes (one word
+       per antenna every 200 cycles)
+     - 500
+   * - total
+     - against 25,600
+     - 24,750
+
+The margin is 850 cycles (3.3%). The R figure holds only when each antenna's
+regeneration order is sorted by offset. Each sweep spans 128 words plus the
+spread of its own fingers' offsets, and the spreads of sorted sweeps add up to no
+more than the delay spread of 511 half-chips (128 words). Word alignment adds at
+most two words per sweep. An unsorted order is processed
+correctly but slowly, and windows may then be skipped. Per-finger and per-user
+overhead are design targets, so the alignment read is hidden when consecutive
+fingers use different antennas.
+
+Latency
+-------
+
+The worst user has its last path at offset 0, so its last chip is in sample
+512k + D + 511. The start event waits for the word that holds sample
+512k + D + 1024, which is written 513 to 516 samples later, at most 25,800
+cycles. If that user is the last one in S2, its record leaves at most 24,750
+cycles after the start. The bound is therefore 50,550 cycles against the
+specification's 51,200, a margin of 650 cycles (1.3%). The start target cannot
+move earlier because R of the latest finger (offset 511) touches samples up to
+512k + D + 1023, so the supported delay spread of 511 half-chips follows from
+this bound.
+
+The ring holds 4096 samples per antenna (eight symbols). A running window
+touches samples from 512k + D up to 512k + D + 1023, and ingest has written at
+most 495 samples beyond the start target by the end of the window, so the span
+in use stays under 1,600 samples and ingest never overwrites a sample in use.
+
+Lowering D moves the next start earlier. D is therefore lowered by at most 8
+half-chips (400 cycles) per commit slot, which the 850-cycle margin absorbs.
+Raising D takes effect at once and only delays the next start.
+
+Arithmetic
+==========
+
+Every rule below is bit-exact, and the reference model is the authority on any
+detail that this text leaves open. Bits map to signs as 0 to +1 and 1 to -1.
+
+Spreading codes
+---------------
+
+The short PN sequences are
+
+* i(n) = i(n-15) ^ i(n-10) ^ i(n-8) ^ i(n-7) ^ i(n-6) ^ i(n-2),
+* q(n) = q(n-15) ^ q(n-12) ^ q(n-11) ^ q(n-10) ^ q(n-9) ^ q(n-5) ^ q(n-4) ^ q(n-3),
+
+both started from i(-15) = 1 and i(-14) to i(-1) = 0 (q alike), so chip 0 of the
+period is the 1 that follows the run of 14 zeros. Chips 0 to 32,766 follow the
+recursion and chip 32,767 is an inserted 0. Window k uses short PN chips
+256 (k mod 128) + c for c = 0 to 255, so the inserted chip is the last chip of
+every window with k mod 128 = 127.
+
+The long code is a 42-bit Galois register L. One step takes msb = L[41], shifts
+L left by one within 42 bits and, if msb was 1, XORs 0x0A8E6F04EF (taps 35, 33,
+31, 27, 26, 25, 22, 21, 19, 18, 17, 16, 10, 7, 6, 5, 3, 2, 1 and 0). The chip
+output is lc(c) = parity(L_c & mask), with L_c the state at chip c before its
+step and the mask taken from the finger's entry. The state of window k is the
+state at its chip 0, and window k+1 starts 256 steps later. A loaded state is
+applied at window 0 of a PN period (Hoarfrost-PIC interface, section Long-code
+loading). After a core reset L is 0, so the long code is all zeros until a state
+is loaded.
+
+For window k and chip c a finger despreads with
+
+* p_i(c) = (-1)^(i(256 (k mod 128) + c) ^ lc(c)),
+* p_q(c) = (-1)^(q(256 (k mod 128) + c) ^ lc(c)).
+
+Detection
+---------
+
+For chip c the lane reads a = r(s + 2c) and b = r(s + 2c + 1), two 8-bit
+complex samples (taken after the add-back in S2), and forms the offset-QPSK
+despread
+
+* y_I(c) = a.I p_i(c) + b.Q p_q(c),
+* y_Q(c) = a.Q p_i(c) - b.I p_q(c).
+
+Walsh chip w (0 to 63) is the sum of y over c = 4w to 4w + 3. The 64-point
+Hadamard transform gives Y[b] = sum over w of y(w) (-1)^popcount(b & w) for
+b = 0 to 63, on I and Q alike.
+
+Bin energy is E[b] = (Y_I[b]^2 + Y_Q[b]^2 + 512) >> 10, rounded half up to 24
+bits. A user's sum S[b] adds E[b] over its active fingers. The decision is the
+smallest b at which S[b] is largest.
+
+For each bit i of the symbol (0 to 5), M1 is the largest S[b] over bins with bit i
+set and M0 the largest over bins with it clear. The metric is
+m_i = saturate((M1 - M0) >>> SCALE) to -128 to 127, where the shift is arithmetic
+(a floor). A positive metric means that bit i of the symbol is 1.
+
+Amplitude and regeneration
+--------------------------
+
+In S1 each active finger records the winning bin of its user,
+
+* A_I = (Y_I[sym] kb + 256) >>> 9, A_Q likewise,
+
+with kb the backoff (4 to 8) and the shift a floor, so the result is rounded half
+up. This is the winning bin divided by 64 and scaled by kb/8. Y at the winning
+bin is about 512 times the amplitude of one sample (two terms per chip, 256
+chips), so A is the sample's amplitude times kb/8 expressed in eighths of an
+LSB. The regenerator sums contributions in these units and divides by 8 once per
+sample, after the sum. Rounding the amplitude to whole LSBs instead would cost
+up to half an LSB per finger before the sum, and respreading A unscaled would
+subtract eight times the signal.
+
+The decision word of finger f, at address f of ``u_decisions``, holds sym at
+[5:0], A_I at [18:6] and A_Q at [31:19].
+
+The regenerated contribution of finger f at sample n, with m = n - s and
+0 <= m <= 512, has
+
+* an I part for m <= 511, chip cI = m >> 1, sign
+  uI = (-1)^(i(256 (k mod 128) + cI) ^ lc(cI) ^ parity(sym & (cI >> 2))),
+* a Q part for m >= 1, chip cQ = (m - 1) >> 1, sign
+  uQ = (-1)^(q(256 (k mod 128) + cQ) ^ lc(cQ) ^ parity(sym & (cQ >> 2))),
+
+with the finger's own mask in lc, and a missing part is 0. Then
+c_I(n) = A_I uI - A_Q uQ and c_Q(n) = A_Q uI + A_I uQ. The Q part trails by one sample because of the
+offset-QPSK delay, so a finger's span is 513 samples.
+
+R runs on each antenna independently. The antenna's regeneration order, from the
+copy that ORDER_SEL selects, is read in slots of four, and slot group g is sweep
+g. A sweep's fingers are the entries of its four slots that name active fingers
+on this antenna. Other entries contribute nothing. The list ends at the first
+byte of 160 or more, or after 80 bytes. Sweeps run in list order, and each is a
+read-modify-write pass over its span:
+
+* S(n) = sum of the sweep's c(n),
+* r(n) <- sat8(r(n) - ((S(n) + 4) >> 3)), on I and Q alike.
+
+The write-back saturates after every sweep. A single saturation of the total
+would need an accumulator wider than any ring word, so sweep membership and
+order are part of the function. For example, a sample at -120 with sweep sums of
++20 and -30 (in LSBs) ends at -98 where a single saturation would give -110.
+
+In S2 each finger reads its samples with its own contribution added back,
+r'(n) = sat8(r(n) + ((c_f(n) + 4) >> 3)) for n = s to s + 511. Only the finger's
+own path is restored, since the user's other paths are interference at this
+finger's delay. S2 never writes the ring.
+
+Bit widths
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Quantity
+     - Bits
+     - Range
+   * - sample I or Q
+     - 8
+     - two's complement, -128 to 127
+   * - despread term y(c)
+     - 10
+     - two products of a sample and a sign, -256 to 256
+   * - Walsh chip y(w)
+     - 12
+     - four terms, -1,024 to 1,024
+   * - transform output Y
+     - 18
+     - 64 Walsh chips, up to 2^16 in magnitude
+   * - energy E
+     - 24
+     - (2 x 2^32 + 512) >> 10 is at most 2^23, unsigned
+   * - user sum S
+     - 26
+     - four fingers, at most 2^25, unsigned
+   * - metric difference M1 - M0
+     - 27
+     - -2^25 to 2^25
+   * - metric m_i
+     - 8
+     - saturated after the shift
+   * - amplitude A
+     - 13
+     - at most 2^16 x 8 / 512 = 1,024 in magnitude, stored in 13 bits so that
+       the decision word fills 32 bits
+   * - decision word
+     - 32
+     - sym (6), A_I (13), A_Q (13)
+   * - finger contribution c(n)
+     - 13
+     - at most 2,048 in magnitude
+   * - sweep sum S(n)
+     - 15
+     - four fingers, at most 8,192 in magnitude
+   * - write-back before saturation
+     - 12
+     - r - ((S + 4) >> 3), at most 1,152 in magnitude
+   * - result record
+     - 64
+     - six metrics, symbol number, user, stage
+
+Units
+=====
+
+One module per file carries the prefix ``pic_``. The cell counts are estimates
+made before synthesis and are replaced by the figures of the first synthesis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 66 10
+
+   * - Unit
+     - Function
+     - Cells
+   * - ``pic_top``
+     - ports, reset sequence, lanes by ``LANES``
+     -
+   * - ``pic_ingest``
+     - sample numbering from the PN roll, four-sample words per antenna, ring
+       write requests
+     - 600
+   * - ``pic_ring``
+     - four ring SRAMs, port arbitration with ingest first, capture registers at
+       the macro edge, 128-bit lane read and one RMW port per antenna
+     - 1,200
+   * - ``pic_pnref``
+     - short PN and long-code state at each window boundary, armed long code
+     - 300
+   * - ``pic_seq``
+     - start events, phases, finger order, context reads and prefetch, commit
+       slot, phase enables issued a cycle early, overrun and skip
+     - 1,500
+   * - ``pic_lane``
+     - stage-2 add-back, despread of four chips per cycle
+     - 2,500
+   * - ``pic_fht``
+     - 64-point radix-2 streaming Hadamard transform on I and Q, 12 to 18 bits,
+       one bin per cycle
+     - 4,500
+   * - ``pic_detect``
+     - two pipelined 18 x 18 squarers, energy rounding, 64 x 26-bit user sum,
+       finger store, argmax, metrics, amplitude
+     - 7,500
+   * - ``pic_cancel``
+     - decision store, two regeneration engines of four respreaders, sweeps from
+       the regeneration order
+     - 8,500
+   * - ``pic_out``
+     - result queue of 8 records, 64-bit valid/ready port
+     - 800
+   * - ``pic_apb``
+     - APB slave, request and acknowledge crossing, register file, table queue
+     - 1,500
+   * - ``pic_sync``, ``pic_icg``, ``pic_sram_*``
+     - synchronizer, clock gate (sg13g2_slgcp_1) and SRAM wrappers
+     -
+
+The units add to about 28,500 synthesized cells. Tie cells (one for up to eight
+tied pins), clock, reset and scan-enable buffer trees under the fanout limit of
+8, and repair and hold cells bring the placed count near 33,000. ``LANES`` = 2
+would give each lane its own context and finger store (nine macros), put the
+lanes on opposite antennas, double the respreaders and place the second lane's
+table at 0x1000. It is not built.
+
+Memories
+========
+
+All macros are single-port with one-cycle access. Read data is registered at the
+macro's pin edge and used a cycle later, because the access takes up to 6.7 ns of
+the 8.14 ns period at the slow corner. The wrappers tie the bit masks high,
+A_DLY high and the BIST inputs low. Flops that drive SRAM pins have a
+synchronous reset or none, so an asynchronous reset never changes a pin during a
+write.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 30 26
+
+   * - Instance
+     - Macro
+     - Contents
+     - Accesses per window
+   * - ``u_ring0_even``, ``u_ring0_odd``, ``u_ring1_even``, ``u_ring1_odd``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - per antenna, 1024 words of four samples ({Q, I} at bits 16j+15 to 16j),
+       even words in ``_even`` at address w >> 1, odd words in ``_odd``
+     - a word pair per lane cycle in S1 and S2, each word read and written once
+       per sweep in R, 64 ingest writes per macro
+   * - ``u_context``
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - finger table (entries 0 to 159) and two copies of the regeneration orders
+       (160 to 199)
+     - one read per finger per phase, order reads in R, writes only in commit
+       slots
+   * - ``u_fingers``
+     - RM_IHPSG13_1P_256x48_c2_bm_bist
+     - transform I and Q (2 x 18 bits) of the current user's four fingers at
+       entry 64f + bin
+     - one write per bin, four read-backs per user in idle slots lined up by
+       delaying the write stream
+   * - ``u_decisions``
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - stage-1 decision word per finger
+     - 160 writes in S1, eight reads per sweep pair in R, four reads per user in
+       S2
+
+The winning bin is known only after the last bin of finger 3 has been written,
+about six cycles later. The next user's finger 0 would overwrite entry 0 by then,
+so the write stream is delayed and four idle cycles per user carry the
+read-backs.
+
+Clocks, resets and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 24 62
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``clk``
+     - 8.138 ns (122.88 MHz)
+     - everything except the APB side of the bridge
+   * - ``apb_pclk``
+     - 20 ns (50 MHz)
+     - APB slave, its half of the crossing, BRIDGE register, ``irq``
+
+The clocks are asynchronous. The only timing exceptions are on the APB crossing,
+a ``set_max_delay -ignore_clock_latency`` of 8.0 ns with ``set_false_path
+-hold`` between the two clocks, because every crossing signal is either a
+synchronized handshake or a bus held stable until the handshake completes. Setup
+uncertainty is 0.25 ns and hold uncertainty 50 ps in every mode.
+
+Core reset
+----------
+
+``rst_n`` is synchronized on assertion as well as on release, so that an
+asynchronous edge never reaches the flops that drive SRAM pins or the soft
+stream in mid-cycle. The sequence is:
+
+#. ``rst_n`` passes two flops without reset. When their output is low,
+   ``core_block`` rises (three ``clk`` edges after ``rst_n`` falls). It blocks
+   every SRAM write enable and ``soft_valid`` at their final flops and freezes
+   the bridge's record of uncommitted writes.
+#. Sixteen ``clk`` cycles later the asynchronous core reset ``core_rst_n``
+   asserts, driven from a flop, and clears the core.
+#. On release both deassert on the same edge, three ``clk`` edges after
+   ``rst_n`` rises.
+
+``rst_n`` must stay low for at least 24 ``clk`` cycles with ``clk`` running. In
+``test_mode``, ``core_rst_n`` follows ``rst_n`` directly through a multiplexer so
+that scan controls it. A core reset keeps the context SRAM's contents and clears
+everything else of the core. What it means at the ports is in the interface
+specification, section Resets.
+
+APB reset
+---------
+
+``apb_presetn`` asserts asynchronously and is released through a two-flop
+synchronizer in the ``apb_pclk`` domain, bypassed in ``test_mode``. It resets
+only the APB side of the bridge, and the core keeps running.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Mode
+     - Settings
+   * - ``func``
+     - ``clk`` 8.138 ns, ``apb_pclk`` 20 ns, ``test_mode`` = 0, ``scan_en`` = 0
+   * - ``shift``
+     - both clocks 40 ns (25 MHz), ``test_mode`` = 1, ``scan_en`` = 1, every clock
+       gate open through its SCE pin, scan ports at 16 ns input and output delay
+
+Full scan uses six chains of about 1,260 flops each, balanced in length and
+stitched in placement order. A lockup latch is inserted where a chain changes
+clock, and no chain ends on the first stage of a synchronizer.
+
+Port timing
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 52
+
+   * - Interface
+     - Edge
+     - Budget in ``func``
+   * - ``smp_valid``, ``smp_data``, ``smp_pnroll``
+     - north
+     - input delay 3.3 ns, leaving 4.59 ns to the port registers
+   * - ``soft_valid``, ``soft_data``
+     - south
+     - output delay 3.7 ns, leaving 4.19 ns from the registers
+   * - ``soft_ready``
+     - south
+     - input delay 3.7 ns
+   * - APB ports and ``irq``
+     - west
+     - input and output delay 10 ns of the 20 ns period
+   * - ``rst_n``, ``apb_presetn``, ``test_mode``, ``scan_en``
+     - west
+     - half the period of the clock that samples them
+   * - ``scan_in``, ``scan_out``
+     - west
+     - 16 ns in ``shift``
+
+Every input is driven by sg13g2_buf_4 and every output loads 10 fF. Every
+functional output is driven from a flop. ``irq`` comes from an APB-domain flop,
+so it is timed against ``apb_pclk``.
+
+Floorplan
+=========
+
+Outline
+-------
+
+The starting utilization counts synthesized standard-cell area and macro area
+over core area. The seven macros cover
+
+* 4 x 784.48 x 191.34 um = 600,410 um²,
+* 784.48 x 118.78 um = 93,181 um² (context),
+* 596.48 x 118.78 um = 70,850 um² (finger store),
+* 416.64 x 191.34 um = 79,720 um² (decisions),
+
+in all 0.844 mm². With an estimate of 0.70 mm² of standard cells, 52%
+gives a core of 2.970 mm², and a 3:1 rectangle of that area is 2,984.7 by
+994.9 um. Snapped to whole rows (3.78 um) and sites (0.48 um) the outline is
+2,984.64 by 994.14 um (6,218 sites by 263 rows, 52.0%). The die equals the core,
+because the block has no power ring and its macros stand flush with the long
+edges. The floorplan script repeats this derivation from the synthesized cell
+area, so the outline is updated from every synthesis run, and the figures here
+hold for the estimate only.
+
+Macro placement
+---------------
+
+The macros stand in two rows along the long edges with their pin edges facing
+the middle band. Every macro has its signal pins on Metal2 along one long edge,
+which lies at the bottom in R0 and at the top in MX. The two ring pairs stand one
+above the other, so the lane's front end sits between them, and data flows from
+the samples at the north, through the rings in the west, along the lane from
+west to east and out at the south east.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 18 18 28
+
+   * - Instance
+     - Orientation
+     - x (um)
+     - y (um)
+     - Note
+   * - ``u_ring0_even``
+     - R0
+     - 0.00
+     - 802.80
+     - flush with the west and north edges
+   * - ``u_ring0_odd``
+     - R0
+     - 794.48
+     - 802.80
+     -
+   * - ``u_context``
+     - R0
+     - 1,678.96
+     - 875.36
+     - east of the 100 um sample-pin gap
+   * - ``u_ring1_even``
+     - MX
+     - 0.00
+     - 0.00
+     - flush with the west and south edges
+   * - ``u_ring1_odd``
+     - MX
+     - 794.48
+     - 0.00
+     -
+   * - ``u_decisions``
+     - MX
+     - 1,588.96
+     - 0.00
+     -
+   * - ``u_fingers``
+     - MX
+     - 2,015.60
+     - 0.00
+     - the soft-stream pins use the 372.56 um east of it
+
+Positions are the lower-left corners of the placed outlines. Neighbouring macros
+stand 10 um apart, so their edge shapes never meet across a spacing rule. The
+north row ends at x = 2,463.44, which leaves 521 um of full-height cell area in
+the north-east for the sequencer, and the south row ends at 2,612.08.
+
+Every macro has a placement keep-out (halo) of 15.12 um (four rows) along its pin
+edge, which gives the router 36 Metal3 tracks to turn about 140 driven pins and
+200 tied pins per ring macro towards their flops and tie cells. The halo is 5 um
+along the sides, which closes the 10 um gaps between macros so that no cell is
+stranded there. The outer
+edges are flush with the die and need none. The middle band under the ring rows
+runs from y = 206.46 to 787.68 um (581 um high). The halos take about 0.086 mm²,
+so 2.04 mm² remain for cells, an average density of 34% at 0.70 mm².
+
+The capture registers and the flops that drive SRAM pins are placed just outside
+each pin-edge halo. The regeneration engines sit at their ring pairs, ingest
+below ``u_ring0_odd``, the sequencer below ``u_context``, the APB bridge at the
+west edge, and the lane runs east through the band to ``pic_out`` at the south
+east, next to the finger-store and decision ports.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 18 38
+
+   * - Edge
+     - Ports
+     - Layer
+     - Span
+   * - north
+     - ``smp_*`` (34)
+     - Metal4
+     - x = 1,578.96 to 1,678.96 um, the gap east of ``u_ring0_odd``
+   * - south
+     - ``soft_*`` (66)
+     - Metal4
+     - x = 2,612.08 to 2,984.64 um, east of ``u_fingers``
+   * - west
+     - APB, ``irq``, clocks, resets, test and scan (101)
+     - Metal3
+     - y = 206.46 to 787.68 um, between the macro rows
+
+Signals route on Metal1 to Metal5. The macros block Metal1 to Metal4, so only
+Metal5 crosses them.
+
+Clock tree
+==========
+
+``clk`` enters at the west edge. The clock gates sit near the root of each unit's
+subtree so that an idle unit's whole subtree stops. The port registers of each
+interface hang on one branch, so a bus leaves or arrives with little skew.
+
+The SRAM clock pins hang on an early branch that reaches them 1.0 ns ahead of
+the registers at the slow corner. The offset comes from the hold tables of the
+SRAM Liberty models, read at 0.107 ns clock and data transition:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 34
+
+   * - Constraint
+     - Slow (ns)
+     - Fast (ns)
+     - Note
+   * - A_DIN hold
+     - 0.92 to 1.09
+     - 0.36 to 0.42
+     - 1.25 at slow over the whole table, 256x48 worst
+   * - A_ADDR hold
+     - 0.97
+     - 0.40
+     - 1.38 at slow with 0.6 ns transitions
+   * - A_MEN, A_WEN, A_REN hold
+     - 0.50 to 0.53
+     - 0.24 to 0.25
+     -
+   * - A_MEN, A_WEN setup
+     - 0.45
+     - 0.21
+     - 0.97 at slow over the whole table
+   * - A_DIN, A_ADDR setup
+     - below 0
+     - below 0
+     -
+   * - read access, A_CLK to A_DOUT
+     - 5.15 to 6.73
+     - 1.85 to 2.48
+     - 6.48 for the 512x64 at 10 fF, the slowest macro
+
+A pin flop launches on the register clock and its data reach the SRAM pin after
+a clock-to-output delay of about 0.30 ns (slow, sg13g2 flop, light load). The
+hold slack at an SRAM input is the offset plus 0.30 ns, less the hold
+requirement and the 0.05 ns uncertainty. A_DIN of the 256x48 needs 1.09 ns, so
+the offset must be at least 0.84 ns. An offset of 1.0 ns leaves at least
+0.16 ns at every SRAM input before hold repair. This assumes transitions near
+0.1 ns at the SRAM pins, which the pin flops next to each macro give. A larger
+offset would only widen the insertion-delay difference that the 5% derate acts
+on.
+
+The offset costs setup time at the SRAM inputs, where it is plentiful, because
+every SRAM pin is driven straight from a flop. The worst case is
+8.138 - 1.0 - 0.97 - 0.40 - 0.25 = 5.5 ns of slack.
+
+The offset adds to the read path. The data leave the macro at the early edge
+plus the access time and are captured one period later at the register edge, so
+the slack is 8.138 + 1.0 - 6.73 - 0.15 (capture setup and wire) - 0.25 = 2.0 ns
+for the slowest macro at the worst table point. The 5% derate on the access and
+on both clock branches takes about 0.5 ns of that, which leaves about 1.5 ns,
+where the same path without the offset would keep about 0.5 ns.
+
+At the fast corner the same branch gives about 0.45 ns, because buffer delays
+fall by a factor of about 2.2 between the corners. Against an A_DIN hold of
+0.42 ns and a clock-to-output delay of 0.14 ns the hold slack is about 0.1 ns.
+Hold on the read path is about 1.3 ns at fast (access 1.85 ns less the offset).
+These figures are estimates from the Liberty tables until the clock tree is
+built, and sign-off hold at slow and fast is the check.
+
+Power grid
+==========
+
+The grid has three layers:
+
+* Metal1 rails of 0.44 um along every row, as the cells' own rails.
+* TopMetal1 vertical straps, 2.2 um wide, one VDD and VSS pair every 75.6 um
+  (39 pairs), joined to the rails by via stacks at every crossing. They form the
+  block's supply pins along their whole length.
+* Metal5 horizontal straps, 2.0 um wide, one pair every 30.24 um over each macro
+  row only. They cross every Metal4 supply stripe of the macros and are joined
+  to the TopMetal1 straps above them.
+
+Metal5 straps stay over the macros to leave Metal5 free for signals over the
+band. Their pitch makes sure that at least one VDD strap crosses the short VDD!
+stripes within 38.8 um of each macro's pin edge. The macros' VDD!, VDDARRAY! and
+VSS! pins are connected to VDD and VSS by name. TopMetal2 is left to the chip.
+
+The static drop is estimated at full load with 30 mW of standard-cell power and
+one ring read per cycle (69 pJ, 7.1 mA) at 1.20 V, with a local cell current
+density three times the average. The chip feeds the TopMetal1 straps along their
+length.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Path
+     - Drop (mV)
+   * - Metal1 rail between two TopMetal1 straps (0.31 ohm/um, 75.6 um)
+     - 0.06
+   * - via stack from Metal1 to TopMetal1 (about 18 ohm, 21 uA)
+     - 0.38
+   * - Metal5 strap, TopVia1 and Via4 to a ring macro's stripes
+     - 0.28
+   * - worst path, per net
+     - 0.44
+   * - limit, 3% of 1.20 V
+     - 36
+
+The estimate is about 0.04% per rail. If the chip fed the straps only at the
+north and south edges, each strap would add about 1.4 mV. The figure is replaced
+by the sign-off analysis on the routed design.
+
+Power and clock gating
+======================
+
+At idle (no finger enabled, samples flowing) the block may draw at most 15% and
+with 10 users at most 40% of the full-load standard-cell power. At least 85% of
+the flops must sit behind clock gates.
+
+Every bank with an enable is clocked through a ``pic_icg`` (sg13g2_slgcp_1, SCE
+tied to ``scan_en``). The lane, transform, detector and cancel units are gated by
+phase enables that ``pic_seq`` registers and issues a cycle early, because the
+enables land on the transform and squarer paths. Within them the respreaders are
+gated by their own finger's span and the squarer operands are held while no bin
+is valid. Phase gating alone covers about 6,200 of about 7,550 flops (82%), so
+the capture registers, pin data flops, ingest words, context prefetch, staging
+register, table queue, register file, status and result queue are gated by
+their own enables as well.
+
+The flops left without a gate are counted below. The table is an estimate until
+synthesis, and the gating count on the synthesized and final netlists is the
+check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 16
+
+   * - Ungated flops
+     - Estimate
+   * - reset and crossing synchronizers, reset sequence
+     - 35
+   * - SRAM address and control pin flops (seven macros)
+     - 75
+   * - window events, phase state, finger and user counters
+     - 80
+   * - valid and handshake bits between units
+     - 60
+   * - bridge and commit-slot state, queue pointers
+     - 40
+   * - ingest port valid, result-queue pointers, ``soft_valid``
+     - 15
+   * - total
+     - about 300
+
+About 300 of about 7,550 flops leaves 96% behind gates, and the requirement holds
+even if synthesis doubles the ungated count.
+
+At idle only ingest, the ring writes, the start events, the long-code stepping
+and the clock tree up to the unit gates run, estimated near 12% of full
+load. With 10 users S1, R and S2 take about a quarter of their full-load time,
+so the figure is near 12% + 0.25 x 88%, about 34 to 36%. The ratios are measured
+from the ``idle``, ``users10`` and ``workload`` bench runs.
+
+Verification
+============
+
+A Python reference model is bit-exact at the result records. It also generates
+the stimulus (users, multipath, noise, PN phase and long code) and writes each
+run's vectors to ``tests/cases/`` together with the expected records. The
+self-checking SystemVerilog testbench drives the ports from the vectors,
+compares every record, and ends each run with BENCH PASS or BENCH FAIL. The
+twelve runs take under 40 s together.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - What it covers
+   * - ``workload``
+     - 40 users at full load with relative offsets from 0 to 511 and an offset-0
+       user last in S2. It prints ``FIGURE window_cycles`` (longest time from a
+       start event to the window's last record) and ``FIGURE latency_cycles``
+       (longest time from a user's last chip to its record), and gives the
+       full-load activity for power
+   * - ``users10``
+     - 10 users, the activity for the 10-user power ratio
+   * - ``idle``
+     - no finger enabled with samples flowing, no record expected, the idle
+       activity
+   * - ``stage1``
+     - stage count 1, and stage-count changes written at random points of S1, R
+       and S2, which take effect from the next window
+   * - ``backoff``
+     - k = 4 to 8, clipping near full scale with per-sweep saturation, and a
+       noiseless user whose residual after R is near zero
+   * - ``apb``
+     - register map, reset values, access types, PSLVERR cases, table read-back,
+       and a complete table load with processing disabled and no samples
+   * - ``core_reset``
+     - core reset mid-traffic and during a commit slot, BRIDGE.LOST, table
+       contents kept, accesses during the reset, and an access and a sample in
+       the first cycle after it ends
+   * - ``apb_reset``
+     - APB reset mid-access with the core running, no repeated or corrupted
+       request, and an access in the first cycle after it ends
+   * - ``backpressure``
+     - ``soft_ready`` held low and toggled, records held stable, queue full,
+       dropped records counted
+   * - ``pnroll``
+     - windows 126, 127 and 0 around a roll, long-code words across a roll and
+       an arming write between a roll and window 0, PN realignment
+   * - ``table_update``
+     - entries and registers written at random points of every phase, word pairs
+       across a window start, an order rewritten through the idle copy, a path
+       drifting across offset 511 with D following, D lowered by 40 at full load
+   * - ``overrun``
+     - fingers split 3 and 1 between the antennas so that R overruns, skipped
+       windows flagged and counted, commit slots still served
+
+Coverage (90% of lines and branches over all runs) and mutation testing (26 of
+30 mutants caught over all modules, 14 of 20 in control logic) are measured by
+the sign-off command. The project's own checks cover the rest: a scan shift
+simulation through every chain, a four-state simulation in which no control
+output is unknown after reset, the gating count, a structural check that no flop
+driving an SRAM pin has an asynchronous reset, and a check of the placed design
+against the floorplan and scan targets (utilization, keep-outs, pin sides, macro
+orientation, chains and routing layers).

@@ -1,0 +1,896 @@
+#!/usr/bin/env python3
+"""Test vectors of the block testbench, one folder per run under tests/cases."""
+
+import argparse
+import os
+import sys
+
+import numpy as np
+
+import pic_model as pm
+import stimulus as st
+
+SAMPLE0 = 100
+RESET_RELEASE = 40
+ACCESS = 80
+POLL = 400
+WINDOW_PERIOD = pm.SYMBOL_SAMPLES * pm.SAMPLE_PERIOD
+
+OP_READ, OP_WRITE, OP_POLL, OP_IRQ = 0, 1, 2, 3
+F_ERROR, F_NOCHECK, F_ABORT, F_TIMED = 1, 2, 4, 8
+
+
+class Script:
+    """APB lines with the generator's own bound on when each one ends."""
+
+    def __init__(self):
+        self.lines = []
+        self.bound = 0
+
+    def add(self, cycle, op, address, data=0, mask=0, flags=0, want=None):
+        if flags & F_TIMED:
+            if cycle < self.bound:
+                raise pm.ModelError("timed line at %d before the script is free (%d)" % (cycle, self.bound))
+        line = dict(cycle=cycle, op=op, addr=address, data=data & 0xFFFFFFFF, mask=mask,
+                    flags=flags, want=want)
+        self.lines.append(line)
+        self.bound = max(cycle, self.bound) + (POLL if op == OP_POLL else ACCESS)
+        return line
+
+    def write(self, cycle, address, data, error=0, timed=False):
+        flags = (F_ERROR if error else 0) | (F_TIMED if timed else 0)
+        return self.add(cycle, OP_WRITE, address, data, 0, flags, want=("error", error))
+
+    def read(self, cycle, address, want=None, mask=0xFFFFFFFF, error=0, timed=False):
+        flags = (F_ERROR if error else 0) | (F_TIMED if timed else 0)
+        if error:
+            mask = 0
+        return self.add(cycle, OP_READ, address, 0, mask, flags,
+                        want=("data", want, error))
+
+    def poll(self, cycle, address, value, mask):
+        return self.add(cycle, OP_POLL, address, value, mask, 0)
+
+    def irq(self, cycle, level):
+        return self.add(cycle, OP_IRQ, 0, 0, 1, F_TIMED, want=("data", level, 0))
+
+    def free(self):
+        return self.bound
+
+
+def table_lo(entry):
+    return pm.TABLE_BASE + 8 * entry
+
+
+def table_hi(entry):
+    return pm.TABLE_BASE + 8 * entry + 4
+
+
+class Run:
+    def __init__(self, name, seed):
+        self.name = name
+        self.rng = np.random.default_rng(seed)
+        self.lines = None
+        self.script = Script()
+        self.control = [(0, 0, 0), (0, 1, 0), (0, 2, 0x00010001),
+                        (RESET_RELEASE, 0, 1), (RESET_RELEASE, 1, 1)]
+        self.epochs = []
+        self.users = []
+        self.table = [0] * 256
+        self.noise = 6.0
+        self.scale = 1.0
+        self.longcode = st.LongCode(int(self.rng.integers(1, 1 << 42)))
+        self.end_cycle = None
+        self.figures = 0
+        self.expect_drops = 0
+        self.forced_symbols = []
+        self.checks = []
+
+    # time
+
+    def cycle_of(self, line):
+        return SAMPLE0 + pm.SAMPLE_PERIOD * line
+
+    def line_after(self, cycle):
+        return max(0, -(-(cycle - SAMPLE0) // pm.SAMPLE_PERIOD))
+
+    def event_cycle(self, roll_line, period, k, delay):
+        target = (pm.SYMBOL_SAMPLES * k + delay + 1024) % pm.EXT_MOD
+        index = (target - 65536 * period) % pm.EXT_MOD
+        return self.cycle_of(roll_line + (index // 4) * 4 + 3)
+
+    # users and paths
+
+    def add_user(self, number, delays, gains, antennas=(0, 0, 1, 1)):
+        mask = st.public_mask(self.rng)
+        paths = [st.Path(a, d, g) for a, d, g in zip(antennas, delays, gains)]
+        user = st.User(number, mask, paths, self.rng)
+        self.users.append(user)
+        for finger, path in enumerate(paths):
+            self.table[4 * number + finger] = pm.pack_entry(mask, path.delay, path.antenna, 1)
+        return user
+
+    def random_gain(self, amplitude):
+        phase = self.rng.uniform(0, 2 * np.pi)
+        return amplitude * self.rng.uniform(0.7, 1.3) * np.exp(1j * phase)
+
+    def sorted_orders(self, delay):
+        entries = self.table
+        lists = []
+        for antenna in (0, 1):
+            fingers = []
+            for number in range(pm.FINGERS):
+                e = pm.unpack_entry(entries[number])
+                if e["enable"] and e["antenna"] == antenna:
+                    fingers.append(((e["delay"] - delay) % 4096, number))
+            lists.append([n for _, n in sorted(fingers)])
+        return lists
+
+    def set_orders(self, copy, lists):
+        for antenna in (0, 1):
+            words = pm.pack_order(lists[antenna])
+            for i, word in enumerate(words):
+                self.table[pm.ORDER_BASE + 20 * copy + 10 * antenna + i] = word
+
+    # APB sequences
+
+    def arm_long_code(self, cycle, state, timed=True):
+        self.script.write(cycle, pm.REG_LC_LO, state & 0xFFFFFFFF, timed=timed)
+        self.script.write(self.script.free(), pm.REG_LC_HI, state >> 32, timed=timed)
+
+    def write_entries(self, cycle, entries, timed_first=False):
+        """Queues entries (number, value) in batches of at most 8, each followed by COMMIT and a poll."""
+        first = True
+        for start in range(0, len(entries), 8):
+            for number, value in entries[start:start + 8]:
+                self.script.write(cycle if first else 0, table_lo(number), value & 0xFFFFFFFF,
+                                  timed=first and timed_first)
+                first = False
+                self.script.write(0, table_hi(number), value >> 32)
+            self.commit_and_wait(0)
+
+    def commit_and_wait(self, cycle, timed=False):
+        self.script.write(cycle, pm.REG_COMMIT, 1, timed=timed)
+        self.script.poll(0, pm.REG_COMMIT, 0, 1)
+
+    def configure(self, cycle, registers, en_cycle=None):
+        """Initial configuration with EN = 0: registers, every finger and order entry, then EN."""
+        first = True
+        for address, value in registers:
+            self.script.write(cycle if first else 0, address, value)
+            first = False
+        self.commit_and_wait(0)
+        self.write_entries(0, [(n, self.table[n]) for n in range(pm.TABLE_ENTRIES)])
+        self.script.write(0, pm.REG_IRQ_EN, 0)
+        if en_cycle is not None:
+            self.script.write(max(en_cycle, self.script.free()), pm.REG_CTRL, 1, timed=True)
+
+    # output
+
+    def synthesize(self):
+        self.timebase = st.Timebase(self.lines, self.epochs)
+        for user, index, symbol in self.forced_symbols:
+            self.users[user].forced[index] = symbol
+        samples_i, samples_q = st.synthesize(self.users, self.timebase, self.longcode,
+                                             self.noise, self.rng, self.scale)
+        self.samples = st.pack_samples(samples_i, samples_q, [line for line, _ in self.epochs])
+        self.clip_fraction = float(np.mean((np.abs(samples_i) >= 127) | (np.abs(samples_q) >= 127)))
+
+    def lc_state(self, period):
+        """True long-code state at chip 0 of window 128 * period."""
+        return self.longcode.state(32768 * period)
+
+    def simulate(self):
+        model = pm.PicModel()
+        self.model = model
+        records = model.simulate(SAMPLE0, self.samples, self.script.lines, self.control, self.end_cycle)
+        self.records = records
+        for number, line in enumerate(self.script.lines):
+            want = line.get("want")
+            if want is None:
+                continue
+            if want[0] == "error":
+                if line["expect_error"] != want[1]:
+                    raise pm.ModelError("%s: line %d (addr %03x) pslverr %d, intended %d"
+                                        % (self.name, number, line["addr"], line["expect_error"], want[1]))
+            else:
+                if line["expect_error"] != want[2]:
+                    raise pm.ModelError("%s: line %d (addr %03x) pslverr %d, intended %d"
+                                        % (self.name, number, line["addr"], line["expect_error"], want[2]))
+                if want[1] is not None and (line["expect_data"] & line["mask"]) != (want[1] & line["mask"]):
+                    raise pm.ModelError("%s: line %d (addr %03x) reads %08x, intended %08x"
+                                        % (self.name, number, line["addr"], line["expect_data"], want[1]))
+        drops = sum(1 for r in model.records if r["state"] == "dropped")
+        if drops != self.expect_drops:
+            raise pm.ModelError("%s: %d records dropped, intended %d" % (self.name, drops, self.expect_drops))
+        return records
+
+    def started(self):
+        return [w for w in self.model.windows if w["result"] == "started"]
+
+    def write(self, root):
+        folder = os.path.join(root, self.name)
+        os.makedirs(folder, exist_ok=True)
+        head = "// generated by model/gen_cases.py %s; do not edit\n" % self.name
+        with open(os.path.join(folder, "samples.hex"), "w") as f:
+            f.write(head)
+            f.writelines("%09x\n" % word for word in self.samples)
+        with open(os.path.join(folder, "apb.hex"), "w") as f:
+            f.write(head)
+            for line in self.script.lines:
+                if line["op"] in (OP_READ, OP_IRQ) and not line["flags"] & (F_NOCHECK | F_ABORT):
+                    data = line["expect_data"] & line["mask"]
+                else:
+                    data = line["data"]
+                f.write("%08x %x %04x %08x %08x %x\n" % (line["cycle"], line["op"], line["addr"],
+                                                         data, line["mask"], line["flags"]))
+        with open(os.path.join(folder, "control.hex"), "w") as f:
+            f.write(head)
+            for cycle, kind, value in sorted(self.control, key=lambda c: c[0]):
+                f.write("%08x %x %08x\n" % (cycle, kind, value))
+        with open(os.path.join(folder, "expected.hex"), "w") as f:
+            f.write(head)
+            f.writelines("%016x\n" % r["word"] for r in self.records)
+        with open(os.path.join(folder, "figures.hex"), "w") as f:
+            f.write(head)
+            f.writelines("%08x %08x\n" % (r["window_ref"], r["latency_ref"]) for r in self.records)
+        values = [("SAMPLE0", SAMPLE0), ("NSAMPLES", len(self.samples)),
+                  ("NAPB", len(self.script.lines)), ("NCONTROL", len(self.control)),
+                  ("NRECORDS", len(self.records)), ("END_CYCLE", self.end_cycle),
+                  ("FIGURES", self.figures), ("DROPS", self.expect_drops)]
+        with open(os.path.join(folder, "run.hex"), "w") as f:
+            f.write(head)
+            for name, value in values:
+                f.write("// %s\n%08x\n" % (name, value))
+
+    def summary(self):
+        started = self.started()
+        correct = total = 0
+        for window in started:
+            for user, result in window["outcome"]["symbols"].items():
+                k = window["k"]
+                truth = self.true_symbol(user, window)
+                if truth is None:
+                    continue
+                total += 1
+                final = result.get("s2_symbol", result["s1_symbol"])
+                correct += final == truth
+        return ("%-13s %7d cycles %5d samples %5d records %4d APB  windows %s  symbols %d/%d  clip %.4f"
+                % (self.name, self.end_cycle, len(self.samples), len(self.records),
+                   len(self.script.lines), ",".join(str(w["k"]) for w in started),
+                   correct, total, self.clip_fraction))
+
+    def true_symbol(self, user, window):
+        """Transmitted symbol of a user in a window, from the epoch of the window's samples."""
+        k = window["k"]
+        roll = None
+        for line, period in self.epochs:
+            if self.cycle_of(line) <= window["time"]:
+                roll = (line, period)
+        if roll is None:
+            return None
+        line, period = roll
+        index = (pm.SYMBOL_SAMPLES * k - 65536 * period) % pm.EXT_MOD
+        if index >= pm.EXT_MOD // 2:
+            index -= pm.EXT_MOD
+        symbol_index = (65536 * period + index) // pm.SYMBOL_SAMPLES
+        return self.users[user].symbols.get(symbol_index)
+
+
+# runs
+
+def standard_users(run, count, delay, amplitude, spread=511, low=0, antennas=(0, 0, 1, 1)):
+    """count users with four paths, offsets from low to spread relative to delay."""
+    for number in range(count):
+        offsets = sorted(int(x) for x in run.rng.integers(low, spread + 1, size=4))
+        offsets = [offsets[0], offsets[2], offsets[1], offsets[3]]
+        delays = [delay + o for o in offsets]
+        gains = [run.random_gain(amplitude) for _ in range(4)]
+        run.add_user(number, delays, gains, antennas)
+
+
+def set_finger(run, number, delay=None, enable=None):
+    e = pm.unpack_entry(run.table[number])
+    delay = e["delay"] if delay is None else delay
+    enable = e["enable"] if enable is None else enable
+    run.table[number] = pm.pack_entry(e["mask"], delay, e["antenna"], enable)
+    return run.table[number]
+
+
+def move_path(run, number, delay):
+    """Finger entry and its path together, before the stream is made."""
+    run.users[number // 4].paths[number % 4].delay = delay
+    return set_finger(run, number, delay=delay)
+
+
+def detect_cycles(run):
+    fingers = {}
+    for number in range(pm.FINGERS):
+        if pm.unpack_entry(run.table[number])["enable"]:
+            fingers[number // 4] = fingers.get(number // 4, 0) + 1
+    return 200 + sum(4 + 66 * n for n in fingers.values())
+
+
+def phase_point(run, event, phase):
+    """A cycle inside a window's S1, R or S2 (by the generator's rough estimate), or between windows."""
+    s1 = detect_cycles(run)
+    if phase == "s1":
+        return event + int(run.rng.integers(300, max(400, int(0.6 * s1))))
+    if phase == "r":
+        return event + s1 + 150
+    if phase == "s2":
+        return event + s1 + 600 + int(run.rng.integers(0, max(1, int(0.15 * s1))))
+    return event + int(run.rng.integers(int(2.4 * s1) + 5000, WINDOW_PERIOD - 4000))
+
+
+def new_run(name, seed, users, delay, amplitude, registers=(), roll_line=30, spread=511, low=0,
+            antennas=(0, 0, 1, 1), noise=6.0):
+    run = Run(name, seed)
+    run.noise = noise
+    run.delay = delay
+    run.roll_line = roll_line
+    run.registers = [(pm.REG_DELAY, delay)] + list(registers)
+    run.epochs.append((roll_line, 0))
+    standard_users(run, users, delay, amplitude, spread=spread, low=low, antennas=antennas)
+    sort_orders(run)
+    return run
+
+
+def sort_orders(run, delay=None):
+    lists = run.sorted_orders(run.delay if delay is None else delay)
+    run.set_orders(0, lists)
+    run.set_orders(1, lists)
+
+
+def event(run, k, delay=None, roll=None, period=0):
+    roll = run.roll_line if roll is None else roll
+    return run.event_cycle(roll, period, k, run.delay if delay is None else delay)
+
+
+def setup(run, config_cycle=400, lc=True):
+    """Long code for period 0 before the roll, full configuration, EN 3,000 cycles before window 0."""
+    if lc:
+        run.arm_long_code(200, run.lc_state(0))
+    run.configure(config_cycle, run.registers, en_cycle=event(run, 0) - 3000)
+
+
+def finish(run, last_event, tail=None):
+    """Stream ends before the next event; the run ends once the last window's records are out."""
+    run.lines = run.line_after(last_event) + 100
+    estimate = 2 * detect_cycles(run) + 3600
+    run.end_cycle = last_event + (tail if tail is not None else min(27500, int(1.2 * estimate) + 1500))
+
+
+def run_workload():
+    delay = 200
+    run = new_run("workload", 101, 40, delay, 2.6, [(pm.REG_SCALE, 6), (pm.REG_BACKOFF, 6)])
+    # offsets 0 and 511, user 39 with every path at offset 0, bin 0 on user 0
+    move_path(run, 0, delay)
+    move_path(run, 7, delay + 511)
+    for finger in range(4):
+        move_path(run, 4 * 39 + finger, delay)
+    sort_orders(run)
+    for k in range(4):
+        run.forced_symbols.append((0, k, 0))
+    setup(run)
+    finish(run, event(run, 3))
+    run.figures = 1
+    run.checks.append(check_zero_bin)
+    return run
+
+
+def check_zero_bin(run):
+    for window in run.started():
+        if window["outcome"]["symbols"][0]["s1_symbol"] == 0:
+            return
+    raise pm.ModelError("workload: no window decides bin 0 for user 0")
+
+
+def run_users10():
+    run = new_run("users10", 102, 10, 120, 3.0, [(pm.REG_SCALE, 6)])
+    setup(run)
+    finish(run, event(run, 2))
+    return run
+
+
+def run_idle():
+    run = new_run("idle", 103, 10, 120, 3.0)
+    for number in range(pm.FINGERS):
+        set_finger(run, number, enable=0)
+    run.set_orders(0, [[], []])
+    run.set_orders(1, [[], []])
+    setup(run)
+    run.script.read(event(run, 2) + 5000, pm.REG_SEQ, want=2 | (1 << 11) | (run.delay << 16),
+                    mask=0x0FFF09FF, timed=True)
+    finish(run, event(run, 2), tail=6000)
+    return run
+
+
+def run_stage1():
+    run = new_run("stage1", 104, 12, 120, 3.0, [(pm.REG_STAGES, 1), (pm.REG_SCALE, 6)])
+    setup(run)
+    script = run.script
+    # stage count 1 -> 2 inside window 1, back to 1 inside window 2
+    script.write(phase_point(run, event(run, 1), "s1"), pm.REG_STAGES, 2, timed=True)
+    script.write(script.free(), pm.REG_COMMIT, 1, timed=True)
+    script.write(max(phase_point(run, event(run, 2), "s2"), script.free()), pm.REG_STAGES, 1, timed=True)
+    script.write(script.free(), pm.REG_COMMIT, 1, timed=True)
+    script.read(event(run, 2) + 15000, pm.REG_STAGES, want=1, timed=True)
+    finish(run, event(run, 3))
+    run.checks.append(lambda r: check_config(r, "stages", [1, 1, 2, 1]))
+    return run
+
+
+def check_config(run, name, values):
+    seen = [w["cfg"][name] for w in run.started()]
+    if seen != values:
+        raise pm.ModelError("%s: %s per window %s, intended %s" % (run.name, name, seen, values))
+
+
+def run_backoff():
+    run = new_run("backoff", 105, 6, 120, 18.0, [(pm.REG_SCALE, 9)], noise=3.0)
+    setup(run)
+    script = run.script
+    for k, (backoff, phase) in enumerate([(4, "s1"), (5, "r"), (6, "s2"), (7, "between")]):
+        script.write(max(phase_point(run, event(run, k), phase), script.free()), pm.REG_BACKOFF,
+                     backoff, timed=True)
+        script.write(script.free(), pm.REG_COMMIT, 1, timed=True)
+    finish(run, event(run, 4))
+    run.checks.append(lambda r: check_config(r, "backoff", [8, 4, 5, 6, 7]))
+    run.checks.append(check_clipping)
+    return run
+
+
+def check_clipping(run):
+    if min(w["outcome"]["clipped"] for w in run.started()) == 0:
+        raise pm.ModelError("backoff: a window without saturation in R")
+
+
+def run_apb():
+    run = new_run("apb", 106, 4, 120, 3.0, [(pm.REG_SCALE, 6)], roll_line=400)
+    script = run.script
+    every = 0xFFFFFFFF
+
+    # reset values
+    t = 200
+    for address, value in [(pm.REG_ID, pm.ID_VALUE), (pm.REG_CTRL, 0), (pm.REG_COMMIT, 0),
+                           (pm.REG_STATUS, 0), (pm.REG_IRQ_EN, 0), (pm.REG_COUNT, 0), (pm.REG_SEQ, 0),
+                           (pm.REG_BACKOFF, 8), (pm.REG_STAGES, 2), (pm.REG_DELAY, 0), (pm.REG_SCALE, 0),
+                           (pm.REG_ORDER_SEL, 0), (pm.REG_LC_LO, 0), (pm.REG_LC_HI, 0), (pm.REG_BRIDGE, 0)]:
+        script.read(t, address, want=value, timed=(t == 200))
+        t = 0
+
+    # read-back, field widths and refused values
+    for address, data, back in [(pm.REG_CTRL, 0xFFFFFFFE, 0), (pm.REG_IRQ_EN, every, 0x3F),
+                                (pm.REG_IRQ_EN, 0, 0), (pm.REG_BACKOFF, 5, 5), (pm.REG_STAGES, 1, 1),
+                                (pm.REG_DELAY, every, 0xFFF), (pm.REG_DELAY, 0xFFFFF123, 0x123),
+                                (pm.REG_SCALE, every, 0x1F), (pm.REG_ORDER_SEL, every, 1),
+                                (pm.REG_LC_LO, every, every), (pm.REG_LC_HI, every, 0x800003FF),
+                                (pm.REG_BRIDGE, 2, 2), (pm.REG_BRIDGE, 3, 2), (pm.REG_BRIDGE, 0, 0)]:
+        script.write(0, address, data)
+        script.read(0, address, want=back)
+    for address, data in [(pm.REG_BACKOFF, 3), (pm.REG_BACKOFF, 9), (pm.REG_BACKOFF, 0),
+                          (pm.REG_BACKOFF, 0xF), (pm.REG_STAGES, 0), (pm.REG_STAGES, 3)]:
+        script.write(0, address, data, error=1)
+    script.read(0, pm.REG_BACKOFF, want=5)
+    script.read(0, pm.REG_STAGES, want=1)
+    for address in (pm.REG_ID, pm.REG_COUNT, pm.REG_SEQ):
+        script.write(0, address, every)
+    script.read(0, pm.REG_ID, want=pm.ID_VALUE)
+    for address in (0x01C, 0x03C, 0x044, 0x400, 0x7FC, table_lo(200), table_hi(200), table_hi(255),
+                    0x1000, 0x1FFC):
+        script.read(0, address, error=1)
+        script.write(0, address, 0, error=1)
+
+    # staging: the last low word wins; queue full at the ninth high word
+    script.write(0, table_lo(3), 0xDEADBEEF)
+    for n in range(8):
+        script.write(0, table_lo(n), run.table[n] & every)
+        script.write(0, table_hi(n), run.table[n] >> 32)
+    script.write(0, table_lo(8), run.table[8] & every)
+    script.write(0, table_hi(8), run.table[8] >> 32, error=1)
+    script.read(0, table_lo(0), want=0)
+    run.commit_and_wait(0)
+    for n in (0, 3, 7, 8):
+        script.read(0, table_lo(n), want=run.table[n] & every if n < 8 else 0)
+        script.read(0, table_hi(n), want=run.table[n] >> 32 if n < 8 else 0)
+    script.read(0, pm.REG_STATUS, want=pm.ST_COMMIT_DONE)
+    script.write(0, pm.REG_STATUS, every)
+    script.read(0, pm.REG_STATUS, want=0)
+    script.read(0, pm.REG_BACKOFF, want=5)
+    script.write(0, pm.REG_BACKOFF, 8)
+    script.write(0, pm.REG_STAGES, 2)
+
+    # long code for period 0, then the full configuration after the roll
+    run.arm_long_code(max(script.free(), run.cycle_of(run.roll_line) - 3000), run.lc_state(0))
+    if script.free() > run.cycle_of(run.roll_line) - 1000:
+        raise pm.ModelError("apb: prologue too long for the roll")
+    run.configure(run.cycle_of(run.roll_line) + 1000, run.registers, en_cycle=event(run, 0) - 3000)
+
+    # writes refused while a commit is pending
+    e0, e1, e2 = event(run, 0), event(run, 1), event(run, 2)
+    script.write(e0 + 400, pm.REG_SCALE, 4, timed=True)
+    script.write(script.free(), pm.REG_IRQ_EN, pm.ST_COMMIT_DONE, timed=True)
+    script.write(script.free(), pm.REG_COMMIT, 1, timed=True)
+    script.write(script.free(), pm.REG_BACKOFF, 6, error=1, timed=True)
+    script.write(script.free(), table_lo(40), 0, error=1, timed=True)
+    script.write(script.free(), table_hi(40), 0, error=1, timed=True)
+    script.write(script.free(), pm.REG_COMMIT, 1, error=1, timed=True)
+    script.read(script.free(), pm.REG_COMMIT, want=1, timed=True)
+    script.read(script.free(), pm.REG_SCALE, want=4, timed=True)
+    script.write(script.free(), pm.REG_CTRL, 1, timed=True)
+    script.poll(0, pm.REG_COMMIT, 0, 1)
+
+    # status, interrupt and RW1C after window 0
+    t = e0 + 9000
+    script.irq(t, 1)
+    script.read(script.free(), pm.REG_STATUS, want=pm.ST_COMMIT_DONE | pm.ST_LC_APPLIED, timed=True)
+    script.write(script.free(), pm.REG_STATUS, pm.ST_COMMIT_DONE, timed=True)
+    script.read(script.free(), pm.REG_STATUS, want=pm.ST_LC_APPLIED, timed=True)
+    script.irq(script.free(), 0)
+    script.write(script.free(), pm.REG_STATUS, every, timed=True)
+    script.read(script.free(), pm.REG_LC_HI, want=run.lc_state(0) >> 32, timed=True)
+    script.read(script.free(), pm.REG_SEQ, want=0 | (1 << 11) | (run.delay << 16), mask=0x0FFF09FF,
+                timed=True)
+
+    # an enabled finger out of range, and a table read before and after its commit
+    far = pm.pack_entry(0x123456789A, run.delay + 600, 1, 1)
+    script.write(script.free(), pm.REG_IRQ_EN, pm.ST_RANGE, timed=True)
+    script.write(script.free(), table_lo(40), far & every, timed=True)
+    script.write(script.free(), table_hi(40), far >> 32, timed=True)
+    script.read(script.free(), table_hi(40), want=run.table[40] >> 32, timed=True)
+    run.commit_and_wait(script.free(), timed=True)
+    script.read(0, table_lo(40), want=far & every)
+    script.read(0, table_hi(40), want=far >> 32)
+    t = e1 + 9000
+    script.irq(t, 1)
+    script.read(script.free(), pm.REG_STATUS, want=pm.ST_RANGE | pm.ST_COMMIT_DONE, timed=True)
+    script.read(script.free(), pm.REG_COUNT, want=0, timed=True)
+    script.write(script.free(), table_lo(40), run.table[40] & every, timed=True)
+    script.write(script.free(), table_hi(40), run.table[40] >> 32, timed=True)
+    run.commit_and_wait(script.free(), timed=True)
+    script.write(0, pm.REG_STATUS, every)
+    script.write(0, pm.REG_IRQ_EN, 0)
+    script.read(e2 + 9000, pm.REG_STATUS, want=0, mask=pm.ST_RANGE, timed=True)
+    script.read(script.free(), pm.REG_SCALE, want=4, timed=True)
+    finish(run, e2, tail=12000)
+    run.checks.append(lambda r: check_config(r, "scale", [6, 4, 4]))
+    return run
+
+
+def run_core_reset():
+    run = new_run("core_reset", 107, 10, 60, 3.0, [(pm.REG_SCALE, 6)])
+    setup(run)
+    script = run.script
+    every = 0xFFFFFFFF
+    e0, e1 = event(run, 0), event(run, 1)
+
+    # a queued entry and a shadowed write, never committed
+    changed = set_finger_copy(run, 2, enable=0)
+    script.write(e0 + 14000, table_lo(2), changed & every, timed=True)
+    script.write(script.free(), table_hi(2), changed >> 32, timed=True)
+    script.write(script.free(), pm.REG_BACKOFF, 6, timed=True)
+
+    # core reset in S1 of window 1
+    low = e1 + 600
+    high = low + 400
+    run.control += [(low, 0, 0), (high, 0, 1)]
+    script.read(low + 160, pm.REG_CTRL, error=1, timed=True)
+    script.write(script.free(), pm.REG_BACKOFF, 5, error=1, timed=True)
+    script.read(script.free(), pm.REG_BRIDGE, want=1, timed=True)
+    script.read(high, pm.REG_BRIDGE, want=1, timed=True)
+    script.poll(0, pm.REG_ID, pm.ID_VALUE, every)
+    script.read(0, table_lo(2), want=run.table[2] & every)
+    script.read(0, table_hi(2), want=run.table[2] >> 32)
+    for address, value in [(pm.REG_CTRL, 0), (pm.REG_BACKOFF, 8), (pm.REG_DELAY, 0), (pm.REG_SCALE, 0),
+                           (pm.REG_STATUS, 0), (pm.REG_COUNT, 0), (pm.REG_COMMIT, 0)]:
+        script.read(0, address, want=value)
+    script.read(0, pm.REG_SEQ, want=0, mask=0x0FFF0800)
+    script.write(0, pm.REG_BRIDGE, 1)
+    script.read(0, pm.REG_BRIDGE, want=0)
+
+    # the stream restarts its PN epoch soon after; configure again before that roll
+    roll = run.line_after(high + 4000)
+    run.epochs.append((roll, 0))
+    for address, value in run.registers:
+        script.write(0, address, value)
+    run.commit_and_wait(0)
+    run.arm_long_code(max(script.free(), run.cycle_of(roll) - 1500), run.lc_state(0))
+    r0 = event(run, 0, roll=roll)
+    script.write(r0 - 3000, pm.REG_CTRL, 1, timed=True)
+    script.read(r0 + 12000, pm.REG_SEQ, want=(1 << 11) | (run.delay << 16), mask=0x0FFF09FF, timed=True)
+    finish(run, event(run, 1, roll=roll))
+    run.checks.append(lambda r: check_started(r, [0, 1, 0, 1]))
+    run.checks.append(lambda r: check_lost(r, 10))
+    return run
+
+
+def set_finger_copy(run, number, enable):
+    e = pm.unpack_entry(run.table[number])
+    return pm.pack_entry(e["mask"], e["delay"], e["antenna"], enable)
+
+
+def check_started(run, ks):
+    seen = [w["k"] for w in run.started()]
+    if seen != ks:
+        raise pm.ModelError("%s: windows %s, intended %s" % (run.name, seen, ks))
+
+
+def check_lost(run, count):
+    lost = sum(1 for r in run.model.records if r["state"] == "lost")
+    if lost != count:
+        raise pm.ModelError("%s: %d records lost in the reset, intended %d" % (run.name, lost, count))
+
+
+def run_apb_reset():
+    run = new_run("apb_reset", 108, 10, 120, 3.0, [(pm.REG_SCALE, 6)])
+    setup(run)
+    script = run.script
+    e0, e1, e2 = event(run, 0), event(run, 1), event(run, 2)
+
+    script.write(e0 + 12000, pm.REG_IRQ_EN, pm.ST_DROPPED, timed=True)
+    script.write(script.free(), pm.REG_BRIDGE, 2, timed=True)
+    script.read(script.free(), pm.REG_BRIDGE, want=2, timed=True)
+
+    # reset during a write, then an access at once
+    t = phase_point(run, e1, "s1")
+    script.add(t, OP_WRITE, pm.REG_IRQ_EN, pm.ST_DROPPED, 0, F_ABORT | F_TIMED)
+    script.read(t, pm.REG_IRQ_EN, want=pm.ST_DROPPED)
+    script.read(script.free(), pm.REG_BRIDGE, want=0, timed=True)
+
+    # reset during a read
+    t = max(phase_point(run, e1, "s2"), script.free())
+    script.add(t, OP_READ, pm.REG_STATUS, 0, 0, F_ABORT | F_TIMED)
+    script.read(t, pm.REG_ID, want=pm.ID_VALUE)
+
+    # reset with no access in flight
+    low = e1 + 14000
+    run.control += [(low, 1, 0), (low + 200, 1, 1)]
+    script.read(low + 200, pm.REG_IRQ_EN, want=pm.ST_DROPPED, timed=True)
+    script.read(script.free(), pm.REG_COUNT, want=0, timed=True)
+    finish(run, event(run, 2))
+    return run
+
+
+def run_backpressure():
+    run = new_run("backpressure", 109, 20, 120, 3.0, [(pm.REG_SCALE, 6)])
+    setup(run)
+    script = run.script
+    e0, e1, e2 = event(run, 0), event(run, 1), event(run, 2)
+    run.control += [(e0 - 2000, 2, 0x00030001), (e1 + 200, 2, 0x00010000), (e1 + 20000, 2, 0x00400001),
+                    (e2 - 2000, 2, 0x00070003)]
+    run.expect_drops = 12
+    script.write(e0 + 12000, pm.REG_IRQ_EN, pm.ST_DROPPED, timed=True)
+    script.irq(e1 + 22000, 1)
+    script.read(script.free(), pm.REG_COUNT, want=12 << 16, timed=True)
+    script.read(script.free(), pm.REG_STATUS, want=pm.ST_DROPPED, mask=pm.ST_DROPPED, timed=True)
+    script.write(script.free(), pm.REG_STATUS, pm.ST_DROPPED, timed=True)
+    script.irq(script.free(), 0)
+    finish(run, e2)
+    return run
+
+
+def run_pnroll():
+    delay = 1024
+    run = new_run("pnroll", 110, 8, delay, 3.0, [(pm.REG_SCALE, 6)], roll_line=30)
+    script = run.script
+    every = 0xFFFFFFFF
+
+    # the roll selects windows 510, 511 and 0; the long code's low word before it
+    armed = run.lc_state(1)
+    script.write(200, pm.REG_DELAY, delay, timed=True)
+    run.commit_and_wait(0)
+    script.write(0, pm.REG_LC_LO, armed & every)
+    if script.free() > run.cycle_of(run.roll_line) - 500:
+        raise pm.ModelError("pnroll: delay not set before the roll")
+    e510, e511, e0 = event(run, 510), event(run, 511), event(run, 0)
+    run.configure(script.free(), run.registers, en_cycle=e510 - 3000)
+
+    # high word after the roll, between windows 511 and 0: it waits for the next roll
+    script.write(e511 + 10000, pm.REG_LC_HI, armed >> 32, timed=True)
+    script.read(script.free(), pm.REG_LC_HI, want=(1 << 31) | (armed >> 32), timed=True)
+    script.read(e0 + 9000, pm.REG_STATUS, want=0, mask=pm.ST_LC_APPLIED | pm.ST_REALIGN, timed=True)
+    script.read(script.free(), pm.REG_LC_HI, want=(1 << 31) | (armed >> 32), timed=True)
+
+    # realignment roll, period 1: windows 126, 127 and 128; the armed state reaches 128 only
+    roll = run.line_after(e0 + 12000)
+    run.epochs.append((roll, 1))
+    e126, e127, e128 = (event(run, k, roll=roll, period=1) for k in (126, 127, 128))
+    script.read(e127 + 9000, pm.REG_STATUS, want=pm.ST_REALIGN, mask=pm.ST_LC_APPLIED | pm.ST_REALIGN,
+                timed=True)
+    script.read(script.free(), pm.REG_SEQ, want=127 | (1 << 11) | (delay << 16), mask=0x0FFF09FF,
+                timed=True)
+    script.read(e128 + 9000, pm.REG_STATUS, want=pm.ST_REALIGN | pm.ST_LC_APPLIED,
+                mask=pm.ST_LC_APPLIED | pm.ST_REALIGN, timed=True)
+    script.read(script.free(), pm.REG_LC_HI, want=armed >> 32, timed=True)
+    finish(run, e128)
+    run.checks.append(lambda r: check_started(r, [510, 511, 0, 126, 127, 128]))
+    run.checks.append(check_pnroll_decoding)
+    return run
+
+
+def check_pnroll_decoding(run):
+    windows = run.started()
+    if [w["k"] for w in windows if w["lc"] == run.lc_state(1)] != [128]:
+        raise pm.ModelError("pnroll: armed state not applied at window 128 alone")
+    last = windows[-1]
+    right = sum(run.true_symbol(u, last) == r["s2_symbol"] for u, r in last["outcome"]["symbols"].items())
+    if right < len(last["outcome"]["symbols"]) - 1:
+        raise pm.ModelError("pnroll: window 128 decodes %d users" % right)
+
+
+def run_table_update():
+    base = 100
+    run = new_run("table_update", 111, 10, base, 3.0, [(pm.REG_SCALE, 6)], low=16, spread=465)
+    script = run.script
+    every = 0xFFFFFFFF
+    drifting = 39
+    early = 32
+    move_path(run, drifting, base + 503)
+    run.users[early // 4].paths.append(st.Path(0, base - 28, run.random_gain(3.0)))
+    sort_orders(run)
+    setup(run)
+
+    # a path drifting across offset 511 of the first D while D follows it
+    events = [event(run, 0)]
+    for step, phase in enumerate(["s1", "r", "s2"]):
+        delay = base + 4 * (step + 1)
+        old = base + 4 * step
+        path = run.users[drifting // 4].paths[drifting % 4]
+        # the path moves after window step's regeneration span and before window step+1 starts
+        path.moves.append((run.roll_line + 512 * step + old + 503 + 514, delay + 503))
+        value = set_finger(run, drifting, delay=delay + 503)
+        point = max(phase_point(run, events[-1], phase), script.free())
+        if step == 1:
+            # word pair across a window start
+            script.write(events[-1] - 3000, table_lo(drifting), value & every, timed=True)
+            script.write(point, table_hi(drifting), value >> 32, timed=True)
+        else:
+            script.write(point, table_lo(drifting), value & every, timed=True)
+            script.write(script.free(), table_hi(drifting), value >> 32, timed=True)
+        script.write(script.free(), pm.REG_DELAY, delay, timed=True)
+        register = [(pm.REG_BACKOFF, 6), (pm.REG_SCALE, 5), (pm.REG_BACKOFF, 7)][step]
+        script.write(script.free(), register[0], register[1], timed=True)
+        script.write(script.free(), pm.REG_COMMIT, 1, timed=True)
+        events.append(event(run, step + 1, delay=delay))
+
+    # the idle order copy, with the new earliest finger moved to the front
+    delay = base + 12
+    target = base - 28
+    set_finger(run, early, delay=target)
+    set_finger(run, drifting, enable=0)
+    lists = run.sorted_orders(target)
+    run.set_orders(1, lists)
+    entries = [(pm.ORDER_BASE + 20 + i, run.table[pm.ORDER_BASE + 20 + i]) for i in range(20)]
+    t = events[3] - 14000
+    for start in range(0, 20, 8):
+        for number, value in entries[start:start + 8]:
+            script.write(t, table_lo(number), value & every, timed=t > 0)
+            t = 0
+            script.write(0, table_hi(number), value >> 32)
+        run.commit_and_wait(0)
+
+    # D lowered by 40 in one write, with the new finger and the order copy switch
+    point = phase_point(run, events[3], "s1")
+    for number in (early, drifting):
+        script.write(max(point, script.free()), table_lo(number), run.table[number] & every, timed=True)
+        script.write(script.free(), table_hi(number), run.table[number] >> 32, timed=True)
+    script.write(script.free(), pm.REG_DELAY, target, timed=True)
+    script.write(script.free(), pm.REG_ORDER_SEL, 1, timed=True)
+    script.write(script.free(), pm.REG_COMMIT, 1, timed=True)
+    script.write(script.free(), pm.REG_STATUS, every, timed=True)
+    seq = 0x0FFF0800
+    t = events[3] + 12000
+    script.read(t, pm.REG_SEQ, want=(1 << 11) | ((delay - 8) << 16), mask=seq, timed=True)
+    for step in (2, 3):
+        run.commit_and_wait(script.free(), timed=True)
+        script.read(0, pm.REG_SEQ, want=(1 << 11) | ((delay - 8 * step) << 16), mask=seq)
+    events.append(event(run, 4, delay=delay - 24))
+    script.read(events[4] + 12000, pm.REG_STATUS, want=pm.ST_RANGE, mask=pm.ST_RANGE, timed=True)
+    script.write(script.free(), pm.REG_STATUS, every, timed=True)
+    script.read(script.free(), pm.REG_SEQ, want=(1 << 11) | ((delay - 32) << 16), mask=seq, timed=True)
+    run.commit_and_wait(script.free(), timed=True)
+    script.read(0, pm.REG_SEQ, want=(1 << 11) | (target << 16), mask=seq)
+    events.append(event(run, 5, delay=target))
+    script.read(events[5] + 12000, pm.REG_STATUS, want=0, mask=pm.ST_RANGE, timed=True)
+    finish(run, events[5])
+    run.checks.append(lambda r: check_config(r, "delay", [100, 104, 108, 112, 88, 72]))
+    run.checks.append(lambda r: check_config(r, "order_sel", [0, 0, 0, 0, 1, 1]))
+    return run
+
+
+def run_overrun():
+    run = new_run("overrun", 112, 40, 120, 2.6, [(pm.REG_SCALE, 6)], antennas=(0, 0, 0, 1))
+    # every antenna-0 sweep pairs offsets near 0 and near 511, so each one spans 256 words
+    for user in range(40):
+        move_path(run, 4 * user, run.delay + int(run.rng.integers(0, 5)))
+        move_path(run, 4 * user + 1, run.delay + int(run.rng.integers(507, 512)))
+    first = []
+    for user in range(0, 40, 2):
+        first += [4 * user, 4 * user + 1, 4 * user + 4, 4 * user + 5]
+    second = [4 * user + 3 for user in range(40)]
+    run.rng.shuffle(second)
+    run.set_orders(0, [first, second])
+    run.set_orders(1, [first, second])
+    setup(run)
+    script = run.script
+    e0, e3 = event(run, 0), event(run, 3)
+    script.write(e0 + 600, pm.REG_SCALE, 7, timed=True)
+    script.write(script.free(), pm.REG_COMMIT, 1, timed=True)
+    script.read(e3 + 12000, pm.REG_STATUS, want=pm.ST_OVERRUN, mask=pm.ST_OVERRUN, timed=True)
+    script.read(script.free(), pm.REG_COUNT, want=2, timed=True)
+    script.read(script.free(), pm.REG_SEQ, want=2 | (1 << 11), mask=0x000009FF, timed=True)
+    finish(run, e3, tail=12000 + 2000)
+    run.checks.append(lambda r: check_started(r, [0, 2]))
+    run.checks.append(lambda r: check_config(r, "scale", [6, 7]))
+    return run
+
+
+RUNS = {
+    "workload": run_workload,
+    "users10": run_users10,
+    "idle": run_idle,
+    "stage1": run_stage1,
+    "backoff": run_backoff,
+    "apb": run_apb,
+    "core_reset": run_core_reset,
+    "apb_reset": run_apb_reset,
+    "backpressure": run_backpressure,
+    "pnroll": run_pnroll,
+    "table_update": run_table_update,
+    "overrun": run_overrun,
+}
+
+
+def build(name):
+    run = RUNS[name]()
+    run.synthesize()
+    run.simulate()
+    for check in run.checks:
+        check(run)
+    return run
+
+
+def trace(run, k, user):
+    for window in run.started():
+        if window["k"] != k:
+            continue
+        outcome = window["outcome"]
+        result = outcome["symbols"][user]
+        print("window %d at cycle %d, D %d, long code %011x" % (k, window["time"], window["cfg"]["delay"],
+                                                                  window["lc"]))
+        for finger, (bin_i, bin_q) in zip(outcome["by_user"][user], result["s1_bins"]):
+            symbol, amp_i, amp_q = outcome["decisions"][finger["number"]]
+            print("finger %d antenna %d offset %d start %d: Y[%d] = (%d, %d), A = (%d, %d)"
+                  % (finger["number"], finger["antenna"], finger["offset"], finger["start"] % 4096,
+                     symbol, bin_i[symbol], bin_q[symbol], amp_i, amp_q))
+            print("  Y_I " + " ".join(str(v) for v in bin_i))
+            print("  Y_Q " + " ".join(str(v) for v in bin_q))
+        for stage in ("s1", "s2"):
+            if stage + "_sum" in result:
+                print("%s symbol %d metrics %s" % (stage, result[stage + "_symbol"], result[stage + "_metrics"]))
+                print("  S " + " ".join(str(v) for v in result[stage + "_sum"]))
+        return
+    print("window %d did not start in %s" % (k, run.name))
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", default=os.path.join(os.path.dirname(__file__), "..", "tests", "cases"))
+    parser.add_argument("--trace", metavar="RUN:K:USER",
+                        help="print one user's fingers, bins and sums in window K, write nothing")
+    parser.add_argument("runs", nargs="*")
+    args = parser.parse_args()
+    if args.trace:
+        name, k, user = args.trace.split(":")
+        trace(build(name), int(k), int(user))
+        return 0
+    names = args.runs or list(RUNS)
+    for name in names:
+        run = build(name)
+        run.write(args.out)
+        print(run.summary())
+
+
+if __name__ == "__main__":
+    sys.exit(main())
