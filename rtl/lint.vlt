@@ -1,0 +1,22 @@
+`verilator_config
+// kit cell and macro models
+lint_off -file "*/ihp-sg13g2/*"
+lint_off -rule TIMESCALEMOD
+
+// byte address bits below the word, ignored by the register map
+lint_off -rule UNUSEDSIGNAL -file "*/pic_top.sv" -match "*apb_paddr*"
+
+// the word tag drops the sample position, always 3 in a complete word
+lint_off -rule UNUSEDSIGNAL -file "*/pic_ring.sv" -match "*ing_last_n*"
+
+// the reset input is left open when RESET = 0
+lint_off -rule UNUSEDSIGNAL -file "*/pic_sync.sv" -match "*rst_n*"
+
+// the sequencer drains on the busy levels and leaves the per-user pulse unused
+lint_off -rule UNUSEDSIGNAL -file "*/pic_seq.sv" -match "*det_user_done*"
+
+// the core reset is also sampled by the bridge's reset synchronizer
+lint_off -rule SYNCASYNCNET -file "*/pic_top.sv" -match "*core_rst_n*"
+
+// elaboration guard for LANES, read by nothing
+lint_off -rule UNUSEDSIGNAL -file "*/pic_top.sv" -match "*lanes_guard*"
