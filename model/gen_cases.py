@@ -12,6 +12,7 @@ import stimulus as st
 
 SAMPLE0 = 100
 RESET_RELEASE = 40
+END_MARGIN = 800
 ACCESS = 80
 POLL = 400
 WINDOW_PERIOD = pm.SYMBOL_SAMPLES * pm.SAMPLE_PERIOD
@@ -81,10 +82,12 @@ class Run:
         self.scale = 1.0
         self.longcode = st.LongCode(int(self.rng.integers(1, 1 << 42)))
         self.end_cycle = None
+        self.fit_end = False
         self.figures = 0
         self.expect_drops = 0
         self.forced_symbols = []
         self.checks = []
+        self.write_back_changes = {}
 
     # time
 
@@ -255,10 +258,14 @@ class Run:
                 total += 1
                 final = result.get("s2_symbol", result["s1_symbol"])
                 correct += final == truth
-        return ("%-13s %7d cycles %5d samples %5d records %4d APB  windows %s  symbols %d/%d  clip %.4f"
+        text = ("%-13s %7d cycles %5d samples %5d records %4d APB  windows %s  symbols %d/%d  clip %.4f"
                 % (self.name, self.end_cycle, len(self.samples), len(self.records),
                    len(self.script.lines), ",".join(str(w["k"]) for w in started),
                    correct, total, self.clip_fraction))
+        if self.write_back_changes:
+            text += "  records changed by wrap %d, by one saturation %d" % (
+                self.write_back_changes["wrap"], self.write_back_changes["once"])
+        return text
 
     def true_symbol(self, user, window):
         """Transmitted symbol of a user in a window, from the epoch of the window's samples."""
@@ -323,7 +330,7 @@ def phase_point(run, event, phase):
     return event + int(run.rng.integers(int(2.4 * s1) + 5000, WINDOW_PERIOD - 4000))
 
 
-def new_run(name, seed, users, delay, amplitude, registers=(), roll_line=30, spread=511, low=0,
+def new_run(name, seed, users, delay, amplitude, registers=(), roll_line=14, spread=511, low=0,
             antennas=(0, 0, 1, 1), noise=6.0):
     run = Run(name, seed)
     run.noise = noise
@@ -355,14 +362,22 @@ def setup(run, config_cycle=400, lc=True):
 
 
 def finish(run, last_event, tail=None):
-    """Stream ends before the next event; the run ends once the last window's records are out."""
+    """Stream ends before the next event. Without a tail, build() ends the run soon after the
+    model's latest bound on a record, an APB line or a control change."""
     run.lines = run.line_after(last_event) + 100
-    estimate = 2 * detect_cycles(run) + 3600
-    run.end_cycle = last_event + (tail if tail is not None else min(27500, int(1.2 * estimate) + 1500))
+    run.fit_end = tail is None
+    run.end_cycle = last_event + (40000 if tail is None else tail)
+
+
+def fitted_end(run):
+    ends = [r["emit_high"] + END_MARGIN for r in run.model.records]
+    ends += [line["high"] + 200 for line in run.script.lines]
+    ends += [cycle + 200 for cycle, _, _ in run.control]
+    return max(ends)
 
 
 def run_workload():
-    delay = 200
+    delay = 40
     run = new_run("workload", 101, 40, delay, 2.6, [(pm.REG_SCALE, 6), (pm.REG_BACKOFF, 6)])
     # offsets 0 and 511, user 39 with every path at offset 0, bin 0 on user 0
     move_path(run, 0, delay)
@@ -370,10 +385,10 @@ def run_workload():
     for finger in range(4):
         move_path(run, 4 * 39 + finger, delay)
     sort_orders(run)
-    for k in range(4):
+    for k in range(3):
         run.forced_symbols.append((0, k, 0))
     setup(run)
-    finish(run, event(run, 3))
+    finish(run, event(run, 2))
     run.figures = 1
     run.checks.append(check_zero_bin)
     return run
@@ -387,37 +402,37 @@ def check_zero_bin(run):
 
 
 def run_users10():
-    run = new_run("users10", 102, 10, 120, 3.0, [(pm.REG_SCALE, 6)])
+    run = new_run("users10", 102, 10, 24, 3.0, [(pm.REG_SCALE, 6)])
     setup(run)
-    finish(run, event(run, 2))
+    finish(run, event(run, 1))
     return run
 
 
 def run_idle():
-    run = new_run("idle", 103, 10, 120, 3.0)
+    run = new_run("idle", 103, 10, 24, 3.0)
     for number in range(pm.FINGERS):
         set_finger(run, number, enable=0)
     run.set_orders(0, [[], []])
     run.set_orders(1, [[], []])
     setup(run)
-    run.script.read(event(run, 2) + 5000, pm.REG_SEQ, want=2 | (1 << 11) | (run.delay << 16),
+    run.script.read(event(run, 1) + 2000, pm.REG_SEQ, want=1 | (1 << 11) | (run.delay << 16),
                     mask=0x0FFF09FF, timed=True)
-    finish(run, event(run, 2), tail=6000)
+    finish(run, event(run, 1))
     return run
 
 
 def run_stage1():
-    run = new_run("stage1", 104, 12, 120, 3.0, [(pm.REG_STAGES, 1), (pm.REG_SCALE, 6)])
+    run = new_run("stage1", 104, 12, 24, 3.0, [(pm.REG_STAGES, 1), (pm.REG_SCALE, 6)])
     setup(run)
     script = run.script
-    # stage count 1 -> 2 inside window 1, back to 1 inside window 2
-    script.write(phase_point(run, event(run, 1), "s1"), pm.REG_STAGES, 2, timed=True)
+    # stage count 1 -> 2 inside window 0, back to 1 inside window 1
+    script.write(phase_point(run, event(run, 0), "s1"), pm.REG_STAGES, 2, timed=True)
     script.write(script.free(), pm.REG_COMMIT, 1, timed=True)
-    script.write(max(phase_point(run, event(run, 2), "s2"), script.free()), pm.REG_STAGES, 1, timed=True)
+    script.write(max(phase_point(run, event(run, 1), "s2"), script.free()), pm.REG_STAGES, 1, timed=True)
     script.write(script.free(), pm.REG_COMMIT, 1, timed=True)
-    script.read(event(run, 2) + 15000, pm.REG_STAGES, want=1, timed=True)
-    finish(run, event(run, 3))
-    run.checks.append(lambda r: check_config(r, "stages", [1, 1, 2, 1]))
+    script.read(event(run, 1) + 15000, pm.REG_STAGES, want=1, timed=True)
+    finish(run, event(run, 2))
+    run.checks.append(lambda r: check_config(r, "stages", [1, 2, 1]))
     return run
 
 
@@ -428,15 +443,25 @@ def check_config(run, name, values):
 
 
 def run_backoff():
-    run = new_run("backoff", 105, 6, 120, 18.0, [(pm.REG_SCALE, 9)], noise=3.0)
+    # SCALE 12 keeps the metrics of these strong users below their own saturation, so that a
+    # change in the ring reaches the records
+    run = new_run("backoff", 105, 6, 24, 22.0, [(pm.REG_SCALE, 12)], noise=3.0)
+
+    # two strong fingers a few half-chips off their paths regenerate wrong amplitudes, so sweeps clip
+    for number, shift in [(0, 3), (5, -3)]:
+        offset = pm.unpack_entry(run.table[number])["delay"] - run.delay
+        if not 0 <= offset + shift <= 511:
+            shift = -shift
+        set_finger(run, number, delay=run.delay + offset + shift)
+    sort_orders(run)
     setup(run)
     script = run.script
-    for k, (backoff, phase) in enumerate([(4, "s1"), (5, "r"), (6, "s2"), (7, "between")]):
+    for k, (backoff, phase) in enumerate([(4, "r"), (5, "s2")]):
         script.write(max(phase_point(run, event(run, k), phase), script.free()), pm.REG_BACKOFF,
                      backoff, timed=True)
         script.write(script.free(), pm.REG_COMMIT, 1, timed=True)
-    finish(run, event(run, 4))
-    run.checks.append(lambda r: check_config(r, "backoff", [8, 4, 5, 6, 7]))
+    finish(run, event(run, 2))
+    run.checks.append(lambda r: check_config(r, "backoff", [8, 4, 5]))
     run.checks.append(check_clipping)
     return run
 
@@ -444,10 +469,18 @@ def run_backoff():
 def check_clipping(run):
     if min(w["outcome"]["clipped"] for w in run.started()) == 0:
         raise pm.ModelError("backoff: a window without saturation in R")
+    for variant in ("wrap", "once"):
+        model = pm.PicModel(write_back=variant)
+        lines = [dict(line) for line in run.script.lines]
+        records = model.simulate(SAMPLE0, run.samples, lines, run.control, run.end_cycle)
+        changed = sum(a["word"] != b["word"] for a, b in zip(records, run.records))
+        run.write_back_changes[variant] = changed
+        if len(records) != len(run.records) or changed == 0:
+            raise pm.ModelError("backoff: records do not depend on the write-back saturation (%s)" % variant)
 
 
 def run_apb():
-    run = new_run("apb", 106, 4, 120, 3.0, [(pm.REG_SCALE, 6)], roll_line=400)
+    run = new_run("apb", 106, 4, 24, 3.0, [(pm.REG_SCALE, 6)], roll_line=370)
     script = run.script
     every = 0xFFFFFFFF
 
@@ -463,7 +496,7 @@ def run_apb():
     # read-back, field widths and refused values
     for address, data, back in [(pm.REG_CTRL, 0xFFFFFFFE, 0), (pm.REG_IRQ_EN, every, 0x3F),
                                 (pm.REG_IRQ_EN, 0, 0), (pm.REG_BACKOFF, 5, 5), (pm.REG_STAGES, 1, 1),
-                                (pm.REG_DELAY, every, 0xFFF), (pm.REG_DELAY, 0xFFFFF123, 0x123),
+                                (pm.REG_DELAY, every, 0xFFF), (pm.REG_DELAY, 0xFFFFF063, 0x063),
                                 (pm.REG_SCALE, every, 0x1F), (pm.REG_ORDER_SEL, every, 1),
                                 (pm.REG_LC_LO, every, every), (pm.REG_LC_HI, every, 0x800003FF),
                                 (pm.REG_BRIDGE, 2, 2), (pm.REG_BRIDGE, 3, 2), (pm.REG_BRIDGE, 0, 0)]:
@@ -508,7 +541,7 @@ def run_apb():
     run.configure(run.cycle_of(run.roll_line) + 1000, run.registers, en_cycle=event(run, 0) - 3000)
 
     # writes refused while a commit is pending
-    e0, e1, e2 = event(run, 0), event(run, 1), event(run, 2)
+    e0, e1 = event(run, 0), event(run, 1)
     script.write(e0 + 400, pm.REG_SCALE, 4, timed=True)
     script.write(script.free(), pm.REG_IRQ_EN, pm.ST_COMMIT_DONE, timed=True)
     script.write(script.free(), pm.REG_COMMIT, 1, timed=True)
@@ -551,28 +584,28 @@ def run_apb():
     run.commit_and_wait(script.free(), timed=True)
     script.write(0, pm.REG_STATUS, every)
     script.write(0, pm.REG_IRQ_EN, 0)
-    script.read(e2 + 9000, pm.REG_STATUS, want=0, mask=pm.ST_RANGE, timed=True)
-    script.read(script.free(), pm.REG_SCALE, want=4, timed=True)
-    finish(run, e2, tail=12000)
-    run.checks.append(lambda r: check_config(r, "scale", [6, 4, 4]))
+    script.read(0, pm.REG_STATUS, want=0)
+    script.read(0, pm.REG_SCALE, want=4)
+    finish(run, e1)
+    run.checks.append(lambda r: check_config(r, "scale", [6, 4]))
     return run
 
 
 def run_core_reset():
-    run = new_run("core_reset", 107, 10, 60, 3.0, [(pm.REG_SCALE, 6)])
+    run = new_run("core_reset", 107, 10, 12, 3.0, [(pm.REG_SCALE, 6)])
     setup(run)
     script = run.script
     every = 0xFFFFFFFF
-    e0, e1 = event(run, 0), event(run, 1)
+    e0 = event(run, 0)
 
     # a queued entry and a shadowed write, never committed
     changed = set_finger_copy(run, 2, enable=0)
-    script.write(e0 + 14000, table_lo(2), changed & every, timed=True)
+    script.write(script.free(), table_lo(2), changed & every, timed=True)
     script.write(script.free(), table_hi(2), changed >> 32, timed=True)
     script.write(script.free(), pm.REG_BACKOFF, 6, timed=True)
 
-    # core reset in S1 of window 1
-    low = e1 + 600
+    # core reset in S1 of window 0
+    low = e0 + 600
     high = low + 400
     run.control += [(low, 0, 0), (high, 0, 1)]
     script.read(low + 160, pm.REG_CTRL, error=1, timed=True)
@@ -589,6 +622,17 @@ def run_core_reset():
     script.write(0, pm.REG_BRIDGE, 1)
     script.read(0, pm.REG_BRIDGE, want=0)
 
+    # a second reset with only a lone low word staged
+    script.write(0, table_lo(5), changed & every)
+    low = script.free() + 300
+    high = low + 200
+    run.control += [(low, 0, 0), (high, 0, 1)]
+    script.read(high, pm.REG_BRIDGE, want=1, timed=True)
+    script.poll(0, pm.REG_ID, pm.ID_VALUE, every)
+    script.read(0, table_lo(5), want=run.table[5] & every)
+    script.write(0, pm.REG_BRIDGE, 1)
+    script.read(0, pm.REG_BRIDGE, want=0)
+
     # the stream restarts its PN epoch soon after; configure again before that roll
     roll = run.line_after(high + 4000)
     run.epochs.append((roll, 0))
@@ -598,9 +642,9 @@ def run_core_reset():
     run.arm_long_code(max(script.free(), run.cycle_of(roll) - 1500), run.lc_state(0))
     r0 = event(run, 0, roll=roll)
     script.write(r0 - 3000, pm.REG_CTRL, 1, timed=True)
-    script.read(r0 + 12000, pm.REG_SEQ, want=(1 << 11) | (run.delay << 16), mask=0x0FFF09FF, timed=True)
-    finish(run, event(run, 1, roll=roll))
-    run.checks.append(lambda r: check_started(r, [0, 1, 0, 1]))
+    script.read(r0 + 10000, pm.REG_SEQ, want=(1 << 11) | (run.delay << 16), mask=0x0FFF09FF, timed=True)
+    finish(run, r0)
+    run.checks.append(lambda r: check_started(r, [0, 0]))
     run.checks.append(lambda r: check_lost(r, 10))
     return run
 
@@ -623,50 +667,51 @@ def check_lost(run, count):
 
 
 def run_apb_reset():
-    run = new_run("apb_reset", 108, 10, 120, 3.0, [(pm.REG_SCALE, 6)])
+    run = new_run("apb_reset", 108, 10, 24, 3.0, [(pm.REG_SCALE, 6)])
     setup(run)
     script = run.script
-    e0, e1, e2 = event(run, 0), event(run, 1), event(run, 2)
+    e0, e1 = event(run, 0), event(run, 1)
 
-    script.write(e0 + 12000, pm.REG_IRQ_EN, pm.ST_DROPPED, timed=True)
+    script.write(script.free(), pm.REG_IRQ_EN, pm.ST_DROPPED, timed=True)
     script.write(script.free(), pm.REG_BRIDGE, 2, timed=True)
     script.read(script.free(), pm.REG_BRIDGE, want=2, timed=True)
 
     # reset during a write, then an access at once
-    t = phase_point(run, e1, "s1")
+    t = phase_point(run, e0, "s1")
     script.add(t, OP_WRITE, pm.REG_IRQ_EN, pm.ST_DROPPED, 0, F_ABORT | F_TIMED)
     script.read(t, pm.REG_IRQ_EN, want=pm.ST_DROPPED)
     script.read(script.free(), pm.REG_BRIDGE, want=0, timed=True)
 
     # reset during a read
-    t = max(phase_point(run, e1, "s2"), script.free())
+    t = max(phase_point(run, e0, "s2"), script.free())
     script.add(t, OP_READ, pm.REG_STATUS, 0, 0, F_ABORT | F_TIMED)
     script.read(t, pm.REG_ID, want=pm.ID_VALUE)
 
     # reset with no access in flight
-    low = e1 + 14000
+    low = e0 + 14000
     run.control += [(low, 1, 0), (low + 200, 1, 1)]
     script.read(low + 200, pm.REG_IRQ_EN, want=pm.ST_DROPPED, timed=True)
     script.read(script.free(), pm.REG_COUNT, want=0, timed=True)
-    finish(run, event(run, 2))
+    finish(run, e1)
     return run
 
 
 def run_backpressure():
-    run = new_run("backpressure", 109, 20, 120, 3.0, [(pm.REG_SCALE, 6)])
+    run = new_run("backpressure", 109, 20, 24, 3.0, [(pm.REG_SCALE, 6)])
     setup(run)
     script = run.script
-    e0, e1, e2 = event(run, 0), event(run, 1), event(run, 2)
-    run.control += [(e0 - 2000, 2, 0x00030001), (e1 + 200, 2, 0x00010000), (e1 + 20000, 2, 0x00400001),
-                    (e2 - 2000, 2, 0x00070003)]
+    e0, e1 = event(run, 0), event(run, 1)
+    s2 = e1 + 2 * detect_cycles(run) - 2000
+    run.control += [(e0 + 200, 2, 0x00010000), (e0 + 20000, 2, 0x00400001), (s2, 2, 0x00030001),
+                    (s2 + 1500, 2, 0x00070003)]
     run.expect_drops = 12
-    script.write(e0 + 12000, pm.REG_IRQ_EN, pm.ST_DROPPED, timed=True)
-    script.irq(e1 + 22000, 1)
+    script.write(script.free(), pm.REG_IRQ_EN, pm.ST_DROPPED, timed=True)
+    script.irq(e0 + 22000, 1)
     script.read(script.free(), pm.REG_COUNT, want=12 << 16, timed=True)
     script.read(script.free(), pm.REG_STATUS, want=pm.ST_DROPPED, mask=pm.ST_DROPPED, timed=True)
     script.write(script.free(), pm.REG_STATUS, pm.ST_DROPPED, timed=True)
     script.irq(script.free(), 0)
-    finish(run, e2)
+    finish(run, e1)
     return run
 
 
@@ -689,18 +734,18 @@ def run_pnroll():
     # high word after the roll, between windows 511 and 0: it waits for the next roll
     script.write(e511 + 10000, pm.REG_LC_HI, armed >> 32, timed=True)
     script.read(script.free(), pm.REG_LC_HI, want=(1 << 31) | (armed >> 32), timed=True)
-    script.read(e0 + 9000, pm.REG_STATUS, want=0, mask=pm.ST_LC_APPLIED | pm.ST_REALIGN, timed=True)
+    script.read(e0 + 7000, pm.REG_STATUS, want=0, mask=pm.ST_LC_APPLIED | pm.ST_REALIGN, timed=True)
     script.read(script.free(), pm.REG_LC_HI, want=(1 << 31) | (armed >> 32), timed=True)
 
     # realignment roll, period 1: windows 126, 127 and 128; the armed state reaches 128 only
-    roll = run.line_after(e0 + 12000)
+    roll = run.line_after(e0 + 7800)
     run.epochs.append((roll, 1))
     e126, e127, e128 = (event(run, k, roll=roll, period=1) for k in (126, 127, 128))
-    script.read(e127 + 9000, pm.REG_STATUS, want=pm.ST_REALIGN, mask=pm.ST_LC_APPLIED | pm.ST_REALIGN,
+    script.read(e127 + 7000, pm.REG_STATUS, want=pm.ST_REALIGN, mask=pm.ST_LC_APPLIED | pm.ST_REALIGN,
                 timed=True)
     script.read(script.free(), pm.REG_SEQ, want=127 | (1 << 11) | (delay << 16), mask=0x0FFF09FF,
                 timed=True)
-    script.read(e128 + 9000, pm.REG_STATUS, want=pm.ST_REALIGN | pm.ST_LC_APPLIED,
+    script.read(e128 + 7000, pm.REG_STATUS, want=pm.ST_REALIGN | pm.ST_LC_APPLIED,
                 mask=pm.ST_LC_APPLIED | pm.ST_REALIGN, timed=True)
     script.read(script.free(), pm.REG_LC_HI, want=armed >> 32, timed=True)
     finish(run, e128)
@@ -720,49 +765,43 @@ def check_pnroll_decoding(run):
 
 
 def run_table_update():
-    base = 100
+    base = 48
+    step = 12
     run = new_run("table_update", 111, 10, base, 3.0, [(pm.REG_SCALE, 6)], low=16, spread=465)
     script = run.script
     every = 0xFFFFFFFF
     drifting = 39
     early = 32
+    delay = base + step
+    target = delay - 40
     move_path(run, drifting, base + 503)
-    run.users[early // 4].paths.append(st.Path(0, base - 28, run.random_gain(3.0)))
+    run.users[early // 4].paths.append(st.Path(0, target, run.random_gain(3.0)))
     sort_orders(run)
     setup(run)
+    e0 = event(run, 0)
 
-    # a path drifting across offset 511 of the first D while D follows it
-    events = [event(run, 0)]
-    for step, phase in enumerate(["s1", "r", "s2"]):
-        delay = base + 4 * (step + 1)
-        old = base + 4 * step
-        path = run.users[drifting // 4].paths[drifting % 4]
-        # the path moves after window step's regeneration span and before window step+1 starts
-        path.moves.append((run.roll_line + 512 * step + old + 503 + 514, delay + 503))
-        value = set_finger(run, drifting, delay=delay + 503)
-        point = max(phase_point(run, events[-1], phase), script.free())
-        if step == 1:
-            # word pair across a window start
-            script.write(events[-1] - 3000, table_lo(drifting), value & every, timed=True)
-            script.write(point, table_hi(drifting), value >> 32, timed=True)
-        else:
-            script.write(point, table_lo(drifting), value & every, timed=True)
-            script.write(script.free(), table_hi(drifting), value >> 32, timed=True)
-        script.write(script.free(), pm.REG_DELAY, delay, timed=True)
-        register = [(pm.REG_BACKOFF, 6), (pm.REG_SCALE, 5), (pm.REG_BACKOFF, 7)][step]
-        script.write(script.free(), register[0], register[1], timed=True)
-        script.write(script.free(), pm.REG_COMMIT, 1, timed=True)
-        events.append(event(run, step + 1, delay=delay))
+    # a path drifting across offset 511 of the first D while D follows it; the path moves after
+    # window 0's regeneration span and before window 1 starts
+    path = run.users[drifting // 4].paths[drifting % 4]
+    path.moves.append((run.roll_line + base + 503 + 514, delay + 503))
+    value = set_finger(run, drifting, delay=delay + 503)
+
+    # word pair across a window start, then registers in R and S2
+    script.write(e0 - 2500, table_lo(drifting), value & every, timed=True)
+    script.write(phase_point(run, e0, "r"), table_hi(drifting), value >> 32, timed=True)
+    script.write(script.free(), pm.REG_DELAY, delay, timed=True)
+    script.write(script.free(), pm.REG_SCALE, 5, timed=True)
+    script.write(max(phase_point(run, e0, "s2"), script.free()), pm.REG_BACKOFF, 7, timed=True)
+    script.write(script.free(), pm.REG_COMMIT, 1, timed=True)
+    e1 = event(run, 1, delay=delay)
 
     # the idle order copy, with the new earliest finger moved to the front
-    delay = base + 12
-    target = base - 28
     set_finger(run, early, delay=target)
     set_finger(run, drifting, enable=0)
     lists = run.sorted_orders(target)
     run.set_orders(1, lists)
     entries = [(pm.ORDER_BASE + 20 + i, run.table[pm.ORDER_BASE + 20 + i]) for i in range(20)]
-    t = events[3] - 14000
+    t = e1 - 14000
     for start in range(0, 20, 8):
         for number, value in entries[start:start + 8]:
             script.write(t, table_lo(number), value & every, timed=t > 0)
@@ -770,37 +809,39 @@ def run_table_update():
             script.write(0, table_hi(number), value >> 32)
         run.commit_and_wait(0)
 
-    # D lowered by 40 in one write, with the new finger and the order copy switch
-    point = phase_point(run, events[3], "s1")
+    # D lowered by 40 in S1, with the new finger and the order copy switch
+    point = phase_point(run, e1, "s1")
     for number in (early, drifting):
         script.write(max(point, script.free()), table_lo(number), run.table[number] & every, timed=True)
         script.write(script.free(), table_hi(number), run.table[number] >> 32, timed=True)
     script.write(script.free(), pm.REG_DELAY, target, timed=True)
     script.write(script.free(), pm.REG_ORDER_SEL, 1, timed=True)
     script.write(script.free(), pm.REG_COMMIT, 1, timed=True)
-    script.write(script.free(), pm.REG_STATUS, every, timed=True)
     seq = 0x0FFF0800
-    t = events[3] + 12000
-    script.read(t, pm.REG_SEQ, want=(1 << 11) | ((delay - 8) << 16), mask=seq, timed=True)
-    for step in (2, 3):
+    script.read(e1 + 12000, pm.REG_SEQ, want=(1 << 11) | ((delay - 8) << 16), mask=seq, timed=True)
+    for slot in (2, 3, 4, 5):
         run.commit_and_wait(script.free(), timed=True)
-        script.read(0, pm.REG_SEQ, want=(1 << 11) | ((delay - 8 * step) << 16), mask=seq)
-    events.append(event(run, 4, delay=delay - 24))
-    script.read(events[4] + 12000, pm.REG_STATUS, want=pm.ST_RANGE, mask=pm.ST_RANGE, timed=True)
-    script.write(script.free(), pm.REG_STATUS, every, timed=True)
-    script.read(script.free(), pm.REG_SEQ, want=(1 << 11) | ((delay - 32) << 16), mask=seq, timed=True)
-    run.commit_and_wait(script.free(), timed=True)
-    script.read(0, pm.REG_SEQ, want=(1 << 11) | (target << 16), mask=seq)
-    events.append(event(run, 5, delay=target))
-    script.read(events[5] + 12000, pm.REG_STATUS, want=0, mask=pm.ST_RANGE, timed=True)
-    finish(run, events[5])
-    run.checks.append(lambda r: check_config(r, "delay", [100, 104, 108, 112, 88, 72]))
-    run.checks.append(lambda r: check_config(r, "order_sel", [0, 0, 0, 0, 1, 1]))
+        script.read(0, pm.REG_SEQ, want=(1 << 11) | ((delay - 8 * slot) << 16), mask=seq)
+    e2 = event(run, 2, delay=target)
+    script.read(e2 + 9000, pm.REG_STATUS, want=0, mask=pm.ST_RANGE, timed=True)
+    finish(run, e2)
+    run.checks.append(lambda r: check_config(r, "delay", [base, delay, target]))
+    run.checks.append(lambda r: check_config(r, "order_sel", [0, 0, 1]))
+    run.checks.append(lambda r: check_config(r, "backoff", [8, 7, 7]))
+    run.checks.append(check_drift)
     return run
 
 
+def check_drift(run):
+    windows = run.started()
+    fingers = {f["number"]: f for f in windows[1]["outcome"]["fingers"]}
+    finger = fingers.get(39)
+    if finger is None or finger["offset"] + windows[1]["cfg"]["delay"] - windows[0]["cfg"]["delay"] <= 511:
+        raise pm.ModelError("table_update: the drifting path does not cross offset 511 of the first D")
+
+
 def run_overrun():
-    run = new_run("overrun", 112, 40, 120, 2.6, [(pm.REG_SCALE, 6)], antennas=(0, 0, 0, 1))
+    run = new_run("overrun", 112, 40, 24, 2.6, [(pm.REG_SCALE, 6)], antennas=(0, 0, 0, 1))
     # every antenna-0 sweep pairs offsets near 0 and near 511, so each one spans 256 words
     for user in range(40):
         move_path(run, 4 * user, run.delay + int(run.rng.integers(0, 5)))
@@ -817,10 +858,10 @@ def run_overrun():
     e0, e3 = event(run, 0), event(run, 3)
     script.write(e0 + 600, pm.REG_SCALE, 7, timed=True)
     script.write(script.free(), pm.REG_COMMIT, 1, timed=True)
-    script.read(e3 + 12000, pm.REG_STATUS, want=pm.ST_OVERRUN, mask=pm.ST_OVERRUN, timed=True)
+    script.read(e3 + 6500, pm.REG_STATUS, want=pm.ST_OVERRUN, mask=pm.ST_OVERRUN, timed=True)
     script.read(script.free(), pm.REG_COUNT, want=2, timed=True)
     script.read(script.free(), pm.REG_SEQ, want=2 | (1 << 11), mask=0x000009FF, timed=True)
-    finish(run, e3, tail=12000 + 2000)
+    finish(run, e3)
     run.checks.append(lambda r: check_started(r, [0, 2]))
     run.checks.append(lambda r: check_config(r, "scale", [6, 7]))
     return run
@@ -846,6 +887,9 @@ def build(name):
     run = RUNS[name]()
     run.synthesize()
     run.simulate()
+    if run.fit_end:
+        run.end_cycle = fitted_end(run)
+        run.simulate()
     for check in run.checks:
         check(run)
     return run

@@ -5,11 +5,12 @@ MODEL_PYTHON ?= python3
 cases:
 	$(MODEL_PYTHON) model/gen_cases.py --out tests/cases
 
-# the committed vectors must be exactly what the generator writes
+# The committed vectors must be exactly what the generator writes. Only the generated runs are
+# compared, because tests/cases also holds inputs of other checks.
 cases-check:
 	rm -rf build/model/cases
 	$(MODEL_PYTHON) model/gen_cases.py --out build/model/cases
-	diff -r tests/cases build/model/cases
+	for run in $$(ls build/model/cases); do diff -r tests/cases/$$run build/model/cases/$$run || exit 1; done
 
 model-test:
 	$(MODEL_PYTHON) model/test_model.py

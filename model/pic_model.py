@@ -194,14 +194,24 @@ def regen_step(values):
     return (values + 4) >> 3
 
 
-def apply_sweeps(values, sweep_sums):
+def wrap8(values):
+    return ((values + 128) & 0xFF) - 128
+
+
+def apply_sweeps(values, sweep_sums, write_back="sweep"):
     """Read-modify-write sweeps in list order. The ring saturates after every sweep, so the
-    order and membership of the sweeps change the result near full scale."""
+    order and membership of the sweeps change the result near full scale. write_back "wrap"
+    (8-bit wrap per sweep) and "once" (one saturation of the whole sum) are wrong on purpose,
+    for the generator to show that a run depends on the saturation."""
     clipped = 0
+    if write_back == "once":
+        raw = values - sum((regen_step(total) for total in sweep_sums), np.zeros_like(values))
+        clipped = int(np.count_nonzero((raw > 127) | (raw < -128)))
+        return sat8(raw), clipped
     for total in sweep_sums:
         raw = values - regen_step(total)
         clipped += int(np.count_nonzero((raw > 127) | (raw < -128)))
-        values = sat8(raw)
+        values = wrap8(raw) if write_back == "wrap" else sat8(raw)
     return values, clipped
 
 
@@ -265,7 +275,7 @@ class Ring:
         return index, self.i[antenna, index].copy(), self.q[antenna, index].copy()
 
 
-def run_window(ring, context, k, lc_state, cfg):
+def run_window(ring, context, k, lc_state, cfg, write_back="sweep"):
     """S1, R and S2 of window k. Changes the ring in place and returns the outcome."""
     lc_window = lc_states(lc_state, SYMBOL_CHIPS)
     fingers = []
@@ -330,8 +340,10 @@ def run_window(ring, context, k, lc_state, cfg):
                     np.add.at(total_i, index, c_i)
                     np.add.at(total_q, index, c_q)
                 sums[antenna].append((total_i, total_q))
-            ring.i[antenna], clipped_i = apply_sweeps(ring.i[antenna], [t[0] for t in sums[antenna]])
-            ring.q[antenna], clipped_q = apply_sweeps(ring.q[antenna], [t[1] for t in sums[antenna]])
+            ring.i[antenna], clipped_i = apply_sweeps(ring.i[antenna], [t[0] for t in sums[antenna]],
+                                                      write_back)
+            ring.q[antenna], clipped_q = apply_sweeps(ring.q[antenna], [t[1] for t in sums[antenna]],
+                                                      write_back)
             clipped += clipped_i + clipped_q
 
         for user in sorted(by_user):
@@ -413,7 +425,8 @@ class Interval:
 class PicModel:
     """Port-level model. Call simulate() once with the whole stimulus."""
 
-    def __init__(self):
+    def __init__(self, write_back="sweep"):
+        self.write_back = write_back
         self.context = [0] * 256
         self.ring = Ring()
         self.bridge_lost = 0
@@ -556,7 +569,7 @@ class PicModel:
             raise ModelError("event k=%d at %d may come before the previous window ends (%d)"
                              % (k, time, self.last_end_high))
         cfg = dict(self.active)
-        outcome = run_window(self.ring, self.context, k, lc_window, cfg)
+        outcome = run_window(self.ring, self.context, k, lc_window, cfg, self.write_back)
         if outcome["range_error"]:
             self.status |= ST_RANGE
         self.last_k = k

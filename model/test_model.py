@@ -104,6 +104,12 @@ def check_sweep_saturation(fault):
         swapped, _ = pm.apply_sweeps(values, sums[::-1])
         if swapped.tolist() != [-110, -110]:
             problems.append("sweeps in the other order give %s" % swapped.tolist())
+        once, _ = pm.apply_sweeps(values, sums, "once")
+        if once.tolist() != [-110, -110]:
+            problems.append("one saturation of the whole sum gives %s" % once.tolist())
+        wrapped, _ = pm.apply_sweeps(values, sums[:1], "wrap")
+        if wrapped.tolist() != [116, 116]:
+            problems.append("an 8-bit wrap gives %s" % wrapped.tolist())
     return problems
 
 
