@@ -6,7 +6,7 @@ BUILD := build
 NUM_THREADS ?= 8
 SIGNOFF ?= signoff
 
-.PHONY: all ci signoff lock-check
+.PHONY: all signoff
 
 all: bench
 
@@ -14,10 +14,11 @@ include model/model.mk
 include tb/bench.mk
 include flow/flow.mk
 
-# the README's test command
-ci:
-	bash .ci/run
-
 # sign-off of the whole block, from a clean build
 signoff: flow-final
 	$(SIGNOFF) run signoff/pic.toml
+
+# the README's test command
+.PHONY: check
+check:
+	bash scripts/ci_check.sh

@@ -81,8 +81,7 @@
  "flow": {
   "config": "flow/flow.mk",
   "sdc": [
-   "constraints/pic_func.sdc",
-   "constraints/pic_shift.sdc"
+   "constraints/pic_func.sdc"
   ]
  },
  "goal": {

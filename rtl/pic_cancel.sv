@@ -49,44 +49,6 @@ module pic_cancel (
     return ^(state & 15'b100111100011100);
   endfunction
 
-  // one term of a sample's sum, as a magnitude and a negate flag. the
-  // negation is folded into the adder as an inversion and a carry, so no
-  // term needs its own incrementer.
-  function automatic logic [14:0] term(
-    input logic        valid_i,
-    input logic        sign_i,
-    input logic        valid_q,
-    input logic        sign_q,
-    input logic        quadrature,
-    input logic [12:0] amp_i,
-    input logic [12:0] amp_q,
-    input logic [13:0] amp_sum,
-    input logic [13:0] amp_diff
-  );
-    logic        both;
-    logic        pick_sum;
-    logic        pick_diff;
-    logic        pick_i;
-    logic        pick_q;
-    logic        negate;
-    logic [13:0] value;
-    both = valid_i && valid_q;
-    pick_sum = both && ((sign_i == sign_q) == quadrature);
-    pick_diff = both && ((sign_i == sign_q) != quadrature);
-    pick_i = quadrature ? (valid_q && !valid_i) : (valid_i && !valid_q);
-    pick_q = quadrature ? (valid_i && !valid_q) : (valid_q && !valid_i);
-    if (quadrature) begin
-      negate = (both && (sign_i == sign_q)) ? sign_i : (valid_q ? sign_q : (valid_i && sign_i));
-    end else begin
-      negate = valid_i ? sign_i : (valid_q && !sign_q);
-    end
-    value = ({14{pick_sum}} & amp_sum)
-          | ({14{pick_diff}} & amp_diff)
-          | ({14{pick_i}} & {amp_i[12], amp_i})
-          | ({14{pick_q}} & {amp_q[12], amp_q});
-    return {negate, value ^ {14{negate}}};
-  endfunction
-
   // decision store port
   logic        dec_write;
   logic        dec_read;
@@ -211,16 +173,18 @@ module pic_cancel (
   assign dec_rd_valid = dec_stage[2] && lane_stage[2];
   assign dec_rd_data = dec_capture;
 
-  // amplitude sum and difference, formed once as each decision arrives
-  logic signed [12:0] back_amp_i;
-  logic signed [12:0] back_amp_q;
-  logic signed [13:0] back_amp_sum;
-  logic signed [13:0] back_amp_diff;
+  // amplitude sum and difference, formed once as each decision arrives.
+  // a transform output is at most 2^16 in magnitude, so every amplitude
+  // lies in [-1024, 1024] and bit 12 of each stored field is never needed.
+  logic signed [11:0] back_amp_i;
+  logic signed [11:0] back_amp_q;
+  logic signed [12:0] back_amp_sum;
+  logic signed [12:0] back_amp_diff;
 
-  assign back_amp_i = dec_capture[18:6];
-  assign back_amp_q = dec_capture[31:19];
-  assign back_amp_sum = 14'(back_amp_i) + 14'(back_amp_q);
-  assign back_amp_diff = 14'(back_amp_i) - 14'(back_amp_q);
+  assign back_amp_i = dec_capture[17:6];
+  assign back_amp_q = dec_capture[30:19];
+  assign back_amp_sum = 13'(back_amp_i) + 13'(back_amp_q);
+  assign back_amp_diff = 13'(back_amp_i) - 13'(back_amp_q);
 
   // regeneration engines, one per antenna
   logic [1:0] engine_done;
@@ -250,11 +214,12 @@ module pic_cancel (
     logic [9:0]  first_word;
     logic [8:0]  read_count;
     logic [8:0]  read_end;
+    logic [7:0]  start_position;
     logic        issue;
     logic        read_valid;
     logic [9:0]  read_word;
     logic [5:1]  stage_valid;
-    logic [5:1][9:0] stage_word;
+    logic [9:0]  write_word;
     logic        generator_busy;
     logic        pipe_busy;
     logic [3:0]  slot_valid;
@@ -291,6 +256,7 @@ module pic_cancel (
     assign load = (state == FETCH) && low_ready && !(|dec_need) && !generator_busy;
     assign sw_ready[a] = load;
     assign settled = ((dec_got | ~slot_valid) == 4'hF) && !(|stage_valid[4:1]);
+    assign read_end = 9'd128 - 9'(signed'(start_position));
     assign issue = (state == RUN) && (read_count <= read_end);
 
     // circular minimum of the valid start words, registered while the
@@ -304,12 +270,15 @@ module pic_cancel (
     logic [9:0]      gap01;
     logic [9:0]      gap23;
     logic [9:0]      gap_low;
-    logic [3:0][7:0] lead;
-    logic [7:0]      lead_max;
+    logic [3:0][7:0] position_init;
+    logic [7:0]      position_low;
 
+    // a respreader starts at minus its start word's lead over the first
+    // word. active fingers lie within 128 words of each other, so the lead
+    // fits 8 signed bits as a negative number.
     for (genvar s = 0; s < 4; s++) begin : g_start
       assign start_word[s] = sw_start[a][s][11:2];
-      assign lead[s] = 8'(start_word[s] - low_reg);
+      assign position_init[s] = 8'(low_reg - start_word[s]);
     end
 
     assign gap01 = start_word[1] - start_word[0];
@@ -321,24 +290,24 @@ module pic_cancel (
     assign gap_low = low23 - low01;
     assign low_word = (!valid01 || (valid23 && (gap_low >= 10'h200))) ? low23 : low01;
 
-    logic [3:0][7:0] lead_valid;
-    logic [7:0]      lead_max01;
-    logic [7:0]      lead_max23;
+    logic [3:0][7:0]        init_valid;
+    logic signed [7:0]      position_low01;
+    logic signed [7:0]      position_low23;
 
     for (genvar s = 0; s < 4; s++) begin : g_lead
-      assign lead_valid[s] = sw_fvalid[a][s] ? lead[s] : 8'd0;
+      assign init_valid[s] = sw_fvalid[a][s] ? position_init[s] : 8'd0;
     end
 
-    assign lead_max01 = (lead_valid[1] > lead_valid[0]) ? lead_valid[1] : lead_valid[0];
-    assign lead_max23 = (lead_valid[3] > lead_valid[2]) ? lead_valid[3] : lead_valid[2];
-    assign lead_max = (lead_max23 > lead_max01) ? lead_max23 : lead_max01;
+    assign position_low01 = (signed'(init_valid[1]) < signed'(init_valid[0])) ? init_valid[1] : init_valid[0];
+    assign position_low23 = (signed'(init_valid[3]) < signed'(init_valid[2])) ? init_valid[3] : init_valid[2];
+    assign position_low = (position_low23 < position_low01) ? position_low23 : position_low01;
 
     // respreaders
     logic [3:0][15:0] sample_sign;
-    logic [3:0][12:0] amp_i;
-    logic [3:0][12:0] amp_q;
-    logic [3:0][13:0] amp_sum;
-    logic [3:0][13:0] amp_diff;
+    logic [3:0][11:0] amp_i;
+    logic [3:0][11:0] amp_q;
+    logic [3:0][12:0] amp_sum;
+    logic [3:0][12:0] amp_diff;
     logic             clk_load;
     logic             clk_step;
     logic             step;
@@ -364,15 +333,15 @@ module pic_cancel (
       logic        amp_load;
       logic [1:0]  phase;
       logic [5:0]  symbol;
-      logic [12:0] amp_i_reg;
-      logic [12:0] amp_q_reg;
-      logic [13:0] amp_sum_reg;
-      logic [13:0] amp_diff_reg;
+      logic [11:0] amp_i_reg;
+      logic [11:0] amp_q_reg;
+      logic [12:0] amp_sum_reg;
+      logic [12:0] amp_diff_reg;
       logic        valid;
       logic [41:0] mask;
       logic [14:0] pn_i;
       logic [14:0] pn_q;
-      logic signed [9:0] position;
+      logic signed [8:0] position;
       logic [1:0]  previous_i;
       logic [1:0]  previous_q;
       logic        current_valid;
@@ -431,11 +400,12 @@ module pic_cancel (
       assign slot_valid[s] = valid;
       assign sample_sign[s] = signs;
 
-      // chip pair 2p and 2p+1 at position p
-      assign current_valid = (position >= 10'sd0) && (position <= 10'sd127);
-      assign previous_valid = (position >= 10'sd1) && (position <= 10'sd128);
+      // chip pair 2p and 2p+1 at position p. positions in use lie in
+      // [-128, 256], and 256 wraps to -256, outside the span either way.
+      assign current_valid = (position >= 9'sd0) && (position <= 9'sd127);
+      assign previous_valid = (position >= 9'sd1) && (position <= 9'sd128);
       assign walsh = ^(symbol & position[6:1]);
-      assign force_zero = win_last_period_window && (position == 10'sd127);
+      assign force_zero = win_last_period_window && (position == 9'sd127);
       assign mask1 = {^(mask & LC_POLY), mask[41:1]};
       assign mask2 = {^(mask1 & LC_POLY), mask1[41:1]};
       assign lc0 = ^(mask & win_lc);
@@ -451,24 +421,39 @@ module pic_cancel (
       assign window_q = {chip_q1, chip_q0, previous_q};
       assign window_valid = {current_valid, current_valid, previous_valid, previous_valid};
 
+      // code generators hold outside the span on their own clock gate
+      logic clk_chip;
+
+      pic_icg u_icg_chip (
+        .clk         (clk),
+        .enable      (load || (stage_valid[2] && current_valid)),
+        .test_enable (scan_en),
+        .gated_clk   (clk_chip)
+      );
+
       // the long-code mask is stepped instead of the state, so that every
       // respreader shares the window's state at chip 0
-      always_ff @(posedge clk_step) begin
+      always_ff @(posedge clk_chip) begin
         if (load) begin
           mask <= sw_mask[a][s];
           pn_i <= win_pn_i;
           pn_q <= win_pn_q;
-          position <= -10'(lead[s]);
         end else begin
-          if (current_valid) begin
-            mask <= mask2;
-            pn_i <= {pn_i1[13:0], pn_i_bit(pn_i1)};
-            pn_q <= {pn_q1[13:0], pn_q_bit(pn_q1)};
-          end
-          position <= position + 10'sd1;
-          previous_i <= {chip_i1, chip_i0};
-          previous_q <= {chip_q1, chip_q0};
+          mask <= mask2;
+          pn_i <= {pn_i1[13:0], pn_i_bit(pn_i1)};
+          pn_q <= {pn_q1[13:0], pn_q_bit(pn_q1)};
         end
+      end
+
+      // chips and signs taken at a load are never used
+      always_ff @(posedge clk_step) begin
+        if (load) begin
+          position <= 9'(signed'(position_init[s]));
+        end else begin
+          position <= position + 9'sd1;
+        end
+        previous_i <= {chip_i1, chip_i0};
+        previous_q <= {chip_q1, chip_q0};
       end
 
       // sample j of a finger starting at phase ph of its word takes window
@@ -481,43 +466,69 @@ module pic_cancel (
         assign index_q = 2'((3'(j + 3) - {1'b0, phase}) >> 1);
 
         always_ff @(posedge clk_step) begin
-          if (!load) begin
-            signs[4 * j + 0] <= window_valid[index_i] && valid;
-            signs[4 * j + 1] <= window_i[index_i];
-            signs[4 * j + 2] <= window_valid[index_q] && valid;
-            signs[4 * j + 3] <= window_q[index_q];
-          end
+          signs[4 * j + 0] <= window_valid[index_i] && valid;
+          signs[4 * j + 1] <= window_i[index_i];
+          signs[4 * j + 2] <= window_valid[index_q] && valid;
+          signs[4 * j + 3] <= window_q[index_q];
         end
       end
     end
 
     // sums, one per sample and component, rounded to sample units
-    logic [7:0][13:0] total;
-    logic [7:0][13:0] total_reg;
+    logic [7:0][11:0] total;
+    logic [7:0][11:0] total_reg;
     logic [63:0]      result;
     logic [63:0]      write_data;
     logic             clk_total;
     logic             clk_result;
 
     for (genvar j = 0; j < 4; j++) begin : g_sum
-      for (genvar c = 0; c < 2; c++) begin : g_component
-        logic [3:0][14:0] terms;
-        logic [16:0]      sum;
+      logic [3:0][12:0] term_i;
+      logic [3:0][12:0] term_q;
+      logic [3:0]       negate_i;
+      logic [3:0]       negate_q;
+      logic [14:0]      sum_i;
+      logic [14:0]      sum_q;
 
-        for (genvar s = 0; s < 4; s++) begin : g_term
-          assign terms[s] = term(sample_sign[s][4 * j + 0], sample_sign[s][4 * j + 1],
-                                 sample_sign[s][4 * j + 2], sample_sign[s][4 * j + 3],
-                                 1'(c), amp_i[s], amp_q[s], amp_sum[s], amp_diff[s]);
-        end
+      // a term is one of D, S (both chips present) or A_I, A_Q (first or
+      // last sample of a span), swapped between I and Q and conditionally
+      // inverted. the inversions are completed by the carry count below.
+      for (genvar s = 0; s < 4; s++) begin : g_term
+        logic        valid_i;
+        logic        sign_i;
+        logic        valid_q;
+        logic        sign_q;
+        logic        both;
+        logic        single;
+        logic        swap;
+        logic [12:0] first;
+        logic [12:0] second;
 
-        assign sum = {{3{terms[0][13]}}, terms[0][13:0]}
-                   + {{3{terms[1][13]}}, terms[1][13:0]}
-                   + {{3{terms[2][13]}}, terms[2][13:0]}
-                   + {{3{terms[3][13]}}, terms[3][13:0]}
-                   + 17'(terms[0][14]) + 17'(terms[1][14]) + 17'(terms[2][14]) + 17'(terms[3][14])
-                   + 17'd4;
-        assign total[2 * j + c] = 14'(sum >> 3);
+        assign valid_i = sample_sign[s][4 * j + 0];
+        assign sign_i = sample_sign[s][4 * j + 1];
+        assign valid_q = sample_sign[s][4 * j + 2];
+        assign sign_q = sample_sign[s][4 * j + 3];
+        assign both = valid_i && valid_q;
+        assign single = valid_i ^ valid_q;
+        assign swap = both ? (sign_i ^ sign_q) : valid_q;
+        assign negate_i[s] = valid_i ? sign_i : !sign_q;
+        assign negate_q[s] = valid_q ? sign_q : sign_i;
+        assign first = ({13{both}} & amp_diff[s]) | ({13{single}} & 13'(signed'(amp_i[s])));
+        assign second = ({13{both}} & amp_sum[s]) | ({13{single}} & 13'(signed'(amp_q[s])));
+        assign term_i[s] = (swap ? second : first) ^ {13{negate_i[s]}};
+        assign term_q[s] = (swap ? first : second) ^ {13{negate_q[s]}};
       end
+
+      assign sum_i = 15'(signed'(term_i[0])) + 15'(signed'(term_i[1]))
+                   + 15'(signed'(term_i[2])) + 15'(signed'(term_i[3]))
+                   + 15'(negate_i[0]) + 15'(negate_i[1]) + 15'(negate_i[2]) + 15'(negate_i[3])
+                   + 15'd4;
+      assign sum_q = 15'(signed'(term_q[0])) + 15'(signed'(term_q[1]))
+                   + 15'(signed'(term_q[2])) + 15'(signed'(term_q[3]))
+                   + 15'(negate_q[0]) + 15'(negate_q[1]) + 15'(negate_q[2]) + 15'(negate_q[3])
+                   + 15'd4;
+      assign total[2 * j] = 12'(sum_i >> 3);
+      assign total[2 * j + 1] = 12'(sum_q >> 3);
     end
 
     pic_icg u_icg_total (
@@ -535,14 +546,13 @@ module pic_cancel (
     for (genvar j = 0; j < 4; j++) begin : g_write
       for (genvar c = 0; c < 2; c++) begin : g_component
         logic signed [7:0]  sample;
-        logic signed [14:0] difference;
-
-        assign sample = rmw_rd_data[a][16 * j + 8 * c +: 8];
-        assign difference = 15'(sample) - 15'(signed'(total_reg[2 * j + c]));
+        logic signed [11:0] difference;
         logic               overflow;
 
-        assign overflow = (difference[14:7] != {8{difference[14]}});
-        assign result[16 * j + 8 * c +: 8] = overflow ? {difference[14], {7{!difference[14]}}} : difference[7:0];
+        assign sample = rmw_rd_data[a][16 * j + 8 * c +: 8];
+        assign difference = 12'(sample) - signed'(total_reg[2 * j + c]);
+        assign overflow = (difference[11:7] != {5{difference[11]}});
+        assign result[16 * j + 8 * c +: 8] = overflow ? {difference[11], {7{!difference[11]}}} : difference[7:0];
       end
     end
 
@@ -560,7 +570,7 @@ module pic_cancel (
     assign rmw_rd_req[a] = read_valid;
     assign rmw_rd_word[a] = read_word;
     assign rmw_wr_req[a] = stage_valid[5];
-    assign rmw_wr_word[a] = stage_word[5];
+    assign rmw_wr_word[a] = write_word;
     assign rmw_wr_data[a] = write_data;
 
     // control state runs on the free clock, cleared outside R
@@ -572,11 +582,11 @@ module pic_cancel (
         low_reg <= '0;
         low_ready <= 1'b0;
         read_count <= '0;
-        read_end <= '0;
+        start_position <= '0;
         read_valid <= 1'b0;
         read_word <= '0;
         stage_valid <= '0;
-        stage_word <= '0;
+        write_word <= '0;
         dec_asked <= '0;
         dec_got <= '0;
         engine_done[a] <= 1'b0;
@@ -614,7 +624,7 @@ module pic_cancel (
               last_loaded <= sw_last[a];
               first_word <= low_reg;
               read_count <= '0;
-              read_end <= {1'b0, lead_max} + 9'd128;
+              start_position <= position_low;
               if (|sw_fvalid[a]) begin
                 state <= SETTLE;
               end else begin
@@ -640,7 +650,10 @@ module pic_cancel (
         read_valid <= issue;
         read_word <= first_word + 10'(read_count);
         stage_valid <= {stage_valid[4:1], read_valid};
-        stage_word <= {stage_word[4:1], read_word};
+        // words of a sweep follow each other, and a gap always separates sweeps
+        if (stage_valid[4]) begin
+          write_word <= stage_valid[5] ? write_word + 10'd1 : first_word;
+        end
         engine_done[a] <= last_loaded && (state == IDLE) && !pipe_busy;
       end
     end

@@ -150,32 +150,33 @@ module pic_lane (
   end
 
   // add-back steps
-  // steps are clipped to 9 bits, since a larger step saturates the sample
-  // anyway, and entries 4 to 7 serve the first sample, which has no q part
-  logic [3:0]         prepare_count;
+  // a step is kept as e = (x + 3) >> 3 and the bit d = (x mod 8 == 4), so
+  // that +x adds e + d and -x adds ~e + 1, both the round-half-up of x / 8.
+  // e is clipped to 9 bits, since a larger step saturates the sample anyway.
+  // entries are D, S, A_I and A_Q, the last two for the first sample, which
+  // has no q part.
+  logic [2:0]         prepare_count;
   logic               prepare_active;
   logic               prepare_clk;
-  logic [7:0][8:0]    next_step;
+  logic [3:0][9:0]    next_step;
   logic signed [12:0] amp_i;
   logic signed [12:0] amp_q;
   logic               use_i;
   logic               use_q;
-  logic               negate_i;
-  logic               negate_q;
-  logic signed [14:0] term_i;
-  logic signed [14:0] term_q;
-  logic signed [11:0] step_shift;
+  logic               subtract_q;
+  logic signed [13:0] step_value;
+  logic signed [10:0] step_shift;
   logic [8:0]         step_clip;
 
   assign amp_i = decision[18:6];
   assign amp_q = decision[31:19];
-  assign prepare_active = prepare_count != 4'd0;
+  assign prepare_active = prepare_count != 3'd0;
 
   always_ff @(posedge unit_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       prepare_count <= '0;
     end else if (decision_load) begin
-      prepare_count <= 4'd8;
+      prepare_count <= 3'd4;
     end else if (prepare_active) begin
       prepare_count <= prepare_count - 1'b1;
     end
@@ -183,25 +184,21 @@ module pic_lane (
 
   always_comb begin
     case (prepare_count)
-      4'd8: {use_i, negate_i, use_q, negate_q} = 4'b1011;
-      4'd7: {use_i, negate_i, use_q, negate_q} = 4'b1010;
-      4'd6: {use_i, negate_i, use_q, negate_q} = 4'b1111;
-      4'd5: {use_i, negate_i, use_q, negate_q} = 4'b1110;
-      4'd4: {use_i, negate_i, use_q, negate_q} = 4'b1000;
-      4'd3: {use_i, negate_i, use_q, negate_q} = 4'b1100;
-      4'd2: {use_i, negate_i, use_q, negate_q} = 4'b0010;
-      default: {use_i, negate_i, use_q, negate_q} = 4'b0011;
+      3'd4: {use_i, use_q, subtract_q} = 3'b111;
+      3'd3: {use_i, use_q, subtract_q} = 3'b110;
+      3'd2: {use_i, use_q, subtract_q} = 3'b100;
+      default: {use_i, use_q, subtract_q} = 3'b010;
     endcase
   end
 
-  assign term_i = use_i ? (15'(amp_i) ^ {15{negate_i}}) : 15'sd0;
-  assign term_q = use_q ? (15'(amp_q) ^ {15{negate_q}}) : 15'sd0;
-  assign step_shift = 12'((term_i + term_q + 15'(negate_i & use_i) + 15'(negate_q & use_q) + 15'sd4) >>> 3);
+  assign step_value = (use_i ? 14'(amp_i) : 14'sd0) + (use_q ? (14'(amp_q) ^ {14{subtract_q}}) : 14'sd0)
+                    + 14'(subtract_q && use_q);
+  assign step_shift = 11'((step_value + 14'sd3) >>> 3);
 
   always_comb begin
-    if (step_shift > 12'sd255) begin
+    if (step_shift > 11'sd255) begin
       step_clip = 9'h0ff;
-    end else if (step_shift < -12'sd256) begin
+    end else if (step_shift < -11'sd256) begin
       step_clip = 9'h100;
     end else begin
       step_clip = step_shift[8:0];
@@ -216,8 +213,8 @@ module pic_lane (
   );
 
   always_ff @(posedge prepare_clk) begin
-    next_step[7] <= step_clip;
-    for (int k = 0; k < 7; k++) begin
+    next_step[3] <= {step_value[2:0] == 3'd4, step_clip};
+    for (int k = 0; k < 3; k++) begin
       next_step[k] <= next_step[k+1];
     end
   end
@@ -234,7 +231,7 @@ module pic_lane (
       end
       if (next_accept | first_return) begin
         next_ready <= 1'b0;
-      end else if (prepare_count == 4'd1) begin
+      end else if (prepare_count == 3'd1) begin
         next_ready <= 1'b1;
       end
     end
@@ -329,7 +326,7 @@ module pic_lane (
   logic              active_last;
   logic              active_stage2;
   logic [5:0]        active_symbol;
-  logic [7:0][8:0]   active_step;
+  logic [3:0][9:0]   active_step;
 
   pic_icg u_gate_active (
     .clk         (clk),
@@ -454,8 +451,11 @@ module pic_lane (
   assign part_q[0] = sign_q_before ^ walsh_before;
 
   for (genvar k = 0; k < 8; k++) begin : g_add
-    logic [8:0]        step_i;
-    logic [8:0]        step_q;
+    logic              pick_sum;
+    logic [9:0]        step_i;
+    logic [9:0]        step_q;
+    logic              negate_i;
+    logic              negate_q;
     logic signed [9:0] sum_i;
     logic signed [9:0] sum_q;
 
@@ -464,33 +464,25 @@ module pic_lane (
       assign part_q[k] = sign_q[(k-1)/2] ^ walsh_now;
     end
 
+    // i takes D when the two signs agree and S otherwise, q the other one
+    assign pick_sum = part_i[k] ^ part_q[k];
+
     always_comb begin
-      case ({part_i[k], part_q[k]})
-        2'b00: begin
-          step_i = active_step[0];
-          step_q = active_step[1];
-        end
-        2'b01: begin
-          step_i = active_step[1];
-          step_q = active_step[3];
-        end
-        2'b10: begin
-          step_i = active_step[2];
-          step_q = active_step[0];
-        end
-        default: begin
-          step_i = active_step[3];
-          step_q = active_step[2];
-        end
-      endcase
+      step_i = pick_sum ? active_step[1] : active_step[0];
+      step_q = pick_sum ? active_step[0] : active_step[1];
+      negate_i = part_i[k];
+      negate_q = part_q[k];
       if ((k == 0) && (group == 6'd0)) begin
-        step_i = part_i[k] ? active_step[5] : active_step[4];
-        step_q = part_i[k] ? active_step[7] : active_step[6];
+        step_i = active_step[2];
+        step_q = active_step[3];
+        negate_q = part_i[k];
       end
     end
 
-    assign sum_i = 10'(signed'(aligned[k][7:0])) + 10'(signed'(step_i));
-    assign sum_q = 10'(signed'(aligned[k][15:8])) + 10'(signed'(step_q));
+    assign sum_i = 10'(signed'(aligned[k][7:0])) + (10'(signed'(step_i[8:0])) ^ {10{negate_i}})
+                 + 10'(negate_i | step_i[9]);
+    assign sum_q = 10'(signed'(aligned[k][15:8])) + (10'(signed'(step_q[8:0])) ^ {10{negate_q}})
+                 + 10'(negate_q | step_q[9]);
 
     always_comb begin
       if (sum_i > 10'sd127) begin

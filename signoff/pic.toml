@@ -3,9 +3,9 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/flow/pic_synth.v"
-odb = "build/flow/pic_final.odb"
-gds = "build/flow/pic_final.gds"
+synth = "build/flow/1_synth.v"
+odb = "build/flow/9_final.odb"
+gds = "build/flow/9_final.gds"
 
 [[mode]]
 name = "func"
@@ -32,3 +32,8 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement and reuse the RTL's scan ports"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where scan chain 4 enters and leaves the apb_pclk flops"
