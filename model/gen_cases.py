@@ -263,8 +263,9 @@ class Run:
                    len(self.script.lines), ",".join(str(w["k"]) for w in started),
                    correct, total, self.clip_fraction))
         if self.write_back_changes:
-            text += "  records changed by wrap %d, by one saturation %d" % (
-                self.write_back_changes["wrap"], self.write_back_changes["once"])
+            text += "  records changed by wrap %d, by one saturation %d, by sum bit 20 %d" % (
+                self.write_back_changes["wrap"], self.write_back_changes["once"],
+                self.write_back_changes["sum_bit"])
         return text
 
     def true_symbol(self, user, window):
@@ -415,8 +416,10 @@ def run_idle():
     run.set_orders(0, [[], []])
     run.set_orders(1, [[], []])
     setup(run)
-    run.script.read(event(run, 1) + 2000, pm.REG_SEQ, want=1 | (1 << 11) | (run.delay << 16),
-                    mask=0x0FFF09FF, timed=True)
+    # window 1 must have started within a few cycles of its event, not words later
+    for wait in (300, 2000):
+        run.script.read(event(run, 1) + wait, pm.REG_SEQ, want=1 | (1 << 11) | (run.delay << 16),
+                        mask=0x0FFF09FF, timed=True)
     finish(run, event(run, 1))
     return run
 
@@ -445,7 +448,7 @@ def check_config(run, name, values):
 def run_backoff():
     # SCALE 12 keeps the metrics of these strong users below their own saturation, so that a
     # change in the ring reaches the records
-    run = new_run("backoff", 105, 6, 24, 22.0, [(pm.REG_SCALE, 12)], noise=3.0)
+    run = new_run("backoff", 105, 6, 24, 16.0, [(pm.REG_SCALE, 12)], noise=3.0)
 
     # two strong fingers a few half-chips off their paths regenerate wrong amplitudes, so sweeps clip
     for number, shift in [(0, 3), (5, -3)]:
@@ -454,6 +457,11 @@ def run_backoff():
             shift = -shift
         set_finger(run, number, delay=run.delay + offset + shift)
     sort_orders(run)
+
+    # user 3 is about three times stronger on three paths, so that its running sum over the
+    # first three fingers passes 2^20 and bit 20 of the detector's sum reaches its records
+    for path, size in zip(run.users[3].paths, (46.0, 46.0, 46.0, 8.0)):
+        path.gain = size * path.gain / abs(path.gain)
     setup(run)
     script = run.script
     for k, (backoff, phase) in enumerate([(4, "r"), (5, "s2")]):
@@ -463,6 +471,7 @@ def run_backoff():
     finish(run, event(run, 2))
     run.checks.append(lambda r: check_config(r, "backoff", [8, 4, 5]))
     run.checks.append(check_clipping)
+    run.checks.append(check_large_sum)
     return run
 
 
@@ -477,6 +486,21 @@ def check_clipping(run):
         run.write_back_changes[variant] = changed
         if len(records) != len(run.records) or changed == 0:
             raise pm.ModelError("backoff: records do not depend on the write-back saturation (%s)" % variant)
+
+
+def check_large_sum(run):
+    """Fails unless a stage-2 running sum has bit 20 set and the records change without it."""
+    bit = 20
+    partial = max(r.get("s2_partial", 0) for w in run.started() for r in w["outcome"]["symbols"].values())
+    if not partial >> bit & 1:
+        raise pm.ModelError("%s: no running sum with bit %d set (largest %d)" % (run.name, bit, partial))
+    model = pm.PicModel(stuck_bit=bit)
+    lines = [dict(line) for line in run.script.lines]
+    records = model.simulate(SAMPLE0, run.samples, lines, run.control, run.end_cycle)
+    changed = sum(a["word"] != b["word"] for a, b in zip(records, run.records))
+    run.write_back_changes["sum_bit"] = changed
+    if len(records) != len(run.records) or changed == 0:
+        raise pm.ModelError("%s: records do not depend on bit %d of the running sum" % (run.name, bit))
 
 
 def run_apb():
@@ -496,7 +520,7 @@ def run_apb():
     # read-back, field widths and refused values
     for address, data, back in [(pm.REG_CTRL, 0xFFFFFFFE, 0), (pm.REG_IRQ_EN, every, 0x3F),
                                 (pm.REG_IRQ_EN, 0, 0), (pm.REG_BACKOFF, 5, 5), (pm.REG_STAGES, 1, 1),
-                                (pm.REG_DELAY, every, 0xFFF), (pm.REG_DELAY, 0xFFFFF063, 0x063),
+                                (pm.REG_DELAY, every, 0xFFF), (pm.REG_DELAY, 0xFFFFF093, 0x093),
                                 (pm.REG_SCALE, every, 0x1F), (pm.REG_ORDER_SEL, every, 1),
                                 (pm.REG_LC_LO, every, every), (pm.REG_LC_HI, every, 0x800003FF),
                                 (pm.REG_BRIDGE, 2, 2), (pm.REG_BRIDGE, 3, 2), (pm.REG_BRIDGE, 0, 0)]:
@@ -515,6 +539,15 @@ def run_apb():
         script.read(0, address, error=1)
         script.write(0, address, 0, error=1)
 
+    # Entries 0 and 8 get known contents first, since the SRAM starts undefined. The commit also
+    # makes the written D active, which has bit 7 set.
+    known = {0: 0x5A5A5A5AA5A5A5A5, 8: 0x3C3C3C3CC3C3C3C3}
+    for n, value in known.items():
+        script.write(0, table_lo(n), value & every)
+        script.write(0, table_hi(n), value >> 32)
+    run.commit_and_wait(0)
+    script.read(0, pm.REG_SEQ, want=0x093 << 16, mask=0x0FFF0000)
+
     # staging: the last low word wins; queue full at the ninth high word
     script.write(0, table_lo(3), 0xDEADBEEF)
     for n in range(8):
@@ -522,11 +555,12 @@ def run_apb():
         script.write(0, table_hi(n), run.table[n] >> 32)
     script.write(0, table_lo(8), run.table[8] & every)
     script.write(0, table_hi(8), run.table[8] >> 32, error=1)
-    script.read(0, table_lo(0), want=0)
+    script.read(0, table_lo(0), want=known[0] & every)
     run.commit_and_wait(0)
     for n in (0, 3, 7, 8):
-        script.read(0, table_lo(n), want=run.table[n] & every if n < 8 else 0)
-        script.read(0, table_hi(n), want=run.table[n] >> 32 if n < 8 else 0)
+        value = known[8] if n == 8 else run.table[n]
+        script.read(0, table_lo(n), want=value & every)
+        script.read(0, table_hi(n), want=value >> 32)
     script.read(0, pm.REG_STATUS, want=pm.ST_COMMIT_DONE)
     script.write(0, pm.REG_STATUS, every)
     script.read(0, pm.REG_STATUS, want=0)
@@ -540,19 +574,30 @@ def run_apb():
         raise pm.ModelError("apb: prologue too long for the roll")
     run.configure(run.cycle_of(run.roll_line) + 1000, run.registers, en_cycle=event(run, 0) - 3000)
 
-    # writes refused while a commit is pending
+    # while a commit is pending, every shadowed register, the table and COMMIT refuse writes
     e0, e1 = event(run, 0), event(run, 1)
     script.write(e0 + 400, pm.REG_SCALE, 4, timed=True)
     script.write(script.free(), pm.REG_IRQ_EN, pm.ST_COMMIT_DONE, timed=True)
     script.write(script.free(), pm.REG_COMMIT, 1, timed=True)
-    script.write(script.free(), pm.REG_BACKOFF, 6, error=1, timed=True)
+    for address, value in [(pm.REG_BACKOFF, 6), (pm.REG_STAGES, 1), (pm.REG_DELAY, 0x123),
+                           (pm.REG_SCALE, 9), (pm.REG_ORDER_SEL, 0)]:
+        script.write(script.free(), address, value, error=1, timed=True)
     script.write(script.free(), table_lo(40), 0, error=1, timed=True)
     script.write(script.free(), table_hi(40), 0, error=1, timed=True)
     script.write(script.free(), pm.REG_COMMIT, 1, error=1, timed=True)
     script.read(script.free(), pm.REG_COMMIT, want=1, timed=True)
-    script.read(script.free(), pm.REG_SCALE, want=4, timed=True)
+
+    # and the other writable registers accept them; the new long code is armed but never applied,
+    # because no roll follows
+    later = run.lc_state(1)
     script.write(script.free(), pm.REG_CTRL, 1, timed=True)
+    script.write(script.free(), pm.REG_IRQ_EN, pm.ST_COMMIT_DONE, timed=True)
+    script.write(script.free(), pm.REG_LC_LO, later & every, timed=True)
+    script.write(script.free(), pm.REG_LC_HI, later >> 32, timed=True)
     script.poll(0, pm.REG_COMMIT, 0, 1)
+    for address, value in [(pm.REG_BACKOFF, 8), (pm.REG_STAGES, 2), (pm.REG_DELAY, run.delay),
+                           (pm.REG_SCALE, 4), (pm.REG_ORDER_SEL, 1), (pm.REG_LC_LO, later & every)]:
+        script.read(0, address, want=value)
 
     # status, interrupt and RW1C after window 0
     t = e0 + 9000
@@ -562,7 +607,7 @@ def run_apb():
     script.read(script.free(), pm.REG_STATUS, want=pm.ST_LC_APPLIED, timed=True)
     script.irq(script.free(), 0)
     script.write(script.free(), pm.REG_STATUS, every, timed=True)
-    script.read(script.free(), pm.REG_LC_HI, want=run.lc_state(0) >> 32, timed=True)
+    script.read(script.free(), pm.REG_LC_HI, want=(1 << 31) | (later >> 32), timed=True)
     script.read(script.free(), pm.REG_SEQ, want=0 | (1 << 11) | (run.delay << 16), mask=0x0FFF09FF,
                 timed=True)
 
@@ -592,7 +637,11 @@ def run_apb():
 
 
 def run_core_reset():
-    run = new_run("core_reset", 107, 10, 12, 3.0, [(pm.REG_SCALE, 6)])
+    # offsets up to 499 keep every finger in range of D = 12 and of its reset value 0
+    run = new_run("core_reset", 107, 10, 12, 3.0, [(pm.REG_SCALE, 6)], spread=499)
+    # The last roll is the first sample after a core reset, so no long code can be armed for it.
+    # The stream has none, and the block's state after reset (0) matches it.
+    run.longcode = st.LongCode(0)
     setup(run)
     script = run.script
     every = 0xFFFFFFFF
@@ -604,8 +653,9 @@ def run_core_reset():
     script.write(script.free(), table_hi(2), changed >> 32, timed=True)
     script.write(script.free(), pm.REG_BACKOFF, 6, timed=True)
 
-    # core reset in S1 of window 0
-    low = e0 + 600
+    # core reset in S1 of window 0, once the ring holds words beyond the first target of the
+    # next epoch, which must not count as written after the reset
+    low = e0 + 1200
     high = low + 400
     run.control += [(low, 0, 0), (high, 0, 1)]
     script.read(low + 160, pm.REG_CTRL, error=1, timed=True)
@@ -622,6 +672,10 @@ def run_core_reset():
     script.write(0, pm.REG_BRIDGE, 1)
     script.read(0, pm.REG_BRIDGE, want=0)
 
+    # one stage applied here, so that the last window can only run two stages from the reset value
+    script.write(0, pm.REG_STAGES, 1)
+    run.commit_and_wait(0)
+
     # a second reset with only a lone low word staged
     script.write(0, table_lo(5), changed & every)
     low = script.free() + 300
@@ -633,19 +687,34 @@ def run_core_reset():
     script.write(0, pm.REG_BRIDGE, 1)
     script.read(0, pm.REG_BRIDGE, want=0)
 
-    # the stream restarts its PN epoch soon after; configure again before that roll
-    roll = run.line_after(high + 4000)
+    # A third reset with exactly two entries queued and nothing else. rst_n rises three cycles
+    # before a roll sample, which is then the first sample the core takes and makes PN known.
+    for number in (2, 5):
+        script.write(0, table_lo(number), changed & every)
+        script.write(0, table_hi(number), changed >> 32)
+    low = script.free() + 300
+    roll = run.line_after(low + 200 + pm.RELEASE_EDGES)
+    high = run.cycle_of(roll) - pm.RELEASE_EDGES
     run.epochs.append((roll, 0))
-    for address, value in run.registers:
-        script.write(0, address, value)
-    run.commit_and_wait(0)
-    run.arm_long_code(max(script.free(), run.cycle_of(roll) - 1500), run.lc_state(0))
-    r0 = event(run, 0, roll=roll)
+    run.control += [(low, 0, 0), (high, 0, 1)]
+    script.read(high, pm.REG_BRIDGE, want=1, timed=True)
+    script.poll(0, pm.REG_ID, pm.ID_VALUE, every)
+    script.read(high + 400, pm.REG_SEQ, want=1 << 11, mask=0x800)
+    for number in (2, 5):
+        script.read(0, table_hi(number), want=run.table[number] >> 32)
+    script.write(0, pm.REG_BRIDGE, 1)
+    script.read(0, pm.REG_BRIDGE, want=0)
+
+    # Nothing is committed after the reset, so window 0 of the new epoch runs on the kept table
+    # and on the reset value of every shadowed register.
+    r0 = event(run, 0, roll=roll, delay=0)
     script.write(r0 - 3000, pm.REG_CTRL, 1, timed=True)
-    script.read(r0 + 10000, pm.REG_SEQ, want=(1 << 11) | (run.delay << 16), mask=0x0FFF09FF, timed=True)
+    script.read(r0 + 10000, pm.REG_SEQ, want=1 << 11, mask=0x0FFF09FF, timed=True)
     finish(run, r0)
     run.checks.append(lambda r: check_started(r, [0, 0]))
     run.checks.append(lambda r: check_lost(r, 10))
+    run.checks.append(lambda r: check_config(r, "stages", [2, 2]))
+    run.checks.append(lambda r: check_config(r, "scale", [6, 0]))
     return run
 
 
@@ -671,6 +740,9 @@ def run_apb_reset():
     setup(run)
     script = run.script
     e0, e1 = event(run, 0), event(run, 1)
+
+    # records meet soft_ready patterns that never hold one back long enough to fill the queue
+    run.control += [(e0 + 200, 2, 0x00030001), (e1 - 2000, 2, 0x00070003)]
 
     script.write(script.free(), pm.REG_IRQ_EN, pm.ST_DROPPED, timed=True)
     script.write(script.free(), pm.REG_BRIDGE, 2, timed=True)
@@ -698,21 +770,37 @@ def run_apb_reset():
 
 def run_backpressure():
     run = new_run("backpressure", 109, 20, 24, 3.0, [(pm.REG_SCALE, 6)])
+    # window 0 runs users 0 to 5 alone, and the other 14 users are enabled after it
+    later = range(24, 80)
+    for number in later:
+        set_finger(run, number, enable=0)
     setup(run)
     script = run.script
     e0, e1 = event(run, 0), event(run, 1)
-    s2 = e1 + 2 * detect_cycles(run) - 2000
-    run.control += [(e0 + 200, 2, 0x00010000), (e0 + 20000, 2, 0x00400001), (s2, 2, 0x00030001),
-                    (s2 + 1500, 2, 0x00070003)]
+
+    # A stall over window 0's six records leaves one on soft_data and five in queue slots 0 to 4.
+    # The stall over window 1 then fills the queue from slot 5 round to slot 4, so that every slot
+    # holds a record while later records are dropped. 12 of its 20 records are dropped.
+    run.control += [(e0 + 200, 2, 0x00010000), (e0 + 8000, 2, 0x00030001), (e1 + 200, 2, 0x00010000),
+                    (e1 + 16000, 2, 0x00400001)]
     run.expect_drops = 12
+    run.write_entries(e0 + 9000, [(number, set_finger(run, number, enable=1)) for number in later],
+                      timed_first=True)
     script.write(script.free(), pm.REG_IRQ_EN, pm.ST_DROPPED, timed=True)
-    script.irq(e0 + 22000, 1)
+    script.irq(e1 + 17000, 1)
     script.read(script.free(), pm.REG_COUNT, want=12 << 16, timed=True)
     script.read(script.free(), pm.REG_STATUS, want=pm.ST_DROPPED, mask=pm.ST_DROPPED, timed=True)
     script.write(script.free(), pm.REG_STATUS, pm.ST_DROPPED, timed=True)
     script.irq(script.free(), 0)
     finish(run, e1)
+    run.checks.append(check_backpressure_counts)
     return run
+
+
+def check_backpressure_counts(run):
+    counts = [len(w["outcome"]["records"]) for w in run.started()]
+    if counts != [6, 20]:
+        raise pm.ModelError("backpressure: %s records per window, intended 6 and 20" % counts)
 
 
 def run_pnroll():

@@ -22,6 +22,7 @@ ORDER_BASE = 160
 TABLE_ENTRIES = 200
 QUEUE_DEPTH = 8
 RESULT_DEPTH = 8
+RELEASE_EDGES = 3
 LC_MASK42 = (1 << 42) - 1
 LC_POLY = 0x0A8E6F04EF
 ID_VALUE = 0x50494331
@@ -275,7 +276,15 @@ class Ring:
         return index, self.i[antenna, index].copy(), self.q[antenna, index].copy()
 
 
-def run_window(ring, context, k, lc_state, cfg, write_back="sweep"):
+def accumulate(user_sum, energies, stuck_bit=None):
+    """Noncoherent sum of a user's fingers. stuck_bit clears one bit of the running sum between
+    fingers (wrong on purpose), for the generator to show that a run needs sums that large."""
+    if stuck_bit is not None and user_sum is not None:
+        user_sum = user_sum & ~np.int64(1 << stuck_bit)
+    return energies if user_sum is None else user_sum + energies
+
+
+def run_window(ring, context, k, lc_state, cfg, write_back="sweep", stuck_bit=None):
     """S1, R and S2 of window k. Changes the ring in place and returns the outcome."""
     lc_window = lc_states(lc_state, SYMBOL_CHIPS)
     fingers = []
@@ -301,14 +310,14 @@ def run_window(ring, context, k, lc_state, cfg, write_back="sweep"):
     decisions = {}
     stage_results = {}
     for user in sorted(by_user):
-        user_sum = np.zeros(WALSH_CHIPS, dtype=np.int64)
+        user_sum = None
         bins = []
         for finger in by_user[user]:
             _, s_i, s_q = ring.span(finger["antenna"], finger["start"], SYMBOL_SAMPLES)
             y_i, y_q = despread(s_i, s_q, finger["code_i"], finger["code_q"])
             bin_i, bin_q = fht(y_i), fht(y_q)
             bins.append((bin_i, bin_q))
-            user_sum += energy(bin_i, bin_q)
+            user_sum = accumulate(user_sum, energy(bin_i, bin_q), stuck_bit)
         symbol, metrics = decide(user_sum, cfg["scale"])
         stage_results[user] = {"s1_symbol": symbol, "s1_sum": user_sum, "s1_bins": bins,
                                "s1_metrics": metrics}
@@ -347,7 +356,8 @@ def run_window(ring, context, k, lc_state, cfg, write_back="sweep"):
             clipped += clipped_i + clipped_q
 
         for user in sorted(by_user):
-            user_sum = np.zeros(WALSH_CHIPS, dtype=np.int64)
+            user_sum = None
+            partial = 0
             for finger in by_user[user]:
                 _, s_i, s_q = ring.span(finger["antenna"], finger["start"], SYMBOL_SAMPLES)
                 symbol, amp_i, amp_q = decisions[finger["number"]]
@@ -355,9 +365,12 @@ def run_window(ring, context, k, lc_state, cfg, write_back="sweep"):
                 s_i = sat8(s_i + regen_step(c_i[:SYMBOL_SAMPLES]))
                 s_q = sat8(s_q + regen_step(c_q[:SYMBOL_SAMPLES]))
                 y_i, y_q = despread(s_i, s_q, finger["code_i"], finger["code_q"])
-                user_sum += energy(fht(y_i), fht(y_q))
+                if user_sum is not None:
+                    partial = max(partial, int(user_sum.max()))
+                user_sum = accumulate(user_sum, energy(fht(y_i), fht(y_q)), stuck_bit)
             symbol, metrics = decide(user_sum, cfg["scale"])
-            stage_results[user].update(s2_symbol=symbol, s2_sum=user_sum, s2_metrics=metrics)
+            stage_results[user].update(s2_symbol=symbol, s2_sum=user_sum, s2_metrics=metrics,
+                                       s2_partial=partial)
             records.append((user, make_record(metrics, k, user, True)))
 
     return {
@@ -425,14 +438,16 @@ class Interval:
 class PicModel:
     """Port-level model. Call simulate() once with the whole stimulus."""
 
-    def __init__(self, write_back="sweep"):
+    def __init__(self, write_back="sweep", stuck_bit=None):
         self.write_back = write_back
+        self.stuck_bit = stuck_bit
         self.context = [0] * 256
         self.ring = Ring()
         self.bridge_lost = 0
         self.bridge_lost_irq = 0
         self.core_reset_state()
         self.core_in_reset = True
+        self.sample_from = 0
         self.boundaries = []
         self.accesses = []
         self.windows = []
@@ -479,7 +494,7 @@ class PicModel:
     # ingest
 
     def ingest(self, time, word):
-        if self.core_in_reset:
+        if self.core_in_reset or time < self.sample_from:
             return
         roll = (word >> 32) & 1
         if roll:
@@ -569,7 +584,8 @@ class PicModel:
             raise ModelError("event k=%d at %d may come before the previous window ends (%d)"
                              % (k, time, self.last_end_high))
         cfg = dict(self.active)
-        outcome = run_window(self.ring, self.context, k, lc_window, cfg, self.write_back)
+        outcome = run_window(self.ring, self.context, k, lc_window, cfg, self.write_back,
+                             self.stuck_bit)
         if outcome["range_error"]:
             self.status |= ST_RANGE
         self.last_k = k
@@ -583,6 +599,7 @@ class PicModel:
         self.window = window
         self.last_end_high = end_high
         self.boundary(end_low, end_high + 150, "window_end", "k=%d" % k)
+        window["boundary"] = self.boundaries[-1]
         self.push(time + total, 1, self.window_end, window)
 
         target = self.target(k)
@@ -683,14 +700,18 @@ class PicModel:
             else:
                 raise ModelError("core reset at %d may meet record k=%d user %d"
                                  % (time, record["k"], record["user"]))
+        if self.window is not None:
+            self.boundaries.remove(self.window["boundary"])
         self.core_reset_state()
         self.core_in_reset = True
         if lost:
             self.bridge_lost = 1
 
     def core_release(self, time):
+        """The first sample taken is the one presented at the fourth clk edge after rst_n rises."""
         self.boundary(time - 10, time + 150, "core_release")
         self.core_in_reset = False
+        self.sample_from = time + RELEASE_EDGES
 
     # APB register file
 
