@@ -22,3 +22,7 @@ signoff: flow-final
 .PHONY: check
 check:
 	bash scripts/ci_check.sh
+
+include flow/backend.mk
+-include flow/views.mk
+-include scripts/checks.mk

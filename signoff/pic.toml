@@ -4,8 +4,8 @@ patience = 4
 
 [files]
 synth = "build/flow/1_synth.v"
-odb = "build/flow/9_final.odb"
-gds = "build/flow/9_final.gds"
+odb = "build/flow/pic_final.odb"
+gds = "build/flow/pic_final.gds"
 
 [[mode]]
 name = "func"

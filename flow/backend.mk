@@ -1,0 +1,1 @@
+# clock tree, routing, fill, final views and ECO (stages after legal placement)

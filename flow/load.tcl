@@ -1,0 +1,203 @@
+set build $::env(FLOW_BUILD)
+set platform $::env(PLATFORM_DIR)
+set_thread_count $::env(NUM_THREADS)
+
+proc read_libraries {} {
+  global platform
+  read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+  foreach macro $::env(SRAM_MACROS) {
+    read_liberty $::env(SRAM_DIR)/lib/${macro}_slow_1p08V_125C.lib
+  }
+}
+
+proc read_checkpoint {name} {
+  global build
+  read_libraries
+  read_db $build/$name.odb
+}
+
+# Any object query in the constraints that finds nothing stops the flow, because a misspelt
+# port would otherwise drop a budget with only a warning.
+proc read_constraints {sdc} {
+  set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+  foreach query $queries {
+    rename ::$query ::unchecked_$query
+    proc ::$query {args} [string map [list QUERY $query] {
+      set flags [lrange $args 0 end-1]
+      if {"-quiet" ni $flags && "-of_objects" ni $flags} {
+        foreach pattern [lindex $args end] {
+          if {![llength [::unchecked_QUERY {*}$flags -quiet $pattern]]} {
+            error "constraint query 'QUERY $pattern' matches nothing"
+          }
+        }
+      }
+      return [::unchecked_QUERY {*}$args]
+    }]
+  }
+  set failed [catch {read_sdc $sdc} message]
+  foreach query $queries {
+    rename ::$query {}
+    rename ::unchecked_$query ::$query
+  }
+  if {$failed} {
+    error $message
+  }
+}
+
+proc write_checkpoint {name} {
+  global build
+  write_db $build/$name.odb.tmp
+  file rename -force $build/$name.odb.tmp $build/$name.odb
+}
+
+proc macros {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+# a macro is found by its wrapper's instance name, whatever the hierarchy above it
+proc find_macro {wrapper} {
+  set found {}
+  foreach inst [macros] {
+    if {[regexp "(^|\[./\])${wrapper}\[./\]u_sram$" [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "expected one macro in $wrapper, found [llength $found]"
+  }
+  return [lindex $found 0]
+}
+
+proc core_box {} {
+  return [[ord::get_db_block] getCoreArea]
+}
+
+proc um {dbu} {
+  return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+# Pin regions follow the macro rows. The samples sit in the north gap east of u_ring0_odd, the
+# soft stream in the south gap east of u_fingers, and all other ports on the west edge between
+# the rows.
+proc constrain_pins {} {
+  set core [core_box]
+  set halo $::env(MACRO_HALO_UM)
+  set north_west [expr {[um [[[find_macro u_ring0_odd] getBBox] xMax]] + $halo}]
+  set north_east [expr {[um [[[find_macro u_context] getBBox] xMin]] - $halo}]
+  set south_west [expr {[um [[[find_macro u_fingers] getBBox] xMax]] + $halo}]
+  set south_east [expr {[um [$core xMax]] - $halo}]
+  set west_low 0
+  set west_high [um [$core yMax]]
+  foreach inst [macros] {
+    set box [$inst getBBox]
+    if {[$box yMin] == [$core yMin]} {
+      set west_low [expr {max($west_low, [um [$box yMax]] + $halo)}]
+    } else {
+      set west_high [expr {min($west_high, [um [$box yMin]] - $halo)}]
+    }
+  }
+
+  set north [get_ports {smp_valid smp_data[*] smp_pnroll}]
+  set south [get_ports {soft_valid soft_data[*] soft_ready}]
+  set west {}
+  foreach port [get_ports *] {
+    if {$port ni $north && $port ni $south} {
+      lappend west $port
+    }
+  }
+  set_io_pin_constraint -pin_names $north -region top:$north_west-$north_east
+  set_io_pin_constraint -pin_names $south -region bottom:$south_west-$south_east
+  set_io_pin_constraint -pin_names $west -region left:$west_low-$west_high
+}
+
+proc set_parasitic_estimates {} {
+  global platform
+  source $platform/setRC.tcl
+  set_routing_layers -signal Metal1-Metal5
+}
+
+# Any timing setup problem (unconstrained endpoint, unclocked register, port without a delay,
+# loop) stops the flow.
+proc check_constrained {} {
+  set problems [sta::check_timing_cmd 1 1 1 1 1 1 1]
+  foreach problem $problems {
+    puts [lindex $problem 0]
+    foreach object [lrange $problem 1 20] {
+      puts "  $object"
+    }
+  }
+  if {[llength $problems]} {
+    error "timing setup has [llength $problems] kinds of problem"
+  }
+}
+
+# before legalization the cells are not on their rails yet, so only fixed instances count
+proc check_supplies {{scope legal}} {
+  global_connect
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        error "supply pin [$inst getName]/[[$iterm getMTerm] getName] is on no net"
+      }
+    }
+  }
+  foreach net {VDD VSS} {
+    if {$scope eq "fixed"} {
+      check_power_grid -net $net -floorplanning
+    } else {
+      check_power_grid -net $net
+    }
+  }
+}
+
+# Every macro lies inside the core on the manufacturing grid, overlaps no other, is fixed, and
+# sits flush with the long edge of its row in the row's orientation.
+proc check_macros {} {
+  set core [core_box]
+  set grid [[ord::get_db_tech] getManufacturingGrid]
+  set rows {
+    u_ring0_even {R0 north} u_ring0_odd {R0 north} u_context {R0 north}
+    u_ring1_even {MX south} u_ring1_odd {MX south} u_decisions {MX south} u_fingers {MX south}
+  }
+  if {[llength [macros]] != [dict size $rows]} {
+    error "expected [dict size $rows] macros, found [llength [macros]]"
+  }
+  set placed {}
+  dict for {name row} $rows {
+    set inst [find_macro $name]
+    lassign $row orientation edge
+    set box [$inst getBBox]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      error "macro $name is not fixed"
+    }
+    if {[$inst getOrient] ne $orientation} {
+      error "macro $name is [$inst getOrient], expected $orientation"
+    }
+    if {($edge eq "north" && [$box yMax] != [$core yMax]) || ($edge eq "south" && [$box yMin] != [$core yMin])} {
+      error "macro $name is not flush with the $edge core edge"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      error "macro $name lies outside the core"
+    }
+    if {[$box xMin] % $grid || [$box yMin] % $grid} {
+      error "macro $name is off the manufacturing grid"
+    }
+    foreach other $placed {
+      set other_box [$other getBBox]
+      if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+        error "macros $name and [$other getName] overlap"
+      }
+    }
+    lappend placed $inst
+  }
+}
+
+proc json_string {text} {
+  return "\"[string map {\\ \\\\ \" \\\"} $text]\""
+}
