@@ -18,6 +18,14 @@ include flow/flow.mk
 signoff: flow-final
 	$(SIGNOFF) run signoff/pic.toml
 
+# DR-6: every SRAM input from a flop without asynchronous reset, or a tie
+.PHONY: check-sram-pins check-sram-pins-bad
+check-sram-pins: $(FLOW_BUILD)/1_synth.v
+	python3 scripts/check_sram_pins.py $(FLOW_BUILD)/1_synth.v
+
+check-sram-pins-bad:
+	! python3 scripts/check_sram_pins.py tests/cases/sram_pins_bad/netlist.v
+
 # the README's test command
 .PHONY: check
 check:

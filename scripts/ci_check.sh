@@ -35,6 +35,8 @@ step model-test make model-test
 step floorplan-check-rejects-bad-input make check-floorplan-bad
 step flow-through-placement make place NUM_THREADS=8
 step floorplan-check make check-floorplan
+step sram-pin-check-rejects-bad-input make check-sram-pins-bad
+step sram-pin-check make check-sram-pins
 step early signoff run signoff/pic.toml --early build/flow/7_placed.odb --out "$out/early"
 
 echo "== function"
