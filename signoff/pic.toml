@@ -37,3 +37,4 @@ reason = "scan chains are stitched after placement and reuse the RTL's scan port
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where scan chain 4 enters and leaves the apb_pclk flops"
+
