@@ -515,6 +515,10 @@ Where requests meet
    * - CTRL.EN cleared while a window runs
      - The window completes with its slot. No window starts until EN is 1 again.
        A pending commit is still served.
+   * - A core reset during a commit slot
+     - The slot stops between two entries (section Core reset). The commit was
+       still pending, so BRIDGE.LOST is set. A reset that begins so late that
+       the slot has finished leaves every entry new.
 
 Resets
 ======
@@ -531,8 +535,10 @@ The reset takes effect in two steps inside the block. Three ``clk`` edges after
 ``rst_n`` falls every SRAM write is blocked and ``soft_valid`` falls on the next
 edge, and sixteen cycles later the core is cleared. A record presented at that
 moment is withdrawn without a transfer. A commit slot in progress stops between
-two entries, so every entry in the SRAM is either old or new, never partly
-written.
+two entries. The entries written are the first ones in queue order, the others
+keep their old contents, and no other entry changes, so every entry in the SRAM
+is wholly old or wholly new. Where the slot stops depends on when ``rst_n``
+falls, within the synchronizer's uncertainty.
 ``rst_n`` must stay low for at least 24 ``clk`` cycles with ``clk`` running.
 
 While the core is in reset the ports behave as follows:

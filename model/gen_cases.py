@@ -16,9 +16,12 @@ END_MARGIN = 800
 ACCESS = 80
 POLL = 400
 WINDOW_PERIOD = pm.SYMBOL_SAMPLES * pm.SAMPLE_PERIOD
+# clk cycles from the start of the COMMIT write to rst_n falling in core_reset's last reset,
+# placed so that the design's slot has written some of the queued entries and not others
+SLOT_RESET_DELAY = 14
 
-OP_READ, OP_WRITE, OP_POLL, OP_IRQ = 0, 1, 2, 3
-F_ERROR, F_NOCHECK, F_ABORT, F_TIMED = 1, 2, 4, 8
+OP_READ, OP_WRITE, OP_POLL, OP_IRQ, OP_EITHER = 0, 1, 2, 3, 4
+F_ERROR, F_NOCHECK, F_ABORT, F_TIMED, F_SAME, F_FIRST_IF_ANY = 1, 2, 4, 8, 16, 32
 
 
 class Script:
@@ -51,6 +54,12 @@ class Script:
 
     def poll(self, cycle, address, value, mask):
         return self.add(cycle, OP_POLL, address, value, mask, 0)
+
+    def either(self, cycle, address, first, second, flags=0):
+        """A read that may return either of two values. F_SAME ties its choice to the line
+        before, F_FIRST_IF_ANY allows the second value only if no earlier such read took its first."""
+        return self.add(cycle, OP_EITHER, address, first, second & 0xFFFFFFFF, flags,
+                        want=("either", first & 0xFFFFFFFF, second & 0xFFFFFFFF))
 
     def irq(self, cycle, level):
         return self.add(cycle, OP_IRQ, 0, 0, 1, F_TIMED, want=("data", level, 0))
@@ -192,7 +201,12 @@ class Run:
             want = line.get("want")
             if want is None:
                 continue
-            if want[0] == "error":
+            if want[0] == "either":
+                if line["expect_error"] or line["expect_data"] not in want[1:]:
+                    raise pm.ModelError("%s: line %d (addr %03x) reads %08x, neither %08x nor %08x"
+                                        % (self.name, number, line["addr"], line["expect_data"],
+                                           want[1], want[2]))
+            elif want[0] == "error":
                 if line["expect_error"] != want[1]:
                     raise pm.ModelError("%s: line %d (addr %03x) pslverr %d, intended %d"
                                         % (self.name, number, line["addr"], line["expect_error"], want[1]))
@@ -710,12 +724,48 @@ def run_core_reset():
     r0 = event(run, 0, roll=roll, delay=0)
     script.write(r0 - 3000, pm.REG_CTRL, 1, timed=True)
     script.read(r0 + 10000, pm.REG_SEQ, want=1 << 11, mask=0x0FFF09FF, timed=True)
+    reset_in_slot(run)
     finish(run, r0)
     run.checks.append(lambda r: check_started(r, [0, 0]))
     run.checks.append(lambda r: check_lost(r, 10))
     run.checks.append(lambda r: check_config(r, "stages", [2, 2]))
     run.checks.append(lambda r: check_config(r, "scale", [6, 0]))
     return run
+
+
+def reset_in_slot(run):
+    """Core reset while a commit slot writes eight queued entries. How many reach the SRAM
+    before the write block is a detail of the design's timing, so either outcome is accepted."""
+    script = run.script
+    every = 0xFFFFFFFF
+    queued = [1, 37, 38, 64, 101, 159, 160, 199]
+    neighbours = sorted(({0} | {n + d for n in queued for d in (-1, 1)}) - set(queued))
+    neighbours = [n for n in neighbours if n < pm.TABLE_ENTRIES]
+    script.write(script.free(), pm.REG_CTRL, 0, timed=True)
+    for number in queued:
+        new = run.table[number] ^ ((1 << 64) - 1)
+        script.write(0, table_lo(number), new & every)
+        script.write(0, table_hi(number), new >> 32)
+
+    # The commit write itself is left unchecked, because the reset follows it within the
+    # crossing's delay. The gap ahead of it keeps the reset clear of the last table write.
+    commit = script.free() + 30
+    script.add(commit, OP_WRITE, pm.REG_COMMIT, 1, 0, F_NOCHECK | F_TIMED)
+    low = commit + SLOT_RESET_DELAY
+    high = low + 300
+    run.control += [(low, 0, 0), (high, 0, 1)]
+    script.read(high, pm.REG_BRIDGE, want=0, mask=2, timed=True)
+    script.poll(0, pm.REG_ID, pm.ID_VALUE, every)
+    for number in queued:
+        old = run.table[number]
+        new = old ^ ((1 << 64) - 1)
+        script.either(0, table_lo(number), old & every, new & every)
+        script.either(0, table_hi(number), old >> 32, new >> 32, F_SAME)
+    for number in neighbours:
+        script.read(0, table_lo(number), want=run.table[number] & every)
+        script.read(0, table_hi(number), want=run.table[number] >> 32)
+    script.either(0, pm.REG_BRIDGE, 1, 0, F_FIRST_IF_ANY)
+    script.read(0, pm.REG_COMMIT, want=0)
 
 
 def set_finger_copy(run, number, enable):

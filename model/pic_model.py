@@ -901,7 +901,7 @@ class PicModel:
                     low = max(low, b.high + 1)
         else:
             high = start_high + 80
-            if op == 0:
+            if op in (0, 4):
                 data, error = self.read(line["addr"])
                 line["expect_data"], line["expect_error"] = data, error
             elif op == 1:
@@ -956,7 +956,7 @@ def access_sensitivity(line):
     core = {"core_reset", "core_release"}
     if address in (REG_ID, REG_IRQ_EN, REG_LC_LO):
         return core
-    if line["op"] == 0:
+    if line["op"] in (0, 4):
         if address >= TABLE_BASE or address in SHADOW_ADDR:
             return core | {"window_end", "slot"}
         if address == REG_COMMIT:

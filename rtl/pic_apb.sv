@@ -696,7 +696,7 @@ module pic_apb (
       lc_arm <= write_lc_hi;
       block_seen <= core_block;
       if (!block_seen) begin
-        core_dirty <= (queue_count != 4'd0) | shadow_dirty | staging_valid;
+        core_dirty <= (queue_count != 4'd0) | shadow_dirty | staging_valid | commit_pending;
       end
     end
   end
