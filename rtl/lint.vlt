@@ -20,3 +20,12 @@ lint_off -rule SYNCASYNCNET -file "*/pic_top.sv" -match "*core_rst_n*"
 
 // elaboration guard for LANES, read by nothing
 lint_off -rule UNUSEDSIGNAL -file "*/pic_top.sv" -match "*lanes_guard*"
+
+// the transform tags fingers at chip 0 and needs no last-chip flag
+lint_off -rule UNUSEDSIGNAL -file "*/pic_fht.sv" -match "*wc_last*"
+
+// the detector uses only the finger's position within its user
+lint_off -rule UNUSEDSIGNAL -file "*/pic_detect.sv" -match "*bin_finger*"
+
+// the finger store is 48 bits wide and holds 36
+lint_off -rule UNUSEDSIGNAL -file "*/pic_detect.sv" -match "*store_rdata*"

@@ -494,7 +494,10 @@ module pic_apb (
   logic [71:0] queue_slot [8];
   logic        dequeue;
 
-  for (genvar i = 0; i < 8; i++) begin : g_queue
+  // the loop index is declared ahead of the loop because Icarus rejects it as an
+  // unpacked-array index otherwise
+  genvar i;
+  for (i = 0; i < 8; i++) begin : g_queue
     logic        entry_clk;
     logic [71:0] entry;
 
