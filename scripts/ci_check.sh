@@ -27,7 +27,7 @@ step() {
 
 # function checks run beside the flow: 6 cores for them, 8 for the flow
 echo "== function (in the background)"
-signoff run signoff/pic.toml --only lock,design,bench,mutants -j 6 --out "$out/function" \
+signoff run signoff/pic.toml --only lock,design,bench,coverage,mutants -j 6 --out "$out/function" \
     > "$out/function.log" 2>&1 &
 function_pid=$!
 

@@ -46,7 +46,7 @@ KLayout, Python 3 with NumPy, GNU make, and the IHP SG13G2 kit with its OpenROAD
 
     make check
 
-It runs the model's self-checks, `signoff run signoff/pic.toml --only lock,design,bench,mutants`,
+It runs the model's self-checks, `signoff run signoff/pic.toml --only lock,design,bench,coverage,mutants`,
 the flow from the RTL through legal placement, `signoff run --early` on the placed database, and
 scripts/check_floorplan.py on the placed design and on a bad input that it must reject.
 .ci/run installs what it needs and calls it.
