@@ -14,9 +14,15 @@ include model/model.mk
 include tb/bench.mk
 include flow/flow.mk
 
-# sign-off of the whole block, from a clean build
+# sign-off of the whole block from a clean build: the flow to GDS, the hand-off views, the
+# sign-off command and the project's own checks on the final database
 signoff: flow-final
-	$(SIGNOFF) run signoff/pic.toml
+	$(MAKE) views
+	$(SIGNOFF) run signoff/pic.toml -j $(NUM_THREADS) --out build/signoff/pic; \
+	status=$$?; \
+	$(MAKE) project-checks CHECKS_DB=build/flow/pic_final.odb SPEF=build/views/pic_top_slow.spef || status=1; \
+	$(MAKE) check-floorplan check-sram-pins || status=1; \
+	exit $$status
 
 # DR-6: every SRAM input from a flop without asynchronous reset, or a tie
 .PHONY: check-sram-pins check-sram-pins-bad

@@ -2,10 +2,14 @@ include = "signoff/pic.limits.toml"
 design = "design.json"
 patience = 4
 
+[vars]
+final_odb = "build/flow/pic_final.odb"
+final_gds = "build/flow/pic_final.gds"
+
 [files]
 synth = "build/flow/1_synth.v"
-odb = "build/flow/pic_final.odb"
-gds = "build/flow/pic_final.gds"
+odb = "$final_odb"
+gds = "$final_gds"
 
 [[mode]]
 name = "func"
