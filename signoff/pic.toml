@@ -42,3 +42,29 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where scan chain 4 enters and leaves the apb_pclk flops"
 
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "byte address bits below the 32-bit word; every register is a whole word"
+
+# APB bridge crossing
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.request", "u_apb.core_ack", "u_apb.core_dirty", "u_apb.core_irq", "block_q"]
+reason = "the bridge's four-phase request and acknowledge, the core's unapplied-configuration and interrupt levels, and the core write block, each through a two-flop pic_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.bus_write", "u_apb.bus_wdata", "u_apb.bus_addr"]
+reason = "the access is held in APB-domain flops while the request is up, and the core takes it when the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.core_rdata", "u_apb.core_err"]
+reason = "read data and error are held in core flops while the acknowledge is up, and the bridge takes them when the synchronized acknowledge rises"
+
+[[crossing]]
+scheme = "static"
+from = ["test_mode"]
+reason = "test_mode is 0 in functional operation and 1 in scan; it only selects the reset bypass of the APB reset synchronizer"
