@@ -13,6 +13,13 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
+# test controls
+# The chip's test controller holds both low in functional operation. Holding them here keeps
+# the scan-enable and reset-bypass trees, which also reach the apb_pclk flops, out of the
+# functional crossing bound. The shift mode times scan_en as a live signal.
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
 # port electrical
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]

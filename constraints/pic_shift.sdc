@@ -7,11 +7,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
-# scan shift
-# The tester holds both test controls high for the whole shift, which selects the scan
-# inputs of every flop and opens every clock gate.
+# scan
+# The tester holds test_mode high, which routes both resets straight from their ports. scan_en
+# stays free so that shift, capture and its own transitions are all timed at the test clock.
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 1 [get_ports scan_en]
 
 # on-chip variation
 set_timing_derate -early -cell_delay 0.95

@@ -32,7 +32,7 @@ name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement and reuse the RTL's scan ports"
