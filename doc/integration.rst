@@ -13,8 +13,9 @@ register map are given in the Hoarfrost-PIC specification and the Hoarfrost-PIC
 interface specification.
 
 The figures below rest on the placed database, before clock tree synthesis and
-routing. They are estimates until the final database exists, and are marked
-where they appear.
+routing, except the clock arrivals, which come from the clock-tree database of
+run cts_sram_branch. They are estimates until the final database exists, and are
+marked where they appear.
 
 Pins
 ====
@@ -147,7 +148,7 @@ every mode. In the shift mode every port has 16 ns against its 40 ns clock.
      - west
      - Metal3
      - ``clk``
-     - input 4.069 ns
+     - held at 0, not timed
    * - ``scan_in``
      - in
      - 6
@@ -214,9 +215,12 @@ address pins and gives the read path to the capture registers its margin (see
 the Hoarfrost-PIC specification, section Clock tree). The branch is inside the
 block and invisible at its pins. The Liberty models carry the block's own clock
 insertion delay as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on
-``clk`` and ``apb_pclk``, for the chip's clock tree to balance against. The
-placed database has no clock tree yet, so its models are ideal and carry no
-insertion arcs, and no latency figure is given here. On the final database the
+``clk`` and ``apb_pclk``, for the chip's clock tree to balance against. On the
+clock-tree database of run cts_sram_branch, with placement parasitics, the
+register clock arrives 2.94 to 3.53 ns after the ``clk`` pin at the slow corner,
+with a mean of 3.30 ns, and the SRAM clock pins 0.98 to 1.04 ns ahead of that
+mean. These are estimates. The placed database has no clock tree, so the models
+built from it are ideal and carry no insertion arcs. On the final database the
 Liberty sessions of ``make views`` print the mean register clock arrival and the
 arrival at each SRAM clock pin for their corner.
 
@@ -300,10 +304,13 @@ ignored.
 
 The lengths are those of the placed database and may change by a few flops
 once the clock tree and hold repair are in. No chain ends on the first stage of
-a synchronizer. In the shift mode ``test_mode`` and ``scan_en`` are 1 and both
+a synchronizer. The functional constraints hold ``test_mode`` and ``scan_en`` at
+0. The shift constraints hold ``test_mode`` at 1 and time ``scan_en`` as a live
+input, so shift, capture and the enable's own transitions are all timed. Both
 clock pins must carry the same 25 MHz test clock, in phase, because chain 4
-passes from ``clk`` flops to ``apb_pclk`` flops and back. The scan pins have an
-input and output budget of 16 ns against that clock.
+passes from ``clk`` flops to ``apb_pclk`` flops and back. Every port, the scan
+pins and ``scan_en`` among them, has an input or output budget of 16 ns against
+that clock.
 
 Supplies
 ========
@@ -314,7 +321,7 @@ and VSS! are joined to them inside the block. The supply pins are vertical
 TopMetal1 straps, 3.2 um wide, which run the height of the core (y = 11.12 to
 1,069.96 um). There are 42 pairs at a pitch of 75.6 um, the first VSS strap at
 x = 20.48 um and each VDD strap 6.4 um east of its VSS strap. Inside, the straps
-feed Metal1 rails along every row and Metal5 straps over the two macro rows.
+feed Metal1 rails along every row and Metal5 straps over each SRAM.
 
 The chip grid must connect on TopMetal2, with horizontal straps across the
 block and TopVia2 at their crossings with the TopMetal1 straps of the same net,
@@ -326,7 +333,7 @@ chip grid and that of the block add, the limit is split: at most 1% (12 mV at
 most 2% (24 mV) in the chip grid up to those pins. The block's own drop is
 estimated at about 0.04% per rail at full load when its straps are fed along
 their length (Hoarfrost-PIC specification, section Power grid). Fed only at the
-north and south ends, each strap adds about 1.4 mV. The sign-off analysis on
+north and south ends, each strap adds about 1.2 mV. The sign-off analysis on
 the routed design replaces the estimate.
 
 Views
@@ -406,9 +413,10 @@ by 1.12 and 0.88, the spread of the kit's corner rule sets. The plain netlist
 leaves out cells without signal pins, and the netlist with supply pins keeps
 every cell for LVS. The SDC files are the block's constraints for each mode as
 written after the clock tree, so their port delays carry the reference pins
-described in section Pins. The ``func`` models time the block with
-``test_mode`` and ``scan_en`` free, and the ``shift`` models with both held at
-1, which leaves those two pins without arcs.
+described in section Pins. The ``func`` models hold ``test_mode`` and
+``scan_en`` at 0, and the ``shift`` models hold ``test_mode`` at 1 and time
+``scan_en``, so ``test_mode`` has no arcs in any model and ``scan_en`` has arcs
+only in the ``shift`` models.
 
 Outline
 =======
@@ -422,8 +430,8 @@ Outline
    * - die
      - 3,195.36 x 1,081.08 um, origin at the south-west corner
    * - core
-     - inset 10.08 um on the west and east edges and 11.34 um on the north and
-       south edges
+     - 3,175.20 x 1,058.40 um, inset 10.08 um on the west and east edges and
+       11.34 um on the north and south edges
    * - north pins
      - ``smp_*`` (34) on Metal2, x = 1,597 to 1,629 um
    * - south pins
@@ -459,4 +467,6 @@ placement at nominal RC, the same at both corners, and the clocks are ideal, so
 the SPEF files and the models are estimates. The GDS view was not built,
 because the stream comes only with the final database, and extraction from
 routed wires, the clock insertion arcs and the latency figures have not been
-run yet.
+run yet. The views were also built before the constraints took their present form,
+so their ``func`` models leave ``test_mode`` and ``scan_en`` free and their
+``shift`` models hold both at 1. The next ``make views`` follows section Views.

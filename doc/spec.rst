@@ -17,9 +17,9 @@ residual is formed once per window at sample rate, a conventional detector
 follows it, cancellation is partial through a backoff factor common to all
 users, and users are time-multiplexed through one shared lane.
 
-The block is signed off flat on IHP SG13G2 at 122.88 MHz with one lane
-(``LANES`` = 1). It holds seven single-port SRAM macros and about 31,000 placed
-cells.
+The block is built flat on IHP SG13G2 at 122.88 MHz with one lane
+(``LANES`` = 1). It holds seven single-port SRAM macros and, at legal placement,
+52,946 standard cells, 71% over the target of about 31,000 (section Units).
 
 Ports, registers, the result record and the rules for configuration changes are
 given in the interface specification (Hoarfrost-PIC interface).
@@ -302,8 +302,9 @@ Bit widths
 Units
 =====
 
-One module per file carries the prefix ``pic_``. The cell counts are estimates
-made before synthesis and are replaced by the figures of the first synthesis.
+One module per file carries the prefix ``pic_``. The cell counts are the
+estimates made before synthesis. Synthesis flattens the design, so only the
+totals given below the table are measured.
 
 .. list-table::
    :header-rows: 1
@@ -311,7 +312,7 @@ made before synthesis and are replaced by the figures of the first synthesis.
 
    * - Unit
      - Function
-     - Cells
+     - Estimate
    * - ``pic_top``
      - ports, reset sequence, lanes by ``LANES``
      -
@@ -355,12 +356,19 @@ made before synthesis and are replaced by the figures of the first synthesis.
      - synchronizer, clock gate (sg13g2_slgcp_1) and SRAM wrappers
      -
 
-The units add to about 28,500 synthesized cells. Tie cells (one for up to eight
-tied pins), clock, reset and scan-enable buffer trees under the fanout limit of
-8, and repair and hold cells bring the placed count near 33,000. ``LANES`` = 2
-would give each lane its own context and finger store (nine macros), put the
-lanes on opposite antennas, double the respreaders and place the second lane's
-table at 0x1000. It is not built.
+The estimates add to about 28,500 synthesized cells and 0.70 mm² of cell area.
+The synthesis that the placed database rests on gives 45,851 standard cells
+besides the seven macros, with 0.89 mm² in the slow Liberty, 11,359 flops
+(62.6% of that area) and 146 clock gates. The floorplan splits the two tie cells
+into 1,456 cells of at most eight pins, and scan replacement, port buffers and
+placement repair bring the legally placed count to 52,946 cells of 1.11 mm².
+Run place_two_rounds recorded 52,913 placed cells from an earlier synthesis of
+45,697. The flops are 3,809 more than the 7,550 estimated, and at about 49 um²
+each they account for nearly all of the 0.19 mm² above the estimate.
+
+Only ``LANES`` = 1 is built. ``LANES`` = 2 would give each lane its own context
+and finger store (nine macros), put the lanes on opposite antennas, double the
+respreaders and place the second lane's table at 0x1000.
 
 Memories
 ========
@@ -471,14 +479,21 @@ Modes
    * - Mode
      - Settings
    * - ``func``
-     - ``clk`` 8.138 ns, ``apb_pclk`` 20 ns, ``test_mode`` = 0, ``scan_en`` = 0
+     - ``clk`` 8.138 ns, ``apb_pclk`` 20 ns, ``test_mode`` and ``scan_en`` held at
+       0 by case analysis
    * - ``shift``
-     - both clocks 40 ns (25 MHz), ``test_mode`` = 1, ``scan_en`` = 1, every clock
-       gate open through its SCE pin, scan ports at 16 ns input and output delay
+     - both clocks 40 ns (25 MHz), ``test_mode`` held at 1, ``scan_en`` timed as a
+       live input, every port at 16 ns input or output delay
 
-Full scan uses six chains of about 1,260 flops each, balanced in length and
-stitched in placement order. A lockup latch is inserted where a chain changes
-clock, and no chain ends on the first stage of a synchronizer.
+Holding the test controls at 0 in ``func`` keeps the scan-enable and reset-bypass
+trees, which also reach the ``apb_pclk`` flops, out of the 8.0 ns crossing bound.
+In ``shift`` the free ``scan_en`` lets shift, capture and the enable's own
+transitions all be timed at the test clock.
+
+Full scan uses six chains of 1,893 or 1,894 flops (11,359 in all), balanced in
+length and stitched in placement order. Chain 4 has two lockup latches
+(sg13g2_dllrq_1) where it enters and leaves the ``apb_pclk`` flops, and no chain
+ends on the first stage of a synchronizer.
 
 Port timing
 -----------
@@ -502,12 +517,15 @@ Port timing
    * - APB ports and ``irq``
      - west
      - input and output delay 10 ns of the 20 ns period
-   * - ``rst_n``, ``apb_presetn``, ``test_mode``, ``scan_en``
+   * - ``rst_n``, ``apb_presetn``
      - west
      - half the period of the clock that samples them
+   * - ``test_mode``, ``scan_en``
+     - west
+     - held at 0, so not timed
    * - ``scan_in``, ``scan_out``
      - west
-     - 16 ns in ``shift``
+     - half the ``clk`` period, and 16 ns in ``shift``
 
 Every input is driven by sg13g2_buf_4 and every output loads 10 fF. Every
 functional output is driven from a flop. ``irq`` comes from an APB-domain flop,
@@ -516,35 +534,47 @@ so it is timed against ``apb_pclk``.
 Floorplan
 =========
 
+Every figure in this section is that of the placed database on which the clock
+tree of run cts_sram_branch was built. The floorplan script derives the outline,
+the macro positions and the pin regions from the synthesized netlist and from the
+macro sizes that it finds by query, so they follow every synthesis run.
+
 Outline
 -------
 
 The starting utilization counts synthesized standard-cell area and macro area
 over core area. The seven macros cover
 
-* 4 x 784.48 x 191.34 um = 600,410 um²,
+* 4 x 784.48 x 191.34 um = 600,410 um² (ring),
 * 784.48 x 118.78 um = 93,181 um² (context),
 * 596.48 x 118.78 um = 70,850 um² (finger store),
 * 416.64 x 191.34 um = 79,720 um² (decisions),
 
-in all 0.844 mm². With an estimate of 0.70 mm² of standard cells, 52%
-gives a core of 2.970 mm², and a 3:1 rectangle of that area is 2,984.7 by
-994.9 um. Snapped to whole rows (3.78 um) and sites (0.48 um) the outline is
-2,984.64 by 994.14 um (6,218 sites by 263 rows, 52.0%). The die equals the core,
-because the block has no power ring and its macros stand flush with the long
-edges. The floorplan script repeats this derivation from the synthesized cell
-area, so the outline is updated from every synthesis run, and the figures here
-hold for the estimate only.
+in all 844,160 um². The synthesized cells, with the ties split into cells of at
+most eight pins, cover 900,104 um² by their abstracts. At 52% the core needs
+3,354,354 um², and a 3:1 rectangle of that area is 3,172.2 by 1,057.4 um. Snapped
+to whole rows (3.78 um) and sites (0.48 um) the core is 3,175.20 by 1,058.40 um
+(6,615 sites by 280 rows) at 51.9%.
+
+The core is inset from the die by the flow's margin of 10 um, rounded up to whole
+sites on the west and east (10.08 um) and whole rows on the north and south
+(11.34 um), so the macros that stand flush with the core keep a strip between
+their outer edges and the die edge. The die is 3,195.36 by 1,081.08 um
+(3.454 mm²), with the core from (10.08, 11.34) to (3,185.28, 1,069.74) um.
 
 Macro placement
 ---------------
 
-The macros stand in two rows along the long edges with their pin edges facing
-the middle band. Every macro has its signal pins on Metal2 along one long edge,
-which lies at the bottom in R0 and at the top in MX. The two ring pairs stand one
-above the other, so the lane's front end sits between them, and data flows from
-the samples at the north, through the rings in the west, along the lane from
-west to east and out at the south east.
+The macros stand in two rows along the long core edges with their pin edges
+facing the middle band. Every macro has its signal pins on Metal2 along one long
+edge, which lies at the bottom in R0 and at the top in MX. The two ring pairs
+stand one above the other, so the lane's front end sits between them, and data
+flows from the samples at the north, through the rings in the west, along the
+lane from west to east and out at the south east.
+
+Each row starts at the west core edge, and its macros follow one another 4.8 um
+apart. In the north row the gap east of ``u_ring0_odd`` is widened to 120 um for
+the sample pins.
 
 .. list-table::
    :header-rows: 1
@@ -557,53 +587,56 @@ west to east and out at the south east.
      - Note
    * - ``u_ring0_even``
      - R0
-     - 0.00
-     - 802.80
-     - flush with the west and north edges
+     - 10.50
+     - 878.40
+     - north-west corner of the core
    * - ``u_ring0_odd``
      - R0
-     - 794.48
-     - 802.80
+     - 800.10
+     - 878.40
      -
    * - ``u_context``
      - R0
-     - 1,678.96
-     - 875.36
-     - east of the 100 um sample-pin gap
+     - 1,704.90
+     - 950.96
+     - east of the 120.32 um sample-pin gap
    * - ``u_ring1_even``
      - MX
-     - 0.00
-     - 0.00
-     - flush with the west and south edges
+     - 10.50
+     - 11.34
+     - south-west corner of the core
    * - ``u_ring1_odd``
      - MX
-     - 794.48
-     - 0.00
+     - 800.10
+     - 11.34
      -
    * - ``u_decisions``
      - MX
-     - 1,588.96
-     - 0.00
+     - 1,589.70
+     - 11.34
      -
    * - ``u_fingers``
      - MX
-     - 2,015.60
-     - 0.00
-     - the soft-stream pins use the 372.56 um east of it
+     - 2,011.14
+     - 11.34
+     - the soft-stream pins use the 577.66 um east of it
 
-Positions are the lower-left corners of the placed outlines. Neighbouring macros
-stand 10 um apart, so their edge shapes never meet across a spacing rule. The
-north row ends at x = 2,463.44, which leaves 521 um of full-height cell area in
-the north-east for the sequencer, and the south row ends at 2,612.08.
+Positions are the lower-left corners of the placed outlines. The macro placer
+puts each macro up to 0.42 um east of its computed position, which is why the
+rows start at 10.50 rather than 10.08 um. Because the x positions are not
+multiples of the 0.48 um Metal2 track pitch, pin access reaches 275 SRAM pins off
+the track grid (run groute_first). The north row ends at x = 2,489.38 um, which leaves
+696 um of full-height cell area in the north east for the sequencer, and the
+south row ends at 2,607.62 um.
 
-Every macro has a placement keep-out (halo) of 15.12 um (four rows) along its pin
-edge, which gives the router 36 Metal3 tracks to turn about 140 driven pins and
-200 tied pins per ring macro towards their flops and tie cells. The halo is 5 um
-along the sides, which closes the 10 um gaps between macros so that no cell is
-stranded there. The outer
-edges are flush with the die and need none. The middle band under the ring rows
-runs from y = 206.46 to 787.68 um (581 um high). The halos take about 0.086 mm²,
-so 2.04 mm² remain for cells, an average density of 34% at 0.70 mm².
+Every macro has a placement keep-out (halo) of 12 um on every side, and the rows
+within it are cut. Along the pin edge it gives the router 28 Metal3 tracks to
+turn about 140 driven pins and 200 tied pins per ring macro towards their flops
+and tie cells, and along the sides it closes the 4.8 um gaps between macros so
+that no cell is stranded there. In the placed database no cell lies closer than
+12.22 um to a macro. The middle band runs from y = 202.68 to 878.40 um
+(676 um high). The macros and halos leave 1,344,875 sites (2.44 mm²) for cells,
+which the synthesized cells fill to 37% and the placed cells to 46%.
 
 The capture registers and the flops that drive SRAM pins are placed just outside
 each pin-edge halo. The regeneration engines sit at their ring pairs, ingest
@@ -614,26 +647,33 @@ east, next to the finger-store and decision ports.
 Pins
 ----
 
+Each pin region is the gap that its edge leaves between the macros, less the
+12 um halo at either end. The pins lie on the die edge.
+
 .. list-table::
    :header-rows: 1
-   :widths: 14 30 18 38
+   :widths: 12 28 12 24 24
 
    * - Edge
      - Ports
      - Layer
-     - Span
+     - Region (um)
+     - Placed (um)
    * - north
      - ``smp_*`` (34)
-     - Metal4
-     - x = 1,578.96 to 1,678.96 um, the gap east of ``u_ring0_odd``
+     - Metal2
+     - x = 1,596.58 to 1,692.90
+     - x = 1,596.96 to 1,628.64
    * - south
      - ``soft_*`` (66)
-     - Metal4
-     - x = 2,612.08 to 2,984.64 um, east of ``u_fingers``
+     - Metal2
+     - x = 2,619.62 to 3,173.28
+     - x = 2,620.32 to 2,682.72
    * - west
      - APB, ``irq``, clocks, resets, test and scan (101)
      - Metal3
-     - y = 206.46 to 787.68 um, between the macro rows
+     - y = 214.68 to 866.40
+     - y = 343.98 to 865.62
 
 Signals route on Metal1 to Metal5. The macros block Metal1 to Metal4, so only
 Metal5 crosses them.
@@ -641,13 +681,20 @@ Metal5 crosses them.
 Clock tree
 ==========
 
-``clk`` enters at the west edge. The clock gates sit near the root of each unit's
-subtree so that an idle unit's whole subtree stops. The port registers of each
-interface hang on one branch, so a bus leaves or arrives with little skew.
+``clk`` enters at the west edge. The tree is built from sg13g2_buf_4 and
+sg13g2_buf_8 under a sg13g2_buf_16 root, with registers clustered eight to a leaf
+buffer within 100 um, clock gates four to a buffer within 300 um, and trunk
+buffers 200 um apart. The clock gates sit near the root of each unit's subtree,
+so an idle unit's whole subtree stops. Where the builder leaves a net with more
+than eight loads, the flow splits the loads by position behind new sg13g2_buf_8
+buffers, which adds one level to that subtree (14 nets in run cts_sram_branch).
+In that run the register clock arrives between 2.94 and 3.53 ns after the clock
+pin at the slow corner, with a mean of 3.30 ns. These arrivals rest on
+placement parasitics and are estimates until the routed design is extracted.
 
 The SRAM clock pins hang on an early branch that reaches them 1.0 ns ahead of
-the registers at the slow corner. The offset comes from the hold tables of the
-SRAM Liberty models, read at 0.107 ns clock and data transition:
+the registers' mean arrival at the slow corner. The offset comes from the hold
+tables of the SRAM Liberty models, read at 0.107 ns clock and data transition:
 
 .. list-table::
    :header-rows: 1
@@ -686,29 +733,69 @@ A pin flop launches on the register clock and its data reach the SRAM pin after
 a clock-to-output delay of about 0.30 ns (slow, sg13g2 flop, light load). The
 hold slack at an SRAM input is the offset plus 0.30 ns, less the hold
 requirement and the 0.05 ns uncertainty. A_DIN of the 256x48 needs 1.09 ns, so
-the offset must be at least 0.84 ns. An offset of 1.0 ns leaves at least
-0.16 ns at every SRAM input before hold repair. This assumes transitions near
-0.1 ns at the SRAM pins, which the pin flops next to each macro give. A larger
-offset would only widen the insertion-delay difference that the 5% derate acts
-on.
+the offset must be at least 0.84 ns. This assumes transitions near 0.1 ns at the
+SRAM pins, which the pin flops next to each macro give. A larger offset would
+only widen the insertion-delay difference that the 5% derate acts on.
+
+The SRAM clock pins are taken off the clock net while the register tree is built.
+Afterwards each is joined through a tap buffer (sg13g2_buf_8) to a trunk node near
+its macro, ahead of every clock gate, so that the hold checks at the SRAM inputs
+get common-path credit for the shared trunk. The flow measures every pin, moves a
+late tap to an earlier node and delays an early one with sg13g2_buf_2 buffers.
+Run cts_sram_branch gives these arrivals at the slow corner:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Macro
+     - Arrival (ns)
+     - Ahead of the registers (ns)
+   * - ``u_ring0_even``
+     - 2.252
+     - 1.043
+   * - ``u_ring0_odd``
+     - 2.313
+     - 0.983
+   * - ``u_ring1_even``
+     - 2.276
+     - 1.020
+   * - ``u_ring1_odd``
+     - 2.253
+     - 1.043
+   * - ``u_context``
+     - 2.314
+     - 0.981
+   * - ``u_fingers``
+     - 2.251
+     - 1.044
+   * - ``u_decisions``
+     - 2.306
+     - 0.989
+
+With the smallest offset of 0.98 ns and the largest requirement of 1.09 ns, every
+SRAM input keeps at least 0.14 ns of hold slack before hold repair.
 
 The offset costs setup time at the SRAM inputs, where it is plentiful, because
 every SRAM pin is driven straight from a flop. The worst case is
-8.138 - 1.0 - 0.97 - 0.40 - 0.25 = 5.5 ns of slack.
+8.138 - 1.04 - 0.97 - 0.40 - 0.25 = 5.5 ns of slack.
 
 The offset adds to the read path. The data leave the macro at the early edge
 plus the access time and are captured one period later at the register edge, so
-the slack is 8.138 + 1.0 - 6.73 - 0.15 (capture setup and wire) - 0.25 = 2.0 ns
+the slack is 8.138 + 0.98 - 6.73 - 0.15 (capture setup and wire) - 0.25 = 2.0 ns
 for the slowest macro at the worst table point. The 5% derate on the access and
 on both clock branches takes about 0.5 ns of that, which leaves about 1.5 ns,
-where the same path without the offset would keep about 0.5 ns.
+where the same path without the offset would keep about 0.5 ns. With ideal
+clocks, before the branch existed, the ring capture registers had the least
+setup slack of any functional path, +0.24 ns (run place_two_rounds).
 
 At the fast corner the same branch gives about 0.45 ns, because buffer delays
 fall by a factor of about 2.2 between the corners. Against an A_DIN hold of
 0.42 ns and a clock-to-output delay of 0.14 ns the hold slack is about 0.1 ns.
 Hold on the read path is about 1.3 ns at fast (access 1.85 ns less the offset).
-These figures are estimates from the Liberty tables until the clock tree is
-built, and sign-off hold at slow and fast is the check.
+The branch has been measured at the slow corner only, so the fast-corner figures
+are estimates from the Liberty tables, and sign-off hold at slow and fast is the
+check.
 
 Power grid
 ==========
@@ -716,22 +803,30 @@ Power grid
 The grid has three layers:
 
 * Metal1 rails of 0.44 um along every row, as the cells' own rails.
-* TopMetal1 vertical straps, 2.2 um wide, one VDD and VSS pair every 75.6 um
-  (39 pairs), joined to the rails by via stacks at every crossing. They form the
-  block's supply pins along their whole length.
-* Metal5 horizontal straps, 2.0 um wide, one pair every 30.24 um over each macro
-  row only. They cross every Metal4 supply stripe of the macros and are joined
-  to the TopMetal1 straps above them.
+* TopMetal1 vertical straps, 3.2 um wide, one VSS and VDD pair every 75.6 um
+  with the VDD strap 6.4 um east of its VSS strap (42 pairs, the first VSS strap
+  at x = 20.48 um). They run the height of the core, are joined to the rails by
+  via stacks at every crossing and form the block's supply pins along their whole
+  length.
+* Metal5 horizontal straps, 2.2 um wide, one pair every 30.24 um over each SRAM
+  only, the first 6.0 um above the macro's lower edge. They cross every Metal4
+  supply stripe of the macro and are joined to the TopMetal1 straps above them.
 
-Metal5 straps stay over the macros to leave Metal5 free for signals over the
-band. Their pitch makes sure that at least one VDD strap crosses the short VDD!
-stripes within 38.8 um of each macro's pin edge. The macros' VDD!, VDDARRAY! and
-VSS! pins are connected to VDD and VSS by name. TopMetal2 is left to the chip.
+Metal5 straps were first run across the whole core. The grid generator could not
+connect the Metal1 rails between them and stopped with PDN-0179 (run
+grid_core_metal5), so the straps were kept to the SRAMs. This also leaves Metal5
+free for signals over the standard cells. The pitch of 30.24 um is below the
+38.8 um length of the short VDD! stripes at each macro's pin edge, so at least
+one VDD strap crosses them on every macro. The macros' VDD!, VDDARRAY! and VSS!
+pins are connected to VDD and VSS by name. TopMetal2 is left to the chip.
 
-The static drop is estimated at full load with 30 mW of standard-cell power and
-one ring read per cycle (69 pJ, 7.1 mA) at 1.20 V, with a local cell current
-density three times the average. The chip feeds the TopMetal1 straps along their
-length.
+The static drop is estimated at full load from the ``workload`` power on the
+clock-tree database at the slow corner (section Power and clock gating): 49.1 mW
+of standard-cell power and 12.1 mW in the macros, 45.5 mA and 11.2 mA at
+1.08 V. The cell current is spread over the 8,539 rail segments of 75.6 um that
+hold cells, with a local density three times the average (16 uA per segment),
+and the whole macro current is taken through one ring macro. The chip feeds the
+TopMetal1 straps along their length.
 
 .. list-table::
    :header-rows: 1
@@ -739,20 +834,22 @@ length.
 
    * - Path
      - Drop (mV)
-   * - Metal1 rail between two TopMetal1 straps (0.31 ohm/um, 75.6 um)
-     - 0.06
-   * - via stack from Metal1 to TopMetal1 (about 18 ohm, 21 uA)
-     - 0.38
-   * - Metal5 strap, TopVia1 and Via4 to a ring macro's stripes
-     - 0.28
+   * - Metal1 rail between two TopMetal1 straps (0.31 ohm/um, 75.6 um, 16 uA)
+     - 0.05
+   * - via stack from Metal1 to TopMetal1 (about 18 ohm, 16 uA)
+     - 0.29
+   * - Metal5 strap, TopVia1 and Via4 to a ring macro's stripes (about 0.04 ohm,
+       11.2 mA)
+     - 0.44
    * - worst path, per net
      - 0.44
    * - limit, 3% of 1.20 V
      - 36
 
 The estimate is about 0.04% per rail. If the chip fed the straps only at the
-north and south edges, each strap would add about 1.4 mV. The figure is replaced
-by the sign-off analysis on the routed design.
+north and south edges, each strap (6.9 ohm over the core height, 1.35 mA) would
+add about 1.2 mV. The figure is replaced by the sign-off analysis on the routed
+design.
 
 Power and clock gating
 ======================
@@ -766,44 +863,72 @@ tied to ``scan_en``). The lane, transform, detector and cancel units are gated b
 phase enables that ``pic_seq`` registers and issues a cycle early, because the
 enables land on the transform and squarer paths. Within them the respreaders are
 gated by their own finger's span and the squarer operands are held while no bin
-is valid. Phase gating alone covers about 6,200 of about 7,550 flops (82%), so
-the capture registers, pin data flops, ingest words, context prefetch, staging
-register, table queue, register file, status and result queue are gated by
-their own enables as well.
+is valid. Phase gating alone was estimated to cover 82% of the flops, so the
+capture registers, pin data flops, ingest words, context prefetch, staging
+register, table queue, register file, status and result queue are gated by their
+own enables as well.
 
-The flops left without a gate are counted below. The table is an estimate until
-synthesis, and the gating count on the synthesized and final netlists is the
-check.
+scripts/gating_share.py follows every flop's clock pin back through buffers and
+inverters to a clock gate or a port, and counts a gate whose enable is tied as no
+gate. On the synthesized netlist and on the placed database it finds 146 gates
+and these flops:
 
 .. list-table::
    :header-rows: 1
-   :widths: 70 16
+   :widths: 40 20 20
 
-   * - Ungated flops
-     - Estimate
-   * - reset and crossing synchronizers, reset sequence
-     - 35
-   * - SRAM address and control pin flops (seven macros)
+   * - Clock
+     - Gated
+     - Ungated
+   * - ``clk``
+     - 10,866
+     - 397
+   * - ``apb_pclk``
      - 75
-   * - window events, phase state, finger and user counters
-     - 80
-   * - valid and handshake bits between units
-     - 60
-   * - bridge and commit-slot state, queue pointers
-     - 40
-   * - ingest port valid, result-queue pointers, ``soft_valid``
-     - 15
+     - 21
    * - total
-     - about 300
+     - 10,941
+     - 418
 
-About 300 of about 7,550 flops leaves 96% behind gates, and the requirement holds
-even if synthesis doubles the ungated count.
+That is 96.3% of 11,359 flops behind gates, against an estimate before
+synthesis of about 300 ungated flops in 7,550. The same count on the final
+netlist is the check.
 
 At idle only ingest, the ring writes, the start events, the long-code stepping
-and the clock tree up to the unit gates run, estimated near 12% of full
-load. With 10 users S1, R and S2 take about a quarter of their full-load time,
-so the figure is near 12% + 0.25 x 88%, about 34 to 36%. The ratios are measured
-from the ``idle``, ``users10`` and ``workload`` bench runs.
+and the clock tree up to the unit gates run. With 10 users S1, R and S2 take
+about a quarter of their full-load time. scripts/power_ratio.py measures the
+ratios from gate-level runs of ``idle``, ``users10`` and ``workload`` on the
+clock-tree database, over one window of 25,600 cycles from cycle 54,400, at the
+slow corner:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Run
+     - Sequential (mW)
+     - Clock (mW)
+     - Cells (mW)
+     - Ratio
+   * - ``idle``
+     - 1.85
+     - 3.95
+     - 5.85
+     - 11.9%
+   * - ``users10``
+     - 9.20
+     - 6.67
+     - 17.07
+     - 34.8%
+   * - ``workload``
+     - 29.40
+     - 14.80
+     - 49.10
+     - 100%
+
+Cells is the whole standard-cell power, which also holds the combinational
+logic, and the ratio is that of the cells. The clock tree takes two thirds of the idle figure. These ratios rest on
+placement parasitics and are estimates until the routed design is extracted.
 
 Verification
 ============
