@@ -20,13 +20,14 @@ The figures come from these runs:
 * The mutation check caught 30 of 30 mutants and 19 of 20 in control logic.
 * ``scripts/check_sram_pins.py`` passes on the synthesized netlist and rejects
   the netlist in ``tests/cases/sram_pins_bad``.
-* The flow through legal placement gives 52,913 placed cells.
-* The RTL count puts 96% of flops behind clock gates. This is an estimate until
-  ``scripts/gating_share.py`` runs on the netlists.
+* The flow through legal placement gives 52,946 placed cells.
+* ``scripts/gating_share.py`` finds 10,941 of 11,359 flops (96.3%) behind clock
+  gates on the synthesized, placed and clock-tree netlists.
 * ``make model-test`` passes.
 
-Hold at the SRAM inputs, output timing and the crossings check need the routed
-design and have not been run.
+The first whole sign-off run of the routed design and the run after its ECO
+(run record ``signoff_first``) give the hold at the SRAM inputs, the output
+timing and the crossings check.
 
 .. list-table::
    :header-rows: 1
@@ -118,7 +119,7 @@ design and have not been run.
        estimate.
      - placed cells after legal placement against 31,000, ``FIGURE
        window_cycles`` in ``workload``
-     - open, 52,913 placed (71% over). Window passed (24,244)
+     - open, 52,946 placed (71% over). Window passed (24,244)
    * - DR-8
      - serious
      - Gating only the lane, transform, detector and engines puts about 6,200 of
@@ -126,7 +127,8 @@ design and have not been run.
      - Capture registers, ingest words, context prefetch, staging register,
        queues, register file and result queue are gated by their own enables.
      - ``scripts/gating_share.py`` on the synthesized and final netlists
-     - estimate, 96% in the RTL. Netlist count not run
+     - passed, 96.3% on the synthesized, placed and clock-tree netlists. Final
+       netlist not run
    * - DR-9
      - minor
      - An SRAM clock 0.5 ns early leaves hold at A_DIN negative by about 0.3 ns
@@ -135,7 +137,9 @@ design and have not been run.
        corner, which also adds read-path slack at the capture registers.
      - hold at every SRAM input at slow and fast after the clock tree, sign-off
        hold
-     - not run (needs the routed design)
+     - open, -0.063 ns at slow on 10 A_DIN pins of ``u_ring0_even`` after the
+       first ECO, +0.001 ns at fast. The SRAM clock pins are 0.98 to 1.04 ns
+       ahead of the registers (listed in signoff/pending)
    * - DR-10
      - minor
      - The latency wait runs to the write of the word that holds sample 1024, up
@@ -179,7 +183,8 @@ design and have not been run.
        met against ``clk``, and is an unlisted crossing against ``apb_pclk``.
      - ``irq`` is driven from an APB-domain flop through a synchronizer.
      - sign-off output timing of ``irq``, the crossings check
-     - not run (needs the routed design)
+     - passed (crossings 8 of 8, functional setup and hold of ``irq`` at every
+       corner)
    * - DR-15
      - minor
      - With ``LANES`` = 2 the second lane's table does not fit a 12-bit APB

@@ -1,1 +1,58 @@
-# clock tree, routing, fill, final views and ECO (stages after legal placement)
+# clock tree, routing, fill, ECO, final views and GDS (stages after legal placement)
+
+# global route
+GROUTE_ADJUST_METAL2 ?= 0.65
+GROUTE_ADJUST_METAL3 ?= 0.5
+GROUTE_ADJUST_UPPER ?= 0.15
+
+# antenna repair
+ANTENNA_MARGIN_PCT ?= 10
+
+# hold repair margins
+# The tree stage repairs with a wide margin on placement estimates, so that global routing, where
+# each repair reroutes its nets, has little left. The ECO stage repairs on extracted parasitics,
+# but its own buffers are timed on estimates until they are routed, and SRAM inputs at the slow
+# corner came out 63 ps below a 0.05 ns margin, so it keeps 0.1 ns as well.
+HOLD_MARGIN_CTS_NS ?= 0.1
+HOLD_MARGIN_NS ?= 0.1
+
+export GROUTE_ADJUST_METAL2 GROUTE_ADJUST_METAL3 GROUTE_ADJUST_UPPER ANTENNA_MARGIN_PCT HOLD_MARGIN_CTS_NS HOLD_MARGIN_NS
+
+cts_SETTINGS = $(openroad_SETTINGS) HOLD_MARGIN_CTS_NS MACRO_HALO_UM
+groute_SETTINGS = $(openroad_SETTINGS) GROUTE_ADJUST_METAL2 GROUTE_ADJUST_METAL3 GROUTE_ADJUST_UPPER ANTENNA_MARGIN_PCT
+droute_SETTINGS = $(openroad_SETTINGS) ANTENNA_MARGIN_PCT
+eco_SETTINGS = $(openroad_SETTINGS) HOLD_MARGIN_NS ANTENNA_MARGIN_PCT MACRO_HALO_UM
+
+$(FLOW_BUILD)/8_cts.odb: $(call digest,$(FLOW_BUILD)/7_placed.odb flow/cts.tcl flow/load.tcl $(SDC_FUNC) $(call settings,cts))
+	$(OPENROAD) -log $(FLOW_BUILD)/8_cts.log flow/cts.tcl
+
+$(FLOW_BUILD)/9_groute.odb: $(call digest,$(FLOW_BUILD)/8_cts.odb flow/global_route.tcl flow/load.tcl $(SDC_FUNC) $(call settings,groute))
+	$(OPENROAD) -log $(FLOW_BUILD)/9_groute.log flow/global_route.tcl
+
+$(FLOW_BUILD)/10_droute.odb: $(call digest,$(FLOW_BUILD)/9_groute.odb flow/detail_route.tcl flow/load.tcl $(call settings,droute))
+	$(OPENROAD) -log $(FLOW_BUILD)/10_droute.log flow/detail_route.tcl
+
+$(FLOW_BUILD)/11_fill.odb: $(call digest,$(FLOW_BUILD)/10_droute.odb flow/fill.tcl flow/load.tcl $(call settings,openroad))
+	$(OPENROAD) -log $(FLOW_BUILD)/11_fill.log flow/fill.tcl
+
+$(FLOW_BUILD)/pic_final.odb: $(call digest,$(FLOW_BUILD)/11_fill.odb flow/eco.tcl flow/load.tcl $(SDC_FUNC) $(call settings,eco))
+	$(OPENROAD) -log $(FLOW_BUILD)/12_eco.log flow/eco.tcl
+
+$(FLOW_BUILD)/pic_final.def: $(call digest,$(FLOW_BUILD)/pic_final.odb flow/final.tcl flow/load.tcl $(SDC_FUNC) $(call settings,openroad))
+	$(OPENROAD) -log $(FLOW_BUILD)/13_final.log flow/final.tcl
+
+$(FLOW_BUILD)/pic_final.gds: $(call digest,$(FLOW_BUILD)/pic_final.def flow/gds.py)
+	klayout -zz -r flow/gds.py -rd def_path=$(FLOW_BUILD)/pic_final.def -rd gds_path=$@ \
+	  -rd platform_dir=$(PLATFORM_DIR) -rd sram_dir=$(SRAM_DIR) -rd "macros=$(SRAM_MACROS)" \
+	  > $(FLOW_BUILD)/14_gds.log 2>&1 || (tail -20 $(FLOW_BUILD)/14_gds.log; exit 1)
+
+.PHONY: cts groute droute fill eco flow-final routed-image
+cts: $(FLOW_BUILD)/8_cts.odb
+groute: $(FLOW_BUILD)/9_groute.odb
+droute: $(FLOW_BUILD)/10_droute.odb
+fill: $(FLOW_BUILD)/11_fill.odb
+eco: $(FLOW_BUILD)/pic_final.odb
+flow-final: $(FLOW_BUILD)/pic_final.gds
+
+routed-image: $(FLOW_BUILD)/pic_final.def
+	klayout -zz -r flow/placed_image.py -rd def_path=$(FLOW_BUILD)/pic_final.def -rd image_path=runs/routed.png

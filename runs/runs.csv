@@ -4,3 +4,7 @@ grid_core_metal5,power grid (stopped),,,,,,
 scan_open_scd,global placement (stopped),,,,,,
 place_one_round,placement,-0.130,-11.508,,,,1108508
 place_two_rounds,placement,-0.022,-0.177,,,,1108789
+cts_sram_branch,clock tree,-0.020,-0.030,0.100,,,1260103
+groute_first,global route,0.080,0.000,-0.010,0,,1260418
+droute_first,routed and ECO,0.030,0.000,0.026,0,0,1260483
+signoff_first,sign-off,0.030,0.000,-1.371,0,0,1261500
