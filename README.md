@@ -19,9 +19,10 @@ something are recorded in runs/ (runs/runs.csv and one .rst each).
 
 Not signed off. The block is routed to a GDS with no routing, antenna or LVS error, and every
 functional setup check meets at every corner. The first whole sign-off run and the run after its
-ECO (runs/signoff_first.rst) leave hold in the shift mode, a small functional hold miss at two
+ECO (runs/signoff_first.rst) leave hold in the shift mode, a small functional hold miss at ten
 SRAM inputs, clock transition at six pins and one load; signoff/pending lists each with its figure
-and cause. DRC was run on the first GDS only. The RTL is not frozen yet.
+and cause, and the flow now carries a fix for each. DRC and LVS were read on the first routed GDS.
+`make signoff` has not yet run end to end from a clean checkout, and the RTL is not frozen yet.
 
 | target (the specification's) | measured | run, commit |
 |---|---|---|
@@ -40,7 +41,7 @@ and cause. DRC was run on the first GDS only. The RTL is not frozen yet.
 | idle at most 15% of full-load cell power | 11.9% (estimate, clock-tree database) | scripts/power_ratio.py |
 | 10 users at most 40% of full-load cell power | 34.8% (estimate, clock-tree database) | scripts/power_ratio.py |
 | 85% of flops behind clock gates | 96.3% (10,941 of 11,359) | scripts/gating_share.py |
-| DRC and LVS clean | LVS passes; DRC on the final GDS not read yet | signoff_first |
+| DRC and LVS clean | pass on the first routed GDS (DRC with the extra rules, 0 markers) | signoff_first |
 | hand-off views | LEF, Liberty (slow, fast), netlists, SPEF, SDC built on the placed database; final views open | make views |
 
 Full-load power in the sign-off workload is 46.9 mW (typical corner, extracted parasitics).
