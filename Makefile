@@ -5,6 +5,8 @@ ROOT := $(abspath .)
 BUILD := build
 NUM_THREADS ?= 8
 SIGNOFF ?= signoff
+# extra arguments of the sign-off run, such as --record to renew runs/signoff.csv
+SIGNOFF_ARGS ?=
 
 .PHONY: all signoff
 
@@ -18,7 +20,7 @@ include flow/flow.mk
 # sign-off command and the project's own checks on the final database
 signoff: flow-final
 	$(MAKE) views
-	$(SIGNOFF) run signoff/pic.toml -j $(NUM_THREADS) --out build/signoff/pic; \
+	$(SIGNOFF) run signoff/pic.toml -j $(NUM_THREADS) --out build/signoff/pic $(SIGNOFF_ARGS); \
 	status=$$?; \
 	$(MAKE) project-checks CHECKS_DB=build/flow/pic_final.odb SPEF=build/views/pic_top_slow.spef || status=1; \
 	$(MAKE) check-floorplan check-sram-pins || status=1; \
