@@ -12,12 +12,7 @@ foreach corner {slow fast} {
   }
 }
 read_db $build/7_placed.odb
-read_constraints $::env(SDC_FUNC)
-
-# The clk-referenced input delays of the scan enable and the test mode, with the clock's mean
-# arrival, already use up the 8 ns bound towards the apb_pclk flops, so the repair leaves those
-# paths alone here. Sign-off times them as the constraints stand.
-set_false_path -from [get_ports {scan_en test_mode}] -to [get_clocks apb_pclk]
+read_flow_constraints
 set_parasitic_estimates
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
@@ -239,8 +234,7 @@ repair_clock_nets -max_wire_length 300
 # node near the macro whose arrival makes the pin early by the offset at the slow corner. The
 # shared trunk gives the hold checks at the SRAM inputs their common-path credit.
 set ::clock_tree_built 1
-read_constraints $::env(SDC_FUNC)
-set_false_path -from [get_ports {scan_en test_mode}] -to [get_clocks apb_pclk]
+read_flow_constraints
 estimate_parasitics -placement
 sta::worst_slack_cmd max
 set register_arrival [mean_register_arrival]
@@ -445,8 +439,7 @@ detailed_placement
 
 # timing repair
 # Port budgets now count from the tree's mean arrival, so the constraints are read again.
-read_constraints $::env(SDC_FUNC)
-set_false_path -from [get_ports {scan_en test_mode}] -to [get_clocks apb_pclk]
+read_flow_constraints
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -repair_tns 100 -verbose

@@ -11,8 +11,7 @@ foreach corner {slow fast} {
 }
 read_db $build/11_fill.odb
 set ::clock_tree_built 1
-read_constraints $::env(SDC_FUNC)
-set_false_path -from [get_ports {scan_en test_mode}] -to [get_clocks apb_pclk]
+read_flow_constraints
 set_parasitic_estimates
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 

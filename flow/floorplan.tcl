@@ -8,7 +8,7 @@ foreach macro $::env(SRAM_MACROS) {
 }
 read_verilog $build/1_synth.v
 link_design pic_top
-read_constraints $::env(SDC_FUNC)
+read_flow_constraints
 
 set block [ord::get_db_block]
 

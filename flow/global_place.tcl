@@ -1,6 +1,6 @@
 source $::env(FLOW_DIR)/load.tcl
 read_checkpoint 4_scan
-read_constraints $::env(SDC_FUNC)
+read_flow_constraints
 set_parasitic_estimates
 
 # placement

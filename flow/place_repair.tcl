@@ -1,6 +1,6 @@
 source $::env(FLOW_DIR)/load.tcl
 read_checkpoint 6_stitch
-read_constraints $::env(SDC_FUNC)
+read_flow_constraints
 set_parasitic_estimates
 set block [ord::get_db_block]
 
