@@ -442,7 +442,9 @@ detailed_placement
 read_flow_constraints
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -repair_tns 100 -verbose
+# Setup reads 0.6 to 0.75 ns worse on the global route's estimate than here, and repair there
+# reroutes each net it touches, so this stage repairs with a setup margin.
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN_CTS_NS) -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_CTS_NS) -verbose
 detailed_placement
 check_placement -verbose
