@@ -19,13 +19,17 @@ HOLD_MARGIN_NS ?= 0.1
 # setup margin of the tree stage's repair, on placement estimates
 SETUP_MARGIN_CTS_NS ?= 0.4
 
+# The ECO buffers an SRAM read net at its pin when its extracted load at the slow corner
+# exceeds this (the outputs allow 64 fF), or when it is longer than 250 um.
+SRAM_READ_LOAD_FF ?= 48
+
 export GROUTE_ADJUST_METAL2 GROUTE_ADJUST_METAL3 GROUTE_ADJUST_UPPER ANTENNA_MARGIN_PCT HOLD_MARGIN_CTS_NS HOLD_MARGIN_NS \
-	SETUP_MARGIN_CTS_NS
+	SETUP_MARGIN_CTS_NS SRAM_READ_LOAD_FF
 
 cts_SETTINGS = $(openroad_SETTINGS) HOLD_MARGIN_CTS_NS SETUP_MARGIN_CTS_NS MACRO_HALO_UM
 groute_SETTINGS = $(openroad_SETTINGS) GROUTE_ADJUST_METAL2 GROUTE_ADJUST_METAL3 GROUTE_ADJUST_UPPER ANTENNA_MARGIN_PCT
 droute_SETTINGS = $(openroad_SETTINGS) ANTENNA_MARGIN_PCT
-eco_SETTINGS = $(openroad_SETTINGS) HOLD_MARGIN_NS ANTENNA_MARGIN_PCT MACRO_HALO_UM
+eco_SETTINGS = $(openroad_SETTINGS) HOLD_MARGIN_NS ANTENNA_MARGIN_PCT MACRO_HALO_UM SRAM_READ_LOAD_FF
 
 $(FLOW_BUILD)/8_cts.odb: $(call digest,$(FLOW_BUILD)/7_placed.odb flow/cts.tcl flow/load.tcl $(SDC_FUNC) $(call settings,cts))
 	$(OPENROAD) -log $(FLOW_BUILD)/8_cts.log flow/cts.tcl
@@ -39,7 +43,7 @@ $(FLOW_BUILD)/10_droute.odb: $(call digest,$(FLOW_BUILD)/9_groute.odb flow/detai
 $(FLOW_BUILD)/11_fill.odb: $(call digest,$(FLOW_BUILD)/10_droute.odb flow/fill.tcl flow/load.tcl $(call settings,openroad))
 	$(OPENROAD) -log $(FLOW_BUILD)/11_fill.log flow/fill.tcl
 
-$(FLOW_BUILD)/pic_final.odb: $(call digest,$(FLOW_BUILD)/11_fill.odb flow/eco.tcl flow/load.tcl $(SDC_FUNC) $(call settings,eco))
+$(FLOW_BUILD)/pic_final.odb: $(call digest,$(FLOW_BUILD)/11_fill.odb flow/eco.tcl flow/load.tcl $(SDC_FUNC) $(SDC_SHIFT) $(call settings,eco))
 	$(OPENROAD) -log $(FLOW_BUILD)/12_eco.log flow/eco.tcl
 
 $(FLOW_BUILD)/pic_final.def: $(call digest,$(FLOW_BUILD)/pic_final.odb flow/final.tcl flow/load.tcl $(SDC_FUNC) $(call settings,openroad))

@@ -37,13 +37,29 @@ proc report_slack {label} {
   }
 }
 report_slack "routed"
+
+# SRAM read nets whose extracted load at the slow corner is within a quarter of the outputs'
+# 64 fF limit, measured before any edit
+set heavy_reads [dict create]
+foreach inst [macros] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} continue
+    set load [expr {[[sta::find_net [$net getName]] capacitance [sta::find_scene slow] max] * 1e15}]
+    if {$load > $::env(SRAM_READ_LOAD_FF)} {
+      dict set heavy_reads [$net getName] $load
+    }
+  }
+}
+puts "routed: [dict size $heavy_reads] SRAM read nets over $::env(SRAM_READ_LOAD_FF) fF"
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 puts "routed: $electrical slew and capacitance violations"
 
 set block [ord::get_db_block]
-if {$setup < 0 || $hold < 0 || $electrical} {
+# The ECO always runs, since the shift mode's hold, repaired last, is not judged above.
+if {1} {
   # placement before the edits
   set before [dict create]
   foreach inst [$block getInsts] {
@@ -58,8 +74,8 @@ if {$setup < 0 || $hold < 0 || $electrical} {
   repair_design -slew_margin 10 -cap_margin 10
 
   # The SRAM outputs allow 64 fF, which a capture flop 300 um away already exceeds, and the
-  # repair above leaves macro drivers alone. Each read-data net longer than 250 um gets a buffer
-  # beside its pin.
+  # repair above leaves macro drivers alone. Each read-data net longer than 250 um, or loaded
+  # over SRAM_READ_LOAD_FF, gets a buffer beside its pin.
   set buffered 0
   foreach inst [macros] {
     foreach iterm [$inst getITerms] {
@@ -78,7 +94,8 @@ if {$setup < 0 || $hold < 0 || $electrical} {
         set y_low [expr {min($y_low, [$load_box yMin])}]
         set y_high [expr {max($y_high, [$load_box yMax])}]
       }
-      if {$x_high - $x_low + $y_high - $y_low <= 250 * [$block getDbUnitsPerMicron]} continue
+      if {$x_high - $x_low + $y_high - $y_low <= 250 * [$block getDbUnitsPerMicron]
+          && ![dict exists $heavy_reads [$net getName]]} continue
       set core [core_box]
       set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
       set halo [expr {round(($::env(MACRO_HALO_UM) + 2.0) * [$block getDbUnitsPerMicron])}]
@@ -92,6 +109,21 @@ if {$setup < 0 || $hold < 0 || $electrical} {
 
   repair_timing -setup -repair_tns 100 -verbose
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS) -verbose
+
+  # shift mode
+  # In scan shift both clocks run at 40 ns and are timed as one, so the paths between clk and
+  # apb_pclk get a hold check that the functional constraints leave out. Their exceptions
+  # between the two clocks go, the shift constraints are laid over the rest (both clocks are
+  # defined again at 40 ns, test_mode is held at 1), and hold is repaired to the same margin.
+  # The functional repairs are done by then; setup has 40 ns here.
+  foreach {from to} {clk apb_pclk apb_pclk clk} {
+    unset_path_exceptions -setup -from [get_clocks $from] -to [get_clocks $to]
+    unset_path_exceptions -hold -from [get_clocks $from] -to [get_clocks $to]
+  }
+  read_constraints $::env(SDC_SHIFT)
+  puts [format "eco: shift hold %.3f ns before its repair" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS) -verbose
+  puts [format "eco: shift hold %.3f ns after its repair" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 
   # Only new and resized cells move in legalization, so the routed cells around them stay.
   set fixed {}
@@ -141,7 +173,7 @@ if {$setup < 0 || $hold < 0 || $electrical} {
   check_placement -verbose
   check_supplies
   puts "eco: [detailed_route_num_drvs] routing violations"
-  report_slack "after the eco, estimated on changed nets"
+  report_slack "after the eco, shift constraints, estimated on changed nets"
 }
 
 check_antennas -report_file $build/12_eco_antennas.rpt

@@ -162,6 +162,8 @@ set order [lindex $orders $host]
 set insert 1
 set best {}
 for {set index 1} {$index < [llength $order]} {incr index} {
+  # the flop ahead of the segment feeds the entry lockup latch, so it may not be a first stage
+  if {[first_stage [lindex $order [expr {$index - 1}]]]} continue
   lassign [location [lindex $order [expr {$index - 1}]]] x y
   set distance [expr {hypot($x - $other_x, $y - $other_y)}]
   if {$best eq "" || $distance < $best} {
@@ -188,6 +190,15 @@ while {[llength $left]} {
   set left [lreplace $left $nearest $nearest]
   lassign [location $inst] x y
 }
+# The segment's last flop feeds the exit lockup latch as well as its own logic, so a
+# synchronizer's first stage may not stand there: the nearest flop that may takes its place.
+for {set index [expr {[llength $segment] - 1}]} {$index >= 0} {incr index -1} {
+  if {![first_stage [lindex $segment $index]]} break
+}
+if {$index < 0} {
+  error "the segment outside $main_domain has no flop that may end it"
+}
+set segment [concat [lreplace $segment $index $index] [list [lindex $segment $index]]]
 lset orders $host [concat [lrange $order 0 [expr {$insert - 1}]] $segment [lrange $order $insert end]]
 
 # chain ends
@@ -248,6 +259,9 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   foreach inst $order {
     set target [$inst findITerm SCD]
     if {$previous ne "" && [dict get $domain $previous] ne [dict get $domain $inst]} {
+      if {[first_stage $previous]} {
+        error "chain $chain: synchronizer first stage [$previous getName] would feed a lockup latch"
+      }
       set name scan_lockup_${chain}_$lockups
       set latch [odb::dbInst_create $block $lockup $name]
       set high [odb::dbInst_create $block $tie ${name}_tie]
