@@ -115,12 +115,20 @@ if {1} {
   # apb_pclk get a hold check that the functional constraints leave out. Their exceptions
   # between the two clocks go, the shift constraints are laid over the rest (both clocks are
   # defined again at 40 ns, test_mode is held at 1), and hold is repaired to the same margin.
-  # The functional repairs are done by then; setup has 40 ns here.
+  # The functional repairs are done by then. In the functional mode these paths have the 8 ns
+  # crossing bound, with over 5 ns to spare.
   foreach {from to} {clk apb_pclk apb_pclk clk} {
     unset_path_exceptions -setup -from [get_clocks $from] -to [get_clocks $to]
     unset_path_exceptions -hold -from [get_clocks $from] -to [get_clocks $to]
   }
   read_constraints $::env(SDC_SHIFT)
+  # Only the paths between the two clocks are repaired here. Paths within one clock have had
+  # their repair under the functional constraints, which refuses a hold buffer that would break
+  # functional setup; with 40 ns of setup here it would not (a 0.6 ns delay cell went onto the
+  # soft_ready input and cost 0.45 ns of functional setup).
+  foreach clock {clk apb_pclk} {
+    set_false_path -hold -from [get_clocks $clock] -to [get_clocks $clock]
+  }
   puts [format "eco: shift hold %.3f ns before its repair" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS) -verbose
   puts [format "eco: shift hold %.3f ns after its repair" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
