@@ -12,10 +12,10 @@ single-port SRAM macros inside, timed at 122.88 MHz. The function and the
 register map are given in the Hoarfrost-PIC specification and the Hoarfrost-PIC
 interface specification.
 
-The figures below rest on the placed database, before clock tree synthesis and
-routing, except the clock arrivals, which come from the clock-tree database of
-run cts_sram_branch. They are estimates until the final database exists, and are
-marked where they appear.
+The figures below come from the routed and extracted final database of the whole
+run ``signoff_clean`` (runs/signoff_clean.rst), built by ``make signoff`` from a
+clean checkout, unless a paragraph names another run. Later commits change the
+ECO and the scan order, not the pins, the clocks or the outline.
 
 Pins
 ====
@@ -216,13 +216,12 @@ the Hoarfrost-PIC specification, section Clock tree). The branch is inside the
 block and invisible at its pins. The Liberty models carry the block's own clock
 insertion delay as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on
 ``clk`` and ``apb_pclk``, for the chip's clock tree to balance against. On the
-clock-tree database of run cts_sram_branch, with placement parasitics, the
-register clock arrives 2.94 to 3.53 ns after the ``clk`` pin at the slow corner,
-with a mean of 3.30 ns, and the SRAM clock pins 0.98 to 1.04 ns ahead of that
-mean. These are estimates. The placed database has no clock tree, so the models
-built from it are ideal and carry no insertion arcs. On the final database the
-Liberty sessions of ``make views`` print the mean register clock arrival and the
-arrival at each SRAM clock pin for their corner.
+final database of run ``signoff_clean``, with extracted parasitics, the register
+clock arrives at a mean of 3.262 ns after the ``clk`` pin at the slow corner
+(1.402 ns at the fast corner), the ``apb_pclk`` registers at a mean of 3.454 ns
+(1.481 ns), and the SRAM clock pins at 2.135 to 2.528 ns (0.924 to 1.085 ns),
+about 1.0 ns and 0.4 ns ahead of the register mean. The Liberty sessions of
+``make views`` print these figures for their corner.
 
 Resets
 ======
@@ -302,9 +301,10 @@ ignored.
      - 0
      -
 
-The lengths are those of the placed database and may change by a few flops
-once the clock tree and hold repair are in. No chain ends on the first stage of
-a synchronizer. The functional constraints hold ``test_mode`` and ``scan_en`` at
+The lengths are those of the stitched database (build/flow/6_scan_chains.json).
+No chain ends on the first stage of a synchronizer, and from commit 7388b7d no
+such stage feeds a lockup latch either (the final database of run
+``signoff_clean`` still had one, see runs/signoff_clean.rst). The functional constraints hold ``test_mode`` and ``scan_en`` at
 0. The shift constraints hold ``test_mode`` at 1 and time ``scan_en`` as a live
 input, so shift, capture and the enable's own transitions are all timed. Both
 clock pins must carry the same 25 MHz test clock, in phase, because chain 4
@@ -333,8 +333,9 @@ chip grid and that of the block add, the limit is split: at most 1% (12 mV at
 most 2% (24 mV) in the chip grid up to those pins. The block's own drop is
 estimated at about 0.04% per rail at full load when its straps are fed along
 their length (Hoarfrost-PIC specification, section Power grid). Fed only at the
-north and south ends, each strap adds about 1.2 mV. The sign-off analysis on
-the routed design replaces the estimate.
+north and south ends, each strap adds about 1.2 mV. The sign-off analysis of run
+``signoff_clean`` on the routed design, with the straps fed as the sign-off
+configuration gives, is quoted in runs/signoff_clean.rst.
 
 Views
 =====
@@ -426,7 +427,7 @@ Outline
    :widths: 40 60
 
    * - Item
-     - Value (placed database)
+     - Value (final database, run ``signoff_clean``)
    * - die
      - 3,195.36 x 1,081.08 um, origin at the south-west corner
    * - core
@@ -459,14 +460,15 @@ distributor to the north.
 Status
 ======
 
-The views were built by ``make views`` on the placed database, with
-``VIEWS_STAGE`` set to placed. The LEF, both netlists, both SPEF files, the
-four Liberty models and both SDC files were written, and each model was read
-back in OpenSTA and Yosys. On that database the parasitics are estimated from
-placement at nominal RC, the same at both corners, and the clocks are ideal, so
-the SPEF files and the models are estimates. The GDS view was not built,
-because the stream comes only with the final database, and extraction from
-routed wires, the clock insertion arcs and the latency figures have not been
-run yet. The views were also built before the constraints took their present form,
-so their ``func`` models leave ``test_mode`` and ``scan_en`` free and their
-``shift`` models hold both at 1. The next ``make views`` follows section Views.
+The views of run ``signoff_clean`` were built by ``make views`` on the final
+database (commit ee0fff2, whose flow is that of 1f32faa): the GDS, the LEF, both
+netlists, the SPEF files of both corners (the kit's nominal extraction rules,
+capacitance scaled by 1.12 for slow and 0.88 for fast), the four Liberty models,
+each written in a session of its own with one corner loaded, and both SDC
+files. Each model was read back in OpenSTA through a shell that instantiates it
+and in Yosys; every port but ``scan_en``, ``test_mode`` and the two unread
+address bits has timing arcs in the ``func`` models. In that read-back the clock
+ports are ideal, so the hold checks at the model's inputs show the block's
+insertion delay (-2.92 ns at slow, -1.23 ns at fast in ``func``) until the chip's
+tree, balanced to the ``min_clock_tree_path`` arcs, is in. The views are not
+committed; ``make views`` rebuilds them from the committed files.

@@ -9,3 +9,5 @@ groute_first,global route,0.080,0.000,-0.010,0,,1260418
 droute_first,routed and ECO,0.030,0.000,0.026,0,0,1260483
 signoff_first,sign-off,0.030,0.000,-1.371,0,0,1261500
 flow_test_controls,global route,0.010,0.000,-0.000,0,,1270016
+signoff_clean,sign-off (make signoff),0.125,0.000,-0.047,0,0,1276180
+rtl_freeze,RTL freeze at aa7fd61,,,,,,
