@@ -11,3 +11,4 @@ signoff_first,sign-off,0.030,0.000,-1.371,0,0,1261500
 flow_test_controls,global route,0.010,0.000,-0.000,0,,1270016
 signoff_clean,sign-off (make signoff),0.125,0.000,-0.047,0,0,1276180
 rtl_freeze,RTL freeze at aa7fd61,,,,,,
+signoff_fixes,sign-off (timing and crossings only),0.093,0.000,0.040,0,,,
