@@ -3,6 +3,14 @@ create_clock -name clk -period 40.0 [get_ports clk]
 create_clock -name apb_pclk -period 40.0 [get_ports apb_pclk]
 set_clock_uncertainty -setup 0.25 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# The chip drives both clock pins from its one test clock and may deliver them up to 0.20 ns
+# apart at the block's pins, in either order. Paths between the two clocks carry that skew on
+# top of their own uncertainty.
+foreach {from to} {clk apb_pclk apb_pclk clk} {
+  set_clock_uncertainty -setup 0.45 -from [get_clocks $from] -to [get_clocks $to]
+  set_clock_uncertainty -hold 0.25 -from [get_clocks $from] -to [get_clocks $to]
+}
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }

@@ -33,13 +33,13 @@ proc sta_pin {iterm} {
   return [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
 }
 
-# latest rising arrival at the slow corner, in ns
-proc slow_arrival {pin {clock clk}} {
+# latest rising arrival at a corner, in ns
+proc corner_arrival {pin corner {clock clk}} {
   set arrival {}
   set paths [[lindex [$pin vertices] 0] path_iterator rise max]
   while {[$paths has_next]} {
     set path [$paths next]
-    if {[regexp "^\\S+ slow \\S+ $clock \\^" [$path tag]]} {
+    if {[regexp "^\\S+ $corner \\S+ $clock \\^" [$path tag]]} {
       set time [sta::time_sta_ui [$path arrival]]
       if {$arrival eq "" || $time > $arrival} {
         set arrival $time
@@ -50,13 +50,17 @@ proc slow_arrival {pin {clock clk}} {
   return $arrival
 }
 
-proc mean_register_arrival {{clock clk}} {
+proc slow_arrival {pin {clock clk}} {
+  return [corner_arrival $pin slow $clock]
+}
+
+proc mean_register_arrival {{clock clk} {corner slow}} {
   set total 0.0
   set count 0
   foreach pin [sta::all_registers -clock_pins] {
     set inst [sta::sta_to_db_inst [$pin instance]]
     if {[[$inst getMaster] isBlock] || ![regexp {^sg13g2_s?dfr} [[$inst getMaster] getName]]} continue
-    set arrival [slow_arrival $pin $clock]
+    set arrival [corner_arrival $pin $corner $clock]
     if {$arrival ne ""} {
       set total [expr {$total + $arrival}]
       incr count
@@ -330,6 +334,17 @@ foreach pin $sram_pins {
   puts [format "sram branch: %s at %.3f ns, %.3f ns ahead of the registers" [[$pin getInst] getName] \
     $arrival [expr {$register_arrival - $arrival}]]
   incr taps
+}
+
+# The branch is built at the slow corner. Its lead at the fast corner is what the hold checks
+# at the SRAM inputs see, so both are reported.
+set fast_register_arrival [mean_register_arrival clk fast]
+foreach pin $sram_pins {
+  set pin [sta_pin $pin]
+  set slow [slow_arrival $pin]
+  set fast [corner_arrival $pin fast]
+  puts [format "sram branch at both corners: %s leads the registers by %.3f ns (slow), %.3f ns (fast)" \
+    [[sta::sta_to_db_inst [$pin instance]] getName] [expr {$register_arrival - $slow}] [expr {$fast_register_arrival - $fast}]]
 }
 
 # apb clock latency

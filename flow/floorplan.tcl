@@ -42,8 +42,9 @@ foreach inst [$block getInsts] {
 }
 
 # outline
-# The core is sized from the synthesized cell area and the macro area at the starting
-# utilization, as a 3:1 rectangle on whole rows and sites.
+# The die is fixed with the frozen netlist, and the core is inset from it by the margin, on
+# whole sites and rows. Starting utilization is then a result: synthesized cell area and macro
+# area over the core area.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -64,19 +65,18 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set site_width [um [$site getWidth]]
 set row_height [um [$site getHeight]]
-set utilization $::env(CORE_UTILIZATION)
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set rows [expr {round(sqrt($core_area / 3.0) / $row_height)}]
-set core_height [expr {$rows * $row_height}]
-set core_width [expr {round(3.0 * $core_height / $site_width) * $site_width}]
+set die_width $::env(DIE_WIDTH_UM)
+set die_height $::env(DIE_HEIGHT_UM)
 set margin_x [expr {ceil($::env(CORE_MARGIN_UM) / $site_width) * $site_width}]
 set margin_y [expr {ceil($::env(CORE_MARGIN_UM) / $row_height) * $row_height}]
+set core_width [expr {floor(($die_width - 2 * $margin_x) / $site_width + 1e-6) * $site_width}]
+set core_height [expr {floor(($die_height - 2 * $margin_y) / $row_height + 1e-6) * $row_height}]
 initialize_floorplan -site CoreSite \
-  -die_area [list 0 0 [expr {$core_width + 2 * $margin_x}] [expr {$core_height + 2 * $margin_y}]] \
+  -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin_x $margin_y [expr {$core_width + $margin_x}] [expr {$core_height + $margin_y}]]
-puts [format "outline: core %.2f x %.2f um, cells %.0f um2, macros %.0f um2, utilization %.1f%%" \
-  $core_width $core_height $cell_area $macro_area \
-  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "outline: die %.2f x %.2f um, core %.2f x %.2f um, cells %.0f um2, macros %.0f um2, utilization %.1f%%" \
+  $die_width $die_height $core_width $core_height $cell_area $macro_area $utilization]
 
 # tracks
 # The platform's tracks are kept on the top metals. Metal1 to Metal5 are made again on the
@@ -143,7 +143,7 @@ set die [$block getDieArea]
 puts $report [format {  "die_um": [%.3f, %.3f, %.3f, %.3f],} [um [$die xMin]] [um [$die yMin]] [um [$die xMax]] [um [$die yMax]]]
 puts $report [format {  "cell_area_um2": %.1f,} $cell_area]
 puts $report [format {  "macro_area_um2": %.1f,} $macro_area]
-puts $report [format {  "utilization_pct": %.2f,} [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+puts $report [format {  "utilization_pct": %.2f,} $utilization]
 puts $report [format {  "halo_um": %.2f} $halo]
 puts $report "}"
 close $report
