@@ -16,8 +16,9 @@ ANTENNA_MARGIN_PCT ?= 10
 HOLD_MARGIN_CTS_NS ?= 0.1
 HOLD_MARGIN_NS ?= 0.1
 
-# setup margin of the tree stage's repair, on placement estimates
-SETUP_MARGIN_CTS_NS ?= 0.4
+# setup margin of the tree stage's repair, on placement estimates with the extracted wire RC,
+# which read up to 0.081 ns more slack than the routed block on its twenty worst paths
+SETUP_MARGIN_CTS_NS ?= 0.15
 
 # The ECO buffers an SRAM read net at its pin when its extracted load at the slow corner
 # exceeds this (the outputs allow 64 fF), or when it is longer than 250 um.

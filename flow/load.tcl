@@ -130,9 +130,14 @@ proc constrain_pins {} {
   set_io_pin_constraint -pin_names $west -region left:$west_low-$west_high
 }
 
+# The platform's figures read signal wires 13% light against extraction at the slow corner, and
+# Metal5 at less than half, so repair saw 0.4 ns more setup slack than the routed block had.
+# Signal wires and Metal5 take the extracted figures per um (runs/timing_margins.rst).
 proc set_parasitic_estimates {} {
   global platform
   source $platform/setRC.tcl
+  set_wire_rc -signal -resistance 2.4e-3 -capacitance 2.04e-4
+  set_layer_rc -layer Metal5 -resistance 6.84051e-4 -capacitance 2.0e-4
   set_routing_layers -signal Metal1-Metal5
 }
 
