@@ -40,5 +40,6 @@ check:
 	bash scripts/ci_check.sh
 
 include flow/backend.mk
+include flow/pictures.mk
 -include flow/views.mk
 -include scripts/checks.mk

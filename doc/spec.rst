@@ -534,16 +534,22 @@ so it is timed against ``apb_pclk``.
 Floorplan
 =========
 
-Every figure in this section is that of the placed database on which the clock
-tree of run cts_sram_branch was built. The floorplan script derives the outline,
-the macro positions and the pin regions from the synthesized netlist and from the
-macro sizes that it finds by query, so they follow every synthesis run.
+The floorplan script places the macros and pin regions by query of the macro
+sizes and port names. The outline is fixed with the frozen netlist.
 
 Outline
 -------
 
-The starting utilization counts synthesized standard-cell area and macro area
-over core area. The seven macros cover
+The die is 3,195.36 by 1,081.08 um (3.454 mm²), within the die-area goal of
+3,455,000 um². The core is inset from it by 10 um, rounded up to whole sites on
+the west and east (10.08 um) and whole rows on the north and south (11.34 um), so
+the macros that stand flush with the core keep a strip between their outer edges
+and the die edge. The core runs from (10.08, 11.34) to (3,185.28, 1,069.74) um,
+3,175.20 by 1,058.40 um (6,615 sites by 280 rows). Die size and inset are
+settings of the flow (``DIE_WIDTH_UM``, ``DIE_HEIGHT_UM`` and ``CORE_MARGIN_UM``
+in flow/flow.mk).
+
+The die was sized once from the frozen netlist. The seven macros cover
 
 * 4 x 784.48 x 191.34 um = 600,410 um² (ring),
 * 784.48 x 118.78 um = 93,181 um² (context),
@@ -552,15 +558,33 @@ over core area. The seven macros cover
 
 in all 844,160 um². The synthesized cells, with the ties split into cells of at
 most eight pins, cover 900,104 um² by their abstracts. At 52% the core needs
-3,354,354 um², and a 3:1 rectangle of that area is 3,172.2 by 1,057.4 um. Snapped
-to whole rows (3.78 um) and sites (0.48 um) the core is 3,175.20 by 1,058.40 um
-(6,615 sites by 280 rows) at 51.9%.
+3,354,354 um², and a 3:1 rectangle of that area is 3,172.2 by 1,057.4 um, which
+snaps to the core above. The starting utilization is now a result of the
+floorplan, which reports it, and scripts/check_floorplan.py holds it to 52% within
+0.5 points. The frozen netlist gives 51.9%.
 
-The core is inset from the die by the flow's margin of 10 um, rounded up to whole
-sites on the west and east (10.08 um) and whole rows on the north and south
-(11.34 um), so the macros that stand flush with the core keep a strip between
-their outer edges and the die edge. The die is 3,195.36 by 1,081.08 um
-(3.454 mm²), with the core from (10.08, 11.34) to (3,185.28, 1,069.74) um.
+Utilization is quoted on four bases, which must not be compared with each other:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Figure
+     - Basis
+     - Value
+   * - starting utilization (floorplan report, check_floorplan.py)
+     - synthesized standard-cell area and macro area over core area
+     - 51.9%
+   * - design utilization (OpenROAD ``report_design_area`` in the stage logs)
+     - area of every placed instance, macros and buffers included, over core area
+     - grows by stage
+   * - sign-off utilization (``utilisation_pct`` of the sign-off report)
+     - final standard-cell area without fill, and macro area, over core area
+     - see the README
+   * - placement density (``PLACE_DENSITY``, 0.60)
+     - the global placer's target cell density in each bin of the area left free
+       by the macros and halos
+     - 0.60
 
 Macro placement
 ---------------
@@ -635,11 +659,22 @@ turn about 140 driven pins and 200 tied pins per ring macro towards their flops
 and tie cells, and along the sides it closes the 4.8 um gaps between macros so
 that no cell is stranded there. In the placed database no cell lies closer than
 12.22 um to a macro. The middle band runs from y = 202.68 to 878.40 um
-(676 um high). The macros and halos leave 1,344,875 sites (2.44 mm²) for cells,
-which the synthesized cells fill to 37% and the placed cells to 46%.
+(676 um high). The macros and halos leave 1,344,875 sites (2.44 mm²) for cells.
+Measured against that free area rather than the core, the synthesized cells fill
+37% of it and the placed cells of run place_two_rounds 46%, a fifth basis beside
+those of the table under Outline.
 
-The capture registers and the flops that drive SRAM pins are placed just outside
-each pin-edge halo. The regeneration engines sit at their ring pairs, ingest
+The registers that drive SRAM inputs and the registers that capture SRAM outputs
+are found from each macro's pins before global placement and packed by the global
+placement script into the rows beyond the pin-edge halo, next to their pins: each
+goes to the free span nearest the mean x of its pins, in the row that adds the
+least distance from the pin edge, with six free sites beside it (85% fill), within
+60 um of the halo (``PIN_REGISTER_PADDING_SITES`` and ``PIN_REGISTER_BAND_UM``).
+They are held there through both rounds of global placement and are legal already
+when the placement is legalized. Left to the placer, the read-capture registers
+had been pulled towards their loads, and read nets reached 342 um. With the
+packing they measure 28 um median and 39 um at most after placement, for 850
+registers. The regeneration engines sit at their ring pairs, ingest
 below ``u_ring0_odd``, the sequencer below ``u_context``, the APB bridge at the
 west edge, and the lane runs east through the band to ``pic_out`` at the south
 east, next to the finger-store and decision ports.
@@ -843,13 +878,24 @@ TopMetal1 straps along their length.
      - 0.44
    * - worst path, per net
      - 0.44
-   * - limit, 3% of 1.20 V
-     - 36
+   * - the block's share, 1% of 1.20 V
+     - 12
+
+The requirement allows 3% static drop on each rail, counted from the chip's
+supply to the cells, so the block's drop and the chip grid's add. The share is
+split 1% (12 mV) for the block, from its TopMetal1 strap pins to any cell or SRAM
+supply pin, and 2% (24 mV) for the chip grid up to those pins. The chip feeds the
+block from horizontal TopMetal2 straps across it, with TopVia2 at their crossings
+with the block's TopMetal1 straps of the same net, spread along the straps'
+length (Hoarfrost-PIC integration notes, section Supplies).
 
 The estimate is about 0.04% per rail. If the chip fed the straps only at the
 north and south edges, each strap (6.9 ohm over the core height, 1.35 mA) would
-add about 1.2 mV. The figure is replaced by the sign-off analysis on the routed
-design.
+add about 1.2 mV. The sign-off analysis of the routed design replaces the
+estimate (README). It takes the supplies as ideal at all 42 TopMetal1 strap pins
+of each rail along their whole length, as the sign-off configuration gives them,
+so it measures the block's share alone and assumes the chip's feed described
+above.
 
 Power and clock gating
 ======================

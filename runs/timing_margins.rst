@@ -1,0 +1,141 @@
+Repair margins, scan-enable tree and endpoint slack
+===================================================
+
+The databases are those of commit 2751092's flow (7_placed to pic_final, the back end of
+runs/signoff_fixes.rst). Every figure below was measured on a copy of them with
+scripts/slack_compare.tcl and scripts/endpoint_report.tcl (4 threads), which take the build
+folder from ``FLOW_BUILD``. Setup is timed at the slow corner with constraints/pic_func.sdc as
+flow/final.tcl reads it (``scan_en`` held), so the columns differ only in netlist and parasitics.
+The placed column has ideal clocks. Fill and final are extracted, with the slow corner's 1.12
+capacitance scale.
+
+Estimate against extraction
+---------------------------
+
+For the twenty worst endpoints of the final database the tree stage's placement estimate
+reads 0.391 ns more slack than extraction on average (0.163 to 0.489 ns), after the repairs of
+global route and the ECO. The global route's estimate reads 0.284 ns less than the tree stage on
+average and up to 0.672 ns less, but it is not closer to extraction, because it is wrong in both
+directions:
+
+* Short nets (up to 200 um) get 1.70 times their half-perimeter from the global route, where
+  the detailed route needs 1.14 times. The router's lengths are whole GCells of the Metal2 and
+  Metal3 capacity left by ``GROUTE_ADJUST_METAL2`` 0.65 and ``GROUTE_ADJUST_METAL3`` 0.5, so
+  the cuts cost at most the 14% that survives detailed routing, and the rest is quantization.
+  The estimate puts 38% more capacitance on these nets than placement and 21% more than
+  extraction. The data paths are chains of such nets, so their arrival grows by 0.386 ns.
+* Long nets run 55% on Metal5, where set_layer_rc gives 0.086 fF/um against 0.206 fF/um
+  extracted. The estimate puts half the extracted capacitance on them, so paths through them
+  (``u_lane.held_q[*]``) read 0.4 ns too good at global route.
+
+The placement estimate is short on capacitance and resistance per um alike. Extraction at
+slow gives 0.198 fF/um and 2.30 ohm/um per routed um (4.7 ohm/um on short nets, where pin vias
+dominate, and 0.89 ohm/um on long ones) against set_wire_rc's 0.173 fF/um and 2.07 ohm/um.
+Routed length is 1.03 times the placement estimate's length.
+
+==========================================  ===========  ==============  ==============
+sums over the 138 data-path nets            placement    global route    extracted, slow
+==========================================  ===========  ==============  ==============
+length (HPWL 10,996 um)                     11,294 um    14,134 um       11,661 um
+wire capacitance                            1,954.6 fF   1,736.1 fF      2,302.9 fF
+capacitance per um                          0.173 fF     0.123 fF        0.198 fF
+resistance per um                           2.07 ohm     1.24 ohm        2.30 ohm
+==========================================  ===========  ==============  ==============
+
+==========================================  ========  ========  ========  ========  ========  ========
+endpoint (slack in ns)                      placed    cts       cts, new  groute    fill      final
+==========================================  ========  ========  ========  ========  ========  ========
+u_fht.g_stage[0].in_q[10]                   0.871     0.424     0.024     0.055     0.100     0.093
+u_lane.held_q[58]                           0.299     0.616     0.015     0.570     0.159     0.159
+soft_data[10]                               0.485     0.380     0.078     0.467     0.164     0.166
+u_cancel.g_engine[0].total_reg[23]          0.940     0.717     0.303     0.057     0.278     0.269
+u_lane.sign_i[2]                            0.135     0.441     -0.117    0.797     0.267     0.278
+u_cancel.g_engine[0].total_reg[22]          0.993     0.772     0.368     0.100     0.353     0.343
+mean of 20, final minus this column         -0.450    -0.391    +0.067    -0.107    -0.005
+==========================================  ========  ========  ========  ========  ========  ========
+
+The column "cts, new" is 8_cts.odb on placement estimates with
+``set_wire_rc -signal -resistance 2.4e-3 -capacitance 2.04e-4`` (extraction at slow, per
+estimated um). Against it, final slack differs by -0.081 to +0.395 ns, mean +0.067 ns.
+
+Applied from commit 7eb46af: the signal wire RC above is set after the platform's setRC.tcl in
+``set_parasitic_estimates``, and the tree stage repairs with a setup margin of 0.15 ns instead of
+0.4 ns (the worst shortfall of -0.081 ns and some room for endpoints
+outside this sample). With the present RC, 0.4 ns only covers the mean. The Metal5 capacitance of
+set_layer_rc is raised to 0.2 fF/um in the same commit, so that the global route's repair sees
+long nets as extraction does. The hold margin stays at 0.1 ns at both stages. Hold was not compared across
+stages, and the final fast corner has 0.040 ns left at ``ing_data0[49]`` and 0.081 ns at an
+SRAM input, so the margin is already mostly spent.
+
+Scan-enable tree
+----------------
+
+The flow times ``scan_en`` at the core clock with half a period of input budget, where the shift
+mode allows 24 ns. The tree in pic_final has 2,313 buffers on 11,510 sinks, 12 levels deep,
+2,115 of them sg13g2_buf_4 because the tree stage sizes every tree cell up to 4. The placement
+repair built 2,252 buffers (1,855 of size 1). repair_design on 6_stitch.odb with ``scan_en``
+false-pathed builds the same tree (2,252 buffers, 18,879 um2), so it is sized for slew and
+fanout alone, and timing it at the core clock costs 61 buffers and 17,240 um2 (0.9% of the
+cell area of 1,955,139 um2). Dynamic power is zero in function mode, since ``scan_en`` is
+constant there. Power is OpenSTA's figure for those instances with each corner's extracted
+parasitics. The shift
+figures assume two transitions of ``scan_en`` per pattern of 1,895 cycles at 25 MHz.
+
+==========================  ===============  ================
+tree                        7_placed         pic_final
+==========================  ===============  ================
+buffers                     2,252            2,313
+area                        18,937 um2       36,119 um2
+leakage, func, typical      0.37 uW          0.99 uW
+leakage, func, slow         1.87 uW          5.30 uW (5% of the block's 99 uW)
+total, shift, slow          3.33 uW          6.69 uW
+total, shift, typical                        3.98 uW
+==========================  ===============  ================
+
+The 7_placed figures rest on placement estimates. The SRAMs use their typical views at typical.
+
+Endpoints and the early SRAM branch
+-----------------------------------
+
+scripts/endpoint_report.tcl loads one corner and one mode per session. Hold at fast in the
+functional mode, with the three worst SRAM inputs of each macro and the number under 0.1 ns:
+
+===========================  ========  ============================================
+macro                        < 0.1 ns  worst inputs (ns)
+===========================  ========  ============================================
+u_cancel.u_decisions         2         A_DIN[19] 0.095, A_DIN[21] 0.098, A_DIN[25] 0.101
+u_detect.u_fingers           0         A_DIN[9] 0.106, A_DIN[20] 0.109, A_DIN[25] 0.110
+u_ring.u_ring0_even          1         A_DIN[26] 0.081, A_DIN[15] 0.104, A_DIN[4] 0.106
+u_ring.u_ring0_odd           1         A_DIN[46] 0.099, A_DIN[39] 0.104, A_DIN[0] 0.106
+u_ring.u_ring1_even          0         A_DIN[52] 0.115, A_DIN[50] 0.117, A_DIN[53] 0.117
+u_ring.u_ring1_odd           0         A_DIN[1] 0.155, A_DIN[2] 0.190, A_DIN[0] 0.197
+u_seq.u_context              0         A_DIN[34] 0.100, A_DIN[4] 0.101, A_DIN[33] 0.102
+===========================  ========  ============================================
+
+Other hold endpoints at fast start at ``ing_data0[49]/D`` 0.040 ns, ``u_lane.joined_data[17]/SCD``
+0.074 ns and ``u_apb.bus_wdata[22]/D`` 0.083 ns. Setup at slow starts at
+``u_fht.g_stage[0].in_q[10]/D`` 0.093 ns. In the shift mode at slow, setup is 17.124 ns and hold
+0.144 ns (``u_apb.request/SCE``).
+
+In the shift mode at fast this session reads hold -0.109 ns (total -2.977 ns) at
+``apb_prdata[3]/D`` and ``u_apb.command_wdata[*]/D``, paths between the two clocks, where the
+sign-off run of runs/signoff_fixes.rst reported +0.040 ns. The session read
+constraints/pic_shift.sdc of commit eb20990, which adds 0.20 ns of skew between ``clk`` and
+``apb_pclk`` (0.25 ns hold uncertainty between them, against 0.05 ns before), so these paths
+lose 0.20 ns against that run. A separate session on the same database with the same
+constraints read -0.101 ns from ``apb_pclk`` to ``clk`` (45 endpoints) and -0.109 ns from
+``clk`` to ``apb_pclk`` (136 endpoints) at fast. The ECO's shift-mode repair reads the same
+file, so a database built from that commit is repaired against the skew.
+
+The SRAM clock pins lead the mean register clock (latest rising arrival over the 11,263
+sg13g2 flops with reset, as flow/cts.tcl measures it) by:
+
+========  ===============  =========================  ==========
+corner    registers        SRAM pins                  offset
+========  ===============  =========================  ==========
+slow      3.511 ns mean    2.422 to 2.621 ns          0.985 ns mean (0.890 to 1.089)
+fast      1.499 ns mean    1.029 to 1.114 ns          0.421 ns mean (0.384 to 0.469)
+========  ===============  =========================  ==========
+
+The offset scales with the tree's delay (0.43 of its slow value, as is the register latency), so
+the 1.0 ns set at slow leaves about 0.42 ns at fast.
