@@ -35,7 +35,7 @@ checks-netlist:
 	esac
 
 .PHONY: check-scan check-scan-bad check-xprop check-xprop-rtl check-xprop-netlist check-xprop-bad \
-	check-gating check-gating-bad check-power project-checks
+	check-gating check-gating-bad check-power check-power-bad project-checks
 
 # scan shift
 check-scan: checks-netlist $(CHECKS_MODELS)
@@ -82,11 +82,29 @@ check-gating: checks-netlist
 check-gating-bad:
 	python3 scripts/gating_share.py tests/cases/gating_bad/netlist.v; test $$? -eq 1
 
-# power ratios
+# power ratios on the final database, with its extraction at the slow and typical corners
+POWER_SPEF := $(if $(SPEF),$(SPEF),$(FLOW_BUILD)/13_final_slow.spef)
+POWER_SPEF_TYPICAL ?= $(FLOW_BUILD)/13_final.spef
+POWER_WORK = $(CHECKS_BUILD)/power/$(notdir $(basename $(NETLIST)))
+POWER_ARGS = --netlist $(NETLIST) --odb $(CHECKS_DB) --spef $(POWER_SPEF) --spef-typical $(POWER_SPEF_TYPICAL) \
+	--models $(CHECKS_MODELS) --work $(POWER_WORK) --threads $(CHECKS_THREADS)
+
 check-power: checks-netlist $(CHECKS_MODELS)
-	python3 scripts/power_ratio.py --netlist $(NETLIST) --odb $(CHECKS_DB) $(if $(SPEF),--spef $(SPEF)) \
-		--models $(CHECKS_MODELS) --work $(CHECKS_BUILD)/power/$(notdir $(basename $(NETLIST))) \
-		--threads $(CHECKS_THREADS)
+	python3 scripts/power_ratio.py $(POWER_ARGS)
+
+# Idle measured on the workload's activity must fail its limit, and activity that loses every
+# other cell on the way to the power tool must fail the annotated share. Both reuse the runs of
+# check-power when they are current.
+check-power-bad: checks-netlist $(CHECKS_MODELS)
+	@mkdir -p $(POWER_WORK)
+	python3 scripts/power_ratio.py $(POWER_ARGS) --runs idle,workload --corners slow --mutate idle-loaded \
+		> $(POWER_WORK)/idle_loaded.log; \
+		test $$? -eq 1 && grep -q -E '^POWER FAIL idle 100\.0% of workload' $(POWER_WORK)/idle_loaded.log \
+		&& grep -E '^bad input|^POWER FAIL' $(POWER_WORK)/idle_loaded.log
+	python3 scripts/power_ratio.py $(POWER_ARGS) --runs idle,workload --corners slow --mutate drop-activity \
+		> $(POWER_WORK)/drop_activity.log; \
+		test $$? -eq 1 && grep -q -E '^POWER FAIL too few pins annotated' $(POWER_WORK)/drop_activity.log \
+		&& grep -E '^bad input|^POWER FAIL' $(POWER_WORK)/drop_activity.log
 
 # every check, and each one seen to fail on its bad input (a -bad target passes when its
 # check rejects the bad input)
@@ -94,7 +112,7 @@ project-checks:
 	@mkdir -p $(CHECKS_BUILD)
 	@failed=0; \
 	for target in check-gating check-gating-bad check-xprop-netlist check-xprop-bad check-xprop-rtl \
-		check-scan check-scan-bad check-power; do \
+		check-scan check-scan-bad check-power check-power-bad; do \
 		log=$(CHECKS_BUILD)/$$target.log; \
 		if $(MAKE) --no-print-directory $$target > $$log 2>&1; then \
 			echo "PASS  $$target"; \
