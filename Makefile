@@ -17,12 +17,13 @@ include tb/bench.mk
 include flow/flow.mk
 
 # sign-off of the whole block from a clean build: the flow to GDS, the hand-off views, the
-# sign-off command and the project's own checks on the final database
+# sign-off command and the project's own checks on the final database and its views
 signoff: flow-final
 	$(MAKE) views
 	$(SIGNOFF) run signoff/pic.toml -j $(NUM_THREADS) --out build/signoff/pic $(SIGNOFF_ARGS); \
 	status=$$?; \
 	$(MAKE) project-checks CHECKS_DB=build/flow/pic_final.odb SPEF=build/views/pic_top_slow.spef || status=1; \
+	$(MAKE) check-views check-views-bad || status=1; \
 	$(MAKE) check-floorplan check-sram-pins || status=1; \
 	exit $$status
 

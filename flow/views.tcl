@@ -7,9 +7,12 @@ if {$stage ni {placed final}} {
 }
 
 # corners
-# The platform's extraction rules are nominal. The kit's corner rule sets lie about 12% above
-# and below them in capacitance, so max RC scales the extracted capacitance by 1.12 and min RC
-# by 0.88, as the sign-off extraction does.
+# Sign-off extracts with the kit's OpenRCX rules for the flow (IHP_rcx_patterns.rules), which
+# are nominal only, and takes max and min RC as that capacitance times 1.12 and 0.88 with the
+# resistance unchanged. The SPEF views follow it, so that the Liberty models and the hand-off
+# see the parasitics that sign-off times. The kit's other rule sets (ihp-sg13g2.*.magic.rules)
+# come from another extractor and do not agree with these at nominal.
+set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 set corners {
   slow {cells slow_1p08V_125C macros slow_1p08V_125C capacitance 1.12}
   fast {cells fast_1p32V_m40C macros fast_1p32V_m55C capacitance 0.88}
@@ -74,21 +77,29 @@ proc read_parasitics {corner} {
   report_parasitic_annotation
 }
 
-# The block's constraints, read as the flow reads them. Without the driver, the port driving
-# cell is left out, because write_timing_model would count its delay into every arc and the
-# chip would then count it twice.
-proc read_mode_constraints {mode {driver 1}} {
+# The block's constraints, read as the flow reads them. For a model, the port driving cell and
+# the output load are left out, because write_timing_model would count them into every arc and
+# the chip would then count them twice (with the load, clock to output came out 30 to 50 ps
+# above flat timing at the slow corner). The port delays are left out too. write_timing_model
+# sets them aside anyway, and an input delay with a reference pin can't be unset afterwards,
+# which the input slacks measured after the model need.
+proc read_mode_constraints {mode {ports 1}} {
   if {$::env(VIEWS_STAGE) eq "final"} {
     set ::clock_tree_built 1
   }
-  if {!$driver} {
-    rename ::set_driving_cell ::views_set_driving_cell
-    proc ::set_driving_cell {args} {}
+  set port_commands {set_driving_cell set_load set_input_delay set_output_delay}
+  if {!$ports} {
+    foreach command $port_commands {
+      rename ::$command ::views_$command
+      proc ::$command {args} {}
+    }
   }
   set failed [catch {read_constraints constraints/pic_$mode.sdc} message]
-  if {!$driver} {
-    rename ::set_driving_cell {}
-    rename ::views_set_driving_cell ::set_driving_cell
+  if {!$ports} {
+    foreach command $port_commands {
+      rename ::$command {}
+      rename ::views_$command ::$command
+    }
   }
   if {$failed} {
     error $message
@@ -182,6 +193,149 @@ switch $view {
     replace_file $out/pic_top_pg.v.tmp $out/pic_top_pg.v
   }
 
+  scan {
+    source $::env(FLOW_DIR)/load.tcl
+    read_block
+    set block [ord::get_db_block]
+
+    # The chains are traced as they stand in the database, after the tree, the hold repair and
+    # the ECO, which put delay cells and buffers between the scan cells.
+    proc pass_through {inst} {
+      return [regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]
+    }
+
+    proc driver {net} {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          return $iterm
+        }
+      }
+      return NULL
+    }
+
+    # clock port behind a clock pin, through clock gates and buffers
+    proc clock_source {iterm} {
+      set net [$iterm getNet]
+      set inverted 0
+      while {$net ne "NULL"} {
+        foreach bterm [$net getBTerms] {
+          return [list [$bterm getName] $inverted]
+        }
+        set source [driver $net]
+        if {$source eq "NULL"} break
+        set inst [$source getInst]
+        set master [[$inst getMaster] getName]
+        if {$master eq "sg13g2_slgcp_1"} {
+          set net [[$inst findITerm CLK] getNet]
+        } elseif {[regexp {^sg13g2_(buf|inv)_} $master]} {
+          if {[string match sg13g2_inv_* $master]} {
+            set inverted [expr {!$inverted}]
+          }
+          set net [[$inst findITerm A] getNet]
+        } else {
+          break
+        }
+      }
+      error "no clock port behind [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+
+    # the next scan input, or scan-out port, fed from a net through buffers and delay cells
+    proc next_element {net} {
+      set found {}
+      set nets [list $net]
+      while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach bterm [$net getBTerms] {
+          if {[string match {scan_out\[*} [$bterm getName]]} {
+            lappend found [list port [$bterm getName]]
+          }
+        }
+        foreach iterm [$net getITerms] {
+          if {[$iterm isOutputSignal]} continue
+          set inst [$iterm getInst]
+          set master [[$inst getMaster] getName]
+          set pin [[$iterm getMTerm] getName]
+          if {[string match sg13g2_sdf* $master] && $pin eq "SCD"} {
+            lappend found [list flop $inst]
+          } elseif {[string match sg13g2_dllrq* $master] && $pin eq "D"} {
+            lappend found [list lockup $inst]
+          } elseif {[pass_through $inst]} {
+            lappend nets [[$inst findITerm X] getNet]
+          }
+        }
+      }
+      return $found
+    }
+
+    set file [open $out/pic_top_scan_traced.json.tmp w]
+    puts $file "\{\n  \"database\": [json_string [file normalize $::env(VIEWS_DB)]],\n  \"chains\": \["
+    set chain 0
+    set total 0
+    set chains {}
+    while {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {
+      lappend chains $chain
+      incr chain
+    }
+    if {![llength $chains]} {
+      error "the block has no scan_in port"
+    }
+    foreach chain $chains {
+      set scan_in "scan_in\[$chain\]"
+      set net [[$block findBTerm $scan_in] getNet]
+      set cells {}
+      set visited {}
+      while 1 {
+        set next [next_element $net]
+        if {[llength $next] != 1} {
+          error "chain $chain: the net [$net getName] feeds [llength $next] scan inputs or ports ($next)"
+        }
+        lassign [lindex $next 0] kind item
+        if {$kind eq "port"} {
+          set scan_out $item
+          break
+        }
+        if {[dict exists $visited $item]} {
+          error "chain $chain loops at [$item getName]"
+        }
+        dict set visited $item 1
+        if {$kind eq "flop"} {
+          lassign [clock_source [$item findITerm CLK]] clock inverted
+          set edge [expr {$inverted ? "falling" : "rising"}]
+          set entry [format {{"instance": %s, "cell": %s, "kind": "flop", "in": "SCD", "out": "Q", "clock": %s, "edge": "%s"}} \
+            [json_string [$item getName]] [json_string [[$item getMaster] getName]] [json_string $clock] $edge]
+          incr total
+        } else {
+          lassign [clock_source [$item findITerm GATE_N]] clock inverted
+          set edge [expr {$inverted ? "high" : "low"}]
+          set entry [format {{"instance": %s, "cell": %s, "kind": "lockup", "in": "D", "out": "Q", "clock": %s, "transparent": "%s"}} \
+            [json_string [$item getName]] [json_string [[$item getMaster] getName]] [json_string $clock] $edge]
+        }
+        lappend cells "      $entry"
+        set net [[$item findITerm Q] getNet]
+      }
+      if {$scan_out ne "scan_out\[$chain\]"} {
+        error "chain $chain from $scan_in ends at $scan_out"
+      }
+      puts "scan chain $chain: $scan_in to $scan_out, [llength $cells] cells"
+      puts $file "    \{\"chain\": $chain, \"scan_in\": [json_string $scan_in], \"scan_out\": [json_string $scan_out], \"cells\": \["
+      puts $file [join $cells ",\n"]
+      puts $file "    \]\}[expr {$chain < [lindex $chains end] ? "," : ""}]"
+    }
+    puts $file "  \]\n\}"
+    close $file
+
+    set flops 0
+    foreach inst [$block getInsts] {
+      if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+        incr flops
+      }
+    }
+    if {$flops != $total} {
+      error "$flops scan flops in the database, $total on the chains"
+    }
+    replace_file $out/pic_top_scan_traced.json.tmp $out/pic_top_scan_traced.json
+  }
+
   spef {
     set corner $::env(VIEW_CORNER)
     source $::env(FLOW_DIR)/load.tcl
@@ -190,9 +344,10 @@ switch $view {
 
     if {$stage eq "final"} {
       define_process_corner -ext_model_index 0 X
-      extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+      extract_parasitics -ext_model_file $rules
       set scale [corner_setting $corner capacitance]
       adjust_rc -res_factor 1.0 -cc_factor $scale -gndc_factor $scale
+      puts "extraction rules $rules, capacitance times $scale, resistance times 1.0"
       write_spef $out/pic_top_$corner.spef.tmp
     } else {
       # Before routing, wires are estimated from placement at nominal RC, the same at both
@@ -230,13 +385,15 @@ switch $view {
     }
 
     set name pic_top_${mode}_$corner
-    write_timing_model -library_name $name -cell_name pic_top $out/$name.lib.tmp
+    set model $out/model/${name}_nominal.lib
+    file mkdir $out/model
+    write_timing_model -library_name $name -cell_name pic_top $model.tmp
 
     # The model lists the supply ports as plain inputs and writes the area without its
     # semicolon. The supplies become pg pins on the corner's voltage and the semicolon is
     # added, so that a chip netlist without supplies links and other Liberty readers take the
     # file.
-    set file [open $out/$name.lib.tmp]
+    set file [open $model.tmp]
     set text [read $file]
     close $file
     regsub {(\n\s*area : [0-9.]+) *\n} $text "\\1;\n" text
@@ -261,37 +418,143 @@ switch $view {
       }
     }
 
-    set file [open $out/$name.lib.tmp w]
+    set file [open $model.tmp w]
     puts -nonewline $file $text
     close $file
-    replace_file $out/$name.lib.tmp $out/$name.lib
+    replace_file $model.tmp $model
+
+    # input slacks with and without the derates
+    # write_timing_model sets the derates aside while it builds the model, so its setup and hold
+    # values are nominal and a chip's own derates never reach them. Every input is timed here
+    # against each clock, from a zero input delay, with the constraints' derates and then
+    # without them, and scripts/liberty_ocv.py adds the slack lost to that arc of the model.
+    # Without uncertainty and with the clocks kept apart, each nominal slack is the period less
+    # the model's setup value, or minus its hold value, which the script checks.
+    set clocks {}
+    foreach clock [all_clocks] {
+      lappend clocks [get_name $clock]
+    }
+    set inputs {}
+    foreach port [all_inputs] {
+      if {[get_name $port] ni $clocks} {
+        lappend inputs $port
+      }
+    }
+    set_clock_uncertainty 0 [all_clocks]
+    set_clock_groups -asynchronous {*}[concat {*}[lmap clock $clocks {list -group $clock}]]
+    set slacks {}
+    foreach derate {derated nominal} {
+      if {$derate eq "nominal"} {
+        unset_timing_derate
+      }
+      foreach clock $clocks {
+        set_input_delay 0 -clock $clock $inputs
+        foreach port $inputs {
+          foreach check {setup hold} limit {max min} {
+            foreach transition {rise fall} {
+              dict set slacks [list [get_name $port] $clock $check $transition] $derate \
+                [get_property $port slack_${limit}_$transition]
+            }
+          }
+        }
+        unset_input_delay -clock $clock $inputs
+      }
+    }
+    set file [open $out/model/${name}_input_slacks.tsv.tmp w]
+    puts $file "# input slacks from a zero input delay, mode $mode, corner $corner, $::env(VIEWS_DB)"
+    foreach clock $clocks {
+      puts $file [join [list period $clock [get_property [get_clocks $clock] period]] \t]
+    }
+    dict for {key value} $slacks {
+      puts $file [join [list slack {*}$key [dict get $value nominal] [dict get $value derated]] \t]
+    }
+    close $file
+    replace_file $out/model/${name}_input_slacks.tsv.tmp $out/model/${name}_input_slacks.tsv
   }
 
   sdc {
     set mode $::env(VIEW_MODE)
+    set corner $::env(VIEW_CORNER)
     source $::env(FLOW_DIR)/load.tcl
-    read_corner_libraries slow
+    read_corner_libraries $corner
     read_block
-    read_parasitics slow
-    read_mode_constraints $mode
-    read_parasitics slow
-    write_sdc -no_timestamp $out/pic_$mode.sdc.tmp
+    read_parasitics $corner
 
-    # After the clock tree every port delay carries a -reference_pin, the register clock pin
-    # nearest the clock's mean arrival, because the budgets count from that arrival.
-    set file [open $out/pic_$mode.sdc.tmp]
+    # port delays against the clock ports
+    # The constraints count each budget from the mean clock arrival at the registers, through a
+    # -reference_pin on the register clock pin nearest that mean. That pin lies inside the block
+    # and moves with every build, so the hand-off drops it and adds its arrival at this corner
+    # to the delay instead: the late arrival where the reference launches data (input -max,
+    # output -min) and the early one where it captures, as the timer takes the reference.
+    set ::views_references {}
+    foreach command {set_input_delay set_output_delay} {
+      rename ::$command ::views_$command
+      proc ::$command {args} [string map [list COMMAND $command] {
+        set index [lsearch -exact $args -reference_pin]
+        if {$index < 0} {
+          return [::views_COMMAND {*}$args]
+        }
+        set pin [lindex $args [expr {$index + 1}]]
+        set args [lreplace $args $index [expr {$index + 1}]]
+        set clock [lindex $args [expr {[lsearch -exact $args -clock] + 1}]]
+        set late [get_property $pin arrival_max_rise]
+        set early [get_property $pin arrival_min_rise]
+        dict set ::views_references $clock [list [get_full_name $pin] $early $late]
+        set max [expr {"-max" in $args}]
+        if {$max == ("-min" in $args)} {
+          error "COMMAND with a reference pin needs exactly one of -max and -min"
+        }
+        if {"COMMAND" eq "set_input_delay"} {
+          set shift [expr {$max ? $late : $early}]
+        } else {
+          set shift [expr {$max ? -$early : -$late}]
+        }
+        set delay [expr {[lindex $args end-1] + $shift}]
+        return [::views_COMMAND {*}[lreplace $args end-1 end-1 [format %.4f $delay]]]
+      }]
+    }
+    set failed [catch {read_mode_constraints $mode} message]
+    foreach command {set_input_delay set_output_delay} {
+      rename ::$command {}
+      rename ::views_$command ::$command
+    }
+    if {$failed} {
+      error $message
+    }
+    read_parasitics $corner
+
+    set header [list "generated by flow/views.tcl from constraints/pic_$mode.sdc on the $stage database, corner $corner; do not edit"]
+    if {$stage eq "final"} {
+      if {![dict size $::views_references]} {
+        error "the constraints of $mode name no reference pin, so the budgets have no clock arrival"
+      }
+      lappend header "port delays count from the clock ports and include the block's clock insertion at this corner"
+      dict for {clock reference} $::views_references {
+        lassign $reference pin early late
+        lappend header [format "%s insertion: mean register arrival %.3f ns, reference arrival %.3f ns early and %.3f ns late (%s)" \
+          $clock [mean_clock_arrival $clock] $early $late $pin]
+      }
+    } else {
+      lappend header "clocks are ideal, so port delays count from the clock edge at the port"
+    }
+    set name pic_${mode}_$corner
+    write_sdc -no_timestamp $out/$name.sdc.tmp
+    set file [open $out/$name.sdc.tmp]
     set text [read $file]
     close $file
-    set file [open $out/pic_$mode.sdc.tmp w]
-    puts $file "# generated by flow/views.tcl from constraints/pic_$mode.sdc on the $stage database; do not edit"
-    if {$stage eq "final"} {
-      puts $file "# port delays count from the mean clock arrival at the registers, through each -reference_pin"
-    } else {
-      puts $file "# clocks are ideal, so port delays count from the clock edge at the port"
+    if {[string match *reference_pin* $text]} {
+      error "$name.sdc still names a reference pin"
+    }
+    set file [open $out/$name.sdc.tmp w]
+    foreach line $header {
+      puts $file "# $line"
     }
     puts -nonewline $file $text
     close $file
-    replace_file $out/pic_$mode.sdc.tmp $out/pic_$mode.sdc
+    foreach line $header {
+      puts $line
+    }
+    replace_file $out/$name.sdc.tmp $out/$name.sdc
   }
 
   check {

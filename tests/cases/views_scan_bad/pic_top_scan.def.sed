@@ -1,0 +1,2 @@
+# the first cell of chain 0 left out of the description
+0,/^    u_/{/^    u_/d}
