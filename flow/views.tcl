@@ -268,7 +268,7 @@ switch $view {
     }
 
     set file [open $out/pic_top_scan_traced.json.tmp w]
-    puts $file "\{\n  \"database\": [json_string [file normalize $::env(VIEWS_DB)]],\n  \"chains\": \["
+    puts $file "\{\n  \"database\": [json_string [file tail $::env(VIEWS_DB)]],\n  \"chains\": \["
     set chain 0
     set total 0
     set chains {}
@@ -513,8 +513,16 @@ switch $view {
         return [::views_COMMAND {*}[lreplace $args end-1 end-1 [format %.4f $delay]]]
       }]
     }
+    # The chip's own tree drives the clock ports, so they get no driving cell here, and the
+    # insertion counts from the port as it does in the Liberty models.
+    rename ::set_driving_cell ::views_set_driving_cell
+    proc ::set_driving_cell {args} {
+      set clock_ports [get_ports {clk apb_pclk}]
+      set ports [lmap port [lindex $args end] {expr {$port in $clock_ports ? [continue] : $port}}]
+      return [::views_set_driving_cell {*}[lreplace $args end end $ports]]
+    }
     set failed [catch {read_mode_constraints $mode} message]
-    foreach command {set_input_delay set_output_delay} {
+    foreach command {set_input_delay set_output_delay set_driving_cell} {
       rename ::$command {}
       rename ::views_$command ::$command
     }

@@ -17,7 +17,7 @@ PROTOCOL = {
     "rst_n": {"shift": 1, "capture": "free", "note": "active low, asynchronous in test_mode"},
     "apb_presetn": {"shift": 1, "capture": "free", "note": "active low, asynchronous in test_mode"},
     "clocks": {"ports": ["clk", "apb_pclk"], "period_ns": SHIFT_PERIOD_NS, "waveform_ns": [0.0, SHIFT_PERIOD_NS / 2],
-               "note": "one test clock on both ports, in phase; chain 4 passes from clk flops to apb_pclk flops and back"},
+               "note": "one test clock on both ports, delivered within 0.20 ns of each other at the pins; chain 4 passes from clk flops to apb_pclk flops and back"},
     "scan_in": {"sampled": "rising edge of the test clock", "input_delay_ns": [0.0, 16.0]},
     "scan_out": {"changes": "after the rising edge of the test clock", "output_delay_ns": [0.0, 16.0]},
 }
