@@ -145,3 +145,11 @@ check-views-bad: $(VIEWS_FILES) $(VIEWS_OCV_BAD)
 	sed -f tests/cases/views_scan_bad/pic_top_scan.def.sed $(VIEWS_BUILD)/pic_top_scan.def > $(VIEWS_BAD)/pic_top_scan.def; \
 	expect scan "scan" --items scan --scan-def $(VIEWS_BAD)/pic_top_scan.def; \
 	echo "PASS every bad view was rejected"
+
+# The views that a chip team reads as text are committed under views/, and sign-off's rebuilt
+# check compares them with the ones built here.
+VIEWS_TEXT := pic_top.lef $(notdir $(VIEWS_LIBS) $(VIEWS_SDC)) pic_top_scan.def
+.PHONY: views-text
+views-text: $(addprefix $(VIEWS_BUILD)/,$(VIEWS_TEXT))
+	@mkdir -p views
+	cp $^ views/

@@ -357,6 +357,7 @@ ORIGINS = [
     (r"^(rebuffer|split|clone|gate_clone)\d+$", "setup repair"),
     (r"^hold\d+$", "hold repair"),
     (r"^(clkbuf_|clkload|delaybuf_|clkfan_|sram_clock_|apb_clock_delay_)", "clock tree"),
+    (r"^clone_\d+_.*\.u_cell$", "clock tree"),
     (r"^sram_read_\d+$", "SRAM read buffers"),
     (r"^ANTENNA_", "antenna diodes"),
 ]
