@@ -68,3 +68,20 @@ reason = "read data and error are held in core flops while the acknowledge is up
 scheme = "static"
 from = ["test_mode"]
 reason = "test_mode is 0 in functional operation and 1 in scan; it only selects the reset bypass of the APB reset synchronizer"
+
+# hand-off views committed as text, rebuilt by make views
+[[rebuilt]]
+committed = "views/pic_top.lef"
+built = "build/views/pic_top.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/views/*.lib"
+
+[[rebuilt]]
+committed = "views/*.sdc"
+built = "build/views/*.sdc"
+
+[[rebuilt]]
+committed = "views/pic_top_scan.def"
+built = "build/views/pic_top_scan.def"

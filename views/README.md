@@ -1,0 +1,18 @@
+# Hand-off views
+
+Generated files, not edited by hand. `make views` writes them from the final database into
+build/views/, and `make views-text` copies these into views/. The sign-off command's rebuilt
+check compares each with the one that `make views` builds (signoff/pic.toml, `[[rebuilt]]`).
+They were built from the final database of run `signoff_closure` (runs/signoff_closure.rst).
+doc/integration.rst describes each view and how the chip uses it.
+
+| file | view |
+|---|---|
+| pic_top.lef | abstract, OpenROAD `write_abstract_lef` |
+| pic_top_func_slow.lib, pic_top_func_fast.lib | timing model of the functional mode, OpenSTA `write_timing_model` and scripts/liberty_ocv.py |
+| pic_top_shift_slow.lib, pic_top_shift_fast.lib | timing model of the shift mode, the same way |
+| pic_func_slow.sdc, pic_func_fast.sdc, pic_shift_slow.sdc, pic_shift_fast.sdc | constraints against the clock ports, OpenSTA `write_sdc` in flow/views.tcl |
+| pic_top_scan.def | scan chains in DEF 5.8 SCANCHAINS form, scripts/scan_description.py |
+
+The GDS, the netlists and the SPEF files are built by `make views` and not committed; their
+SHA-256 sums are in doc/release.rst.
