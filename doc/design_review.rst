@@ -263,3 +263,131 @@ to the capture registers, the port budgets, the outline and both macro rows with
 their pin gaps, pins per edge, clock tree depth under a fanout of 8, the static
 drop, the idle and 10-user power estimates, and the form of the APB timing
 exceptions.
+
+Review of the implementation
+============================
+
+The routed block of commit e277fb7 was read against the requirements and its own
+records. The findings and their settlement follow. Each names what was run and
+its outcome. Unless a row names another run, the figures come from the whole
+sign-off run ``signoff_closure`` (runs/signoff_closure.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 34 30
+
+   * - ID
+     - Case
+     - What was run
+     - Outcome
+   * - IR-0
+     - The outline followed each netlist, and starting utilization was an
+       input, so a netlist change moved every macro and pin. The size stood at
+       twice the plan's estimate of 31,000 placed cells with no record of where
+       the cells came from, and runs/rtl_freeze.rst claimed that no RTL change
+       within the specification reduces it.
+     - The die (3,195.36 x 1,081.08 um) and the core inset became settings of
+       the floorplan, which now reports the starting utilization, bounded by
+       scripts/check_floorplan.py (its bad input at 60.8% fails).
+       scripts/cell_breakdown.py counts the cells by unit and by stage
+       (runs/cell_breakdown.rst).
+     - Fixed. The floorplan reports 51.9% on the fixed die, and
+       check_floorplan.py passes in run signoff_closure. The size is the
+       measured one: 45,851 synthesized and 59,261 placed cells. The breakdown
+       shows about 2,700 flops beyond the specified state, worth an estimated
+       5,000 cells, so runs/rtl_freeze.rst now says that no RTL change within
+       the specification brings the block near 31,000, and the plan's estimate
+       is corrected in the specification and the README.
+   * - IR-1
+     - The sign-off evidence was split across two databases: DRC, LVS,
+       equivalence, gate-level simulation, scan shift, power and drop on that of
+       ee0fff2, timing on that of 2751092. The README, the picture, the
+       integration notes and the views mixed the two.
+     - One ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of
+       commit 7eb46af, with the project's checks on the same database and the
+       views rebuilt from it.
+     - Fixed for the sign-off command: run signoff_closure ended SIGNOFF PASS
+       (29 checks) on one database, and every figure in the README, the
+       specification, the integration notes and the views names it. The
+       project's power-ratio check on the same database misses the idle
+       limit (15.4% against 15%), a listed miss in signoff/pending.
+   * - IR-2
+     - The SRAM read-capture and pin-driver registers were not held at the
+       macro pin edges. The ECO buffered 45 to 54 read nets of up to 243 um at
+       up to 65 fF, on the path that the SRAM access dominates.
+     - The registers are found from each macro's pins and packed into the rows
+       beyond the pin-edge halo before global placement (flow/global_place.tcl).
+       scripts/sram_read_paths.tcl gives the worst read path of each macro at
+       slow, before (final database of 2751092) and after.
+     - Fixed. 850 registers are packed. In run signoff_closure no read net is
+       longer than 40 um or heavier than 9.6 fF at slow, the ECO buffered none
+       (against 54), and the ring macros' worst read paths gained 0.27 to
+       0.55 ns of slack at slow (runs/sram_pin_registers.rst).
+   * - IR-3
+     - In the shift mode ``clk`` and ``apb_pclk`` were timed as one in-phase
+       clock. Shift hold on the crossing paths rested on a pin-to-pin skew that
+       the chip was never told.
+     - constraints/pic_shift.sdc gives 0.20 ns of skew between the two clock
+       pins as inter-clock uncertainty (setup 0.45 ns, hold 0.25 ns), the
+       integration notes state it, and the ECO repairs shift hold against it.
+       The APB root chain was measured at slow and fast.
+     - Fixed. The first build with the skew missed shift hold by 0.018 ns at
+       fast at one SCE pin fed by ``scan_en``, because the ECO kept the flow's
+       own false path from the test controls to ``apb_pclk``; commit 3c64e22
+       removes it before the shift repair. Run signoff_closure meets shift hold
+       at every corner with the skew (+0.042 ns at fast). The APB root chain
+       (22 buffers, 2.28 ns at slow, 0.99 ns at fast) stays: without it 44
+       endpoints would miss shift hold by up to 1.58 ns (runs/apb_chain.rst).
+   * - IR-4
+     - The early SRAM clock branch was built to 1.0 ns at the slow corner only,
+       and no record named the fast-corner hold endpoints.
+     - flow/cts.tcl reports the branch's lead at slow and fast.
+       scripts/endpoint_report.tcl lists the worst hold endpoints at fast for
+       each macro's inputs and for the rest, and the worst setup endpoints at
+       slow, in both modes.
+     - Settled. The leads are 0.962 to 1.058 ns at slow and 0.432 to
+       0.479 ns at fast, and the specification derives the 1.0 ns target from
+       both corners (the slow corner binds). In run signoff_closure the worst
+       fast hold at an SRAM input is +0.092 ns (``u_ring0_even`` A_DIN[2], 16
+       pins under 0.1 ns), elsewhere +0.042 ns (``ing_data0[54]``), and the
+       worst slow setup +0.162 ns (``u_cancel.g_engine[1].total_reg[11]``),
+       listed per mode in runs/signoff_closure.rst.
+   * - IR-5
+     - Repair margins were blanket (0.4 ns of setup at the tree stage, 0.1 ns
+       of hold) against an unexplained 0.75 ns gap between the placement and
+       global-route estimates, and ``scan_en`` was timed at the core clock
+       with no figure for its cost.
+     - scripts/slack_compare.tcl timed the twenty worst paths at placement,
+       tree, global route and extraction (runs/timing_margins.rst). The scan
+       enable tree was measured against one built for slew and fanout alone.
+     - Fixed. The placement estimate read 0.39 ns more setup slack than
+       extraction because its signal wire RC was 13% light and Metal5 below
+       half. With the extracted RC and a tree margin of 0.15 ns the routed
+       block reached extraction at +0.128 ns against -0.013 ns, for 278 more
+       hold cells (runs/timing_margins.rst). Timing ``scan_en`` at the core
+       clock costs 61 buffers and 17,240 um² (0.9% of the cell area) over a
+       tree built for slew and fanout alone. It is kept with that figure
+       stated.
+   * - IR-6
+     - The specification gave the block 36 mV of drop and the integration
+       notes 12 mV, against a requirement of 3% per rail shared by the block
+       and the chip.
+     - Both documents read again and settled.
+     - Settled: 1% (12 mV of 1.20 V) for the block and 2% for the chip grid in
+       both documents, the chip's TopMetal2 straps feeding the TopMetal1 straps
+       through TopVia2 along their length, and the sign-off figure stated as
+       resting on an ideal feed at all 42 strap pins of each rail.
+   * - IR-7
+     - The DRC result read "0 markers" without saying that density was not
+       checked and that the SRAMs were black boxes.
+     - The README, the run record and the integration notes read again.
+     - Fixed. The README, runs/signoff_closure.rst and the integration notes
+       state both.
+   * - IR-8
+     - The layout picture did not read: the macros and the cell placement were
+       lost under the metal.
+     - flow/layout_picture.py draws the final database with the macros named,
+       cell density, pins by edge and the grid (``make pictures``), and a
+       placement density picture beside it.
+     - Fixed. runs/layout.png and runs/density.png are drawn from the final
+       database of run signoff_closure, and the README opens with the first.

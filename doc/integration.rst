@@ -1,240 +1,373 @@
-==================================
+===============================
 Hoarfrost-PIC integration notes
-==================================
+===============================
 
 Hoarfrost-PIC (block ``pic``, top module ``pic_top``) is a two-stage parallel
-interference canceller for the IS-95 reverse link. The chip holds one instance
-per sector, each between the sample distributor to its north and the symbol
-decoder to its south. It takes chip x2 samples of two antennas, cancels the
-regenerated signal of every finger and sends six soft metrics per user and
-symbol to the decoder. It is a flat hardened block on IHP SG13G2 with seven
-single-port SRAM macros inside, timed at 122.88 MHz. The function and the
-register map are given in the Hoarfrost-PIC specification and the Hoarfrost-PIC
-interface specification.
+interference canceller for the IS-95 reverse link, hardened flat on IHP SG13G2
+at 122.88 MHz with seven single-port SRAM macros inside. The chip holds three
+instances, one per sector, each between the sample distributor to its north and
+the symbol decoder to its south. The chip team receives the block's layout,
+abstract, netlists, parasitics, timing models, constraints and scan description.
+The decoder team receives the soft stream, which carries six soft metrics per
+user and symbol. The function and the register map are given in the
+Hoarfrost-PIC specification and the Hoarfrost-PIC interface specification.
 
-The figures below come from the routed and extracted final database of the whole
-run ``signoff_clean`` (runs/signoff_clean.rst), built by ``make signoff`` from a
-clean checkout, unless a paragraph names another run. Later commits change the
-ECO and the scan order, not the pins, the clocks or the outline.
+The hand-off comes from run ``signoff_closure`` (runs/signoff_closure.rst),
+which built the flow from a clean checkout of commit 3c64e22 and ran the
+sign-off command and the project's checks on its final database. The sign-off
+verdict of that run is SIGNOFF PASS (29 checks passed), and the project's
+power-ratio check on the same database misses its idle limit (15.4% against 15%,
+Hoarfrost-PIC release notes). The views described here were built from that final
+database by the ``views`` target (``make -f flow/views.mk views``) with the view
+scripts of commit 1cf9201, and checked by ``check-views`` and
+``check-views-bad`` of the same commit. The RTL, the constraints and the flow's
+stage scripts are the same in both commits. Figures below that come from these
+views are marked "views of signoff_closure", and figures of the sign-off
+command are those of the run record.
 
 Pins
 ====
 
-Every input is timed as driven by sg13g2_buf_4 and every output as loading
-10 fF. Every data port has its own buffer inside the block, and every
-functional output is driven from a flop. The budget is the largest input or
-output delay of the port in functional mode, and its smallest delay is 0 in
-every mode. In the shift mode every port has 16 ns against its 40 ns clock.
+Every signal pin lies on the die edge, in the gap that the macro rows leave on
+its edge. The north and south pins are on Metal2, the west pins on Metal3, and
+the east edge has no pins. The supply pins are TopMetal1 straps (section
+Supplies).
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 7 7 8 11 11 34
+   :widths: 12 12 40 10 26
 
-   * - Name
+   * - Edge
+     - Layer
+     - Ports
+     - Pins
+     - Position (um)
+   * - north
+     - Metal2
+     - ``smp_valid``, ``smp_data``, ``smp_pnroll``
+     - 34
+     - x = 1,596.96 to 1,628.64
+   * - south
+     - Metal2
+     - ``soft_valid``, ``soft_data``, ``soft_ready``
+     - 66
+     - x = 2,620.32 to 2,682.72
+   * - west
+     - Metal3
+     - APB, ``irq``, clocks, resets, test and scan
+     - 101
+     - y = 571.62 to 865.62
+   * - east
+     -
+     - none
+     - 0
+     -
+   * - core
+     - TopMetal1
+     - ``VDD``, ``VSS``
+     - 42 straps each
+     - the height of the core
+
+The positions are those of the LEF of the views of signoff_closure. The flow
+places the pins again in every run, so the LEF of the delivered database is the
+reference.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 7 7 9 13 40
+
+   * - Port
      - Dir
      - Width
      - Edge
-     - Layer
      - Clock
-     - Budget (``func``)
+     - Budget in ``func``
    * - ``clk``
      - in
      - 1
      - west
-     - Metal3
      -
      - clock, 8.138 ns
    * - ``apb_pclk``
      - in
      - 1
      - west
-     - Metal3
      -
      - clock, 20 ns
    * - ``rst_n``
      - in
      - 1
      - west
-     - Metal3
      - ``clk``
      - input 4.069 ns (half the period)
    * - ``apb_presetn``
      - in
      - 1
      - west
-     - Metal3
      - ``apb_pclk``
      - input 10 ns
    * - ``smp_valid``, ``smp_pnroll``
      - in
      - 1
      - north
-     - Metal2
      - ``clk``
      - input 3.3 ns
    * - ``smp_data``
      - in
      - 32
      - north
-     - Metal2
      - ``clk``
      - input 3.3 ns
    * - ``soft_valid``
      - out
      - 1
      - south
-     - Metal2
      - ``clk``
      - output 3.7 ns
    * - ``soft_data``
      - out
      - 64
      - south
-     - Metal2
      - ``clk``
      - output 3.7 ns
    * - ``soft_ready``
      - in
      - 1
      - south
-     - Metal2
      - ``clk``
      - input 3.7 ns
    * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
      - in
      - 1
      - west
-     - Metal3
      - ``apb_pclk``
      - input 10 ns
    * - ``apb_paddr``
      - in
      - 13
      - west
-     - Metal3
      - ``apb_pclk``
-     - input 10 ns
+     - input 10 ns, bits [1:0] unused
    * - ``apb_pwdata``
      - in
      - 32
      - west
-     - Metal3
      - ``apb_pclk``
      - input 10 ns
    * - ``apb_prdata``
      - out
      - 32
      - west
-     - Metal3
      - ``apb_pclk``
      - output 10 ns
-   * - ``apb_pready``, ``apb_pslverr``
+   * - ``apb_pready``, ``apb_pslverr``, ``irq``
      - out
      - 1
      - west
-     - Metal3
-     - ``apb_pclk``
-     - output 10 ns
-   * - ``irq``
-     - out
-     - 1
-     - west
-     - Metal3
      - ``apb_pclk``
      - output 10 ns
    * - ``test_mode``, ``scan_en``
      - in
      - 1
      - west
-     - Metal3
-     - ``clk``
+     -
      - held at 0, not timed
    * - ``scan_in``
      - in
      - 6
      - west
-     - Metal3
      - ``clk``
      - input 4.069 ns
    * - ``scan_out``
      - out
      - 6
      - west
-     - Metal3
      - ``clk``
      - output 4.069 ns
-   * - ``VDD``, ``VSS``
-     - inout
-     -
-     -
-     - TopMetal1
-     -
-     - supply straps (section Supplies)
 
-Port delays count from the clock edge as it arrives, on average, at the
-block's registers, not from the edge at the clock pin. An input delay of 3.3 ns
-therefore means that ``smp_data`` reaches the pin 3.3 ns after the mean register
-clock arrival, and an output delay of 3.7 ns is what the receiver needs before
-the next such arrival. The handed-off constraints carry this as a
-``-reference_pin`` on every port delay, naming the register clock pin nearest
-the mean arrival. The APB pins and ``irq`` belong to the ``apb_pclk`` domain, so
-the chip must time them against that clock only. ``apb_paddr[1:0]`` is unused
-inside the block and has no timing arc.
+Every input is timed as driven by sg13g2_buf_4 and every output as loading
+10 fF. Every data input has its own buffer inside the block, and every
+functional output is driven from a flop. The smallest input and output delay of
+every port is 0 in both modes, and in ``shift`` every port has 16 ns of its
+40 ns period. Each budget counts from the mean arrival of the clock at the
+block's registers, not from the edge at the clock pin. The hand-off constraints
+give the same budgets against the clock pins (section Constraints).
+``apb_paddr[1:0]`` is unused inside the block and has no timing arc.
+
+Outline
+=======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Value (views of signoff_closure)
+   * - die
+     - 3,195.36 x 1,081.08 um, origin at the south-west corner
+   * - core
+     - 3,175.20 x 1,058.40 um from (10.08, 11.34) um
+   * - orientation
+     - R0, with the sample pins to the north
+   * - obstructions
+     - Metal1 to Metal5 over the whole die
+   * - TopMetal1
+     - the block's supply straps and nothing else
+   * - TopMetal2
+     - empty, left to the chip
+
+The macros stand in two rows flush with the long core edges. The north row holds
+``u_ring0_even``, ``u_ring0_odd`` and ``u_context``, and the south row
+``u_ring1_even``, ``u_ring1_odd``, ``u_decisions`` and ``u_fingers``. The chip
+routes no signal across the block and reaches every pin from outside the die
+edge, so it must leave room for the pin escapes along the north, south and west
+edges.
 
 Clocks
 ======
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 16 16 54
+   :widths: 14 18 18 50
 
    * - Clock
      - ``func``
      - ``shift``
      - Domain
    * - ``clk``
-     - 122.88 MHz (8.138 ns)
-     - 25 MHz (40 ns)
+     - 8.138 ns (122.88 MHz)
+     - 40 ns (25 MHz)
      - everything except the APB side of the bridge
    * - ``apb_pclk``
-     - 50 MHz (20 ns)
-     - 25 MHz (40 ns)
+     - 20 ns (50 MHz)
+     - 40 ns (25 MHz)
      - APB slave, its half of the crossing, BRIDGE register, ``irq``
 
-In functional mode the two clocks are asynchronous. Every signal between them passes a two-flop
-synchronizer or is held stable by a synchronized handshake. The only timing
-exceptions are on that crossing, a ``set_max_delay -ignore_clock_latency`` of
-8.0 ns with ``set_false_path -hold`` in each direction. Setup uncertainty is
-0.25 ns and hold uncertainty 50 ps in both modes, and the constraints apply 5%
-on-chip variation to cells and wires, early and late.
+In ``func`` the two clocks are asynchronous. Every signal between them passes a
+two-flop synchronizer or is held stable by a synchronized handshake, so the only
+timing exceptions are on that crossing, a ``set_max_delay
+-ignore_clock_latency`` of 8.0 ns with ``set_false_path -hold`` in each
+direction. Setup uncertainty is 0.25 ns and hold uncertainty 0.05 ns for each
+clock in both modes, and the constraints apply 5% on-chip variation to cells and
+wires, early and late. Sign-off timed both modes at the slow, typical and fast
+corners with extracted parasitics. The worst slacks below are the sign-off
+command's figures of run ``signoff_closure``:
 
-The SRAM clock pins hang on an early branch of the ``clk`` tree, which reaches
-them about 1.0 ns ahead of the registers at the slow corner and about 0.45 ns at
-the fast corner. The offset covers the SRAMs' hold requirement at their data and
-address pins and gives the read path to the capture registers its margin (see
-the Hoarfrost-PIC specification, section Clock tree). The branch is inside the
-block and invisible at its pins. The Liberty models carry the block's own clock
-insertion delay as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on
-``clk`` and ``apb_pclk``, for the chip's clock tree to balance against. On the
-final database of run ``signoff_clean``, with extracted parasitics, the register
-clock arrives at a mean of 3.262 ns after the ``clk`` pin at the slow corner
-(1.402 ns at the fast corner), the ``apb_pclk`` registers at a mean of 3.454 ns
-(1.481 ns), and the SRAM clock pins at 2.135 to 2.528 ns (0.924 to 1.085 ns),
-about 1.0 ns and 0.4 ns ahead of the register mean. The Liberty sessions of
-``make views`` print these figures for their corner.
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Worst slack, run ``signoff_closure``
+     - Setup (ns)
+     - Hold (ns)
+   * - ``func``, slow
+     - 0.162
+     - 0.201
+   * - ``func``, fast
+     - 2.789
+     - 0.042
+   * - ``shift``, slow
+     - 17.208
+     - 0.201
+   * - ``shift``, fast
+     - 18.667
+     - 0.042
+
+Insertion delay
+---------------
+
+The clock trees are inside the block. Each ``clk`` and ``apb_pclk`` register
+sees its clock some nanoseconds after the edge at the clock pin, and the SRAM
+clock pins hang on an early branch of the ``clk`` tree that reaches them about
+1.0 ns ahead of the registers at the slow corner. The branch covers the SRAMs'
+hold requirement at their data and address pins and gives the read path to the
+capture registers its margin (Hoarfrost-PIC specification, section Clock tree).
+It is invisible at the block's pins.
+
+The Liberty session of each corner reports these arrivals with extracted
+parasitics and no driving cell at the clock pins. A register's arrival is taken
+midway between its early and late arrival under the 5% derates, and the mean is
+over every register of the clock:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Arrival after the clock pin (views of signoff_closure)
+     - Slow (ns)
+     - Fast (ns)
+   * - ``clk`` registers, mean
+     - 3.254
+     - 1.398
+   * - ``apb_pclk`` registers, mean
+     - 3.431
+     - 1.487
+   * - SRAM clock pins (``A_CLK`` of the seven macros)
+     - 2.100 to 2.467
+     - 0.896 to 1.063
+   * - SRAM lead on the ``clk`` register mean
+     - 0.905 to 1.043
+     - 0.386 to 0.454
+   * - Liberty ``clk`` arcs, min and max (rise)
+     - 2.210 and 3.842
+     - 0.943 and 1.621
+   * - Liberty ``apb_pclk`` arcs, min and max (rise)
+     - 3.219 and 3.700
+     - 1.400 and 1.599
+
+The Liberty models carry the insertion as ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs on ``clk`` and ``apb_pclk``, nominal like every
+delay arc of the models. On ``clk`` the minimum is the earliest SRAM clock pin
+and the maximum the latest register. The port budgets count from the mean
+register arrival, so the chip should balance its tree to the block's clock pins
+such that that mean lines up with the clock of the chip registers that exchange
+data with the block.
+
+Skew between the clocks in shift
+--------------------------------
+
+In the shift mode both clock pins carry the chip's one test clock, because scan
+chain 4 passes from ``clk`` flops to ``apb_pclk`` flops and back. The chip may
+deliver ``clk`` and ``apb_pclk`` up to 0.20 ns apart at the block's pins, in
+either order. The shift constraints model this as uncertainty between the two
+clocks, 0.45 ns for setup and 0.25 ns for hold, which is 0.20 ns on top of each
+clock's own 0.25 ns and 0.05 ns, and the ``shift`` slacks of section Clocks
+include it. The lockup latches of chain 4 hold the shift data across the change
+of clock, and the project's scan check shifts every chain with ``apb_pclk``
+10 ns early and 10 ns late as well as in phase.
 
 Resets
 ======
 
-Each domain has its own active-low reset, and either may be asserted and
-released alone.
+Each domain has its own active-low reset. Either may be asserted and released
+alone, in any order against the other.
 
 ``rst_n`` is synchronized on assertion as well as on release. Three ``clk``
 edges after it falls every SRAM write is blocked and ``soft_valid`` falls on the
-next edge. Sixteen cycles later the core is cleared. The release comes three
-``clk`` edges after ``rst_n`` rises. ``rst_n`` must stay low for at least 24
-``clk`` cycles with ``clk`` running, so the chip's reset controller must keep
-``clk`` running through the reset. At the pins the core reset ends as follows:
+next edge, and sixteen cycles later the core is cleared. The release comes three
+``clk`` edges after ``rst_n`` rises. ``apb_presetn`` asserts asynchronously and
+is released through a two-flop synchronizer in the ``apb_pclk`` domain. It
+resets only the APB side of the bridge, BRIDGE and ``irq``, and the core keeps
+running. In ``test_mode`` both resets bypass their synchronizers so that the
+scan controller drives them directly.
+
+The chip's reset controller must follow this sequence at power-up:
+
+#. Assert ``rst_n`` and ``apb_presetn`` with the supplies.
+#. Run ``clk`` and keep ``rst_n`` low for at least 24 ``clk`` cycles. Run
+   ``apb_pclk`` before ``apb_presetn`` is released, since its synchronizer
+   needs two edges.
+#. Release both, in either order. ``rst_n`` is timed as a ``clk`` input with
+   half a period of budget and ``apb_presetn`` as an ``apb_pclk`` input with
+   10 ns.
+#. Start APB accesses to core registers 5 ``apb_pclk`` cycles or more after
+   ``rst_n`` rises. BRIDGE may be accessed from the first cycle after
+   ``apb_presetn`` rises.
+#. Load the context table before CTRL.EN is set (Hoarfrost-PIC interface
+   specification, section Initial load). The context SRAM holds random data at
+   power-up and no reset clears it.
+
+At the pins a core reset ends as follows:
 
 .. list-table::
    :header-rows: 1
@@ -252,33 +385,65 @@ next edge. Sixteen cycles later the core is cleared. The release comes three
        ``rst_n`` rises completes normally. Within 5 cycles of either edge of
        ``rst_n`` an access completes normally or with PSLVERR, never partly.
 
-A core reset keeps the context SRAM's contents and clears everything else of
-the core, and the APB side keeps working during it.
-
-``apb_presetn`` asserts asynchronously and is released through a two-flop
-synchronizer in the ``apb_pclk`` domain. It resets only the APB side of the
-bridge, BRIDGE and ``irq``, and the core keeps running. ``apb_pready`` is 0
-while the APB side is in reset, and the first access after ``apb_presetn`` rises
-completes normally, even one presented in the first cycle. In ``test_mode`` both
-resets bypass their synchronizers so that the scan controller drives them.
-
-The context SRAM holds random data at power-up, so software must load every
-finger entry and both regeneration orders before it sets CTRL.EN (Hoarfrost-PIC
-interface specification, section Initial load).
+While the APB side is in reset ``apb_pready`` is 0, and the first access after
+``apb_presetn`` rises completes normally, even one presented in the first cycle.
 
 Test and scan
 =============
 
 The block has full scan in six chains, each from ``scan_in[i]`` to
-``scan_out[i]``, stitched in placement order. ``test_mode`` is static, 0 in
-functional use and 1 in every scan mode. ``scan_en`` selects the scan inputs of
-every flop and opens every clock gate through its SCE pin. In functional use
-``test_mode`` and ``scan_en`` must be tied or driven to 0, and ``scan_in`` is
-ignored.
+``scan_out[i]`` on the west edge, stitched in placement order. ``test_mode`` is
+static and ``scan_en`` selects the scan input of every flop and opens every
+clock gate through its SCE pin.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 18 18 50
+   :widths: 22 22 18 18 20
+
+   * - Port
+     - Functional use
+     - Shift
+     - Capture
+     - Note
+   * - ``test_mode``
+     - 0
+     - 1
+     - 1
+     - static
+   * - ``scan_en``
+     - 0
+     - 1
+     - 0
+     -
+   * - ``rst_n``, ``apb_presetn``
+     - as section Resets
+     - 1
+     - free
+     - asynchronous in ``test_mode``
+   * - ``clk``, ``apb_pclk``
+     - functional clocks
+     - test clock, 40 ns
+     - test clock, 40 ns
+     - up to 0.20 ns apart
+   * - ``scan_in``
+     - ignored
+     - sampled at the rising edge
+     -
+     - 16 ns budget
+   * - ``scan_out``
+     -
+     - changes after the rising edge
+     -
+     - 16 ns budget
+
+In functional use ``test_mode`` and ``scan_en`` must be tied or driven to 0.
+The functional constraints hold both at 0. The shift constraints hold
+``test_mode`` at 1 and time ``scan_en`` as a live input at the test clock, so
+shift, capture and the enable's own transitions are all timed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 18 56
 
    * - Chain
      - Flops
@@ -295,22 +460,28 @@ ignored.
    * - 4
      - 1,893
      - 2
-     - sg13g2_dllrq_1 where the chain enters and leaves the ``apb_pclk`` flops
+     - ``scan_lockup_4_0`` (gated by ``clk``) where the chain enters the 96
+       ``apb_pclk`` flops, and ``scan_lockup_4_1`` (gated by ``apb_pclk``)
+       where it leaves them
    * - 5
      - 1,893
      - 0
      -
 
-The lengths are those of the stitched database (build/flow/6_scan_chains.json).
-No chain ends on the first stage of a synchronizer, and from commit 7388b7d no
-such stage feeds a lockup latch either (the final database of run
-``signoff_clean`` still had one, see runs/signoff_clean.rst). The functional constraints hold ``test_mode`` and ``scan_en`` at
-0. The shift constraints hold ``test_mode`` at 1 and time ``scan_en`` as a live
-input, so shift, capture and the enable's own transitions are all timed. Both
-clock pins must carry the same 25 MHz test clock, in phase, because chain 4
-passes from ``clk`` flops to ``apb_pclk`` flops and back. Every port, the scan
-pins and ``scan_en`` among them, has an input or output budget of 16 ns against
-that clock.
+The chain lengths are those of the views of signoff_closure, which trace the
+chains in the final database and hold them against the stitching's report. A
+load or unload takes as many shift cycles as the longest chain, 1,894.
+Both lockup latches are sg13g2_dllrq_1, transparent while their clock is low.
+No chain ends on the first stage of a synchronizer, and no such stage feeds a
+lockup latch.
+
+The scan views describe the chains for test-pattern generation.
+``pic_top_scan.def`` has a DEF SCANCHAINS section with one entry for each
+stretch of a chain between lockup latches (eight entries), each with its
+clock and edge as its partition, ``SCD`` and ``Q`` as scan pins, and the cells in
+order from ``scan_in``. ``pic_top_scan_chains.json`` lists every chain with its
+ports, length, lockup latches and cells, each cell with its clock and edge,
+together with the protocol of the table above.
 
 Supplies
 ========
@@ -318,157 +489,476 @@ Supplies
 The block has one supply pair, ``VDD`` and ``VSS``, at 1.20 V nominal (1.08 V
 at the slow corner and 1.32 V at the fast corner). The SRAMs' VDD!, VDDARRAY!
 and VSS! are joined to them inside the block. The supply pins are vertical
-TopMetal1 straps, 3.2 um wide, which run the height of the core (y = 11.12 to
-1,069.96 um). There are 42 pairs at a pitch of 75.6 um, the first VSS strap at
-x = 20.48 um and each VDD strap 6.4 um east of its VSS strap. Inside, the straps
-feed Metal1 rails along every row and Metal5 straps over each SRAM.
+TopMetal1 straps, 3.2 um wide, which run the height of the core. There are 42
+pairs at a pitch of 75.6 um, the first VSS strap at x = 20.48 um and each VDD
+strap 6.4 um east of its VSS strap. Inside, the straps feed Metal1 rails along
+every row and Metal5 straps over each SRAM.
 
-The chip grid must connect on TopMetal2, with horizontal straps across the
-block and TopVia2 at their crossings with the TopMetal1 straps of the same net,
-spread along the straps' length. The block places nothing on TopMetal2.
+The chip feeds the block from its own horizontal TopMetal2 straps across the
+block, with TopVia2 at their crossings with the TopMetal1 straps of the same net,
+spread along the straps' length. The block places nothing on TopMetal2 or
+TopVia2.
 
-The static drop limit is 3% of the supply on each rail. Because the drop of the
-chip grid and that of the block add, the limit is split: at most 1% (12 mV at
-1.20 V) from the block's TopMetal1 pins to any cell or SRAM supply pin, and at
-most 2% (24 mV) in the chip grid up to those pins. The block's own drop is
-estimated at about 0.04% per rail at full load when its straps are fed along
-their length (Hoarfrost-PIC specification, section Power grid). Fed only at the
-north and south ends, each strap adds about 1.2 mV. The sign-off analysis of run
-``signoff_clean`` on the routed design, with the straps fed as the sign-off
-configuration gives, is quoted in runs/signoff_clean.rst.
+The static drop limit is 3% of the supply on each rail. The drops of the chip
+grid and of the block add, so the limit is split. The block's share is 1%
+(12 mV of 1.20 V) from its TopMetal1 pins to any cell or SRAM supply pin, and the
+chip grid has 2% (24 mV) up to those pins. Sign-off's static drop analysis of
+run ``signoff_closure`` gives 0.46 mV (0.039%) on VDD and 0.59 mV (0.049%) on VSS, and its
+power check gives 48.48 mW for the ``workload`` run at the typical corner, averaged
+over the whole run with its configuration. The drop
+analysis takes the supplies as ideal at all 42 strap pins of each rail, along
+their whole length, so it measures the block's share alone and assumes the feed
+described above. Fed only at the north and south ends, each
+strap would add about 1.2 mV (Hoarfrost-PIC specification, section Power grid).
+
+Density and fill are the chip's. The block holds filler cells in its rows but
+no metal fill. Sign-off's DRC of the block did not check density, and the SRAMs
+were black boxes in it, so the chip's density check and fill must cover the
+block and its SRAMs.
 
 Views
 =====
 
-``make views`` builds every view from the final database into ``build/views/``.
-The make variable ``VIEWS_DB`` names the database (default
-``build/flow/pic_final.odb``), ``VIEWS_GDS`` the stream and ``VIEWS_STAGE``
-whether it is the final or the placed database. Each Liberty model is written
-in an OpenROAD session of its own with only its corner's libraries and
-parasitics loaded, and from the constraints without the port driving cell,
-because the model would otherwise count the driver's delay into every arc.
-Every model is read back in OpenSTA through a shell module that instantiates it
-and times each port, and in Yosys. A view that cannot be built fails the target.
+``make views`` builds every view from the final database into
+``build/views/``. ``make -f flow/views.mk views`` builds them without reading
+the flow's rules, so that a database that must not be rebuilt can be named with
+``FLOW_BUILD`` and the output folder with ``VIEWS_BUILD``. Each Liberty model,
+each SDC and each SPEF is written in an OpenROAD session of its own with only
+its corner's libraries loaded. A view that cannot be built fails the target.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 22 26 26
+   :widths: 30 30 14 26
 
    * - File
-     - Corner
      - Written by
+     - Corner
      - Make target
    * - ``pic_top.gds``
+     - KLayout (flow/gds.py) in the back end, copied
      - all
-     - KLayout, streamed by the back end
-     - ``views``, ``build/views/pic_top.gds``
+     - ``views``
    * - ``pic_top.lef``
+     - OpenROAD ``write_abstract_lef``, obstructions widened to the die
      - all
-     - OpenROAD ``write_abstract_lef``
-     - ``views``, ``build/views/pic_top.lef``
+     - ``views``
    * - ``pic_top.v``
+     - OpenROAD ``write_verilog``, without cells that have no signal pin
      - all
-     - OpenROAD ``write_verilog``
-     - ``views``, ``build/views/pic_top.v``
+     - ``views``
    * - ``pic_top_pg.v``
+     - OpenROAD ``write_verilog -include_pwr_gnd``, every cell, for LVS
      - all
-     - OpenROAD ``write_verilog -include_pwr_gnd``
-     - ``views``, ``build/views/pic_top_pg.v``
-   * - ``pic_top_slow.spef``
-     - slow, max RC
-     - OpenRCX ``extract_parasitics``
-     - ``views``, ``build/views/pic_top_slow.spef``
-   * - ``pic_top_fast.spef``
-     - fast, min RC
-     - OpenRCX ``extract_parasitics``
-     - ``views``, ``build/views/pic_top_fast.spef``
-   * - ``pic_top_func_slow.lib``
-     - slow
-     - OpenSTA ``write_timing_model``
-     - ``views``, ``build/views/pic_top_func_slow.lib``
-   * - ``pic_top_func_fast.lib``
-     - fast
-     - OpenSTA ``write_timing_model``
-     - ``views``, ``build/views/pic_top_func_fast.lib``
-   * - ``pic_top_shift_slow.lib``
-     - slow
-     - OpenSTA ``write_timing_model``
-     - ``views``, ``build/views/pic_top_shift_slow.lib``
-   * - ``pic_top_shift_fast.lib``
-     - fast
-     - OpenSTA ``write_timing_model``
-     - ``views``, ``build/views/pic_top_shift_fast.lib``
-   * - ``pic_func.sdc``
-     - slow
-     - OpenSTA ``write_sdc``
-     - ``views``, ``build/views/pic_func.sdc``
-   * - ``pic_shift.sdc``
-     - slow
-     - OpenSTA ``write_sdc``
-     - ``views``, ``build/views/pic_shift.sdc``
+     - ``views``
+   * - ``pic_top_slow.spef``, ``pic_top_fast.spef``
+     - OpenRCX ``extract_parasitics`` and ``adjust_rc``
+     - slow, fast
+     - ``views``
+   * - ``pic_top_func_slow.lib``, ``pic_top_func_fast.lib``,
+       ``pic_top_shift_slow.lib``, ``pic_top_shift_fast.lib``
+     - OpenSTA ``write_timing_model``, input checks by scripts/liberty_ocv.py
+     - slow, fast
+     - ``views``
+   * - ``pic_func_slow.sdc``, ``pic_func_fast.sdc``, ``pic_shift_slow.sdc``,
+       ``pic_shift_fast.sdc``
+     - OpenSTA ``write_sdc`` from constraints/pic_func.sdc and pic_shift.sdc
+     - slow, fast
+     - ``views``
+   * - ``pic_top_scan.def``, ``pic_top_scan_chains.json``
+     - scripts/scan_description.py from the chains that flow/views.tcl traces
+     - all
+     - ``views``
 
-The slow corner is 1.08 V and 125 C (SRAMs at their slow view) and the fast
-corner 1.32 V and -40 C (SRAMs at their fast view, -55 C). The platform's
-extraction rules are nominal, so max and min RC scale the extracted capacitance
-by 1.12 and 0.88, the spread of the kit's corner rule sets. The plain netlist
-leaves out cells without signal pins, and the netlist with supply pins keeps
-every cell for LVS. The SDC files are the block's constraints for each mode as
-written after the clock tree, so their port delays carry the reference pins
-described in section Pins. The ``func`` models hold ``test_mode`` and
-``scan_en`` at 0, and the ``shift`` models hold ``test_mode`` at 1 and time
-``scan_en``, so ``test_mode`` has no arcs in any model and ``scan_en`` has arcs
-only in the ``shift`` models.
+Each file is also a target of its own under the views folder (for example
+``make build/views/pic_top_func_slow.lib``). The slow corner is 1.08 V and 125 C
+with the SRAMs at their slow view, and the fast corner 1.32 V and -40 C with the
+SRAMs at their fast view (-55 C). ``make check-views`` checks the views against
+the final database and ``make check-views-bad`` shows that the check rejects a
+bad view of each kind (section Checks).
 
-Outline
-=======
+Constraints
+-----------
+
+There is one SDC for each mode and corner. Each holds the block's constraints as
+sign-off reads them: the clocks with their uncertainties, propagated, the
+derates, the case values of the mode, the driving cell of every input but the
+clocks and the load of every output, the crossing exceptions and the port
+delays, and the ``shift`` files carry the 0.45 ns and 0.25 ns uncertainty
+between the two clocks. The clock ports have no driving cell, because the chip's
+tree drives them, so the mean register arrivals in the SDC headers are those of
+section Insertion delay. The block's own constraints give each port delay
+against the register clock pin nearest the mean arrival, through a
+``-reference_pin``. That pin lies inside the block and moves with every build,
+so the hand-off SDC drops it and adds the pin's arrival at its corner instead:
+the late arrival where the reference clock launches data (input ``-max``, output
+``-min``) and the early one where it captures (input ``-min``, output ``-max``).
+Every port delay of the hand-off SDC therefore counts from the clock edge at the
+block's clock pin, and includes that corner's insertion. The header of each file
+names the reference pin and its arrivals.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 28 18 18 18 18
+
+   * - Port delay (ns), views of signoff_closure
+     - ``func`` slow
+     - ``func`` fast
+     - ``shift`` slow
+     - ``shift`` fast
+   * - samples, input ``-max``
+     - 6.716
+     - 4.768
+     - 19.416
+     - 17.468
+   * - ``soft_ready``, input ``-max``
+     - 7.116
+     - 5.168
+     - 19.416
+     - 17.468
+   * - ``rst_n``, ``scan_in``, ``scan_en``, input ``-max``
+     - 7.485
+     - 5.537
+     - 19.416
+     - 17.468
+   * - other ``clk`` inputs, ``-min``
+     - 3.091
+     - 1.328
+     - 3.091
+     - 1.328
+   * - soft stream, output ``-max``
+     - 0.609
+     - 2.372
+     - 12.909
+     - 14.672
+   * - ``scan_out``, output ``-max``
+     - 0.978
+     - 2.741
+     - 12.909
+     - 14.672
+   * - ``clk`` outputs, ``-min``
+     - -3.416
+     - -1.468
+     - -3.416
+     - -1.468
+   * - APB inputs and ``apb_presetn``, ``-max``
+     - 13.603
+     - 11.562
+     - 19.603
+     - 17.562
+   * - APB inputs and ``apb_presetn``, ``-min``
+     - 3.260
+     - 1.413
+     - 3.260
+     - 1.413
+   * - APB outputs and ``irq``, ``-max``
+     - 6.740
+     - 8.587
+     - 12.740
+     - 14.587
+   * - APB outputs and ``irq``, ``-min``
+     - -3.603
+     - -1.562
+     - -3.603
+     - -1.562
+   * - ``clk`` reference arrival, early and late
+     - 3.091, 3.416
+     - 1.328, 1.468
+     - 3.091, 3.416
+     - 1.328, 1.468
+   * - ``apb_pclk`` reference arrival, early and late
+     - 3.260, 3.603
+     - 1.413, 1.562
+     - 3.260, 3.603
+     - 1.413, 1.562
+
+The chip times its own paths to and from the block's pins against these
+figures, measured from the clock edge at the block's clock pin. A chip path into
+an input must bring its data to the pin no later than the input's ``-max``
+figure after that edge, and must not change it before the ``-min`` figure. At an
+output, the delay from the pin to the receiving registers plus their setup, less
+their clock arrival after the edge, must not exceed the ``-max`` figure. The
+block's output data does not change earlier than the negated ``-min`` figure
+after the edge. The slow SDC applies at the slow corner and the fast SDC at the
+fast corner. Each SDC also loads on the delivered netlist ``pic_top.v`` with the
+SPEF of its corner, so the block can be timed alone as sign-off timed it, apart
+from the driving cell that sign-off puts on the clock ports.
+
+Timing models
+-------------
+
+There is one Liberty model for each mode and corner, written by
+``write_timing_model`` from the final netlist with the corner's extracted
+parasitics. The ``func`` models hold ``test_mode`` and ``scan_en`` at 0 and the
+``shift`` models hold ``test_mode`` at 1 and time ``scan_en``. In every model
+``test_mode`` and ``apb_paddr[1:0]`` have no arcs, and in the ``func`` models
+``scan_en`` has none either. ``VDD`` and ``VSS`` are pg pins on the corner's
+voltage. The models carry no clock uncertainty, so the chip's own constraints
+must hold the uncertainties of section Clocks and the skew between the clocks in
+``shift``.
+
+The delay arcs (clock to output and the clock tree paths) are nominal. The chip
+applies its own derates to them, as to any cell. The input setup and hold values
+carry the block's own 5% on-chip variation. ``write_timing_model`` sets the
+constraints' derates aside, so scripts/liberty_ocv.py adds to each setup and
+hold value the slack that the input loses to the derates, measured in the same
+session from a zero input delay on the related clock. Its note at the head of
+each model gives the largest adders (up to 0.331 ns of setup and 0.275 ns of
+hold at slow, 0.140 ns and 0.117 ns at fast). A chip derate on cell checks
+(``set_timing_derate -cell_check``) would count the block's variation twice, so
+the chip must not apply one to these models.
+
+The input hold values include the block's insertion. Timed with its data
+launched from the edge at the block's clock pin, as in the read-back of ``make
+views``, an input shows a hold slack of about minus the insertion (-3.02 ns at
+slow and -1.28 ns at fast in ``func``) until the chip's tree, balanced as in
+section Insertion delay, is in.
+
+Parasitics
+----------
+
+Both SPEF files are extracted from the final database by OpenRCX with the kit's
+rules for OpenROAD (IHP_rcx_patterns.rules), which are nominal. As sign-off
+defines its corners, the slow SPEF takes that capacitance times 1.12 and the
+fast SPEF times 0.88, coupling and ground capacitance alike, and resistance is
+not scaled. The views of signoff_closure hold 657.3 pF at slow and
+516.5 pF at fast.
+
+Checks
+------
+
+``make check-views`` (scripts/check_views.py) holds the views against the final
+database, its nominal extraction and its stitching report. It compares each
+Liberty model with flat timing of ``pic_top.v`` and the SPEF of its corner,
+port by port, within 20 ps: the input checks against flat timing with the 5%
+derates, and the delay arcs against flat timing without derates and with them
+applied to model and netlist alike. Every port without an arc must have no
+constrained path in flat timing. It loads each SDC on ``pic_top.v`` with no
+unmatched object and no object inside the block, compares the SPEF corners with
+the flow's nominal extraction, the LEF with the database's outline, pins and
+layers, the GDS with the LEF, and the scan DEF and chain list with the netlist
+and the stitching. ``make check-views-bad`` gives it seven bad views, each of
+which must fail its own item.
+
+Running ``check-views`` and ``check-views-bad`` of commit 1cf9201 on the views of
+signoff_closure gave ``VIEWS PASS (0 failed)`` and ``PASS every bad view was
+rejected``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 72
 
    * - Item
-     - Value (final database, run ``signoff_clean``)
-   * - die
-     - 3,195.36 x 1,081.08 um, origin at the south-west corner
-   * - core
-     - 3,175.20 x 1,058.40 um, inset 10.08 um on the west and east edges and
-       11.34 um on the north and south edges
-   * - north pins
-     - ``smp_*`` (34) on Metal2, x = 1,597 to 1,629 um
-   * - south pins
-     - ``soft_*`` (66) on Metal2, x = 2,620 to 2,683 um
-   * - west pins
-     - APB, ``irq``, clocks, resets, test and scan (101) on Metal3, y = 344 to
-       866 um
-   * - east edge
-     - no pins
+     - Result
+     - Figure
+   * - lef
+     - pass
+     - 3,195.36 x 1,081.08 um as the die, 203 pins as in the database (34 north
+       and 66 south on Metal2, 101 west on Metal3), Metal1 to Metal5 obstructed
+       over the die, nothing on TopMetal2 or TopVia2
+   * - gds
+     - pass
+     - top cell 0,0 to 3,195.36,1,081.08 um, nothing on TopMetal2 or TopVia2 in
+       the whole hierarchy, 285 LEF pin shapes drawn on their pin layers, 203
+       labels
+   * - spef
+     - pass
+     - 657.3 pF at slow and 516.5 pF at fast, 1.1200 and 0.8800 times the
+       586.9 pF of the flow's nominal extraction, resistance 10.681 Mohm at both
+   * - scan
+     - pass
+     - 8 DEF chains in 6 scan chains of 1,894 and 5 x 1,893 flops, 2 lockup
+       latches, every cell in the netlist
+   * - sdc
+     - pass
+     - each of the four files loads on ``pic_top.v`` with no unmatched object,
+       601 port queries in ``func`` and 600 in ``shift``
+   * - liberty
+     - pass
+     - 32 comparisons (eight per model), worst difference 0.7 ps against 20 ps,
+       and no constrained flat path at a port without arcs
+   * - bad views
+     - rejected
+     - each of the seven bad views failed its own item
 
-The macros stand in two rows along the long edges, flush with the core. The
-north row holds ``u_ring0_even``, ``u_ring0_odd`` and ``u_context``, and the
-south row ``u_ring1_even``, ``u_ring1_odd``, ``u_decisions`` and
-``u_fingers``. The pin positions follow the gaps between the macro rows and are
-set again by the flow at every run, so the LEF of the final database is the
-reference.
+Checksums
+---------
 
-The abstract obstructs Metal1 to Metal5 over the whole die, so the chip must
-route no signal across the block and reach every pin from outside the die
-edge, with room for the pin escapes along the north, south and west edges.
-TopMetal1 carries only the block's supply straps, and TopMetal2 is left to the
-chip. The block is delivered in R0, with the sample pins facing the
-distributor to the north.
+The SHA-256 sums of the GDS and of the SPEF files are given in the
+Hoarfrost-PIC release notes.
 
-Status
-======
+Soft stream
+===========
 
-The views of run ``signoff_clean`` were built by ``make views`` on the final
-database (commit ee0fff2, whose flow is that of 1f32faa): the GDS, the LEF, both
-netlists, the SPEF files of both corners (the kit's nominal extraction rules,
-capacitance scaled by 1.12 for slow and 0.88 for fast), the four Liberty models,
-each written in a session of its own with one corner loaded, and both SDC
-files. Each model was read back in OpenSTA through a shell that instantiates it
-and in Yosys; every port but ``scan_en``, ``test_mode`` and the two unread
-address bits has timing arcs in the ``func`` models. In that read-back the clock
-ports are ideal, so the hold checks at the model's inputs show the block's
-insertion delay (-2.92 ns at slow, -1.23 ns at fast in ``func``) until the chip's
-tree, balanced to the ``min_clock_tree_path`` arcs, is in. The views are not
-committed; ``make views`` rebuilds them from the committed files.
+The soft stream carries the result records to the decoder on a 64-bit
+valid/ready interface in the ``clk`` domain, at the south edge. A record is
+transferred on every rising ``clk`` edge at which ``soft_valid`` and
+``soft_ready`` are both 1. While ``soft_valid`` is 1 and ``soft_ready`` is 0,
+``soft_valid`` and ``soft_data`` hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - ``soft_data`` bits
+     - Field
+   * - [7:0]
+     - m_0, metric of symbol bit 0, signed
+   * - [15:8] to [47:40]
+     - m_1 to m_5, metric m_i at [8i+7:8i]
+   * - [56:48]
+     - symbol number k mod 512
+   * - [62:57]
+     - user, 0 to 39
+   * - [63]
+     - 1 for a stage-2 record, 0 for a stage-1 record
+
+A window sends one record for each user with at least one active finger, in
+user order. With the stage count at 2 the records are stage-2 records and leave
+in S2, and with the stage count at 1 they are stage-1 records and leave in S1. A
+skipped window sends none. At full load records leave about 264 cycles apart.
+The metrics and their arithmetic are given in the Hoarfrost-PIC specification,
+section Arithmetic.
+
+Backpressure
+------------
+
+The block holds up to 8 records, counting the one presented on ``soft_data``.
+The window never waits for the decoder. A record that finds the queue full is
+dropped, STATUS.DROPPED is set and the drop count in COUNT rises by one, so a
+decoder that stalls through a whole window receives exactly the first 8 records.
+A stall of up to about 2,000 cycles at full load loses no record.
+
+Timing
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Port
+     - Dir
+     - Budget in ``func``, against ``clk``
+   * - ``soft_valid``, ``soft_data``
+     - out
+     - output delay 3.7 ns, leaving 4.19 ns from the registers
+   * - ``soft_ready``
+     - in
+     - input delay 3.7 ns
+
+``soft_valid`` and every ``soft_data`` bit are driven from flops, so they
+change once per cycle after the ``clk`` edge and carry no glitch. The budgets
+count from the mean arrival of ``clk`` at the block's registers, and the
+smallest delay of each is 0 against that arrival. Against the edge at the
+block's ``clk`` pin they become those of the hand-off SDC (section
+Constraints):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Against the ``clk`` pin (ns), views of signoff_closure
+     - Slow
+     - Fast
+   * - ``soft_valid``, ``soft_data``, output ``-max``
+     - 0.609
+     - 2.372
+   * - ``soft_valid``, ``soft_data``, output ``-min``
+     - -3.416
+     - -1.468
+   * - ``soft_ready``, input ``-max``
+     - 7.116
+     - 5.168
+   * - ``soft_ready``, input ``-min``
+     - 3.091
+     - 1.328
+
+The delay from ``soft_data`` to the decoder's registers plus their setup, less
+their clock arrival after the edge at the block's ``clk`` pin, must not exceed
+the output ``-max`` figure, and ``soft_ready`` must reach the pin within the
+input ``-max`` figure of that edge. With the decoder's registers clocked at the
+block's mean register arrival, these are the 3.7 ns budgets of the table above.
+Sign-off times these ports with the rest of the block (section Clocks).
+
+Stream across resets
+--------------------
+
+A core reset (``rst_n`` low) blocks ``soft_valid`` three ``clk`` edges after
+``rst_n`` falls, and ``soft_valid`` falls on the next edge. A record presented
+at that moment is withdrawn without a transfer, and the queue is cleared with
+the rest of the core. While the core is in reset ``soft_valid`` is 0 and
+samples are dropped. After the reset no record leaves before the first window
+that starts after the first PN roll, because the PN phase is unknown until
+then.
+
+An APB reset alone (``apb_presetn`` low) resets only the APB side of the bridge.
+The core keeps running, and windows and records go on unchanged.
+
+Hand-off checklist
+==================
+
+Each item below is given with the run or check that shows it. Acceptance is for
+the receiving team.
+
+Chip team
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Item
+     - Shown by
+   * - GDS ``pic_top.gds``
+     - sign-off drc and lvs of run ``signoff_closure``; ``check-views`` gds
+       (outline, pin shapes and labels, nothing on TopMetal2 or TopVia2)
+   * - LEF ``pic_top.lef``
+     - ``check-views`` lef (outline, pins against the database, obstructions,
+       chip layers)
+   * - Netlists ``pic_top.v``, ``pic_top_pg.v``
+     - written from the final database that run ``signoff_closure`` checked
+       (equiv, lvs); ``check-views`` loads every SDC and times every model
+       against ``pic_top.v``
+   * - SPEF at slow and fast
+     - ``check-views`` spef (ratio to the flow's nominal extraction)
+   * - Liberty models, two modes at two corners
+     - ``check-views`` liberty (model against flat timing within 20 ps, ports
+       without arcs); ``check-views-bad`` (wrong arc, missing OCV, missing arcs)
+   * - SDC, two modes at two corners
+     - ``check-views`` sdc; sign-off sdc, constrained and exceptions checks of
+       run ``signoff_closure`` on the block's constraints
+   * - Timing in both modes at slow and fast, shift skew between the clocks
+     - sign-off slack of run ``signoff_closure``
+   * - Clock insertion per corner
+     - the Liberty sessions of ``make views`` (section Insertion delay)
+   * - Scan DEF and chain list
+     - ``check-views`` scan; the project's scan check (``make check-scan``,
+       shift through every chain with ``apb_pclk`` in phase and 10 ns early and
+       late) in run ``signoff_closure``
+   * - Static drop within the block's 1%
+     - sign-off ir of run ``signoff_closure``
+   * - Power and the idle and 10-user ratios
+     - sign-off power and the project's power-ratio check (``make check-power``)
+       in run ``signoff_closure``
+
+Decoder team
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Item
+     - Shown by
+   * - Record format and contents, bit-exact against the model
+     - the bench's twelve runs on the RTL and the final netlist (sign-off bench
+       and gatesim of run ``signoff_closure``)
+   * - South-edge budgets of ``soft_valid``, ``soft_data`` and ``soft_ready``
+     - sign-off slack of run ``signoff_closure``; ``pic_func_slow.sdc`` and
+       ``pic_func_fast.sdc`` with ``check-views`` sdc
+   * - Backpressure, queue depth and drops
+     - bench run ``backpressure`` in the sign-off bench and gatesim of run
+       ``signoff_closure``
+   * - Stream after a core reset and after an APB reset
+     - bench runs ``core_reset`` and ``apb_reset`` in the same checks; the
+       project's four-state check (``soft_valid`` known after reset) in run
+       ``signoff_closure``

@@ -356,15 +356,20 @@ totals given below the table are measured.
      - synchronizer, clock gate (sg13g2_slgcp_1) and SRAM wrappers
      -
 
-The estimates add to about 28,500 synthesized cells and 0.70 mm² of cell area.
-The synthesis that the placed database rests on gives 45,851 standard cells
-besides the seven macros, with 0.89 mm² in the slow Liberty, 11,359 flops
-(62.6% of that area) and 146 clock gates. The floorplan splits the two tie cells
-into 1,456 cells of at most eight pins, and scan replacement, port buffers and
-placement repair bring the legally placed count to 52,946 cells of 1.11 mm².
-Run place_two_rounds recorded 52,913 placed cells from an earlier synthesis of
-45,697. The flops are 3,809 more than the 7,550 estimated, and at about 49 um²
-each they account for nearly all of the 0.19 mm² above the estimate.
+The estimates add to about 28,500 synthesized cells and 0.70 mm² of cell area,
+and the plan's figure of about 31,000 placed cells rested on them. The frozen RTL
+synthesizes to 45,851 standard cells besides the seven macros, with 0.89 mm² in
+the slow Liberty, 11,359 flops (62.6% of that area) and 146 clock gates, at
+``LANES`` = 1, the smallest choice. The size is that measured figure, not the
+estimate: the final database of run signoff_closure holds 59,261 placed cells.
+The back end adds the clock tree (3,876 cells), the scan-enable and core reset
+buffer trees (2,270), other placement and repair buffers (3,532), ties (1,796),
+hold cells (1,884, of which 1,175 delay scan inputs) and antenna diodes (49).
+runs/cell_breakdown.rst gives the breakdown by unit, with each unit's flops
+against the state that this specification requires, and by flow stage. About
+2,700 of the flops are staging registers and an ingest queue beyond that state,
+and removing them would save an estimated 5,000 placed cells, far from the plan's
+figure.
 
 Only ``LANES`` = 1 is built. ``LANES`` = 2 would give each lane its own context
 and finger store (nine macros), put the lanes on opposite antennas, double the
@@ -683,7 +688,8 @@ Pins
 ----
 
 Each pin region is the gap that its edge leaves between the macros, less the
-12 um halo at either end. The pins lie on the die edge.
+12 um halo at either end. The pins lie on the die edge. The placed positions are
+those of the final database of run signoff_closure.
 
 .. list-table::
    :header-rows: 1
@@ -708,7 +714,7 @@ Each pin region is the gap that its edge leaves between the macros, less the
      - APB, ``irq``, clocks, resets, test and scan (101)
      - Metal3
      - y = 214.68 to 866.40
-     - y = 343.98 to 865.62
+     - y = 571.62 to 865.62
 
 Signals route on Metal1 to Metal5. The macros block Metal1 to Metal4, so only
 Metal5 crosses them.
@@ -722,10 +728,11 @@ buffer within 100 um, clock gates four to a buffer within 300 um, and trunk
 buffers 200 um apart. The clock gates sit near the root of each unit's subtree,
 so an idle unit's whole subtree stops. Where the builder leaves a net with more
 than eight loads, the flow splits the loads by position behind new sg13g2_buf_8
-buffers, which adds one level to that subtree (14 nets in run cts_sram_branch).
-In that run the register clock arrives between 2.94 and 3.53 ns after the clock
-pin at the slow corner, with a mean of 3.30 ns. These arrivals rest on
-placement parasitics and are estimates until the routed design is extracted.
+buffers, which adds one level to that subtree. On the extracted final database
+of run signoff_closure the register clock arrives between 3.016 and 4.118 ns
+after the clock pin at the slow corner, with a mean of 3.500 ns (latest rising
+arrival over the 11,263 flops with reset, scripts/endpoint_report.tcl), and
+between 1.295 and 1.727 ns, mean 1.493 ns, at the fast corner.
 
 The SRAM clock pins hang on an early branch that reaches them 1.0 ns ahead of
 the registers' mean arrival at the slow corner. The offset comes from the hold
@@ -776,40 +783,50 @@ The SRAM clock pins are taken off the clock net while the register tree is built
 Afterwards each is joined through a tap buffer (sg13g2_buf_8) to a trunk node near
 its macro, ahead of every clock gate, so that the hold checks at the SRAM inputs
 get common-path credit for the shared trunk. The flow measures every pin, moves a
-late tap to an earlier node and delays an early one with sg13g2_buf_2 buffers.
-Run cts_sram_branch gives these arrivals at the slow corner:
+late tap to an earlier node and delays an early one with sg13g2_buf_2 buffers, at
+the slow corner, and then reports each pin's lead at both corners. The clock-tree
+stage of run signoff_closure gives these leads over the registers' mean arrival
+(3.664 ns at slow), on placement parasitics:
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
    * - Macro
-     - Arrival (ns)
-     - Ahead of the registers (ns)
+     - Lead, slow (ns)
+     - Lead, fast (ns)
    * - ``u_ring0_even``
-     - 2.252
-     - 1.043
+     - 1.002
+     - 0.464
    * - ``u_ring0_odd``
-     - 2.313
-     - 0.983
+     - 0.963
+     - 0.432
    * - ``u_ring1_even``
-     - 2.276
-     - 1.020
+     - 0.962
+     - 0.438
    * - ``u_ring1_odd``
-     - 2.253
-     - 1.043
+     - 1.058
+     - 0.468
    * - ``u_context``
-     - 2.314
-     - 0.981
+     - 1.001
+     - 0.459
    * - ``u_fingers``
-     - 2.251
-     - 1.044
+     - 0.993
+     - 0.452
    * - ``u_decisions``
-     - 2.306
-     - 0.989
+     - 1.028
+     - 0.479
 
-With the smallest offset of 0.98 ns and the largest requirement of 1.09 ns, every
-SRAM input keeps at least 0.14 ns of hold slack before hold repair.
+The offset is set from both corners. At slow an SRAM input needs the offset plus
+0.30 ns of clock-to-output to exceed the hold requirement of up to 1.09 ns and the
+0.05 ns uncertainty, so the lead must be at least 0.84 ns. At fast the same sum
+is 0.42 ns of hold requirement, 0.14 ns of clock-to-output and 0.05 ns, so the
+lead must be at least 0.33 ns. The lead at fast is 0.45 of that at slow, because
+it is made of buffer and wire delays like the rest of the tree, so the fast
+corner asks for 0.73 ns at slow and the slow corner binds. A target of 1.0 ns at
+slow leaves at least 0.12 ns at slow (0.962 ns against 0.84) and 0.10 ns at fast
+(0.432 ns against 0.33) before hold repair. The routed block's hold endpoints at
+the SRAM inputs are listed in runs/signoff_closure.rst.
 
 The offset costs setup time at the SRAM inputs, where it is plentiful, because
 every SRAM pin is driven straight from a flop. The worst case is
@@ -824,13 +841,7 @@ where the same path without the offset would keep about 0.5 ns. With ideal
 clocks, before the branch existed, the ring capture registers had the least
 setup slack of any functional path, +0.24 ns (run place_two_rounds).
 
-At the fast corner the same branch gives about 0.45 ns, because buffer delays
-fall by a factor of about 2.2 between the corners. Against an A_DIN hold of
-0.42 ns and a clock-to-output delay of 0.14 ns the hold slack is about 0.1 ns.
-Hold on the read path is about 1.3 ns at fast (access 1.85 ns less the offset).
-The branch has been measured at the slow corner only, so the fast-corner figures
-are estimates from the Liberty tables, and sign-off hold at slow and fast is the
-check.
+Hold on the read path is about 1.4 ns at fast (access 1.85 ns less the lead).
 
 Power grid
 ==========
@@ -943,38 +954,52 @@ netlist is the check.
 At idle only ingest, the ring writes, the start events, the long-code stepping
 and the clock tree up to the unit gates run. With 10 users S1, R and S2 take
 about a quarter of their full-load time. scripts/power_ratio.py measures the
-ratios from gate-level runs of ``idle``, ``users10`` and ``workload`` on the
-clock-tree database, over one window of 25,600 cycles from cycle 54,400, at the
-slow corner:
+ratios from zero-delay gate-level runs of ``idle``, ``users10`` and ``workload``
+on the final netlist with its extracted parasitics, over one window period of
+25,600 cycles from cycle 54,400. The limits hold at the slow corner, 1.08 V and
+125 C, and the SRAM macros are left out. Final database of run signoff_closure:
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 20 20 20 20
+   :widths: 20 16 16 16 16 16
 
    * - Run
-     - Sequential (mW)
-     - Clock (mW)
-     - Cells (mW)
-     - Ratio
+     - Clock tree ahead of the gates (mW)
+     - Registers and logic (mW)
+     - Cells, slow (mW)
+     - Ratio, slow
+     - Ratio, typical
    * - ``idle``
-     - 1.85
-     - 3.95
-     - 5.85
-     - 11.9%
+     - 6.12
+     - 2.13
+     - 8.25
+     - 15.4%
+     - 15.8%
    * - ``users10``
-     - 9.20
-     - 6.67
-     - 17.07
-     - 34.8%
+     - 6.12
+     - 13.92
+     - 20.04
+     - 37.4%
+     - 37.6%
    * - ``workload``
-     - 29.40
-     - 14.80
-     - 49.10
+     - 6.12
+     - 47.43
+     - 53.54
+     - 100%
      - 100%
 
-Cells is the whole standard-cell power, which also holds the combinational
-logic, and the ratio is that of the cells. The clock tree takes two thirds of the idle figure. These ratios rest on
-placement parasitics and are estimates until the routed design is extracted.
+The idle ratio misses its limit by 0.4 points. The clock tree ahead of the gates
+runs whatever the load and takes 74% of the idle figure, and a build with the
+platform's wire estimates, whose tree had 26 fewer latency-balancing buffers,
+met it at 14.4% (runs/power_ratios.rst). The gates suppress 96.3% of the
+register clock cycles at idle, 87.5% with 10 users and 61.3% at full load.
+Glitches are not counted, so the ratios lie slightly high.
+
+The sign-off command's own power check gives 48.48 mW at full load for the
+standard cells and macros together at the typical corner (run signoff_closure),
+from the workload's activity over its own window. It is a different figure from
+the 53.54 mW above, which counts the standard cells alone at the slow corner
+over the window of the ratio check, and the two must not be compared.
 
 Verification
 ============

@@ -55,7 +55,7 @@ $(FLOW_BUILD)/pic_final.gds: $(call digest,$(FLOW_BUILD)/pic_final.def flow/gds.
 	  -rd platform_dir=$(PLATFORM_DIR) -rd sram_dir=$(SRAM_DIR) -rd "macros=$(SRAM_MACROS)" \
 	  > $(FLOW_BUILD)/14_gds.log 2>&1 || (tail -20 $(FLOW_BUILD)/14_gds.log; exit 1)
 
-.PHONY: cts groute droute fill eco flow-final routed-image
+.PHONY: cts groute droute fill eco flow-final
 cts: $(FLOW_BUILD)/8_cts.odb
 groute: $(FLOW_BUILD)/9_groute.odb
 droute: $(FLOW_BUILD)/10_droute.odb
@@ -63,5 +63,3 @@ fill: $(FLOW_BUILD)/11_fill.odb
 eco: $(FLOW_BUILD)/pic_final.odb
 flow-final: $(FLOW_BUILD)/pic_final.gds
 
-routed-image: $(FLOW_BUILD)/pic_final.def
-	klayout -zz -r flow/placed_image.py -rd def_path=$(FLOW_BUILD)/pic_final.def -rd image_path=runs/routed.png

@@ -82,7 +82,7 @@ $(FLOW_BUILD)/6_stitch.odb: $(call digest,$(FLOW_BUILD)/5_global.odb flow/scan_s
 $(FLOW_BUILD)/7_placed.odb: $(call digest,$(FLOW_BUILD)/6_stitch.odb flow/place_repair.tcl flow/load.tcl $(SDC_FUNC) $(call settings,openroad))
 	$(OPENROAD) -log $(FLOW_BUILD)/7_placed.log flow/place_repair.tcl
 
-.PHONY: synth floorplan grid global-place place check-floorplan check-floorplan-bad placed-image
+.PHONY: synth floorplan grid global-place place check-floorplan check-floorplan-bad
 synth: $(FLOW_BUILD)/1_synth.v
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
 grid: $(FLOW_BUILD)/3_grid.odb
@@ -96,5 +96,3 @@ check-floorplan: $(FLOW_BUILD)/7_placed.odb
 check-floorplan-bad:
 	python3 scripts/check_floorplan.py tests/cases/floorplan_bad; test $$? -eq 1
 
-placed-image: $(FLOW_BUILD)/7_placed.odb
-	klayout -zz -r flow/placed_image.py -rd def_path=$(FLOW_BUILD)/7_placed.def -rd image_path=runs/placed.png

@@ -3,19 +3,17 @@ Power ratios on the final database
 
 The specification limits standard-cell power at idle to 15% and with 10 users to 40% of the
 full load, at the slow corner. scripts/power_ratio.py measures the three named bench runs on the
-final database of the flow at commit 2751092 (build/flow/pic_final.odb, its netlist pic_final.v
-and the final extraction 13_final.spef with its slow-corner copy 13_final_slow.spef). The figures
-below come from
+final database of run signoff_closure (commit 3c64e22, runs/signoff_closure.rst): its
+pic_final.odb, the netlist written from it, and the final extraction 13_final.spef with its
+slow-corner copy 13_final_slow.spef. The figures below come from
 
 .. code-block:: text
 
-   make check-power check-power-bad BUILD=/var/cache/pic-power/clean FLOW_BUILD=build/flow \
-       CHECKS_DB=build/flow/pic_final.odb
+   make check-power BUILD=<scratch> FLOW_BUILD=<the run's flow folder> CHECKS_DB=<its pic_final.odb> CHECKS_THREADS=2
 
-with BUILD pointing at a scratch folder, so that the checks' netlist, simulations and reports
-stay apart from the flow's. The two targets took 7.0 minutes on 4 threads from an empty folder:
-3 minutes to build the gate-level bench, 72 s for the three simulations run side by side, and
-about a minute for each OpenROAD pass.
+run on that database beside the sign-off run, and ``make signoff`` ran the same target on it
+again among the project's checks with the same result (runs/signoff_closure.rst). The idle
+limit is missed.
 
 Method
 ------
@@ -65,32 +63,32 @@ Results
      - Cells, typical (mW)
      - Ratio, typical
    * - ``idle``
-     - 7.63
+     - 8.25
      - 0.02
-     - 14.4%
-     - 9.41
-     - 14.7%
+     - 15.4%
+     - 10.18
+     - 15.8%
    * - ``users10``
-     - 19.44
+     - 20.04
      - 1.03
-     - 36.7%
-     - 23.58
-     - 36.9%
+     - 37.4%
+     - 24.33
+     - 37.6%
    * - ``workload``
-     - 53.03
+     - 53.54
      - 12.15
      - 100%
-     - 63.97
+     - 64.63
      - 100%
 
 .. code-block:: text
 
-   POWER PASS idle 14.4% of workload at slow (7.63 of 53.03 mW, limit 15%), typical 14.7%
-   POWER PASS users10 36.7% of workload at slow (19.44 of 53.03 mW, limit 40%), typical 36.9%
+   POWER FAIL idle 15.4% of workload at slow (8.25 of 53.54 mW, limit 15%), typical 15.8%
+   POWER PASS users10 37.4% of workload at slow (20.04 of 53.54 mW, limit 40%), typical 37.6%
 
-Both limits are met. Idle stands 0.6 points (0.32 mW) under its limit, and each milliwatt
-taken out of idle lowers its ratio by 1.9 points. Typical draws more than slow because of its
-higher supply, and its ratios lie within 0.3 points of the slow ones.
+The 10-user limit is met. Idle misses its limit by 0.4 points (0.22 mW at slow). It stays a
+listed miss (signoff/pending, README). Each milliwatt taken out of idle lowers its ratio by 1.9
+points. Typical draws more than slow because of its higher supply.
 
 Groups
 ------
@@ -106,7 +104,7 @@ counted apart. A cell goes to the first group that holds it:
      - Cells
    * - Clock tree ahead of the gates
      - Buffers and inverters between the clock ports and the clock gates, the ungated flops and
-       the SRAM clock pins (420 cells)
+       the SRAM clock pins
    * - Clock gates
      - The 146 ``pic_icg`` cells
    * - Ingest and ring path
@@ -128,51 +126,82 @@ counted apart. A cell goes to the first group that holds it:
      - ``workload`` (mW)
      - Share of idle
    * - Clock tree ahead of the gates
-     - 5.503
-     - 5.503
-     - 72.1%
+     - 6.118
+     - 6.118
+     - 74.1%
    * - Clock gates
-     - 0.200
-     - 0.312
-     - 2.6%
+     - 0.202
+     - 0.314
+     - 2.4%
    * - Ingest and ring path
-     - 0.265
-     - 2.631
-     - 3.5%
+     - 0.272
+     - 2.778
+     - 3.3%
    * - Gated registers
-     - 0.060
-     - 38.238
+     - 0.062
+     - 37.925
      - 0.8%
    * - Ungated registers
-     - 1.504
-     - 1.442
-     - 19.7%
+     - 1.502
+     - 1.436
+     - 18.2%
    * - Other logic
-     - 0.014
-     - 4.815
+     - 0.013
+     - 4.887
      - 0.2%
    * - Leakage
      - 0.084
-     - 0.085
-     - 1.1%
+     - 0.086
+     - 1.0%
    * - Total
-     - 7.630
-     - 53.027
+     - 8.253
+     - 53.543
      - 100%
 
-The typical corner gives the same shares within one point. The clock tree ahead of the gates
-sets the idle ratio. It runs at every cycle whatever the load, and alone it is 10.4% of the full
-load. Of its 5.50 mW, 2.26 mW are in the 119 delay buffers (``delaybuf_*``) that clock tree
-synthesis adds to balance latency, and the rest in the trunk and leaf buffers that reach the
-146 gates, the ungated flops and the SRAM clock pins. Next come the 368 ungated flops outside ingest and ring
-(137 in ``u_cancel``, 108 in ``pic_top``, 67 in ``u_seq``, 43 in ``u_apb``), whose clock pins
-take 1.50 mW.
+The clock tree ahead of the gates sets the idle ratio. It runs at every cycle whatever the
+load, and alone it is 11.4% of the full load. Next come the 368 ungated flops outside ingest
+and ring (137 in ``u_cancel``, 108 in ``pic_top``, 67 in ``u_seq``, 43 in ``u_apb``), whose clock
+pins take 1.50 mW.
 
-Idle would fall most with a gate at the root of each phase-gated unit's subtree (``u_lane``,
-``u_fht``, ``u_detect``, ``u_cancel``), ahead of its leaf gates, so that the subtree and its
-delay buffers stop between windows. Gating the ungated banks of ``u_cancel``, ``pic_top`` and
-``u_seq`` by their own enables would remove most of the second group and some leaves of the
-root tree as well. Both changes touch the RTL or the clock tree and were not made.
+Cause of the miss
+-----------------
+
+Two builds from clean checkouts differ only in the placement estimates' wire RC and the tree
+stage's setup margin (runs/timing_margins.rst) and, for the second, in the ECO's shift repair
+of one ``scan_en`` branch. The same check on both:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Final database
+     - Clock tree ahead of the gates, idle, slow (mW)
+     - ``delaybuf_*`` cells (sg13g2_buf_16)
+     - Idle ratio, slow
+   * - eb20990 (platform wire RC, tree margin 0.4 ns)
+     - 5.439
+     - 108
+     - 14.4%
+   * - 3c64e22, run signoff_closure
+     - 6.118
+     - 134
+     - 15.4%
+
+The clock cells otherwise hardly differ (3,863 against 3,876 in all, by
+scripts/cell_breakdown.py), and the ungated registers, ingest and ring, and leakage are the
+same to 0.01 mW. The rise of 0.68 mW lies in the tree ahead of the gates, where clock tree
+synthesis added 26 more sg13g2_buf_16 delay buffers to balance latency. Its log reads
+``Balancing latency for clock clk ... inserted 132 delay buffers`` against 107 in the build
+of eb20990. The two tree stages differ only in the wire and Metal5 figures that
+``set_parasitic_estimates`` sets; which of them moved the balancing was not analysed.
+
+Idle would fall with fewer or smaller latency-balancing buffers ahead of the gates (a flow
+change: the balancing cells and their count are the tree builder's settings), or, by more,
+with a gate at the root of each phase-gated unit's subtree (``u_lane``, ``u_fht``, ``u_detect``,
+``u_cancel``) ahead of its leaf gates, so that the subtree and its delay buffers stop between
+windows, and with the ungated banks of ``u_cancel``, ``pic_top`` and ``u_seq`` gated by their
+own enables. The second is an RTL change, with this record as its reason. Neither was made in
+this run; both need a new build and sign-off run.
 
 Gated clock cycles
 ------------------
@@ -204,15 +233,13 @@ all register clock cycles.
 Bad inputs
 ----------
 
-check-power-bad runs the script twice on the same simulations, at the slow corner only. Both
-were rejected as they must be:
+check-power-bad runs the script twice on the same simulations, at the slow corner only. In run
+signoff_closure both were rejected as they must be:
 
 .. code-block:: text
 
-   bad input idle-loaded: the idle run takes the workload's activity
-   POWER FAIL idle 100.0% of workload at slow (53.03 of 53.03 mW, limit 15%)
-   bad input drop-activity: every other cell's activity left out
-   POWER FAIL too few pins annotated from the simulation (idle 50.4%, workload 50.4%, need 95%); ...
+   POWER FAIL idle 100.0% of workload at slow (53.54 of 53.54 mW, limit 15%)
+   POWER FAIL too few pins annotated from the simulation (idle 50.3%, workload 50.3%, need 95%); ...
 
 Before and after
 ----------------
@@ -237,10 +264,18 @@ the slow extraction of the views:
      - 14.4%
      - 36.7%
      - 53.10
-   * - Final, 2751092 (this run)
+   * - Final, 2751092
      - 14.4%
      - 36.7%
      - 53.03
+   * - Final, eb20990
+     - 14.4%
+     - 36.7%
+     - 52.69
+   * - Final, 3c64e22 (run signoff_closure)
+     - 15.4%
+     - 37.4%
+     - 53.54
 
 The rise from 11.9% to 14.4% lies in the clock group of the power report, 3.95 mW at idle on
 the clock-tree database and 5.77 mW on the final one, while the sequential and combinational
@@ -252,5 +287,4 @@ Not covered
 
 Zero-delay activity leaves out glitches. They would add mostly to the transform, squarer and
 regeneration logic at full load, so the ratios above are expected to lie slightly high rather
-than low. The window does not cover configuration. Of the project's checks only check-power
-and check-power-bad were run for this record.
+than low. The window does not cover configuration.

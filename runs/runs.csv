@@ -12,3 +12,9 @@ flow_test_controls,global route,0.010,0.000,-0.000,0,,1270016
 signoff_clean,sign-off (make signoff),0.125,0.000,-0.047,0,0,1276180
 rtl_freeze,RTL freeze at aa7fd61,,,,,,
 signoff_fixes,sign-off (timing and crossings only),0.093,0.000,0.040,0,,,
+timing_margins,estimate against extraction (final database of 2751092; builds of eb20990 and 7eb46af),,,,,,
+cell_breakdown,cell count by unit and stage (run signoff_closure),,,,,,1282792
+sram_pin_registers,SRAM read paths before and after the pin-register packing,,,,,,
+apb_chain,APB root chain and shift skew (run signoff_closure),,,,,,
+power_ratios,power ratios on the final database (run signoff_closure),,,,,,
+signoff_closure,sign-off (make signoff from a clean checkout of 3c64e22),0.162,0.000,0.042,0,0,1282792

@@ -45,4 +45,5 @@ clock slew (worst)                       97.7 ps
 Not run on this database: drc, lvs, routing, antenna, grid, placement, macros, power, ir,
 gatesim, equiv, rtl, the bench-side checks (whose RTL is unchanged) and the project's own
 checks. They passed on the database of runs/signoff_clean.rst; a whole ``make signoff`` of this
-commit has not been made. runs/routed.png shows this database.
+commit has not been made. A routed picture of this database was committed then and has since been replaced by
+runs/layout.png of run signoff_closure.

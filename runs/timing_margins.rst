@@ -67,6 +67,32 @@ long nets as extraction does. The hold margin stays at 0.1 ns at both stages. Ho
 stages, and the final fast corner has 0.040 ns left at ``ing_data0[49]`` and 0.081 ns at an
 SRAM input, so the margin is already mostly spent.
 
+Result of the new settings
+--------------------------
+
+Two whole builds from clean checkouts ran side by side on 8 threads each, with the same RTL,
+floorplan, pin-register packing and shift constraints: commit eb20990 with the platform's wire
+RC and a 0.4 ns tree margin, and commit 7eb46af with the settings above. The figures are the
+stage logs' (slow corner unless named):
+
+===============================================  ================  ================
+figure                                           eb20990           7eb46af
+===============================================  ================  ================
+global route, worst setup before its repair      -0.70 ns (45)     -0.35 ns (12)
+global route, worst setup after its repair       0.00 ns           -0.06 ns
+routed and extracted, before the ECO, setup      -0.013 ns         +0.128 ns
+routed and extracted, before the ECO, hold fast  +0.016 ns         -0.013 ns
+setup repair buffers in the ECO                  16                2
+hold buffers, tree stage / ECO / ECO shift       1,255 / 270 / 80  1,434 / 367 / 82
+final, setup slow / hold fast                    +0.032 / +0.061   +0.162 / +0.038
+===============================================  ================  ================
+
+With the extracted wire RC the routed block reaches extraction with setup met, and the ECO
+has next to no setup repair left. The cost is 278 more hold cells, mostly at the tree stage. Their
+cause was not analysed. The
+signed-off run (runs/signoff_closure.rst) is built with the settings of 7eb46af and the ECO
+fix of 3c64e22, whose stages before the ECO are those of 7eb46af.
+
 Scan-enable tree
 ----------------
 

@@ -9,58 +9,86 @@ again with its own path added back, and sends six 8-bit soft metrics per user an
 64-bit valid/ready stream. One lane (`LANES` = 1) carries 40 users of four fingers. The block is
 built flat on IHP SG13G2 at 122.88 MHz with seven single-port SRAM macros.
 
-![routed layout](runs/routed.png)
+![layout of the final database: macros, cell density, pins by edge and the grid](runs/layout.png)
 
-The specification is doc/spec.rst, the ports and registers doc/interface.rst, the design review
-doc/design_review.rst and the notes for chip integration doc/integration.rst. Runs that decided
-something are recorded in runs/ (runs/runs.csv and one .rst each).
+The picture is drawn from the final database of run `signoff_closure` by flow/layout_picture.py
+(`make pictures`); runs/density.png shows its placement density. The specification is
+doc/spec.rst, the ports and registers doc/interface.rst, the design review doc/design_review.rst,
+the hand-off to the chip and decoder teams doc/integration.rst and the release notes
+doc/release.rst. Runs that decided something are recorded in runs/ (runs/runs.csv and one .rst
+each).
+
+## Targets
+
+Every figure below comes from one run, `signoff_closure`: `make signoff SIGNOFF_ARGS=--record
+NUM_THREADS=8` from a clean checkout of commit 3c64e22 (fresh clone, empty build folder, empty
+HOME, the CI environment), recorded in runs/signoff_closure.rst. The sign-off command ran in
+modes `func` and `shift` at the slow, typical and fast corners, and the project's own checks
+ran on the same final database.
+
+| target (the specification's) | measured in run signoff_closure | check |
+|---|---|---|
+| window of 40 users within 25,600 cycles | 24,244 cycles | bench `test=workload` |
+| result within 51,200 cycles of the last chip | 50,044 cycles | bench `test=workload` |
+| results bit-exact against the model | 12 of 12 runs pass on the RTL and on the final netlist | bench, gatesim |
+| mutants caught | 30 of 30, 20 of 20 in control logic | mutants |
+| coverage 90% of lines and branches | 99.4% lines, 98.0% branches | coverage; CI |
+| core clock 122.88 MHz, routed, every corner | func setup +0.162 ns slow, +1.962 typical, +2.789 fast | slack |
+| hold at every corner, both modes | func +0.201 / +0.104 / +0.042 ns; shift +0.201 / +0.104 / +0.042 ns, with 0.20 ns skew between the clock pins | slack |
+| placed cells (plan's estimate about 31,000, corrected to the measured size) | 59,261 placed, 45,851 synthesized, 11,359 flops | size, placement; runs/cell_breakdown.rst |
+| 3:1 outline at 52% starting utilization | die 3,195.36 x 1,081.08 um (3,454,440 um², goal at most 3,455,000); 51.9% at the floorplan, 63.3% on sign-off's basis (final cells and macros over the core) | goals; scripts/check_floorplan.py |
+| pin edges, macro rows, six scan chains | met; chains of 1,893 and 1,894 flops, 2 lockup latches | scripts/check_floorplan.py, scripts/scan_shift.py |
+| signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | met | routing, grid |
+| static IR drop 3% per rail (block's share 1%) | 0.59 mV, 0.049% of 1.20 V, supplies ideal at all 42 TopMetal1 strap pins | ir |
+| idle at most 15% of full-load cell power | 15.4% at slow (15.8% typical), missed; zero-delay activity of the final netlist with extracted parasitics (estimate) | scripts/power_ratio.py |
+| 10 users at most 40% of full-load cell power | 37.4% at slow (37.6% typical), same method | scripts/power_ratio.py |
+| 85% of flops behind clock gates | 96.3% (10,941 of 11,359), final netlist | scripts/gating_share.py |
+| no control output unknown after reset | 44,231 samples of soft_valid, apb_pready, apb_pslverr and irq known from cycle 41, on the RTL, the synthesized and the final netlist | scripts/xcheck.py |
+| DRC and LVS clean | 0 DRC markers (main and extra decks; density not checked, SRAMs black boxes), LVS pass | drc, lvs |
+| hand-off views | LEF, Liberty (func and shift, slow and fast), SDC per mode and corner, scan DEF, netlists, SPEF, GDS from the final database; model against flat timing within 20 ps | `make views`, `make check-views` |
+
+The DRC line counts the kit's main and extra rule decks on the block's GDS with the SRAMs as
+black boxes, and it did not check density: fill and density belong to the chip. The drop is
+the block's own, with the supplies taken as ideal at all 42 TopMetal1 strap pins of each rail;
+its share of the 3% is 1% (12 mV of 1.20 V), and the chip's feed from TopMetal2 is described
+in doc/integration.rst.
 
 ## Status
 
-Not signed off (SIGNOFF OPEN). `make signoff` has run once end to end from a clean checkout
-(runs/signoff_clean.rst: commit ee0fff2, 190 minutes on 8 threads): the flow from the RTL to a
-routed GDS, the hand-off views, the whole sign-off run in modes `func` and `shift` at the slow,
-typical and fast corners, and the project's own checks. 26 sign-off checks passed, DRC (main and
-extra rules) and LVS among them, and every project check passed. Three checks stayed open,
-each with its row in signoff/pending of that commit: hold in the shift mode at one pin of the
-APB crossing (-0.047 ns at fast), scan chain 4 leaving the APB flops at a synchronizer's first
-stage, and one SRAM read net at 64.84 fF against 64 fF.
+The sign-off command passed run `signoff_closure` on one final database:
 
-The commits after it change the stitch (no synchronizer first stage feeds a lockup latch) and
-the ECO (shift-mode hold repaired between the two clocks, SRAM read nets buffered by their
-extracted load). On the rebuilt database of commit 2751092 a sign-off run of the timing,
-electrical, clock, structure and crossing checks passed every item (runs/signoff_fixes.rst):
-func setup +0.093 ns at slow, hold +0.040 ns at fast in both modes. The other checks, DRC and
-LVS among them, and the project's checks have not yet run on that database, and a whole
-`make signoff` of it has not been made; signoff/pending says so.
+    SIGNOFF PASS pic: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-The RTL is frozen at commit aa7fd61 (runs/rtl_freeze.rst). The size stays off: 45,851
-synthesized cells and 58,711 in the final database against about 31,000, with `LANES` = 1 the
-smallest choice (signoff/pending, runs/place_two_rounds.rst).
+`make signoff` then ran the views' check and the project's checks on the same database.
+One requirement is missed. Idle draws 15.4% of the full-load standard-cell power at the slow
+corner against a limit of 15% (10 users: 37.4%, limit 40%), so the project's power-ratio check
+fails and `make signoff` ended with an error (make's exit status 2). The miss is listed in signoff/pending and in
+runs/power_ratios.rst. A build of commit eb20990, with the platform's wire estimates, met it at
+14.4%. In the signed-off build, clock tree synthesis added 26 more latency-balancing buffers
+ahead of the clock gates (0.68 mW). Lowering it needs a flow change to those buffers or an RTL
+change to gate each phase-gated unit's subtree at its root, and then a new build and sign-off
+run. Neither has been made.
 
-| target (the specification's) | measured | run, commit |
-|---|---|---|
-| window of 40 users within 25,600 cycles | 24,244 cycles (`FIGURE window_cycles`) | signoff_clean bench `test=workload`, ee0fff2 |
-| result within 51,200 cycles of the last chip | 50,044 cycles (`FIGURE latency_cycles`) | signoff_clean bench `test=workload`, ee0fff2 |
-| results bit-exact against the model | 12 of 12 runs pass on the RTL, the synthesized and the final netlist | signoff_clean bench and gatesim |
-| mutants caught | 30 of 30, 20 of 20 in control logic | signoff_clean mutants |
-| coverage 90% of lines and branches | 99.4% lines, 98.0% branches | signoff_clean coverage; CI |
-| about 31,000 placed cells | 58,711 in the final database (45,851 synthesized), open | signoff_clean size and placement |
-| core clock 122.88 MHz, routed, every corner | func setup +0.125 ns slow, +1.869 typical, +2.758 fast | signoff_clean slack |
-| hold at every corner, both modes | func +0.195 / +0.110 / +0.033 ns; shift +0.023 / -0.015 / -0.047 ns, open | signoff_clean slack |
-| 3:1 outline at 52% starting utilization | core 3,175.20 x 1,058.40 um, 51.9% at the floorplan | scripts/check_floorplan.py in signoff_clean |
-| pin edges, macro rows, six scan chains | met; chains of 1,893 and 1,894 flops, 2 lockup latches | scripts/check_floorplan.py, scripts/scan_shift.py in signoff_clean |
-| signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | met (signoff routing, grid) | signoff_clean |
-| static IR drop 3% per rail | 0.045% VDD (0.54 mV), 0.043% VSS, supplies fed at all TopMetal1 pins | signoff_clean ir |
-| idle at most 15% of full-load cell power | 14.4% (estimate: zero-delay activity, slow Liberty, extracted SPEF) | scripts/power_ratio.py in signoff_clean |
-| 10 users at most 40% of full-load cell power | 36.7% (same estimate) | scripts/power_ratio.py in signoff_clean |
-| 85% of flops behind clock gates | 96.3% (10,941 of 11,359), final netlist | scripts/gating_share.py in signoff_clean |
-| no control output unknown after reset | 44,231 samples known, RTL, synthesized and final netlist | scripts/xcheck.py in signoff_clean |
-| DRC and LVS clean | 0 DRC markers (main and extra rules), LVS pass | signoff_clean drc, lvs |
-| hand-off views | GDS, LEF, Liberty (func and shift, slow and fast), netlists, SPEF, SDC from the final database | `make views` in signoff_clean |
+`signoff run signoff/pic.toml --release` ran on a copy of the same final database at commit
+b4602e9, with the views of views/ committed and the figures of runs/signoff.csv recorded from
+it, and passed in 18.5 minutes on 4 jobs, rebuilt and record among its checks:
 
-Full-load power in the sign-off workload is 47.84 mW (typical corner, extracted parasitics,
-signoff_clean). runs/signoff.csv holds that run's recorded figures.
+    SIGNOFF PASS pic: 31 passed; not applicable: frozen, levels, faults
+
+Release 1.0 is not declared while idle power misses its limit (doc/release.rst).
+
+Settled in this round of the implementation review (doc/design_review.rst): the outline is
+fixed (die 3,195.36 x 1,081.08 um, 51.9% starting utilization, within the die-area goal); the size estimate is corrected to the measured 59,261
+placed cells with a breakdown by unit and stage (runs/cell_breakdown.rst); the SRAM pin
+registers stand at the pin edges and no read net needs an ECO buffer
+(runs/sram_pin_registers.rst); the shift mode carries 0.20 ns of skew between the clock pins and
+meets hold at every corner (runs/apb_chain.rst); the SRAM clock branch is derived from both
+corners; the placement estimates take the extracted wire RC (runs/timing_margins.rst); one
+drop share of 1% for the block; the views carry the block's OCV in their input checks, give the
+SDC against the clock ports, describe the scan chains, and are checked against flat timing, the
+database and the GDS (`make check-views`).
+
+The RTL is frozen at commit aa7fd61 (runs/rtl_freeze.rst).
 
 ## Tools
 
@@ -88,9 +116,10 @@ netlist, and each of those two scripts on a bad input that it must reject. It en
 | `make cases` | regenerates tests/cases/ from the model (`make cases-check` compares) |
 | `make place` | the flow through legal placement (build/flow/7_placed.odb) |
 | `make flow-final` | clock tree, routing, fill, ECO and the GDS (build/flow/pic_final.odb, .gds) |
-| `make views` | the hand-off views into build/views/ |
+| `make views` | the hand-off views into build/views/ (`make check-views check-views-bad` checks them) |
 | `make project-checks` | scan shift, four-state, gating share and power ratios on a database (`CHECKS_DB=`) |
-| `make signoff` | all of the above from a clean build, the whole sign-off run and the project's checks on the final database (`SIGNOFF_ARGS=--record` renews runs/signoff.csv; about 190 minutes on 8 threads) |
+| `make pictures PICTURES_RUN=name` | runs/layout.png and runs/density.png from the final database |
+| `make signoff` | all of the above from a clean build, the whole sign-off run and the project's checks on the final database and its views (`SIGNOFF_ARGS=--record` renews runs/signoff.csv; about 180 minutes on 8 threads) |
 
 build/ is a link to a folder under /var/cache, made by hand; a fresh checkout builds into a plain
 build/ folder.
