@@ -192,8 +192,23 @@ scripts/cell_breakdown.py), and the ungated registers, ingest and ring, and leak
 same to 0.01 mW. The rise of 0.68 mW lies in the tree ahead of the gates, where clock tree
 synthesis added 26 more sg13g2_buf_16 delay buffers to balance latency. Its log reads
 ``Balancing latency for clock clk ... inserted 132 delay buffers`` against 107 in the build
-of eb20990. The two tree stages differ only in the wire and Metal5 figures that
-``set_parasitic_estimates`` sets; which of them moved the balancing was not analysed.
+of eb20990. The two builds differ before the tree stage only in the wire and Metal5 figures that
+``set_parasitic_estimates`` sets. The tree stage of 3c64e22 was run again on the placed
+database of run signoff_closure with those figures taken out one at a time (8 threads, stopped
+after the tree was built; the script copies are not committed):
+
+====================================================  ==================================
+tree stage on the placed database of signoff_closure  delay buffers inserted (clk + apb)
+====================================================  ==================================
+both figures, as in signoff_closure                   132 + 2
+signal wire RC only                                   132 + 2
+Metal5 figure only                                    121 + 2
+neither                                               121 + 2
+====================================================  ==================================
+
+The signal wire RC of the estimates accounts for 11 of the 26 buffers at the tree stage
+itself, and the other 15 come with the placement that the same figures produced (121 on this
+placement against 107 on that of eb20990). The Metal5 figure moves none.
 
 Idle would fall with fewer or smaller latency-balancing buffers ahead of the gates (a flow
 change: the balancing cells and their count are the tree builder's settings), or, by more,
