@@ -63,7 +63,7 @@ Release 1.0 is not declared, because one requirement is missed:
   a limit of 15% (15.8% at typical), by the project's power-ratio check on the final database
   (runs/power_ratios.rst). The clock tree ahead of the clock gates sets the idle figure, and in
   this build clock tree synthesis added 26 more latency-balancing buffers there than in a build
-  that met the limit at 14.4%, as a result of the extracted wire RC of the placement estimates. The fix is a flow change to those buffers or an RTL change that
+  that met the limit at 14.4%, as a result of the extracted wire figures of the placement estimates. The fix is a flow change to those buffers or an RTL change that
   gates each phase-gated unit's subtree at its root, followed by a new build and sign-off run.
 
 Other items that the hand-off rests on:

@@ -65,7 +65,7 @@ corner against a limit of 15% (10 users: 37.4%, limit 40%), so the project's pow
 fails and `make signoff` ended with an error (make's exit status 2). The miss is listed in signoff/pending and in
 runs/power_ratios.rst. A build of commit eb20990, with the platform's wire estimates, met it at
 14.4%. In the signed-off build, clock tree synthesis added 26 more latency-balancing buffers
-ahead of the clock gates (0.68 mW), all of them a result of the extracted wire RC that the
+ahead of the clock gates (0.68 mW), all of them a result of the extracted wire figures that the
 placement estimates now take (runs/power_ratios.rst). Lowering it needs a flow change to those buffers or an RTL
 change to gate each phase-gated unit's subtree at its root, and then a new build and sign-off
 run. Neither has been made.
