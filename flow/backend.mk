@@ -24,13 +24,18 @@ SETUP_MARGIN_CTS_NS ?= 0.15
 # exceeds this (the outputs allow 64 fF), or when it is longer than 250 um.
 SRAM_READ_LOAD_FF ?= 48
 
-export GROUTE_ADJUST_METAL2 GROUTE_ADJUST_METAL3 GROUTE_ADJUST_UPPER ANTENNA_MARGIN_PCT HOLD_MARGIN_CTS_NS HOLD_MARGIN_NS \
+# The ECO moves a port register to another clock net of its branch when its arrival at slow
+# (extracted, with the 5% late derate) lies further than this from its clock's mean. Sign-off
+# allows 0.5 ns without derates, and the moved pins are timed on estimates until routed.
+PORT_SKEW_TARGET_NS ?= 0.35
+
+export PORT_SKEW_TARGET_NS GROUTE_ADJUST_METAL2 GROUTE_ADJUST_METAL3 GROUTE_ADJUST_UPPER ANTENNA_MARGIN_PCT HOLD_MARGIN_CTS_NS HOLD_MARGIN_NS \
 	SETUP_MARGIN_CTS_NS SRAM_READ_LOAD_FF
 
 cts_SETTINGS = $(openroad_SETTINGS) HOLD_MARGIN_CTS_NS SETUP_MARGIN_CTS_NS MACRO_HALO_UM
 groute_SETTINGS = $(openroad_SETTINGS) GROUTE_ADJUST_METAL2 GROUTE_ADJUST_METAL3 GROUTE_ADJUST_UPPER ANTENNA_MARGIN_PCT
 droute_SETTINGS = $(openroad_SETTINGS) ANTENNA_MARGIN_PCT
-eco_SETTINGS = $(openroad_SETTINGS) HOLD_MARGIN_NS ANTENNA_MARGIN_PCT MACRO_HALO_UM SRAM_READ_LOAD_FF
+eco_SETTINGS = $(openroad_SETTINGS) PORT_SKEW_TARGET_NS HOLD_MARGIN_NS ANTENNA_MARGIN_PCT MACRO_HALO_UM SRAM_READ_LOAD_FF
 
 $(FLOW_BUILD)/8_cts.odb: $(call digest,$(FLOW_BUILD)/7_placed.odb flow/cts.tcl flow/load.tcl $(SDC_FUNC) $(call settings,cts))
 	$(OPENROAD) -log $(FLOW_BUILD)/8_cts.log flow/cts.tcl
@@ -44,7 +49,7 @@ $(FLOW_BUILD)/10_droute.odb: $(call digest,$(FLOW_BUILD)/9_groute.odb flow/detai
 $(FLOW_BUILD)/11_fill.odb: $(call digest,$(FLOW_BUILD)/10_droute.odb flow/fill.tcl flow/load.tcl $(call settings,openroad))
 	$(OPENROAD) -log $(FLOW_BUILD)/11_fill.log flow/fill.tcl
 
-$(FLOW_BUILD)/pic_final.odb: $(call digest,$(FLOW_BUILD)/11_fill.odb flow/eco.tcl flow/load.tcl $(SDC_FUNC) $(SDC_SHIFT) $(call settings,eco))
+$(FLOW_BUILD)/pic_final.odb: $(call digest,$(FLOW_BUILD)/11_fill.odb flow/eco.tcl flow/port_skew.tcl flow/load.tcl $(SDC_FUNC) $(SDC_SHIFT) $(call settings,eco))
 	$(OPENROAD) -log $(FLOW_BUILD)/12_eco.log flow/eco.tcl
 
 $(FLOW_BUILD)/pic_final.def: $(call digest,$(FLOW_BUILD)/pic_final.odb flow/final.tcl flow/load.tcl $(SDC_FUNC) $(call settings,openroad))

@@ -187,11 +187,16 @@ foreach inst [macros] {
 # register tree
 # Sinks are clustered eight to a leaf buffer because of the fanout limit of 8, and clock gates
 # four to a buffer within 300 um. Buffers every 200 um keep the trunk short at this die width.
+# The root buffer is also the cell that the tree builder uses at the root of each gate's subtree
+# and for every latency-balancing delay buffer (delaybuf_*), which sit ahead of the gates and
+# run at every cycle. With sg13g2_buf_16 there, 134 delay buffers drew 2.4 mW at idle, and idle
+# power missed its limit (runs/power_ratios.rst); sg13g2_buf_4 gives the same balancing at a
+# quarter of the input capacitance.
 repair_clock_inverters
-clock_tree_synthesis -buf_list {sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_16 \
+clock_tree_synthesis -buf_list {sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_4 \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 100 \
   -macro_clustering_size 4 -macro_clustering_max_diameter 300 \
-  -distance_between_buffers 200 -balance_levels -repair_clock_nets
+  -distance_between_buffers 200 -repair_clock_nets
 
 # fanout repair
 # The tree builder can leave a subtree's root buffer with 16 or 32 branches. Its loads are

@@ -71,6 +71,11 @@ if {1} {
   # again with a margin before timing.
   remove_fillers
   global_route -start_incremental
+
+  # port registers onto leaves near their clock's mean arrival (flow/port_skew.tcl), ahead of
+  # the repairs, so that these see the new clock arrivals
+  source $::env(FLOW_DIR)/port_skew.tcl
+
   repair_design -slew_margin 10 -cap_margin 10
 
   # The SRAM outputs allow 64 fF, which a capture flop 300 um away already exceeds, and the
@@ -161,6 +166,10 @@ if {1} {
         dict set touched [$net getName] $net
       }
     }
+  }
+  # and the leaf nets whose clock pins the port skew step moved
+  foreach net $::port_skew_nets {
+    dict set touched [$net getName] $net
   }
   dict for {name net} $touched {
     set wire [$net getWire]
