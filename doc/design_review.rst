@@ -13,21 +13,26 @@ Each row names the bench run or flow check that covers it, and the last column
 says whether that has been run on the design as it stands and with what result.
 The figures come from these runs:
 
-* The sign-off command's bench check ran the twelve bench runs on the RTL and
-  all passed, with ``bench_window_cycles`` 24,244 and ``bench_latency_cycles``
-  50,044 from ``workload``. The reset during a commit slot was added to
-  ``core_reset`` afterwards and passes in a Verilator build of the same bench.
-* The mutation check caught 30 of 30 mutants and 19 of 20 in control logic.
+* The sign-off command's bench check of run signoff_release ran the twelve
+  bench runs on the RTL, the reset during a commit slot in ``core_reset``
+  included, and all passed, with ``bench_window_cycles`` 24,244 and
+  ``bench_latency_cycles`` 50,044 from ``workload``.
+* The mutation check caught 30 of 30 mutants, and 20 of 20 in control logic,
+  in run signoff_closure. In run signoff_release it caught 30 of 30 and 19 of
+  20 in control logic, with one survivor in ``pic_cancel``.
 * ``scripts/check_sram_pins.py`` passes on the synthesized netlist and rejects
   the netlist in ``tests/cases/sram_pins_bad``.
-* The flow through legal placement gives 52,946 placed cells.
+* The flow through legal placement gives 53,076 placed cells (7_placed.odb of
+  run signoff_release, commit c576473, fill excluded).
 * ``scripts/gating_share.py`` finds 10,941 of 11,359 flops (96.3%) behind clock
-  gates on the synthesized, placed and clock-tree netlists.
+  gates on the synthesized, placed and clock-tree netlists, and on the final
+  netlist of run signoff_release.
 * ``make model-test`` passes.
 
-The first whole sign-off run of the routed design and the run after its ECO
-(run record ``signoff_first``) give the hold at the SRAM inputs, the output
-timing and the crossings check.
+The hold at the SRAM inputs, the output timing and the crossings check are
+those of the whole sign-off run ``signoff_release`` (commit c576473), which
+ended SIGNOFF PASS, with scripts/endpoint_report.tcl on its final database for
+the SRAM inputs.
 
 .. list-table::
    :header-rows: 1
@@ -119,7 +124,8 @@ timing and the crossings check.
        estimate.
      - placed cells after legal placement against 31,000, ``FIGURE
        window_cycles`` in ``workload``
-     - open, 52,946 placed (71% over). Window passed (24,244)
+     - open, 53,076 placed at legal placement in run signoff_release (71%
+       over). Window passed (24,244)
    * - DR-8
      - serious
      - Gating only the lane, transform, detector and engines puts about 6,200 of
@@ -127,8 +133,8 @@ timing and the crossings check.
      - Capture registers, ingest words, context prefetch, staging register,
        queues, register file and result queue are gated by their own enables.
      - ``scripts/gating_share.py`` on the synthesized and final netlists
-     - passed, 96.3% on the synthesized, placed and clock-tree netlists. Final
-       netlist not run
+     - passed, 96.3% on the synthesized, placed and clock-tree netlists and on
+       the final netlist of run signoff_release
    * - DR-9
      - minor
      - An SRAM clock 0.5 ns early leaves hold at A_DIN negative by about 0.3 ns
@@ -137,9 +143,11 @@ timing and the crossings check.
        corner, which also adds read-path slack at the capture registers.
      - hold at every SRAM input at slow and fast after the clock tree, sign-off
        hold
-     - open, -0.063 ns at slow on 10 A_DIN pins of ``u_ring0_even`` after the
-       first ECO, +0.001 ns at fast. The SRAM clock pins are 0.98 to 1.04 ns
-       ahead of the registers (listed in signoff/pending)
+     - passed in run signoff_release. The worst SRAM input holds by
+       +0.102 ns at fast and +0.313 ns at slow, none under 0.1 ns, and sign-off
+       hold is +0.060 ns. The SRAM clock pins lead the registers by 0.89 to
+       1.05 ns at slow after the clock tree and by 0.91 to 1.15 ns on the final
+       database
    * - DR-10
      - minor
      - The latency wait runs to the write of the word that holds sample 1024, up
@@ -390,4 +398,4 @@ sign-off run ``signoff_closure`` (runs/signoff_closure.rst).
        cell density, pins by edge and the grid (``make pictures``), and a
        placement density picture beside it.
      - Fixed. runs/layout.png and runs/density.png are drawn from the final
-       database of run signoff_closure, and the README opens with the first.
+       database of run signoff_release, and the README opens with the first.

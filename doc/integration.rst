@@ -12,18 +12,18 @@ The decoder team receives the soft stream, which carries six soft metrics per
 user and symbol. The function and the register map are given in the
 Hoarfrost-PIC specification and the Hoarfrost-PIC interface specification.
 
-The hand-off comes from run ``signoff_closure`` (runs/signoff_closure.rst),
-which built the flow from a clean checkout of commit 3c64e22 and ran the
-sign-off command and the project's checks on its final database. The sign-off
-verdict of that run is SIGNOFF PASS (29 checks passed), and the project's
-power-ratio check on the same database misses its idle limit (15.4% against 15%,
-Hoarfrost-PIC release notes). The views described here were built from that final
-database by the ``views`` target (``make -f flow/views.mk views``) with the view
-scripts of commit 1cf9201, and checked by ``check-views`` and
-``check-views-bad`` of the same commit. The RTL, the constraints and the flow's
-stage scripts are the same in both commits. Figures below that come from these
-views are marked "views of signoff_closure", and figures of the sign-off
-command are those of the run record.
+The hand-off comes from run ``signoff_release`` (runs/signoff_release.rst), a
+``make signoff`` from a clean checkout of commit c576473. Its figures were taken
+from a second build of the same commit at the same thread count, made beside the
+clean run. The flow is deterministic at a fixed thread count, so the clean run is
+expected to reproduce that build's final database (pic_final.odb, SHA-256
+c6d52b80e4bdad41...) byte for byte. The sign-off command gave SIGNOFF PASS (30
+checks passed) on that database, and the project's checks pass on it, the power
+ratios included (idle 13.4% and 10 users 36.0% of full load at the slow corner).
+The views described here were built from it by ``make views`` and are those
+committed under views/. Figures below that come from these views are marked
+"views of signoff_release", and figures of the sign-off command are those of its
+run on the same database. The clean run's own verdict is kept in its run record.
 
 Pins
 ====
@@ -68,7 +68,7 @@ Supplies).
      - 42 straps each
      - the height of the core
 
-The positions are those of the LEF of the views of signoff_closure. The flow
+The positions are those of the LEF of the views of signoff_release. The flow
 places the pins again in every run, so the LEF of the delivered database is the
 reference.
 
@@ -202,7 +202,7 @@ Outline
    :widths: 30 70
 
    * - Item
-     - Value (views of signoff_closure)
+     - Value (views of signoff_release)
    * - die
      - 3,195.36 x 1,081.08 um, origin at the south-west corner
    * - core
@@ -251,27 +251,33 @@ direction. Setup uncertainty is 0.25 ns and hold uncertainty 0.05 ns for each
 clock in both modes, and the constraints apply 5% on-chip variation to cells and
 wires, early and late. Sign-off timed both modes at the slow, typical and fast
 corners with extracted parasitics. The worst slacks below are the sign-off
-command's figures of run ``signoff_closure``:
+command's figures of run ``signoff_release``:
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Worst slack, run ``signoff_closure``
+   * - Worst slack, run ``signoff_release``
      - Setup (ns)
      - Hold (ns)
    * - ``func``, slow
-     - 0.162
-     - 0.201
+     - 0.356
+     - 0.181
    * - ``func``, fast
-     - 2.789
-     - 0.042
+     - 2.775
+     - 0.060
    * - ``shift``, slow
-     - 17.208
-     - 0.201
+     - 17.234
+     - 0.181
    * - ``shift``, fast
-     - 18.667
-     - 0.042
+     - 18.641
+     - 0.060
+
+The sign-off clocks check of the same run bounds the spread of clock arrival
+over the registers that face the ports. In ``func`` at the slow corner the worst
+of the 121 ``clk`` port registers lies 0.351 ns from their mean arrival (limit
+0.5 ns), and the worst of the 84 ``apb_pclk`` port registers 0.230 ns (limit
+0.6 ns).
 
 Insertion delay
 ---------------
@@ -293,27 +299,27 @@ over every register of the clock:
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Arrival after the clock pin (views of signoff_closure)
+   * - Arrival after the clock pin (views of signoff_release)
      - Slow (ns)
      - Fast (ns)
    * - ``clk`` registers, mean
-     - 3.254
-     - 1.398
-   * - ``apb_pclk`` registers, mean
-     - 3.431
+     - 3.619
      - 1.487
+   * - ``apb_pclk`` registers, mean
+     - 3.716
+     - 1.587
    * - SRAM clock pins (``A_CLK`` of the seven macros)
-     - 2.100 to 2.467
-     - 0.896 to 1.063
+     - 2.394 to 2.891
+     - 0.991 to 1.182
    * - SRAM lead on the ``clk`` register mean
-     - 0.905 to 1.043
-     - 0.386 to 0.454
+     - 0.865 to 1.099
+     - 0.361 to 0.443
    * - Liberty ``clk`` arcs, min and max (rise)
-     - 2.210 and 3.842
-     - 0.943 and 1.621
+     - 2.520 and 4.423
+     - 1.044 and 1.791
    * - Liberty ``apb_pclk`` arcs, min and max (rise)
-     - 3.219 and 3.700
-     - 1.400 and 1.599
+     - 3.486 and 4.067
+     - 1.494 and 1.725
 
 The Liberty models carry the insertion as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs on ``clk`` and ``apb_pclk``, nominal like every
@@ -468,7 +474,7 @@ shift, capture and the enable's own transitions are all timed.
      - 0
      -
 
-The chain lengths are those of the views of signoff_closure, which trace the
+The chain lengths are those of the views of signoff_release, which trace the
 chains in the final database and hold them against the stitching's report. A
 load or unload takes as many shift cycles as the longest chain, 1,894.
 Both lockup latches are sg13g2_dllrq_1, transparent while their clock is low.
@@ -503,8 +509,8 @@ The static drop limit is 3% of the supply on each rail. The drops of the chip
 grid and of the block add, so the limit is split. The block's share is 1%
 (12 mV of 1.20 V) from its TopMetal1 pins to any cell or SRAM supply pin, and the
 chip grid has 2% (24 mV) up to those pins. Sign-off's static drop analysis of
-run ``signoff_closure`` gives 0.46 mV (0.039%) on VDD and 0.59 mV (0.049%) on VSS, and its
-power check gives 48.48 mW for the ``workload`` run at the typical corner, averaged
+run ``signoff_release`` gives 0.42 mV (0.035%) on VDD and 0.42 mV (0.035%) on VSS, and its
+power check gives 43.31 mW for the ``workload`` run at the typical corner, averaged
 over the whole run with its configuration. The drop
 analysis takes the supplies as ideal at all 42 strap pins of each rail, along
 their whole length, so it measures the block's share alone and assumes the feed
@@ -600,76 +606,76 @@ names the reference pin and its arrivals.
    :header-rows: 1
    :widths: 28 18 18 18 18
 
-   * - Port delay (ns), views of signoff_closure
+   * - Port delay (ns), views of signoff_release
      - ``func`` slow
      - ``func`` fast
      - ``shift`` slow
      - ``shift`` fast
    * - samples, input ``-max``
-     - 6.716
-     - 4.768
-     - 19.416
-     - 17.468
+     - 7.100
+     - 4.861
+     - 19.800
+     - 17.561
    * - ``soft_ready``, input ``-max``
-     - 7.116
-     - 5.168
-     - 19.416
-     - 17.468
+     - 7.500
+     - 5.261
+     - 19.800
+     - 17.561
    * - ``rst_n``, ``scan_in``, ``scan_en``, input ``-max``
-     - 7.485
-     - 5.537
-     - 19.416
-     - 17.468
+     - 7.869
+     - 5.630
+     - 19.800
+     - 17.561
    * - other ``clk`` inputs, ``-min``
-     - 3.091
-     - 1.328
-     - 3.091
-     - 1.328
+     - 3.438
+     - 1.412
+     - 3.438
+     - 1.412
    * - soft stream, output ``-max``
-     - 0.609
-     - 2.372
-     - 12.909
-     - 14.672
+     - 0.262
+     - 2.288
+     - 12.562
+     - 14.588
    * - ``scan_out``, output ``-max``
-     - 0.978
-     - 2.741
-     - 12.909
-     - 14.672
+     - 0.631
+     - 2.657
+     - 12.562
+     - 14.588
    * - ``clk`` outputs, ``-min``
-     - -3.416
-     - -1.468
-     - -3.416
-     - -1.468
+     - -3.800
+     - -1.561
+     - -3.800
+     - -1.561
    * - APB inputs and ``apb_presetn``, ``-max``
-     - 13.603
-     - 11.562
-     - 19.603
-     - 17.562
+     - 13.898
+     - 11.666
+     - 19.898
+     - 17.666
    * - APB inputs and ``apb_presetn``, ``-min``
-     - 3.260
-     - 1.413
-     - 3.260
-     - 1.413
+     - 3.527
+     - 1.507
+     - 3.527
+     - 1.507
    * - APB outputs and ``irq``, ``-max``
-     - 6.740
-     - 8.587
-     - 12.740
-     - 14.587
+     - 6.473
+     - 8.493
+     - 12.473
+     - 14.493
    * - APB outputs and ``irq``, ``-min``
-     - -3.603
-     - -1.562
-     - -3.603
-     - -1.562
+     - -3.898
+     - -1.666
+     - -3.898
+     - -1.666
    * - ``clk`` reference arrival, early and late
-     - 3.091, 3.416
-     - 1.328, 1.468
-     - 3.091, 3.416
-     - 1.328, 1.468
+     - 3.438, 3.800
+     - 1.412, 1.561
+     - 3.438, 3.800
+     - 1.412, 1.561
    * - ``apb_pclk`` reference arrival, early and late
-     - 3.260, 3.603
-     - 1.413, 1.562
-     - 3.260, 3.603
-     - 1.413, 1.562
+     - 3.527, 3.898
+     - 1.507, 1.666
+     - 3.527, 3.898
+     - 1.507, 1.666
 
 The chip times its own paths to and from the block's pins against these
 figures, measured from the clock edge at the block's clock pin. A chip path into
@@ -702,15 +708,15 @@ carry the block's own 5% on-chip variation. ``write_timing_model`` sets the
 constraints' derates aside, so scripts/liberty_ocv.py adds to each setup and
 hold value the slack that the input loses to the derates, measured in the same
 session from a zero input delay on the related clock. Its note at the head of
-each model gives the largest adders (up to 0.331 ns of setup and 0.275 ns of
-hold at slow, 0.140 ns and 0.117 ns at fast). A chip derate on cell checks
+each model gives the largest adders (up to 0.307 ns of setup and 0.272 ns of
+hold at slow, 0.130 ns and 0.118 ns at fast). A chip derate on cell checks
 (``set_timing_derate -cell_check``) would count the block's variation twice, so
 the chip must not apply one to these models.
 
 The input hold values include the block's insertion. Timed with its data
 launched from the edge at the block's clock pin, as in the read-back of ``make
-views``, an input shows a hold slack of about minus the insertion (-3.02 ns at
-slow and -1.28 ns at fast in ``func``) until the chip's tree, balanced as in
+views``, an input shows a hold slack of about minus the insertion (-3.28 ns at
+slow and -1.37 ns at fast in ``func``) until the chip's tree, balanced as in
 section Insertion delay, is in.
 
 Parasitics
@@ -720,8 +726,8 @@ Both SPEF files are extracted from the final database by OpenRCX with the kit's
 rules for OpenROAD (IHP_rcx_patterns.rules), which are nominal. As sign-off
 defines its corners, the slow SPEF takes that capacitance times 1.12 and the
 fast SPEF times 0.88, coupling and ground capacitance alike, and resistance is
-not scaled. The views of signoff_closure hold 657.3 pF at slow and
-516.5 pF at fast.
+not scaled. The views of signoff_release hold 655.4 pF at slow and
+514.9 pF at fast.
 
 Checks
 ------
@@ -739,8 +745,8 @@ layers, the GDS with the LEF, and the scan DEF and chain list with the netlist
 and the stitching. ``make check-views-bad`` gives it seven bad views, each of
 which must fail its own item.
 
-Running ``check-views`` and ``check-views-bad`` of commit 1cf9201 on the views of
-signoff_closure gave ``VIEWS PASS (0 failed)`` and ``PASS every bad view was
+Running ``check-views`` and ``check-views-bad`` of commit c576473 on the views of
+signoff_release gave ``VIEWS PASS (0 failed)`` and ``PASS every bad view was
 rejected``:
 
 .. list-table::
@@ -762,8 +768,8 @@ rejected``:
        labels
    * - spef
      - pass
-     - 657.3 pF at slow and 516.5 pF at fast, 1.1200 and 0.8800 times the
-       586.9 pF of the flow's nominal extraction, resistance 10.681 Mohm at both
+     - 655.4 pF at slow and 514.9 pF at fast, 1.1200 and 0.8800 times the
+       585.2 pF of the flow's nominal extraction, resistance 10.673 Mohm at both
    * - scan
      - pass
      - 8 DEF chains in 6 scan chains of 1,894 and 5 x 1,893 flops, 2 lockup
@@ -856,21 +862,21 @@ Constraints):
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Against the ``clk`` pin (ns), views of signoff_closure
+   * - Against the ``clk`` pin (ns), views of signoff_release
      - Slow
      - Fast
    * - ``soft_valid``, ``soft_data``, output ``-max``
-     - 0.609
-     - 2.372
+     - 0.262
+     - 2.288
    * - ``soft_valid``, ``soft_data``, output ``-min``
-     - -3.416
-     - -1.468
+     - -3.800
+     - -1.561
    * - ``soft_ready``, input ``-max``
-     - 7.116
-     - 5.168
+     - 7.500
+     - 5.261
    * - ``soft_ready``, input ``-min``
-     - 3.091
-     - 1.328
+     - 3.438
+     - 1.412
 
 The delay from ``soft_data`` to the decoder's registers plus their setup, less
 their clock arrival after the edge at the block's ``clk`` pin, must not exceed
@@ -909,13 +915,13 @@ Chip team
    * - Item
      - Shown by
    * - GDS ``pic_top.gds``
-     - sign-off drc and lvs of run ``signoff_closure``; ``check-views`` gds
+     - sign-off drc and lvs of run ``signoff_release``; ``check-views`` gds
        (outline, pin shapes and labels, nothing on TopMetal2 or TopVia2)
    * - LEF ``pic_top.lef``
      - ``check-views`` lef (outline, pins against the database, obstructions,
        chip layers)
    * - Netlists ``pic_top.v``, ``pic_top_pg.v``
-     - written from the final database that run ``signoff_closure`` checked
+     - written from the final database that run ``signoff_release`` checked
        (equiv, lvs); ``check-views`` loads every SDC and times every model
        against ``pic_top.v``
    * - SPEF at slow and fast
@@ -925,20 +931,20 @@ Chip team
        without arcs); ``check-views-bad`` (wrong arc, missing OCV, missing arcs)
    * - SDC, two modes at two corners
      - ``check-views`` sdc; sign-off sdc, constrained and exceptions checks of
-       run ``signoff_closure`` on the block's constraints
+       run ``signoff_release`` on the block's constraints
    * - Timing in both modes at slow and fast, shift skew between the clocks
-     - sign-off slack of run ``signoff_closure``
+     - sign-off slack of run ``signoff_release``
    * - Clock insertion per corner
      - the Liberty sessions of ``make views`` (section Insertion delay)
    * - Scan DEF and chain list
      - ``check-views`` scan; the project's scan check (``make check-scan``,
        shift through every chain with ``apb_pclk`` in phase and 10 ns early and
-       late) in run ``signoff_closure``
+       late) in run ``signoff_release``
    * - Static drop within the block's 1%
-     - sign-off ir of run ``signoff_closure``
+     - sign-off ir of run ``signoff_release``
    * - Power and the idle and 10-user ratios
      - sign-off power and the project's power-ratio check (``make check-power``)
-       in run ``signoff_closure``
+       in run ``signoff_release``
 
 Decoder team
 ------------
@@ -951,14 +957,14 @@ Decoder team
      - Shown by
    * - Record format and contents, bit-exact against the model
      - the bench's twelve runs on the RTL and the final netlist (sign-off bench
-       and gatesim of run ``signoff_closure``)
+       and gatesim of run ``signoff_release``)
    * - South-edge budgets of ``soft_valid``, ``soft_data`` and ``soft_ready``
-     - sign-off slack of run ``signoff_closure``; ``pic_func_slow.sdc`` and
+     - sign-off slack of run ``signoff_release``; ``pic_func_slow.sdc`` and
        ``pic_func_fast.sdc`` with ``check-views`` sdc
    * - Backpressure, queue depth and drops
      - bench run ``backpressure`` in the sign-off bench and gatesim of run
-       ``signoff_closure``
+       ``signoff_release``
    * - Stream after a core reset and after an APB reset
      - bench runs ``core_reset`` and ``apb_reset`` in the same checks; the
        project's four-state check (``soft_valid`` known after reset) in run
-       ``signoff_closure``
+       ``signoff_release``

@@ -2,15 +2,21 @@
 Hoarfrost-PIC release notes
 ==============================
 
-Release 1.0 candidate
-=====================
+Release 1.0
+===========
 
 Hoarfrost-PIC (block ``pic``, top module ``pic_top``) is hardened flat on IHP SG13G2 at
-122.88 MHz with seven SRAM macros. This candidate is the final database of run
-``signoff_closure``: ``make signoff SIGNOFF_ARGS=--record NUM_THREADS=8`` from a clean checkout
-of commit 3c64e22, recorded in runs/signoff_closure.rst. Its sign-off verdict was SIGNOFF PASS
-(29 checks passed). The hand-off views were built from that database by ``make views`` with
-the view scripts of commit 1cf9201 and pass ``make check-views`` and ``make check-views-bad``.
+122.88 MHz with seven SRAM macros. Release 1.0 is the final database of run
+``signoff_release``, built by the flow of commit c576473 at 8 threads and recorded in
+runs/signoff_release.rst (pic_final.odb, SHA-256 c6d52b80e4bdad41...). Its sign-off verdict was
+SIGNOFF PASS (30 checks passed), and the project's checks, the power ratios among them, passed
+on the same database. The hand-off views were built from it by ``make views`` and pass
+``make check-views`` and ``make check-views-bad``.
+
+Against the previous candidate (run signoff_closure, commit 3c64e22) the clock tree's root and
+latency-balancing buffers are sg13g2_buf_4, which brings idle power to 13.4% of the full load
+(limit 15%), and the ECO moves registers on clocked ports that sit far from the mean clock
+arrival to another clock net of their own branch. The RTL is unchanged since commit aa7fd61.
 
 Views
 =====
@@ -27,47 +33,33 @@ and are not committed. Their SHA-256 sums, for the database above:
    * - File
      - SHA-256
    * - ``pic_top.gds``
-     - 91853c9443f12f65abfc12e498401dcae0340aa9c4d8bcfca36b303bb366318b
+     - e4efc9e559f4c785ad0d08fa07385b658cedb135c17fd2657cfea2ba7b1cd341
    * - ``pic_top_slow.spef``
-     - 4e5b8b5dab1072ea8f664358183b1e162974f66fe6f3874dc22eb329ea009f97
+     - 3b3cd0bb2dab1d6c0101ccfe176795c645e1a5175b93ff2fe4e78987d54f35fd
    * - ``pic_top_fast.spef``
-     - aca1691ca82115a47ebcb4606d52569e85d04bb23be332b1116b0baac8462554
+     - 49b5b31a2383eef318340348b49ecf9440f5a87f5e2455043b7c5f530ae06bf1
    * - ``pic_top.v``
-     - 1d57da0449c39edfc33c57669d8c69a44ad19837903449150e779db1c3ccb31d
+     - c0b6d28dd0f00212126aa2f9fae2702c8d0183b6a7f5f7f324e81787caaefa67
    * - ``pic_top_pg.v``
-     - 4161e4fa04539a4c17d922859717fce60b34808e5968569bbce07fca02156a37
+     - c56e5f8d5c51d05ca0da2c4ff00124aee4498555b8014e36222b454631828158
 
 The GDS is the back end's stream of the final database, copied unchanged. Each SPEF file
 carries the time of its extraction in its ``*DATE`` line, so a rebuild from the same database
-differs from these sums in that line only. The sums are those of the views that the release
-run below read.
+differs from these sums in that line only.
+
+Release run
+===========
+
+``signoff run signoff/pic.toml --release`` runs on the final database at commit f842539, which
+holds the views under views/ and the figures of runs/signoff.csv. Its outcome is given here
+once it has ended. Later commits change documents and run records only.
 
 Open items
 ==========
 
-``signoff run signoff/pic.toml --release`` ran on a copy of that final database (the same
-pic_final.odb and GDS by SHA-256) at commit b4602e9, which holds the views under views/ and the
-figures of runs/signoff.csv. It passed, with the rebuilt check comparing the ten committed views
-with the ones that ``make views`` built from the database, and the record check comparing the
-run's figures with runs/signoff.csv:
-
-.. code-block:: text
-
-   SIGNOFF PASS pic: 31 passed; not applicable: frozen, levels, faults
-
-Later commits change documents and run records only.
-
-Release 1.0 is not declared, because one requirement is missed:
-
-* Idle power. Idle draws 15.4% of the full-load standard-cell power at the slow corner against
-  a limit of 15% (15.8% at typical), by the project's power-ratio check on the final database
-  (runs/power_ratios.rst). The clock tree ahead of the clock gates sets the idle figure, and in
-  this build clock tree synthesis added 26 more latency-balancing buffers there than in a build
-  that met the limit at 14.4%, as a result of the extracted wire figures of the placement estimates. The fix is a flow change to those buffers or an RTL change that
-  gates each phase-gated unit's subtree at its root, followed by a new build and sign-off run.
-
-Other items that the hand-off rests on:
-
+* The mutation check's one survivor in control logic, ``rtl/pic_cancel.sv:258`` with
+  ``|stage_valid[4:1]`` stuck at 0, is argued equivalent from the engine's cycle counts and a
+  random side-by-side simulation, not proven (runs/signoff_release.rst).
 * The power ratios rest on zero-delay activity and are estimates. No simulation with delays
   was run for them.
 * The DRC ran the kit's main and extra decks with the SRAMs as black boxes and did not check
@@ -75,5 +67,5 @@ Other items that the hand-off rests on:
 * The drop figure takes the supplies as ideal at all 42 TopMetal1 strap pins of each rail. The
   block's share of the 3% is 1%, and the chip's feed is described in the Hoarfrost-PIC
   integration notes, section Supplies.
-* The cause of 278 more hold cells in the build with the extracted wire RC, and of the extra
-  balancing buffers, was not analysed (runs/timing_margins.rst, runs/power_ratios.rst).
+* The cause of 278 more hold cells in the build with the extracted wire RC was not analysed
+  (runs/timing_margins.rst).

@@ -19,7 +19,9 @@ users, and users are time-multiplexed through one shared lane.
 
 The block is built flat on IHP SG13G2 at 122.88 MHz with one lane
 (``LANES`` = 1). It holds seven single-port SRAM macros and, at legal placement,
-52,946 standard cells, 71% over the target of about 31,000 (section Units).
+53,076 standard cells, 71% over the target of about 31,000 (section Units). That
+count is taken from the legally placed database (7_placed.odb) of run
+signoff_release, commit c576473, with fill excluded and the macros left out.
 
 Ports, registers, the result record and the rules for configuration changes are
 given in the interface specification (Hoarfrost-PIC interface).
@@ -361,10 +363,15 @@ and the plan's figure of about 31,000 placed cells rested on them. The frozen RT
 synthesizes to 45,851 standard cells besides the seven macros, with 0.89 mm² in
 the slow Liberty, 11,359 flops (62.6% of that area) and 146 clock gates, at
 ``LANES`` = 1, the smallest choice. The size is that measured figure, not the
-estimate: the final database of run signoff_closure holds 59,261 placed cells.
-The back end adds the clock tree (3,876 cells), the scan-enable and core reset
-buffer trees (2,270), other placement and repair buffers (3,532), ties (1,796),
-hold cells (1,884, of which 1,175 delay scan inputs) and antenna diodes (49).
+estimate: the final database of run signoff_release (commit c576473) holds
+59,642 placed cells. The back end adds the clock tree (3,878 cells, with 131
+latency-balancing delay buffers and the ECO's four ``port_skew_buffer_*``
+buffers), the scan-enable and core reset buffer trees (2,293), other placement
+and repair buffers (3,532), ties (1,796), hold cells (2,204, of which 1,279
+delay scan inputs) and antenna diodes (74). The ECO adds 470 of these cells:
+431 hold buffers (344 for the functional mode and 87 for the shift mode), the
+four port-skew buffers, three repair buffers and 32 antenna diodes. The other
+1,773 hold cells come from the clock-tree stage.
 runs/cell_breakdown.rst gives the breakdown by unit, with each unit's flops
 against the state that this specification requires, and by flow stage. About
 2,700 of the flops are staging registers and an ingest queue beyond that state,
@@ -576,16 +583,16 @@ Utilization is quoted on four bases, which must not be compared with each other:
 
    * - Figure
      - Basis
-     - Value
+     - Value (run signoff_release)
    * - starting utilization (floorplan report, check_floorplan.py)
      - synthesized standard-cell area and macro area over core area
      - 51.9%
    * - design utilization (OpenROAD ``report_design_area`` in the stage logs)
      - area of every placed instance, macros and buffers included, over core area
-     - grows by stage
+     - 58% at legal placement, 62% from the clock tree on
    * - sign-off utilization (``utilisation_pct`` of the sign-off report)
      - final standard-cell area without fill, and macro area, over core area
-     - see the README
+     - 61.9%
    * - placement density (``PLACE_DENSITY``, 0.60)
      - the global placer's target cell density in each bin of the area left free
        by the macros and halos
@@ -666,8 +673,9 @@ that no cell is stranded there. In the placed database no cell lies closer than
 12.22 um to a macro. The middle band runs from y = 202.68 to 878.40 um
 (676 um high). The macros and halos leave 1,344,875 sites (2.44 mm²) for cells.
 Measured against that free area rather than the core, the synthesized cells fill
-37% of it and the placed cells of run place_two_rounds 46%, a fifth basis beside
-those of the table under Outline.
+37% of it, and the placed cells of run signoff_release 46% at legal placement and
+51% in the final database. This is a fifth basis beside those of the table under
+Outline.
 
 The registers that drive SRAM inputs and the registers that capture SRAM outputs
 are found from each macro's pins before global placement and packed by the global
@@ -689,7 +697,7 @@ Pins
 
 Each pin region is the gap that its edge leaves between the macros, less the
 12 um halo at either end. The pins lie on the die edge. The placed positions are
-those of the final database of run signoff_closure.
+those of the final database of run signoff_release.
 
 .. list-table::
    :header-rows: 1
@@ -723,20 +731,43 @@ Clock tree
 ==========
 
 ``clk`` enters at the west edge. The tree is built from sg13g2_buf_4 and
-sg13g2_buf_8 under a sg13g2_buf_16 root, with registers clustered eight to a leaf
+sg13g2_buf_8 under a sg13g2_buf_4 root, with registers clustered eight to a leaf
 buffer within 100 um, clock gates four to a buffer within 300 um, and trunk
 buffers 200 um apart. The clock gates sit near the root of each unit's subtree,
 so an idle unit's whole subtree stops. Where the builder leaves a net with more
 than eight loads, the flow splits the loads by position behind new sg13g2_buf_8
-buffers, which adds one level to that subtree. On the extracted final database
-of run signoff_closure the register clock arrives between 3.016 and 4.118 ns
-after the clock pin at the slow corner, with a mean of 3.500 ns (latest rising
-arrival over the 11,263 flops with reset, scripts/endpoint_report.tcl), and
-between 1.295 and 1.727 ns, mean 1.493 ns, at the fast corner.
+buffers, which adds one level to that subtree.
 
-The SRAM clock pins hang on an early branch that reaches them 1.0 ns ahead of
-the registers' mean arrival at the slow corner. The offset comes from the hold
-tables of the SRAM Liberty models, read at 0.107 ns clock and data transition:
+The tree builder also makes the root of each gated subtree and every
+latency-balancing delay buffer (``delaybuf_*``) from the root cell. These delay
+buffers sit ahead of the gates and switch on every cycle whatever the load, so
+they are kept small for idle power (section Power and clock gating). The tree
+stage of run signoff_release inserted 131 of them, all on ``clk``.
+
+Sign-off holds every register on a clocked port within 0.5 ns of its clock's
+mean arrival at the slow corner (0.6 ns for ``apb_pclk``). The ECO therefore
+moves each such register whose clock lies more than 0.35 ns from the mean, at
+slow with the 5% late derate (``PORT_SKEW_TARGET_NS``), to another clock net of
+its own branch, below the same clock gate or the root. Where no net of the branch
+lies near the mean, the register gets a new sg13g2_buf_8 (``port_skew_buffer_*``)
+on one. In run signoff_release the ECO moved six of the 120 ``clk`` port
+registers, four of them behind new buffers, and none on ``apb_pclk``. The
+sign-off clocks check then measured a port skew of 0.351 ns on ``clk`` at slow
+(``ing_data1[6]`` at 4.053 ns against a mean of 3.702 ns over 121 port
+registers), 0.210 ns at typical and 0.134 ns at fast, and 0.230 ns on
+``apb_pclk`` at slow (84 port registers). The clock-pin slew is at most 115.8 ps
+at typical, against 150 ps.
+
+On the extracted final database of run signoff_release the register clock
+arrives between 3.249 and 4.731 ns after the clock pin at the slow corner, with
+a mean of 3.887 ns (latest rising arrival over the 11,263 flops with reset,
+scripts/endpoint_report.tcl), and between 1.338 and 1.907 ns, mean 1.588 ns, at
+the fast corner.
+
+The SRAM clock pins hang on an early branch that reaches them about 1.0 ns
+ahead of the registers' mean arrival at the slow corner. The offset comes from
+the hold tables of the SRAM Liberty models, read at 0.107 ns clock and data
+transition:
 
 .. list-table::
    :header-rows: 1
@@ -784,9 +815,9 @@ Afterwards each is joined through a tap buffer (sg13g2_buf_8) to a trunk node ne
 its macro, ahead of every clock gate, so that the hold checks at the SRAM inputs
 get common-path credit for the shared trunk. The flow measures every pin, moves a
 late tap to an earlier node and delays an early one with sg13g2_buf_2 buffers, at
-the slow corner, and then reports each pin's lead at both corners. The clock-tree
-stage of run signoff_closure gives these leads over the registers' mean arrival
-(3.664 ns at slow), on placement parasitics:
+the slow corner, and then reports each pin's lead at both corners once every tap
+is in place. The clock-tree stage of run signoff_release gives these leads over
+the registers' mean arrival (4.011 ns at slow), on placement parasitics:
 
 .. list-table::
    :header-rows: 1
@@ -796,48 +827,56 @@ stage of run signoff_closure gives these leads over the registers' mean arrival
      - Lead, slow (ns)
      - Lead, fast (ns)
    * - ``u_ring0_even``
-     - 1.002
-     - 0.464
+     - 1.047
+     - 0.440
    * - ``u_ring0_odd``
-     - 0.963
-     - 0.432
+     - 0.911
+     - 0.408
    * - ``u_ring1_even``
-     - 0.962
-     - 0.438
+     - 1.040
+     - 0.465
    * - ``u_ring1_odd``
-     - 1.058
-     - 0.468
-   * - ``u_context``
-     - 1.001
-     - 0.459
-   * - ``u_fingers``
-     - 0.993
-     - 0.452
-   * - ``u_decisions``
      - 1.028
-     - 0.479
+     - 0.451
+   * - ``u_context``
+     - 0.976
+     - 0.450
+   * - ``u_fingers``
+     - 1.013
+     - 0.466
+   * - ``u_decisions``
+     - 0.892
+     - 0.418
+
+When its own tap was placed, ``u_decisions`` led by 0.958 ns and ``u_ring0_odd``
+by 0.954 ns at slow. The table is taken after every tap has been joined to the
+trunk, and by then those two leads are 66 and 43 ps smaller.
 
 The offset is set from both corners. At slow an SRAM input needs the offset plus
 0.30 ns of clock-to-output to exceed the hold requirement of up to 1.09 ns and the
 0.05 ns uncertainty, so the lead must be at least 0.84 ns. At fast the same sum
 is 0.42 ns of hold requirement, 0.14 ns of clock-to-output and 0.05 ns, so the
-lead must be at least 0.33 ns. The lead at fast is 0.45 of that at slow, because
-it is made of buffer and wire delays like the rest of the tree, so the fast
-corner asks for 0.73 ns at slow and the slow corner binds. A target of 1.0 ns at
-slow leaves at least 0.12 ns at slow (0.962 ns against 0.84) and 0.10 ns at fast
-(0.432 ns against 0.33) before hold repair. The routed block's hold endpoints at
-the SRAM inputs are listed in runs/signoff_closure.rst.
+lead must be at least 0.33 ns. The lead at fast is 0.42 to 0.47 of that at slow
+(0.45 on average), because it is made of buffer and wire delays like the rest of
+the tree, so the fast corner asks for 0.70 to 0.79 ns at slow and the slow corner
+binds. A target of 1.0 ns at slow leaves at least 0.05 ns at slow (0.892 ns
+against 0.84) and 0.08 ns at fast (0.408 ns against 0.33) before hold repair. On
+the extracted final database of run signoff_release the leads are 0.909 to
+1.154 ns at slow and 0.379 to 0.465 ns at fast, and the worst hold at an SRAM
+input is +0.102 ns at fast (``u_ring0_odd`` A_DIN[32]), with no SRAM input under
+0.1 ns. These endpoints are listed in runs/timing_margins.rst.
 
 The offset costs setup time at the SRAM inputs, where it is plentiful, because
-every SRAM pin is driven straight from a flop. The worst case is
-8.138 - 1.04 - 0.97 - 0.40 - 0.25 = 5.5 ns of slack.
+every SRAM pin is driven straight from a flop. The worst case, at the largest
+lead of 1.05 ns, is 8.138 - 1.05 - 0.97 - 0.40 - 0.25 = 5.5 ns of slack.
 
 The offset adds to the read path. The data leave the macro at the early edge
 plus the access time and are captured one period later at the register edge, so
-the slack is 8.138 + 0.98 - 6.73 - 0.15 (capture setup and wire) - 0.25 = 2.0 ns
-for the slowest macro at the worst table point. The 5% derate on the access and
-on both clock branches takes about 0.5 ns of that, which leaves about 1.5 ns,
-where the same path without the offset would keep about 0.5 ns. With ideal
+the slack is 8.138 + 0.91 - 6.73 - 0.15 (capture setup and wire) - 0.25 = 1.9 ns
+for the slowest macro (a ring macro, at the smallest ring lead of 0.911 ns) at
+the worst table point. The 5% derate on the access and on both clock branches
+takes about 0.5 ns of that, which leaves about 1.4 ns, where the same path
+without the offset would keep about 0.5 ns. With ideal
 clocks, before the branch existed, the ring capture registers had the least
 setup slack of any functional path, +0.24 ns (run place_two_rounds).
 
@@ -867,10 +906,11 @@ one VDD strap crosses them on every macro. The macros' VDD!, VDDARRAY! and VSS!
 pins are connected to VDD and VSS by name. TopMetal2 is left to the chip.
 
 The static drop is estimated at full load from the ``workload`` power on the
-clock-tree database at the slow corner (section Power and clock gating): 49.1 mW
-of standard-cell power and 12.1 mW in the macros, 45.5 mA and 11.2 mA at
-1.08 V. The cell current is spread over the 8,539 rail segments of 75.6 um that
-hold cells, with a local density three times the average (16 uA per segment),
+final database of run signoff_release at the slow corner (section Power and
+clock gating): 47.9 mW of standard-cell power and 12.1 mW in the macros,
+44.3 mA and 11.2 mA at 1.08 V. The cell current is spread over the 8,539 rail
+segments of 75.6 um that hold cells, with a local density three times the
+average (15.6 uA per segment),
 and the whole macro current is taken through one ring macro. The chip feeds the
 TopMetal1 straps along their length.
 
@@ -880,15 +920,15 @@ TopMetal1 straps along their length.
 
    * - Path
      - Drop (mV)
-   * - Metal1 rail between two TopMetal1 straps (0.31 ohm/um, 75.6 um, 16 uA)
+   * - Metal1 rail between two TopMetal1 straps (0.31 ohm/um, 75.6 um, 15.6 uA)
      - 0.05
-   * - via stack from Metal1 to TopMetal1 (about 18 ohm, 16 uA)
-     - 0.29
+   * - via stack from Metal1 to TopMetal1 (about 18 ohm, 15.6 uA)
+     - 0.28
    * - Metal5 strap, TopVia1 and Via4 to a ring macro's stripes (about 0.04 ohm,
        11.2 mA)
-     - 0.44
+     - 0.45
    * - worst path, per net
-     - 0.44
+     - 0.45
    * - the block's share, 1% of 1.20 V
      - 12
 
@@ -901,12 +941,13 @@ with the block's TopMetal1 straps of the same net, spread along the straps'
 length (Hoarfrost-PIC integration notes, section Supplies).
 
 The estimate is about 0.04% per rail. If the chip fed the straps only at the
-north and south edges, each strap (6.9 ohm over the core height, 1.35 mA) would
-add about 1.2 mV. The sign-off analysis of the routed design replaces the
-estimate (README). It takes the supplies as ideal at all 42 TopMetal1 strap pins
-of each rail along their whole length, as the sign-off configuration gives them,
-so it measures the block's share alone and assumes the chip's feed described
-above.
+north and south edges, each strap (6.9 ohm over the core height, 1.32 mA) would
+add about 1.1 mV. The sign-off analysis of the routed design replaces the
+estimate. In run signoff_release it gives 0.42 mV (0.035%) on VSS and 0.417 mV
+on VDD, both at leaf clock buffers of ``u_detect`` near the east edge. It takes
+the supplies as ideal at all 42 TopMetal1 strap pins of each rail along their
+whole length, as the sign-off configuration gives them, so it measures the
+block's share alone and assumes the chip's feed described above.
 
 Power and clock gating
 ======================
@@ -949,7 +990,9 @@ and these flops:
 
 That is 96.3% of 11,359 flops behind gates, against an estimate before
 synthesis of about 300 ungated flops in 7,550. The same count on the final
-netlist is the check.
+netlist is the check. On the final netlist of run signoff_release it finds the
+same flops behind 147 gates, because the tree builder copied the gate
+``u_apb.u_response_gate`` (``clone_1_u_apb.u_response_gate.u_cell``).
 
 At idle only ingest, the ring writes, the start events, the long-code stepping
 and the clock tree up to the unit gates run. With 10 users S1, R and S2 take
@@ -957,7 +1000,8 @@ about a quarter of their full-load time. scripts/power_ratio.py measures the
 ratios from zero-delay gate-level runs of ``idle``, ``users10`` and ``workload``
 on the final netlist with its extracted parasitics, over one window period of
 25,600 cycles from cycle 54,400. The limits hold at the slow corner, 1.08 V and
-125 C, and the SRAM macros are left out. Final database of run signoff_closure:
+125 C, and the SRAM macros are left out. Final database of run signoff_release
+(commit c576473):
 
 .. list-table::
    :header-rows: 1
@@ -970,35 +1014,38 @@ on the final netlist with its extracted parasitics, over one window period of
      - Ratio, slow
      - Ratio, typical
    * - ``idle``
-     - 6.12
-     - 2.13
-     - 8.25
-     - 15.4%
-     - 15.8%
+     - 4.31
+     - 2.11
+     - 6.42
+     - 13.4%
+     - 13.7%
    * - ``users10``
-     - 6.12
-     - 13.92
-     - 20.04
-     - 37.4%
-     - 37.6%
+     - 4.31
+     - 12.93
+     - 17.24
+     - 36.0%
+     - 36.2%
    * - ``workload``
-     - 6.12
-     - 47.43
-     - 53.54
+     - 4.31
+     - 43.58
+     - 47.89
      - 100%
      - 100%
 
-The idle ratio misses its limit by 0.4 points. The clock tree ahead of the gates
-runs whatever the load and takes 74% of the idle figure, and a build with the
-platform's wire estimates, whose tree had 26 fewer latency-balancing buffers,
-met it at 14.4% (runs/power_ratios.rst). The gates suppress 96.3% of the
-register clock cycles at idle, 87.5% with 10 users and 61.3% at full load.
-Glitches are not counted, so the ratios lie slightly high.
+The clock tree ahead of the gates runs whatever the load and takes 67% of the
+idle figure. In run signoff_closure, whose tree had a sg13g2_buf_16 root and the
+same cell in its 134 latency-balancing delay buffers, that part drew 6.12 mW and
+idle missed its limit at 15.4%. With sg13g2_buf_4 in their place it draws
+4.31 mW, and idle meets the limit with 1.6 points to spare
+(runs/power_ratios.rst).
+The gates suppress 96.3% of the register clock cycles at idle, 87.5% with 10
+users and 61.3% at full load. Glitches are not counted, so the ratios lie
+slightly high.
 
-The sign-off command's own power check gives 48.48 mW at full load for the
-standard cells and macros together at the typical corner (run signoff_closure),
+The sign-off command's own power check gives 43.31 mW at full load for the
+standard cells and macros together at the typical corner (run signoff_release),
 from the workload's activity over its own window. It is a different figure from
-the 53.54 mW above, which counts the standard cells alone at the slow corner
+the 47.89 mW above, which counts the standard cells alone at the slow corner
 over the window of the ratio check, and the two must not be compared.
 
 Verification
@@ -1080,9 +1127,20 @@ R is checked in the model's self-test, not in the bench.
 
 Coverage (90% of lines and branches over all runs) and mutation testing (26 of
 30 mutants caught over all modules, 14 of 20 in control logic) are measured by
-the sign-off command, whose mutation check caught 30 of 30 and 19 of 20. The project's own checks cover the rest: a scan shift
-simulation through every chain, a four-state simulation in which no control
-output is unknown after reset, the gating count, a structural check that no flop
-driving an SRAM pin has an asynchronous reset, and a check of the placed design
-against the floorplan and scan targets (utilization, keep-outs, pin sides, macro
-orientation, chains and routing layers).
+the sign-off command. Its mutation check caught 30 of 30, and 20 of 20 in
+control logic, in run signoff_closure. In run signoff_release it caught 30 of 30
+and 19 of 20 in control logic, where the mutant that holds ``|stage_valid[4:1]``
+at 0 in ``pic_cancel`` (the logic of ``g_engine[0].settled``) survived. That
+term never decides ``settled``: the decisions of every valid slot are asked anew
+in FETCH, and the last of them is seen six cycles after the sweep's last issue at
+the earliest, one cycle after pipeline stage 4 has emptied. Bench run
+``backpressure`` reaches that one-cycle margin. A side-by-side simulation of
+``pic_cancel`` with and without the mutation on random inputs found no differing
+output, so the mutant is taken as equivalent. This is argued, not proven
+(runs/signoff_release.rst), and no test can kill it. The
+project's own checks cover the rest: a scan shift simulation through every
+chain, a four-state simulation in which no control output is unknown after
+reset, the gating count, a structural check that no flop driving an SRAM pin has
+an asynchronous reset, and a check of the placed design against the floorplan
+and scan targets (utilization, keep-outs, pin sides, macro orientation, chains
+and routing layers).

@@ -3,20 +3,19 @@ Power ratios on the final database
 
 The specification limits standard-cell power at idle to 15% and with 10 users to 40% of the
 full load, at the slow corner. scripts/power_ratio.py measures the three named bench runs on the
-final database of run signoff_final (commit 63cdce3, runs/signoff_final.rst): its
-pic_final.odb, the netlist written from it, and the final extraction 13_final.spef with its
-slow-corner copy 13_final_slow.spef. The figures below come from
+final database of run signoff_release (commit c576473, runs/signoff_release.rst): its
+pic_final.odb, the netlist written from it, the slow extraction of the views
+(pic_top_slow.spef) and the final extraction 13_final.spef for typical. The figures below are
+those of ``make project-checks``, which ``make signoff`` runs on the final database:
 
 .. code-block:: text
 
-   make check-power BUILD=<scratch> FLOW_BUILD=<the run's flow folder> CHECKS_DB=<its pic_final.odb> CHECKS_THREADS=2
+   make project-checks CHECKS_DB=build/flow/pic_final.odb SPEF=build/views/pic_top_slow.spef
 
-run on that database beside the sign-off run, and ``make signoff`` ran the same target on it
-again among the project's checks with the same result (runs/signoff_final.rst). Both limits
-are met. That run's sign-off verdict was SIGNOFF FAIL on two other checks (clock port skew at
-slow, and the committed views, which are those of the earlier build), so this database is not
-yet signed off. The build before it, run signoff_closure (commit 3c64e22), missed the idle limit at
-15.4%, and section Idle power in run signoff_closure gives the cause and the fix.
+Both limits are met. Run signoff_final (commit 63cdce3) had the same tree and gave the same
+ratios, but failed sign-off on clock port skew, which the ECO of commit c576473 fixes. The build
+before it, run signoff_closure (commit 3c64e22), missed the idle limit at 15.4%, and section
+Idle power in run signoff_closure gives the cause and the fix.
 
 Method
 ------
@@ -75,19 +74,19 @@ Results
      - 17.24
      - 1.03
      - 36.0%
-     - 20.77
+     - 20.78
      - 36.2%
    * - ``workload``
-     - 47.87
+     - 47.89
      - 12.15
      - 100%
-     - 57.41
+     - 57.44
      - 100%
 
 .. code-block:: text
 
-   POWER PASS idle 13.4% of workload at slow (6.42 of 47.87 mW, limit 15%), typical 13.7%
-   POWER PASS users10 36.0% of workload at slow (17.24 of 47.87 mW, limit 40%), typical 36.2%
+   POWER PASS idle 13.4% of workload at slow (6.42 of 47.89 mW, limit 15%), typical 13.7%
+   POWER PASS users10 36.0% of workload at slow (17.24 of 47.89 mW, limit 40%), typical 36.2%
 
 Idle lies 1.6 points under its limit (0.76 mW at slow) and 10 users 4.0 points. Each milliwatt
 taken out of idle lowers its ratio by 2.1 points. Typical draws more than slow because of its
@@ -142,7 +141,7 @@ counted apart. A cell goes to the first group that holds it:
      - 4.1%
    * - Gated registers
      - 0.050
-     - 34.471
+     - 34.488
      - 0.8%
    * - Ungated registers
      - 1.503
@@ -150,7 +149,7 @@ counted apart. A cell goes to the first group that holds it:
      - 23.4%
    * - Other logic
      - 0.016
-     - 5.036
+     - 5.037
      - 0.2%
    * - Leakage
      - 0.074
@@ -158,7 +157,7 @@ counted apart. A cell goes to the first group that holds it:
      - 1.2%
    * - Total
      - 6.419
-     - 47.874
+     - 47.892
      - 100%
 
 The clock tree ahead of the gates sets the idle ratio. It runs at every cycle whatever the
@@ -211,8 +210,8 @@ sg13g2_buf_4                131            0.891              6.415        48.31
 These are estimates on placement parasitics. The workload falls as well, because the subtree
 roots behind the gates switch under load. The smallest root gave the lowest ratio, and setup
 after the tree improved from +0.156 to +0.170 ns, so commit 63cdce3 sets
-``-root_buf sg13g2_buf_4`` in flow/cts.tcl. It built the final database of run signoff_final,
-whose checked figures are given above. Against run signoff_closure:
+``-root_buf sg13g2_buf_4`` in flow/cts.tcl. It built the final databases of runs signoff_final
+and signoff_release, whose checked figures are given above. Against run signoff_closure:
 
 .. list-table::
    :header-rows: 1
@@ -230,15 +229,15 @@ whose checked figures are given above. Against run signoff_closure:
      - 6.118
      - 134 (sg13g2_buf_16)
      - 15.4%
-   * - 63cdce3, run signoff_final
+   * - c576473, run signoff_release
      - 4.313
      - 131 (sg13g2_buf_4)
      - 13.4%
 
 The smaller tree buffers lengthen the register clock's insertion at the slow corner by about
 0.37 ns and spread its arrivals a little more, so the tree stage inserted 1,773 hold buffers
-against 1,434 (runs/cell_breakdown.rst). Setup at the slow corner improved to +0.390 ns on
-the routed block (runs/signoff_final.rst).
+against 1,434 (runs/cell_breakdown.rst). Setup at the slow corner improved to +0.356 ns on
+the routed block (runs/signoff_release.rst).
 
 Gated clock cycles
 ------------------
@@ -271,11 +270,11 @@ Bad inputs
 ----------
 
 check-power-bad runs the script twice on the same simulations, at the slow corner only. On the
-final database of run signoff_final both were rejected as they must be:
+final database of run signoff_release both were rejected as they must be:
 
 .. code-block:: text
 
-   POWER FAIL idle 100.0% of workload at slow (47.87 of 47.87 mW, limit 15%)
+   POWER FAIL idle 100.0% of workload at slow (47.89 of 47.89 mW, limit 15%)
    POWER FAIL too few pins annotated from the simulation (idle 50.4%, workload 50.4%, need 95%); ...
 
 Before and after
@@ -317,6 +316,10 @@ the slow extraction of the views:
      - 13.4%
      - 36.0%
      - 47.87
+   * - Final, c576473 (run signoff_release)
+     - 13.4%
+     - 36.0%
+     - 47.89
 
 The rise from 11.9% to 14.4% lies in the clock group of the power report, 3.95 mW at idle on
 the clock-tree database and 5.77 mW on the final one, while the sequential and combinational

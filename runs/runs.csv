@@ -20,3 +20,5 @@ power_ratios,power ratios on the final database (run signoff_closure),,,,,,
 signoff_closure,sign-off (make signoff from a clean checkout of 3c64e22),0.162,0.000,0.042,0,0,1282792
 signoff_final,sign-off (make signoff from a clean checkout of 63cdce3; SIGNOFF FAIL on clocks port skew and rebuilt views),0.390,0.000,0.059,0,0,
 power_ratios_final,power ratios on the final database of run signoff_final (idle 13.4%),,,,,,
+signoff_release,sign-off (flow of c576473 with the port-skew ECO; make signoff from a clean checkout),0.356,0.000,0.060,0,0,1235289
+power_ratios_release,power ratios on the final database of run signoff_release (idle 13.4%),,,,,,

@@ -40,11 +40,10 @@ ports. One of 121, ``u_cancel.g_engine[0].amp_diff[31]``, sees the clock 0.572 n
 at slow (0.348 ns at typical, 0.218 ns at fast, both within the limit). The smaller tree buffers
 lengthen insertion by about 0.37 ns at slow and spread it, and this register sits on a late leaf.
 In run signoff_closure the same check passed. The fix is an ECO on the routed database that
-moves this register's clock pin to an earlier leaf net near it, as a scripted stage, followed by
-a new sign-off run. It was not made in this session. The tree change
-was taken back out of flow/cts.tcl in the commit after this record, so that the flow rebuilds the
-signed-off database of run signoff_closure and its committed views. It is to be applied again
-together with the ECO.
+moves this register's clock pin to an earlier clock net of its branch, as a scripted stage,
+followed by a new sign-off run. The tree change was taken back out of flow/cts.tcl in the commit
+after this record, and applied again together with that ECO in commit 2daa19c, whose build is
+run signoff_release (runs/signoff_release.rst).
 
 Figures
 -------
@@ -52,6 +51,5 @@ Figures
 From the flow's own reports on the final database (13_final.log): func setup +0.390 ns at slow
 and +2.775 ns at fast, hold +0.176 ns and +0.059 ns. The tree stage inserted 131 delay buffers
 (sg13g2_buf_4) and 1,773 hold buffers, and the final database holds 59,634 placed cells
-(runs/cell_breakdown.rst gives the breakdown of signoff_closure's 59,261). The README, the
-specification, the integration notes and the views still give the figures of run
-signoff_closure, the last run that passed sign-off.
+(runs/cell_breakdown.rst gives the breakdown of signoff_closure's 59,261). The documents now give
+the figures of run signoff_release.

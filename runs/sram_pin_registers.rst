@@ -32,7 +32,7 @@ Before, final database of commit 2751092 (runs/signoff_fixes.rst):
    u_ring.u_ring1_odd.u_sram        1.305     238.7     45.32      17  u_ring.capture[251]$_DFF_P_/D
    u_seq.u_context.u_sram           2.585     243.2     46.95      14  ctx_rd_data[50]$_DFF_P_/D
 
-After, final database of run signoff_closure (commit 3c64e22):
+Final database of run signoff_closure (commit 3c64e22), with a sg13g2_buf_16 clock tree root:
 
 .. code-block:: text
 
@@ -45,8 +45,29 @@ After, final database of run signoff_closure (commit 3c64e22):
    u_ring.u_ring1_odd.u_sram        1.587      39.7      9.58       0  u_ring.capture[255]$_DFF_P_/D
    u_seq.u_context.u_sram           3.192      35.8      9.15       0  ctx_rd_data[46]$_DFF_P_/D
 
+After, final database of run signoff_release (commit c576473):
+
+.. code-block:: text
+
+   macro                         slack ns    net um   load fF buffers  endpoint
+   u_cancel.u_decisions.u_sram      2.093      38.6      9.40       0  dec_rd_data[11]$_DFF_P_/D
+   u_detect.u_fingers.u_sram        3.346      39.0      8.71       0  u_detect.capture_q[14]$_DFF_P_/D
+   u_ring.u_ring0_even.u_sram       1.856      34.7      8.30       0  u_ring.capture[56]$_DFF_P_/D
+   u_ring.u_ring0_odd.u_sram        1.591      34.7      9.04       0  u_ring.capture[72]$_DFF_P_/D
+   u_ring.u_ring1_even.u_sram       1.860      34.7      8.76       0  u_ring.capture[178]$_DFF_P_/D
+   u_ring.u_ring1_odd.u_sram        1.741      39.7      9.33       0  u_ring.capture[253]$_DFF_P_/D
+   u_seq.u_context.u_sram           3.155      35.8      8.60       0  ctx_rd_data[34]$_DFF_P_/D
+
 The loads above are the net's wire and pin capacitance at slow, measured after the ECO, so a
 buffered net shows the load up to its buffer. After placement the read nets of the first
 build with the packing measured 28 um median and 39 um at most, against 61 and 342 um. The
-ECO of the signed-off run found no read net over 48 fF and buffered none, and the four ring
-macros' read paths gained 0.27 to 0.55 ns of slack at slow.
+ECOs of signoff_closure and signoff_release found no read net over 48 fF and buffered none. In
+signoff_release the four ring macros' read paths have 0.18 to 0.74 ns more slack at slow than
+before the packing (0.27 to 0.55 ns in signoff_closure).
+
+Between the two runs the read nets keep their lengths and their loads differ by at most 1.1 fF.
+The read-path slack changes by -0.090 ns (u_ring0_odd) to +0.365 ns (u_fingers), because the
+sg13g2_buf_4 tree root and delay buffers of signoff_release move the clock arrival at the
+macros and at the capture registers. The port-skew step of its ECO moved six port registers
+(four behind new buffers), none of them a read-capture register. The last table comes from
+scripts/sram_read_paths.tcl in OpenROAD (4 threads).

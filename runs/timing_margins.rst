@@ -2,9 +2,9 @@ Repair margins, scan-enable tree and endpoint slack
 ===================================================
 
 The databases are those of commit 2751092's flow (7_placed to pic_final, the back end of
-runs/signoff_fixes.rst). Every figure below was measured on a copy of them with
-scripts/slack_compare.tcl and scripts/endpoint_report.tcl (4 threads), which take the build
-folder from ``FLOW_BUILD``. Setup is timed at the slow corner with constraints/pic_func.sdc as
+runs/signoff_fixes.rst). Every figure below, up to the section on the final run
+signoff_release, was measured on a copy of them with scripts/slack_compare.tcl and
+scripts/endpoint_report.tcl (4 threads), which take the build folder from ``FLOW_BUILD``. Setup is timed at the slow corner with constraints/pic_func.sdc as
 flow/final.tcl reads it (``scan_en`` held), so the columns differ only in netlist and parasitics.
 The placed column has ideal clocks. Fill and final are extracted, with the slow corner's 1.12
 capacitance scale.
@@ -165,3 +165,66 @@ fast      1.499 ns mean    1.029 to 1.114 ns          0.421 ns mean (0.384 to 0.
 
 The offset scales with the tree's delay (0.43 of its slow value, as is the register latency), so
 the 1.0 ns set at slow leaves about 0.42 ns at fast.
+
+Final run signoff_release
+-------------------------
+
+Run signoff_release (commit c576473, runs/signoff_release.rst) keeps the wire RC and the repair
+margins of 7eb46af. Its clock tree has sg13g2_buf_4 at the root and in its 131 latency-balancing delay buffers, and
+its ECO moves six port registers to other clock nets of their branches, four of them behind new
+buffers, before the setup and hold repair. The slack lines of its ECO (12_eco.log) and final
+(13_final.log) stages:
+
+.. code-block:: text
+
+   routed slow: setup 0.215 ns (total 0.000), hold -0.039 ns
+   routed fast: setup 2.296 ns (total 0.000), hold -0.085 ns
+   eco: shift hold -0.334 ns before its repair
+   eco: shift hold 0.101 ns after its repair
+   after the eco, shift constraints, estimated on changed nets slow: setup 17.244 ns (total 0.000), hold 0.461 ns
+   after the eco, shift constraints, estimated on changed nets fast: setup 18.644 ns (total 0.000), hold 0.101 ns
+   func slow: setup 0.356 ns (total 0.000), hold 0.181 ns (total 0.000)
+   func fast: setup 2.775 ns (total 0.000), hold 0.060 ns (total 0.000)
+
+The ECO found no setup violation and inserted 344 hold buffers in the functional mode and 87 in
+the shift mode. The sign-off slack check of the run reads the same worst slacks, and +1.928 ns
+setup and +0.095 ns hold at the typical corner. scripts/endpoint_report.tcl on its final database (pic_final.odb with
+13_final_slow.spef and 13_final_fast.spef, 4 threads) gives hold at fast in the functional mode,
+with the three worst SRAM inputs of each macro and the number under 0.1 ns:
+
+===========================  ========  ============================================
+macro                        < 0.1 ns  worst inputs (ns)
+===========================  ========  ============================================
+u_cancel.u_decisions         0         A_REN 0.140, A_WEN 0.143, A_MEN 0.151
+u_detect.u_fingers           0         A_DIN[11] 0.120, A_DIN[15] 0.120, A_DIN[5] 0.122
+u_ring.u_ring0_even          0         A_DIN[49] 0.157, A_DIN[31] 0.158, A_DIN[22] 0.160
+u_ring.u_ring0_odd           0         A_DIN[32] 0.102, A_DIN[37] 0.102, A_DIN[34] 0.103
+u_ring.u_ring1_even          0         A_DIN[0] 0.191, A_WEN 0.234, A_REN 0.240
+u_ring.u_ring1_odd           0         A_WEN 0.193, A_REN 0.197, A_MEN 0.208
+u_seq.u_context              0         A_REN 0.123, A_WEN 0.132, A_MEN 0.134
+===========================  ========  ============================================
+
+Other hold endpoints at fast start at ``u_apb.overrun_count[4]/SCD`` 0.060 ns,
+``u_cancel.dec_pin_wdata[25]/D`` 0.090 ns and ``dec_rd_data[23]/SCD`` 0.095 ns, and the ten
+worst lie between 0.060 and 0.099 ns. At slow the worst hold is 0.181 ns at the same SCD pin, and the worst SRAM input
+0.313 ns (``u_ring0_odd`` A_DIN[32]). Setup at slow starts at ``rmw_wr_data[72]/D`` 0.356 ns,
+``u_out.u_output_gate.u_cell/GATE`` 0.409 ns and ``u_cancel.g_engine[0].total_reg[59]/D``
+0.458 ns. In the shift mode setup is 17.234 ns at slow (``u_ring.g_entry[1].data0[22]/SCD``) and
+18.641 ns at fast, and hold is the same as in the functional mode at both corners, 0.181 ns at
+slow and 0.060 ns at fast.
+
+The SRAM clock pins lead the mean register clock (latest rising arrival over the 11,263 sg13g2
+flops with reset) by:
+
+========  ===============================  =========================  ===============================
+corner    registers                        SRAM pins                  offset
+========  ===============================  =========================  ===============================
+slow      3.887 ns mean (3.249 to 4.731)   2.733 to 2.979 ns          1.049 ns mean (0.909 to 1.154)
+fast      1.588 ns mean (1.338 to 1.907)   1.122 to 1.209 ns          0.427 ns mean (0.379 to 0.465)
+========  ===============================  =========================  ===============================
+
+The tree stage measured 0.892 to 1.047 ns at slow on placement parasitics. On the extracted
+database the register mean arrives earlier (3.887 ns against 4.011 ns) and the SRAM pins earlier
+still (2.733 to 2.979 ns against 2.964 to 3.057 ns), so the offsets are wider. The cause of the
+difference was not analysed. The smallest offset at fast, 0.379 ns at ``u_ring0_odd``, covers the
+0.33 ns that the SRAM hold tables ask for there.

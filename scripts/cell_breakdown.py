@@ -359,6 +359,7 @@ ORIGINS = [
     (r"^(clkbuf_|clkload|delaybuf_|clkfan_|sram_clock_|apb_clock_delay_)", "clock tree"),
     (r"^clone_\d+_.*\.u_cell$", "clock tree"),
     (r"^sram_read_\d+$", "SRAM read buffers"),
+    (r"^port_skew_buffer_\d+$", "port skew buffers"),
     (r"^ANTENNA_", "antenna diodes"),
 ]
 
@@ -531,6 +532,7 @@ def main():
         if name in cells and name not in synthesized:
             kind = "inverter loads" if re.match(r"^clkload", name) and cells[name].startswith("sg13g2_inv") else \
                 "SRAM branch" if name.startswith("sram_clock_") else \
+                "port skew" if name.startswith("port_skew_buffer_") else \
                 "APB delay" if name.startswith("apb_clock_delay_") else \
                 "repair" if re.match(r"^(wire|fanout|max_length|rebuffer)\d+$", name) else "buffers"
             clock_kinds[kind] += 1

@@ -1,0 +1,219 @@
+Sign-off of c576473 (signoff_release)
+=====================================
+
+The flow of commit c576473 was built at 8 threads in a second work tree of the repository, and
+the sign-off command and the project's checks ran on its final database.
+``make signoff SIGNOFF_ARGS=--record NUM_THREADS=8`` was started in a fresh clone of the same
+commit with an empty build folder and an empty HOME, in the environment that .ci/run sets.
+Commit c576473 builds the clock tree with sg13g2_buf_4 at the root, as commit 63cdce3
+(run signoff_final) did, and adds a port-skew step to the ECO (flow/port_skew.tcl). The views
+under views/ were rebuilt from the work tree's build before the clean run started.
+
+The clean run started at 19:27. Its outcome is added to this record once it has ended. The
+figures below are those of the build in the second work tree (pic_final.odb SHA-256
+c6d52b80e4bdad41...), which the flow is expected to repeat byte for byte at the same thread
+count.
+
+Flow
+----
+
+.. code-block:: text
+
+   routed slow: setup 0.215 ns (total 0.000), hold -0.039 ns
+   routed fast: setup 2.296 ns (total 0.000), hold -0.085 ns
+   routed: 0 SRAM read nets over 48 fF
+   routed: 0 slew and capacitance violations
+   eco: 0 SRAM outputs buffered
+   eco: shift hold -0.334 ns before its repair
+   eco: shift hold 0.101 ns after its repair
+   eco: 870 nets routed again
+   eco: 0 routing violations
+   func slow: setup 0.356 ns (total 0.000), hold 0.181 ns (total 0.000)
+   func fast: setup 2.775 ns (total 0.000), hold 0.060 ns (total 0.000)
+   outline: die 3195.36 x 1081.08 um, core 3175.20 x 1058.40 um, cells 900104 um2, macros 844160 um2, utilization 51.9%
+   sram pin registers: 850 cells packed beside the pin edges, 0.4 um mean offset along the edge
+   sram branch at both corners: u_cancel.u_decisions.u_sram leads the registers by 0.892 ns (slow), 0.418 ns (fast)
+   sram branch at both corners: u_detect.u_fingers.u_sram leads the registers by 1.013 ns (slow), 0.466 ns (fast)
+   sram branch at both corners: u_ring.u_ring0_even.u_sram leads the registers by 1.047 ns (slow), 0.440 ns (fast)
+   sram branch at both corners: u_ring.u_ring0_odd.u_sram leads the registers by 0.911 ns (slow), 0.408 ns (fast)
+   sram branch at both corners: u_ring.u_ring1_even.u_sram leads the registers by 1.040 ns (slow), 0.465 ns (fast)
+   sram branch at both corners: u_ring.u_ring1_odd.u_sram leads the registers by 1.028 ns (slow), 0.451 ns (fast)
+   sram branch at both corners: u_seq.u_context.u_sram leads the registers by 0.976 ns (slow), 0.450 ns (fast)
+   apb clock: 24 buffers at the root, registers at 4.004 ns (slow)
+
+The tree stage inserted 131 latency-balancing delay buffers (sg13g2_buf_4) and 1,773 hold
+buffers. Detailed routing and fill left the block at +0.215 ns of setup at slow on extraction,
+with hold at -0.085 ns at fast, and the ECO moved six port registers (below), inserted 3 repair
+buffers, 344 functional and 87 shift-mode hold buffers, and routed 870 nets again with no
+routing violation.
+
+Sign-off
+--------
+
+The sign-off command ran first on the build in the second work tree, with ``--record`` and
+``-j 6``, once the views had been rebuilt and committed (c576473). It wrote the figures that
+are committed in runs/signoff.csv (f842539):
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   PASS  rebuilt      10 of 10 items passed, 1 s
+   PASS  design       14 of 14 items passed, 3 s
+   PASS  size         2 of 2 items passed, 14 s
+   PASS  bench        16 of 16 items passed, 42 s
+   PASS  structure    7 of 7 items passed, 43 s
+   PASS  placement    3 of 3 items passed, 48 s
+   PASS  antenna      1 of 1 items passed, 103 s
+   PASS  equiv        6 of 6 items passed, 146 s
+   PASS  crossings    8 of 8 items passed, 184 s
+   PASS  parasitics   3 of 3 items passed, 234 s
+   PASS  electrical   19 of 19 items passed, 236 s
+   PASS  grid         7 of 7 items passed, 242 s
+   PASS  slack        42 of 42 items passed, 248 s
+   PASS  corners      12 of 12 items passed, 255 s
+   PASS  coverage     3 of 3 items passed, 282 s
+   PASS  exceptions   3 of 3 items passed, 533 s
+   PASS  constrained  19 of 19 items passed, 534 s
+   PASS  clocks       16 of 16 items passed, 534 s
+   PASS  sdc          23 of 23 items passed, 536 s
+   PASS  macros       19 of 19 items passed, 969 s
+   PASS  power        4 of 4 items passed, 971 s
+   PASS  gatesim      24 of 24 items passed, 1032 s
+   PASS  routing      6 of 6 items passed, 1070 s
+   PASS  ir           2 of 2 items passed, 1200 s
+   PASS  rtl          7 of 7 items passed, 1574 s
+   PASS  lvs          13 of 13 items passed, 1688 s
+   PASS  mutants      2 of 2 items passed, 2153 s
+   PASS  drc          3 of 3 items passed, 5938 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS pic: 30 passed; not applicable: frozen, levels, faults, record
+
+DRC took 99 minutes because the clean run's flow shared the machine.
+
+=======================================  ==============================
+figure (sign-off command)                run signoff_release
+=======================================  ==============================
+setup slack, func (slow, typ, fast)      +0.356, +1.928, +2.775 ns
+hold slack, func (slow, typ, fast)       +0.181, +0.095, +0.060 ns
+setup slack, shift (slow, typ, fast)     +17.234, +18.101, +18.641 ns
+hold slack, shift (slow, typ, fast)      +0.181, +0.095, +0.060 ns
+port skew, func, clk (slow, typ, fast)   0.351, 0.210, 0.134 ns
+clock slew at typical (worst)            115.8 ps
+mean clk arrival (slow, typ, fast)       3.702, 2.289, 1.512 ns
+placed cells (sign-off's count)          59,642
+cell area                                1,235,289 um2
+utilization (sign-off's basis)           61.9%
+wire length                              3,639,851 um
+power, workload, typical                 43.31 mW (clock 12.13, macros 5.64)
+static drop                              0.035% (0.42 mV) on each rail
+DRC markers, router violations           0, 0
+mutants caught                           30 of 30, 19 of 20 in control logic
+=======================================  ==============================
+
+The drc check ran the kit's main and extra rule decks on the block's GDS. It did not check
+density, since fill and density belong to the chip, and it read the SRAMs as black boxes. The
+ir check took the supplies as ideal at all 42 TopMetal1 strap pins of each rail. The power
+figure comes from zero-delay activity of the whole workload run (1.07 ms).
+
+The mutation check drew one survivor in control logic, ``rtl/pic_cancel.sv:258`` with
+``|stage_valid[4:1]`` stuck at 0 (earlier draws caught 20 of 20). No test could kill it. An
+engine leaves SETTLE only once the decisions of every valid slot are back, and these are asked
+anew in FETCH, which starts two cycles after the sweep's last issue at the earliest. A grant
+there returns three cycles later and its bit is seen one cycle after that, six cycles after the
+last issue at the earliest, while pipeline stage 4 holds the last word five cycles after it.
+The term therefore never decides
+``settled``. Bench run ``backpressure`` reaches that one-cycle margin. A side-by-side simulation
+of ``pic_cancel`` with and without the mutation, on random inputs with random decision and lane
+contention (8 seeds of 5,000,000 cycles), gave no differing output, while the same harness
+found 79,521 differing cycles in 200,000 for a variant that waits for stage 5
+as well. A bounded formal comparison reached only 16 core cycles in 600 s and decides nothing.
+The survivor stays listed, argued equivalent but not proven. The harness is not part of the
+repository.
+
+
+Port skew
+---------
+
+Run signoff_final failed the clocks check on one register that faces the ports,
+``u_cancel.g_engine[0].amp_diff[31]``, which drives a scan output. It hangs on a leaf of the
+``clk_amp`` gate's subtree, whose root buffer, now sg13g2_buf_4, drives eight leaf buffers
+spread over 250 um, and saw the clock 0.572 ns after the mean at slow against 0.5 ns.
+
+The ECO now finds the registers on every clocked data and scan port (through the logic between
+them, 120 on ``clk`` and 82 on ``apb_pclk``) and times them on the extracted parasitics with the
+functional constraints. Each one further than 0.35 ns from its clock's mean at slow, with the
+5% late derate, moves to another clock net of its own branch (below the same clock gate, or the
+root). Where no net of the branch lies near the mean, the register gets a new sg13g2_buf_8 on
+an earlier or later net of the branch, placed beside that net's driver. The leaf nets that a
+pin leaves or joins are routed again, and the ECO's setup and hold repair runs after the moves.
+
+.. code-block:: text
+
+   port skew before: clk, 120 port registers, mean 3.895 ns (slow, derated), worst 0.592 ns at u_cancel.g_engine\[0\].amp_diff\[31\]$_DFF_P_, 6 over 0.35 ns
+   port skew: 6 clock pins moved, 4 of them behind new buffers
+   port skew after, moved nets on estimates: clk, 120 port registers, mean 3.895 ns (slow, derated), worst 0.326 ns at ing_data0\[50\]$_DFF_P_, 0 over 0.35 ns
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 14 38
+
+   * - Register
+     - Before (ns)
+     - After, predicted (ns)
+     - Moved to
+   * - ``u_cancel.g_engine[0].amp_diff[31]``
+     - +0.592
+     - +0.318
+     - new buffer on the ``clk_amp`` gate's output
+   * - ``ing_data1[6]``
+     - +0.489
+     - +0.368
+     - new buffer on the root net of its gate's subtree
+   * - ``u_ring.pin_wdata[128]``
+     - +0.425
+     - +0.288
+     - another leaf of its gate's subtree
+   * - ``u_ingest.sample_valid``
+     - -0.453
+     - +0.004
+     - a delay-buffer net of the root tree
+   * - ``u_lane.joined_data[2]``
+     - -0.376
+     - -0.210
+     - new buffer on its own leaf
+   * - ``u_lane.joined_data[36]``
+     - -0.383
+     - -0.225
+     - new buffer on its own leaf
+
+Figures are the flow's, at slow with the late derate (12_eco.log). Sign-off measures without
+derates. Its clocks check on the final database:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - port_skew, func, clk
+     - signoff_final
+     - signoff_release
+     - Limit
+   * - slow
+     - 0.572 ns
+     - 0.351 ns (``ing_data1[6]``)
+     - 0.5 ns
+   * - typical
+     - 0.348 ns
+     - 0.210 ns
+     - 0.5 ns
+   * - fast
+     - 0.218 ns
+     - 0.134 ns
+     - 0.5 ns
+
+``ing_data1[6]`` is now the worst at slow, 0.149 ns inside the limit, and came out as
+predicted (0.368 ns with the derate is 0.350 ns without it). Commits 63cdce3 and c576473 differ
+only in the ECO stage's scripts and settings, so both builds share every stage before it.

@@ -11,7 +11,7 @@ built flat on IHP SG13G2 at 122.88 MHz with seven single-port SRAM macros.
 
 ![layout of the final database: macros, cell density, pins by edge and the grid](runs/layout.png)
 
-The picture is drawn from the final database of run `signoff_closure` by flow/layout_picture.py
+The picture is drawn from the final database of run `signoff_release` by flow/layout_picture.py
 (`make pictures`); runs/density.png shows its placement density. The specification is
 doc/spec.rst, the ports and registers doc/interface.rst, the design review doc/design_review.rst,
 the hand-off to the chip and decoder teams doc/integration.rst and the release notes
@@ -20,28 +20,28 @@ each).
 
 ## Targets
 
-Every figure below comes from one run, `signoff_closure`: `make signoff SIGNOFF_ARGS=--record
-NUM_THREADS=8` from a clean checkout of commit 3c64e22 (fresh clone, empty build folder, empty
-HOME, the CI environment), recorded in runs/signoff_closure.rst. The sign-off command ran in
-modes `func` and `shift` at the slow, typical and fast corners, and the project's own checks
-ran on the same final database.
+Every figure below comes from run `signoff_release`: the final database of commit c576473,
+built by the flow at 8 threads and signed off by `signoff run signoff/pic.toml --record`, with
+the project's own checks on the same database (runs/signoff_release.rst). The sign-off command
+ran in modes `func` and `shift` at the slow, typical and fast corners.
 
-| target (the specification's) | measured in run signoff_closure | check |
+| target (the specification's) | measured in run signoff_release | check |
 |---|---|---|
 | window of 40 users within 25,600 cycles | 24,244 cycles | bench `test=workload` |
 | result within 51,200 cycles of the last chip | 50,044 cycles | bench `test=workload` |
-| results bit-exact against the model | 12 of 12 runs pass on the RTL and on the final netlist | bench, gatesim |
-| mutants caught | 30 of 30, 20 of 20 in control logic | mutants |
+| results bit-exact against the model | 12 of 12 runs pass on the RTL and on the synthesized and final netlists | bench, gatesim |
+| mutants caught | 30 of 30, 19 of 20 in control logic (one survivor, argued equivalent below) | mutants |
 | coverage 90% of lines and branches | 99.4% lines, 98.0% branches | coverage; CI |
-| core clock 122.88 MHz, routed, every corner | func setup +0.162 ns slow, +1.962 typical, +2.789 fast | slack |
-| hold at every corner, both modes | func +0.201 / +0.104 / +0.042 ns; shift +0.201 / +0.104 / +0.042 ns, with 0.20 ns skew between the clock pins | slack |
-| placed cells (plan's estimate about 31,000, corrected to the measured size) | 59,261 placed, 45,851 synthesized, 11,359 flops | size, placement; runs/cell_breakdown.rst |
-| 3:1 outline at 52% starting utilization | die 3,195.36 x 1,081.08 um (3,454,440 um², goal at most 3,455,000); 51.9% at the floorplan, 63.3% on sign-off's basis (final cells and macros over the core) | goals; scripts/check_floorplan.py |
+| core clock 122.88 MHz, routed, every corner | func setup +0.356 ns slow, +1.928 typical, +2.775 fast | slack |
+| hold at every corner, both modes | func +0.181 / +0.095 / +0.060 ns; shift +0.181 / +0.095 / +0.060 ns, with 0.20 ns skew between the clock pins | slack |
+| registers on ports near the mean clock arrival | clk 0.351 ns at slow (limit 0.5), apb_pclk 0.230 ns (limit 0.6) | clocks |
+| placed cells (plan's estimate about 31,000, corrected to the measured size) | 59,642 placed, 45,851 synthesized, 11,359 flops | size, placement; runs/cell_breakdown.rst |
+| 3:1 outline at 52% starting utilization | die 3,195.36 x 1,081.08 um (3,454,440 um², goal at most 3,455,000); 51.9% at the floorplan, 61.9% on sign-off's basis (final cells and macros over the core) | goals; scripts/check_floorplan.py |
 | pin edges, macro rows, six scan chains | met; chains of 1,893 and 1,894 flops, 2 lockup latches | scripts/check_floorplan.py, scripts/scan_shift.py |
 | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | met | routing, grid |
-| static IR drop 3% per rail (block's share 1%) | 0.59 mV, 0.049% of 1.20 V, supplies ideal at all 42 TopMetal1 strap pins | ir |
-| idle at most 15% of full-load cell power | 15.4% at slow (15.8% typical), missed; zero-delay activity of the final netlist with extracted parasitics (estimate) | scripts/power_ratio.py |
-| 10 users at most 40% of full-load cell power | 37.4% at slow (37.6% typical), same method | scripts/power_ratio.py |
+| static IR drop 3% per rail (block's share 1%) | 0.42 mV, 0.035% of 1.20 V on each rail, supplies ideal at all 42 TopMetal1 strap pins | ir |
+| idle at most 15% of full-load cell power | 13.4% at slow (13.7% typical); zero-delay activity of the final netlist with extracted parasitics (estimate) | scripts/power_ratio.py |
+| 10 users at most 40% of full-load cell power | 36.0% at slow (36.2% typical), same method | scripts/power_ratio.py |
 | 85% of flops behind clock gates | 96.3% (10,941 of 11,359), final netlist | scripts/gating_share.py |
 | no control output unknown after reset | 44,231 samples of soft_valid, apb_pready, apb_pslverr and irq known from cycle 41, on the RTL, the synthesized and the final netlist | scripts/xcheck.py |
 | DRC and LVS clean | 0 DRC markers (main and extra decks; density not checked, SRAMs black boxes), LVS pass | drc, lvs |
@@ -55,42 +55,42 @@ in doc/integration.rst.
 
 ## Status
 
-The sign-off command passed run `signoff_closure` on one final database:
+The sign-off command passed on the final database of commit c576473:
 
-    SIGNOFF PASS pic: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS pic: 30 passed; not applicable: frozen, levels, faults, record
 
-`make signoff` then ran the views' check and the project's checks on the same database.
-One requirement is missed. Idle draws 15.4% of the full-load standard-cell power at the slow
-corner against a limit of 15% (10 users: 37.4%, limit 40%), so the project's power-ratio check
-fails and `make signoff` ended with an error (make's exit status 2). The miss is listed in signoff/pending and in
-runs/power_ratios.rst. A build of commit eb20990, with the platform's wire estimates, met it at
-14.4%. In the signed-off build, clock tree synthesis added 26 more latency-balancing buffers
-ahead of the clock gates (0.68 mW), all of them a result of the extracted wire figures that the
-placement estimates now take (runs/power_ratios.rst). Lowering it needs a flow change to those buffers or an RTL
-change to gate each phase-gated unit's subtree at its root, and then a new build and sign-off
-run. Neither has been made.
+`make project-checks`, `make check-views check-views-bad` and `make check-floorplan
+check-sram-pins` passed on the same database, the power ratios among them (idle 13.4%, 10 users
+36.0% of the full load at slow). `make signoff SIGNOFF_ARGS=--record NUM_THREADS=8`
+from a clean checkout of c576473 (fresh clone, empty build folder, empty HOME, the CI
+environment) repeats the whole build and sign-off, and runs/signoff_release.rst records its
+outcome.
 
-`signoff run signoff/pic.toml --release` ran on a copy of the same final database at commit
-b4602e9, with the views of views/ committed and the figures of runs/signoff.csv recorded from
-it, and passed in 18.5 minutes on 4 jobs, rebuilt and record among its checks:
+The build differs from run signoff_closure (commit 3c64e22, the previous signed-off database,
+which missed the idle limit at 15.4%) in two flow changes. The clock tree's root buffer, which
+the tree builder also uses for every latency-balancing delay buffer and each gated subtree's
+root, is sg13g2_buf_4 in place of sg13g2_buf_16, which brings idle power within its limit
+(runs/power_ratios.rst). The smaller subtree roots left six registers on clocked ports up to
+0.57 ns from the mean clock arrival at slow, so the ECO now moves such registers to another
+clock net of their own branch (flow/port_skew.tcl, runs/signoff_release.rst).
 
-    SIGNOFF PASS pic: 31 passed; not applicable: frozen, levels, faults
+`signoff run signoff/pic.toml --release` runs on the same database at commit f842539, which
+holds the views and runs/signoff.csv, and doc/release.rst records its outcome.
 
-Release 1.0 is not declared while idle power misses its limit (doc/release.rst).
+Open and listed:
 
-A further build, run `signoff_final` from a clean checkout of commit 63cdce3, makes the clock
-tree's root and latency-balancing delay buffers sg13g2_buf_4 in place of sg13g2_buf_16. On its
-final database idle draws 13.4% of the full load at slow (10 users 36.0%), and the project's
-checks pass. Its sign-off verdict was SIGNOFF FAIL on two checks: one register facing the ports
-sees the clock 0.572 ns after the mean at slow against a limit of 0.5 ns, and the committed views
-are still those of signoff_closure. The tree change is kept out of the flow until an ECO on that
-register's clock has been added, so that the flow still rebuilds the signed-off database and its
-committed views. The ECO and a new sign-off run are
-open (runs/signoff_final.rst, runs/power_ratios.rst). Every other figure in this README is still
-that of run signoff_closure.
+- The mutation check's one survivor in control logic, `rtl/pic_cancel.sv:258` with
+  `|stage_valid[4:1]` stuck at 0, could not be killed by a test. By the cycle counts of the
+  engine's control, an engine's decisions come back at least one cycle after its pipeline
+  stages 1 to 4 have emptied, so the term never decides `settled`. A random side-by-side
+  simulation of the engine with and without the mutation (8 seeds of 5,000,000 cycles) found no
+  difference. A bounded formal comparison did not reach the depth needed, so the equivalence is
+  argued, not proven (doc/spec.rst, section Verification).
+- The power ratios rest on zero-delay activity and are estimates.
+- The DRC read the SRAMs as black boxes and did not check density.
 
 Settled in this round of the implementation review (doc/design_review.rst): the outline is
-fixed (die 3,195.36 x 1,081.08 um, 51.9% starting utilization, within the die-area goal); the size estimate is corrected to the measured 59,261
+fixed (die 3,195.36 x 1,081.08 um, 51.9% starting utilization, within the die-area goal); the size estimate is corrected to the measured
 placed cells with a breakdown by unit and stage (runs/cell_breakdown.rst); the SRAM pin
 registers stand at the pin edges and no read net needs an ECO buffer
 (runs/sram_pin_registers.rst); the shift mode carries 0.20 ns of skew between the clock pins and

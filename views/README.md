@@ -3,7 +3,8 @@
 Generated files, not edited by hand. `make views` writes them from the final database into
 build/views/, and `make views-text` copies these into views/. The sign-off command's rebuilt
 check compares each with the one that `make views` builds (signoff/pic.toml, `[[rebuilt]]`).
-They were built from the final database of run `signoff_closure` (runs/signoff_closure.rst).
+They were built from the final database of run `signoff_release` (commit c576473,
+runs/signoff_release.rst).
 doc/integration.rst describes each view and how the chip uses it.
 
 | file | view |
