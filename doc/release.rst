@@ -50,9 +50,18 @@ differs from these sums in that line only.
 Release run
 ===========
 
-``signoff run signoff/pic.toml --release`` runs on the final database at commit f842539, which
-holds the views under views/ and the figures of runs/signoff.csv. Its outcome is given here
-once it has ended. Later commits change documents and run records only.
+``signoff run signoff/pic.toml --release -j 4`` ran on the final database at commit f842539,
+which holds the views under views/ and the figures of runs/signoff.csv. It passed in 48 minutes,
+with the rebuilt check comparing the ten committed views with those built from the database and
+the record check comparing its 17 figures with runs/signoff.csv:
+
+.. code-block:: text
+
+   SIGNOFF PASS pic: 31 passed; not applicable: frozen, levels, faults
+
+Its mutation check drew 30 of 30 and 20 of 20 in control logic, with one mutant proved
+equivalent, where the recording run's draw had left the one survivor described below. Later
+commits change documents, run records and the cell-breakdown script's list of cell origins only.
 
 Open items
 ==========

@@ -217,3 +217,20 @@ derates. Its clocks check on the final database:
 ``ing_data1[6]`` is now the worst at slow, 0.149 ns inside the limit, and came out as
 predicted (0.368 ns with the derate is 0.350 ns without it). Commits 63cdce3 and c576473 differ
 only in the ECO stage's scripts and settings, so both builds share every stage before it.
+Release run
+-----------
+
+``signoff run signoff/pic.toml --release -j 4`` ran on the same database at commit f842539,
+which adds runs/signoff.csv from the recording run. It passed every check in 48 minutes:
+
+.. code-block:: text
+
+   PASS  rebuilt      10 of 10 items passed, 2 s
+   PASS  drc          3 of 3 items passed, 2090 s
+   PASS  lvs          13 of 13 items passed, 2651 s
+   PASS  mutants      2 of 2 items passed, 2864 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS pic: 31 passed; not applicable: frozen, levels, faults
+
+Its mutation check drew 30 of 30 and 20 of 20 in control logic, one mutant of the draw proved
+equivalent.

@@ -74,8 +74,12 @@ root, is sg13g2_buf_4 in place of sg13g2_buf_16, which brings idle power within 
 0.57 ns from the mean clock arrival at slow, so the ECO now moves such registers to another
 clock net of their own branch (flow/port_skew.tcl, runs/signoff_release.rst).
 
-`signoff run signoff/pic.toml --release` runs on the same database at commit f842539, which
-holds the views and runs/signoff.csv, and doc/release.rst records its outcome.
+`signoff run signoff/pic.toml --release` ran on the same database at commit f842539, which
+holds the views and runs/signoff.csv, and passed, rebuilt and record among its checks:
+
+    SIGNOFF PASS pic: 31 passed; not applicable: frozen, levels, faults
+
+Release 1.0 is this database (doc/release.rst).
 
 Open and listed:
 
