@@ -9,10 +9,26 @@ Commit c576473 builds the clock tree with sg13g2_buf_4 at the root, as commit 63
 (run signoff_final) did, and adds a port-skew step to the ECO (flow/port_skew.tcl). The views
 under views/ were rebuilt from the work tree's build before the clean run started.
 
-The clean run started at 19:27. Its outcome is added to this record once it has ended. The
-figures below are those of the build in the second work tree (pic_final.odb SHA-256
-c6d52b80e4bdad41...), which the flow is expected to repeat byte for byte at the same thread
-count.
+The clean run started at 19:27, and its sign-off command gave its verdict at about 00:00, after
+5,501 s of DRC. The stage results compared (1_synth.v, 7_placed.odb to 11_fill.odb and
+pic_final.odb, SHA-256 c6d52b80e4bdad41...) came out byte for byte as in the work tree's build,
+and its views equal the committed ones (rebuilt passed). Its verdict:
+
+.. code-block:: text
+
+   SIGNOFF PASS pic: 30 passed; not applicable: frozen, levels, faults, record
+
+Its runs/signoff.csv came out equal to the one committed from the work tree's recording run,
+and its mutation draw was the same (30 of 30, 19 of 20 in control logic). The figures below are
+those of the work tree's recording run on the same database.
+
+After the sign-off command, ``make signoff`` went on to the project's checks. Gating, four-state
+and scan shift passed, each with its bad input rejected, by the time of this record. The power
+ratios, run on the clean build beside it into a folder of their own (``make project-checks
+CHECKS_BUILD=...``), gave the same figures as in the work tree (idle 13.4%, 10 users 36.0% at
+slow). The rest of ``make signoff`` (its own power-ratio run, the views' checks and the
+floorplan checks) had not ended when this record was written, so its exit status is not
+recorded here; on the work tree's build of the same database all of them passed.
 
 Flow
 ----

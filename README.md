@@ -63,8 +63,9 @@ The sign-off command passed on the final database of commit c576473:
 check-sram-pins` passed on the same database, the power ratios among them (idle 13.4%, 10 users
 36.0% of the full load at slow). `make signoff SIGNOFF_ARGS=--record NUM_THREADS=8`
 from a clean checkout of c576473 (fresh clone, empty build folder, empty HOME, the CI
-environment) repeats the whole build and sign-off, and runs/signoff_release.rst records its
-outcome.
+environment) repeated the build byte for byte, to the same pic_final.odb, and its sign-off ended
+`SIGNOFF PASS pic: 30 passed; not applicable: frozen, levels, faults, record`. Its project
+checks had passed as far as they had run when this was written (runs/signoff_release.rst).
 
 The build differs from run signoff_closure (commit 3c64e22, the previous signed-off database,
 which missed the idle limit at 15.4%) in two flow changes. The clock tree's root buffer, which
