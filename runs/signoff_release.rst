@@ -22,13 +22,12 @@ Its runs/signoff.csv came out equal to the one committed from the work tree's re
 and its mutation draw was the same (30 of 30, 19 of 20 in control logic). The figures below are
 those of the work tree's recording run on the same database.
 
-After the sign-off command, ``make signoff`` went on to the project's checks. Gating, four-state
-and scan shift passed, each with its bad input rejected, by the time of this record. The power
-ratios, run on the clean build beside it into a folder of their own (``make project-checks
-CHECKS_BUILD=...``), gave the same figures as in the work tree (idle 13.4%, 10 users 36.0% at
-slow). The rest of ``make signoff`` (its own power-ratio run, the views' checks and the
-floorplan checks) had not ended when this record was written, so its exit status is not
-recorded here; on the work tree's build of the same database all of them passed.
+After the sign-off command, ``make signoff`` went on to the project's checks. Gating, four-state,
+scan shift and the power ratios passed (idle 13.4%, 10 users 36.0% of the full load at slow, as
+in the work tree), each with its bad input rejected where it had run, by the time of this record.
+The rest of ``make signoff`` (the power check's bad inputs, the views' checks and the floorplan
+checks) had not ended when this record was written, so its exit status is not recorded here. On
+the work tree's build of the same database all of them passed.
 
 Flow
 ----
