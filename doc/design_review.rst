@@ -3,11 +3,13 @@ Design review
 =============
 
 The design plan, from which the Hoarfrost-PIC specification grew, was reviewed
-against the requirements before design work started, by engineers who had no
-part in it. Every finding below was shown with a concrete failing case, and the
-plan was changed before the RTL was written. A second review of the plan, read
-against the requirements, added five cases (R2-1 to R2-5), which are settled in
-the specification in the same way.
+before design work started, with the requirements and the plan as its only
+input. Cases were worked through the plan for ordinary operation, for limits,
+errors and mode changes, and for the budgets, which were recomputed. Every
+finding below was shown with a concrete failing case, and the plan was changed
+before the RTL was written. A second review of the plan, read against the
+requirements, added five cases (R2-1 to R2-5), which are settled in the
+specification in the same way.
 
 Each row names the bench run or flow check that covers it, and the last column
 says whether that has been run on the design as it stands and with what result.

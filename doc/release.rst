@@ -47,6 +47,25 @@ The GDS is the back end's stream of the final database, copied unchanged. Each S
 carries the time of its extraction in its ``*DATE`` line, so a rebuild from the same database
 differs from these sums in that line only.
 
+The 1.0 stream also carries the time at which it was written, in the dates of its library and
+structure headers (BGNLIB and BGNSTR). Its published sum is therefore not repeated by a
+rebuild, while the netlists' sums are. The clean-checkout build of run signoff_release gave the
+two netlist sums above (``sha256sum`` on its build/views) and 85ed94cb9133a6ce... for its
+stream.
+
+A rebuilt stream is compared with the published one by ``strmcmp -s`` (KLayout), which
+compares the two layouts object by object without their header dates and exits with 0 only
+when they are equal. It exits with 0 for the clean build's stream, and with 1 for the bad input
+of ``make check-views-bad``, which has one extra shape on TopMetal2. The streams can also be
+compared by their sums with the header dates set to zero. The published stream and the clean
+build's stream then both give
+8db67f3331806f27873e60e07661f1eaa5d6029a47376f984fed3c1d4ef505a6 (dates rewritten by a short
+script that is not part of the repository).
+
+Later builds write these dates as zero (flow/gds.py). Two runs of the stream rule of
+flow/backend.mk with that change on the clean build's pic_final.def each gave a stream with
+that same sum.
+
 Release run
 ===========
 

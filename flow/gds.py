@@ -53,5 +53,11 @@ for cell in stream.each_cell():
 if errors:
     sys.exit(1)
 
-stream.write(os.path.abspath(gds_path))
+# header dates
+# Left to itself the writer puts the time of writing into BGNLIB and BGNSTR, so the stream's
+# sum would change with every build. The dates are written as zero instead.
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+stream.write(os.path.abspath(gds_path), save_options)
+
 print(f"gds: {gds_path}, {stream.cells()} cells")

@@ -1,0 +1,103 @@
+Undecided points of the RTL comparison (equiv_points)
+=====================================================
+
+The sign-off command's ``rtl`` check of run signoff_release (commit c576473) proved the final
+netlist equal to the RTL at all but 20 compare points. Its report.json and points.txt read:
+
+.. code-block:: text
+
+   registers: 11387 of 11407 registers' next states proved equal to the RTL
+   random: 0 differences from the RTL in 64 random runs of 20000 cycles
+   note: not a full proof: 20 of 36103 compare points rest on 20000 random cycles
+         (u_fht.g_stage[0].in_i[10], u_fht.g_stage[0].in_i[11], u_fht.g_stage[0].in_i[2] and 17 more)
+   undecided registers u_fht.g_stage[0].in_i[2]
+   ...
+   undecided registers u_fht.g_stage[0].in_q[11]
+
+The 20 points are bits 2 to 11 of ``wc_i`` and ``wc_q``, the lane's Walsh-chip register
+(rtl/pic_lane.sv). Synthesis names each flop after the net that it drives, which here is the
+transform's first-stage input, so the netlist calls them ``u_fht.g_stage[0].in_i`` and
+``in_q``. Their next state is ``chip_i`` (or ``chip_q``), the sum of eight 9-bit terms and the
+4-bit count of negated terms. Each cone reads the 64 bits of ``held_i`` and ``held_q`` and the
+eight sign bits ``held_sign_i`` and ``held_sign_q``. It holds no multiplier and no undefined
+value, and the registers are neither retimed nor merged. Bits 0 and 1 of both registers prove.
+
+Cause
+-----
+
+Both the flow's synthesis and the check's own reading of the RTL merge each sum into one
+multi-operand adder (Yosys ``alumacc``, a ``$macc_v2`` with nine addends and the same widths)
+and map it to a carry-save tree. How the tree packs a column's bits into full adders follows the
+order in which the nets' names were created in that Yosys session. The flow's reader, which
+flattens on elaboration, and the check's reader, which keeps the hierarchy, leave
+``term_list_i`` and ``negate_count_i`` in opposite orders. The two trees then group the bits
+differently, and from bit 2 up the outputs are built from different intermediate sums. They
+compute the same sum, but the check's SAT calls stop at 3,000 conflicts before they close.
+
+The cause was found by rerunning the check's ABC command on the cone alone. The cone was cut
+from each side by a short script outside the repository. The RTL was read by the check's own
+read.ys, and the netlist was flattened with the slow Liberty's cell functions. A miter with one
+output per register bit was then passed to:
+
+.. code-block:: text
+
+   yosys-abc -s -c '&r abc.aig; &st; &fraig -x -C 3000; &sat -a -z -C 3000; &w abc.rest.aig; &put; write_cex abc.cases'
+
+=========================================================================  ====================
+cone compared with the check's reading of the RTL                          undecided of 24 bits
+=========================================================================  ====================
+1_synth.v of signoff_release                                               20 (the same 20)
+flow netlist before ``dfflibmap`` and ABC                                  20
+the two sums alone, cut at their terms and count                           20
+flow's design with ``negate_count_*`` declared ahead of ``term_list_*``    0
+check's design with its nine addends in the flow's order                   0
+synthesis with ``synth -noalumacc``                                        20
+synthesis with ``read_slang --keep-hierarchy``                             0
+=========================================================================  ====================
+
+Moving only the two declarations in the flow's design, with no change of logic, makes every
+point prove. The order of the addends in the ``$macc_v2`` cell does not matter, since the
+check's design with them in the flow's order maps to the same gates as before. A deliberately
+broken netlist cone (one XOR inverted) gave counterexamples on seven bits, so the cut and the
+miter do detect a difference.
+
+The 20 points are equal. The check's own miter of run signoff_release (abc.aig, 25,212 AND
+nodes, 8,570 outputs) leaves the same 20 outputs open after its command. Rerun on what it left
+(``&sat -a -z -v``), 18 of the 20 prove at a limit of 100,000 conflicts and all 20 at
+10,000,000, with 14,128 conflicts on average and in 10 to 15 s.
+
+Change tested
+-------------
+
+The smallest flow change found that makes them prove is to elaborate with the hierarchy kept,
+as the check does. ``synth -flatten`` still flattens the design. The diff is one option on the
+``read_slang`` line of flow/synth.tcl and is not applied in the work tree. It was tested by
+``yosys -c`` on a copy of flow/synth.tcl with the diff applied, with the settings that
+flow/flow.mk exports, into a separate build folder. Without the diff the same command rebuilt
+1_synth.v of signoff_release byte for byte (SHA-256 a7ce055e...).
+
+========================================  ====================  ======================
+figure (1_synth_stat.txt)                 signoff_release       ``--keep-hierarchy``
+========================================  ====================  ======================
+cells                                     45,858                47,129 (+1,271)
+cell area                                 889,501 um2           894,578 um2 (+0.57%)
+flops                                     11,359                11,359
+undecided bits of the 24 in the cone      20                    0
+========================================  ====================  ======================
+
+Flop, clock-gate and macro names and the ports are unchanged, and only the generated names of
+the tie and port buffer cells differ. The option only changes how the RTL is elaborated before
+it is flattened, but the names then come in another order everywhere, and other logic is built
+differently too. Before ``dfflibmap`` and ABC, Yosys ``stat`` already counts 363 more generic
+cells (48,139 against 47,776), and mapping turns that into the 1,271 extra cells. The change
+works only while the two readers create the names in the same order, which an edit of the RTL or
+a new Yosys can undo. ``synth -noalumacc`` does not help and comes to 928,834 um2 (+4.4%).
+
+Not run
+-------
+
+The flow past synthesis was not run on the changed netlist, so its placement, timing and power
+are not known, and the area figures are synthesis figures only. The sign-off command's ``rtl``
+and ``equiv`` checks were not run on it, so whether every other compare point still proves has
+not been checked. Only the 24 bits of ``wc_i`` and ``wc_q`` were compared here. The bench was not
+run on the changed netlist.
