@@ -8,6 +8,12 @@ GROUTE_ADJUST_UPPER ?= 0.15
 # antenna repair
 ANTENNA_MARGIN_PCT ?= 10
 
+# clock tree cells
+# Leaf buffers drive eight clock pins within 100 um. Subtrees are balanced behind their gates
+# with chains of the balance buffer, which drives only the next cell.
+CTS_LEAF_BUFFER ?= sg13g2_buf_4
+CTS_BALANCE_BUFFER ?= sg13g2_buf_2
+
 # hold repair margins
 # The tree stage repairs with a wide margin on placement estimates, so that global routing, where
 # each repair reroutes its nets, has little left. The ECO stage repairs on extracted parasitics,
@@ -29,10 +35,10 @@ SRAM_READ_LOAD_FF ?= 48
 # allows 0.5 ns without derates, and the moved pins are timed on estimates until routed.
 PORT_SKEW_TARGET_NS ?= 0.35
 
-export PORT_SKEW_TARGET_NS GROUTE_ADJUST_METAL2 GROUTE_ADJUST_METAL3 GROUTE_ADJUST_UPPER ANTENNA_MARGIN_PCT HOLD_MARGIN_CTS_NS HOLD_MARGIN_NS \
+export CTS_LEAF_BUFFER CTS_BALANCE_BUFFER PORT_SKEW_TARGET_NS GROUTE_ADJUST_METAL2 GROUTE_ADJUST_METAL3 GROUTE_ADJUST_UPPER ANTENNA_MARGIN_PCT HOLD_MARGIN_CTS_NS HOLD_MARGIN_NS \
 	SETUP_MARGIN_CTS_NS SRAM_READ_LOAD_FF
 
-cts_SETTINGS = $(openroad_SETTINGS) HOLD_MARGIN_CTS_NS SETUP_MARGIN_CTS_NS MACRO_HALO_UM
+cts_SETTINGS = $(openroad_SETTINGS) CTS_LEAF_BUFFER CTS_BALANCE_BUFFER HOLD_MARGIN_CTS_NS SETUP_MARGIN_CTS_NS MACRO_HALO_UM
 groute_SETTINGS = $(openroad_SETTINGS) GROUTE_ADJUST_METAL2 GROUTE_ADJUST_METAL3 GROUTE_ADJUST_UPPER ANTENNA_MARGIN_PCT
 droute_SETTINGS = $(openroad_SETTINGS) ANTENNA_MARGIN_PCT
 eco_SETTINGS = $(openroad_SETTINGS) PORT_SKEW_TARGET_NS HOLD_MARGIN_NS ANTENNA_MARGIN_PCT MACRO_HALO_UM SRAM_READ_LOAD_FF

@@ -187,16 +187,38 @@ foreach inst [macros] {
 # register tree
 # Sinks are clustered eight to a leaf buffer because of the fanout limit of 8, and clock gates
 # four to a buffer within 300 um. Buffers every 200 um keep the trunk short at this die width.
-# The root buffer is also the cell that the tree builder uses at the root of each gate's subtree
-# and for every latency-balancing delay buffer (delaybuf_*), which sit ahead of the gates and
-# run at every cycle. With sg13g2_buf_16 there, 134 delay buffers drew 2.4 mW at idle, and idle
-# power missed its limit (runs/power_ratios.rst); sg13g2_buf_4 gives the same balancing at a
-# quarter of the input capacitance.
+# The root buffer is also the cell that the tree builder uses at the root of each gate's
+# subtree. Leaves take sg13g2_buf_4, which drives eight clock pins within 100 um at half the
+# input capacitance of sg13g2_buf_8; ahead of the gates they run at every cycle
+# (runs/clock_tree_cause.rst).
 repair_clock_inverters
 clock_tree_synthesis -buf_list {sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_4 \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 100 \
   -macro_clustering_size 4 -macro_clustering_max_diameter 300 \
-  -distance_between_buffers 200 -repair_clock_nets
+  -distance_between_buffers 200 -sink_clustering_buffer $::env(CTS_LEAF_BUFFER) -repair_clock_nets
+
+# The tree builder balances the gated subtrees with delay buffers ahead of the gates, whatever
+# its -delay_buffer_derate. They run at every cycle, so they are taken out here, and the
+# subtrees are balanced behind their gates further down.
+set delay_buffers {}
+foreach inst [$block getInsts] {
+  if {[string match delaybuf_* [$inst getName]]} {
+    lappend delay_buffers $inst
+  }
+}
+foreach inst $delay_buffers {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm X] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+puts "clock tree: [llength $delay_buffers] delay buffers taken out"
 
 # fanout repair
 # The tree builder can leave a subtree's root buffer with 16 or 32 branches. Its loads are
@@ -236,7 +258,136 @@ puts "clock tree: $split nets split to a fanout of 8"
 
 # Leaves whose sinks lie far apart, as in the APB bridge's scattered banks, gave 240 ps of clock
 # transition at the typical corner against 150 ps, so clock wires over 300 um are buffered.
+# Ahead of the gates these buffers run at every cycle, and sg13g2_buf_8 meets the transition
+# there at half the input capacitance of sg13g2_buf_16.
+set_dont_use sg13g2_buf_16
 repair_clock_nets -max_wire_length 300
+unset_dont_use sg13g2_buf_16
+
+# latency balancing behind the gates
+# Each gate's subtree is delayed behind its gate until its registers' mean arrival meets the
+# latest one, so that the buffers stop with the gate. Only the ungated registers' subtree takes
+# its delay ahead of it.
+set ::clock_tree_built 1
+read_flow_constraints
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+
+proc clock_group {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {1} {
+    set source [driver_of $net]
+    if {$source eq "NULL"} {
+      return [list root $net]
+    }
+    set driver [$source getInst]
+    set master [[$driver getMaster] getName]
+    if {$master eq "sg13g2_slgcp_1"} {
+      return [list gate $driver]
+    }
+    if {[string match clkbuf_regs_* [$driver getName]]} {
+      return [list regs $driver]
+    }
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} {
+      return [list other $driver]
+    }
+    set net [$input getNet]
+  }
+}
+
+proc group_arrivals {} {
+  global block clock_net
+  set groups [dict create]
+  foreach pin [sta::all_registers -clock_pins] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {![regexp {^sg13g2_s?dfr} [[$inst getMaster] getName]]} continue
+    lassign [clock_group $inst] kind head
+    if {$kind eq "root"} {
+      if {$head ne $clock_net} continue
+      error "[$inst getName] hangs on the clock port without a subtree"
+    }
+    if {$kind eq "other"} continue
+    set arrival [slow_arrival $pin]
+    if {$arrival eq ""} continue
+    dict lappend groups $head $arrival
+  }
+  set means [dict create]
+  dict for {head arrivals} $groups {
+    dict set means $head [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  }
+  return $means
+}
+
+# count buffers between a gate and its subtree, or ahead of the ungated subtree's root
+proc insert_chain {head count} {
+  global block db balance_buffers
+  set master [$db findMaster $::env(CTS_BALANCE_BUFFER)]
+  set behind [expr {[[$head getMaster] getName] eq "sg13g2_slgcp_1"}]
+  set pin [$head findITerm [expr {$behind ? "GCLK" : "A"}]]
+  lassign [$head getLocation] x y
+  for {set step 0} {$step < $count} {incr step} {
+    set name clkbal_$balance_buffers
+    set buffer [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    set old [$pin getNet]
+    $pin disconnect
+    $pin connect $net
+    if {$behind} {
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $old
+    } else {
+      [$buffer findITerm A] connect $old
+      [$buffer findITerm X] connect $net
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr balance_buffers
+  }
+}
+
+set balance_buffers 0
+set means [group_arrivals]
+set target [tcl::mathfunc::max {*}[dict values $means]]
+puts [format "balance: %d groups, means %.3f to %.3f ns (slow), target %.3f ns" [dict size $means] \
+  [tcl::mathfunc::min {*}[dict values $means]] $target $target]
+set steps [dict create]
+set added [dict create]
+foreach round {1 2 3 4} {
+  set inserted [dict create]
+  dict for {head mean} $means {
+    set step [expr {[dict exists $steps $head] ? [dict get $steps $head] : 0.1}]
+    set short [expr {$target - $mean}]
+    set count [expr {int($round == 1 ? floor($short / $step) : round($short / $step))}]
+    if {$count <= 0} continue
+    insert_chain $head $count
+    dict incr added $head $count
+    dict set inserted $head $count
+  }
+  if {![dict size $inserted]} break
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set before $means
+  set means [group_arrivals]
+  dict for {head count} $inserted {
+    set gain [expr {[dict get $means $head] - [dict get $before $head]}]
+    if {$gain > 0.01 * $count} {
+      dict set steps $head [expr {$gain / $count}]
+    }
+  }
+  set values [dict values $means]
+  puts [format "balance: round %d, %d buffers at %d groups, means %.3f to %.3f ns" $round \
+    [tcl::mathop::+ {*}[dict values $inserted]] [dict size $inserted] [tcl::mathfunc::min {*}$values] \
+    [tcl::mathfunc::max {*}$values]]
+}
+set regs_count 0
+dict for {head count} $added {
+  if {[[$head getMaster] getName] ne "sg13g2_slgcp_1"} {
+    incr regs_count $count
+  }
+}
+puts "balance: $balance_buffers buffers, $regs_count of them ahead of the ungated subtree"
 
 # early sram branch
 # Each SRAM clock pin hangs on a tap buffer fed from the register tree's own trunk, from the
@@ -372,7 +523,7 @@ proc delay_apb_clock {count} {
         lappend loads $iterm
       }
     }
-    set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] apb_clock_delay_$chain]
+    set buffer [odb::dbInst_create $block [$db findMaster $::env(CTS_BALANCE_BUFFER)] apb_clock_delay_$chain]
     set buffer_net [odb::dbNet_create $block apb_clock_delay_${chain}_net]
     $buffer_net setSigType CLOCK
     foreach load $loads {
@@ -425,7 +576,7 @@ proc tree_cells {root} {
 }
 
 # tree roots: the scan enable port, and the driver ahead of the buffers on the reset pins
-set roots [dict create [[$block findBTerm scan_en] getNet] 1]
+set roots [dict create]
 set reset_roots [dict create]
 foreach inst [$block getInsts] {
   set reset [$inst findITerm RESET_B]

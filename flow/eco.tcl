@@ -126,8 +126,10 @@ if {1} {
     unset_path_exceptions -setup -from [get_clocks $from] -to [get_clocks $to]
     unset_path_exceptions -hold -from [get_clocks $from] -to [get_clocks $to]
   }
-  # The flow's own false path from the test controls to apb_pclk goes too, or scan_en would
-  # reach the apb_pclk flops' SCE pins unrepaired (-0.018 ns at fast with the 0.20 ns skew).
+  # The flow's own false paths from the test controls go too, or scan_en would reach the
+  # apb_pclk flops' SCE pins unrepaired (-0.018 ns at fast with the 0.20 ns skew).
+  unset_path_exceptions -setup -from [get_ports scan_en] -to [get_clocks clk]
+  unset_path_exceptions -hold -from [get_ports scan_en] -to [get_clocks clk]
   unset_path_exceptions -from [get_ports {scan_en test_mode}] -to [get_clocks apb_pclk]
   read_constraints $::env(SDC_SHIFT)
   # Only the paths between the two clocks are repaired here. Paths within one clock have had

@@ -47,14 +47,19 @@ proc read_constraints {sdc} {
 # The flow's constraints: the functional mode with the test controls left free.
 # pic_func.sdc holds test_mode and scan_en at 0, as the chip does in operation. Held there, the
 # scan enable would be a constant net of some 11,500 pins that no repair buffers, and no shift
-# path from a flop's Q to the next flop's SCD would be timed or get hold repair. Free, both are
-# timed at the core clock, which is tighter than the shift mode's 40 ns, and sign-off's modes
-# hold them again. Their clk-referenced input delays, with the clock's mean arrival, already
-# use up the 8 ns crossing bound towards the apb_pclk flops, so the repair leaves those paths
-# alone; sign-off times them as the modes' constraints stand.
+# path from a flop's Q to the next flop's SCD would be timed or get hold repair. Free, the shift
+# paths are timed at the core clock, which is tighter than the shift mode's 40 ns, and sign-off's
+# modes hold the controls again. The scan enable itself has 24 ns in the shift mode and is
+# constant in the functional one, so the flow gives it three core periods, about the shift
+# budget, and its tree is built for slew and fanout. The clk-referenced input delays of both
+# controls, with the clock's mean arrival, already use up the 8 ns crossing bound towards the
+# apb_pclk flops, so the repair leaves those paths alone; sign-off times them as the modes'
+# constraints stand.
 proc read_flow_constraints {} {
   read_constraints $::env(SDC_FUNC)
   unset_case_analysis [get_ports {test_mode scan_en}]
+  set_multicycle_path -setup 3 -from [get_ports scan_en] -to [get_clocks clk]
+  set_multicycle_path -hold 2 -from [get_ports scan_en] -to [get_clocks clk]
   set_false_path -from [get_ports {scan_en test_mode}] -to [get_clocks apb_pclk]
 }
 

@@ -80,6 +80,61 @@ proc location {inst} {
   return [$inst getLocation]
 }
 
+# clock gate behind a flop, or the clock port
+proc clock_gate {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    set source [driver $net]
+    if {$source eq "NULL"} {
+      return [$net getName]
+    }
+    set gate [$source getInst]
+    if {[[$gate getMaster] getName] eq "sg13g2_slgcp_1"} {
+      return [$gate getName]
+    }
+    if {![is_buffer $gate]} break
+    set net [[$gate findITerm A] getNet]
+  }
+  return none
+}
+
+# Within a half band the chain runs through windows of SCAN_WINDOW_UM along x. Inside a window
+# the flops of one clock gate follow each other, so that most shift paths join flops on one
+# branch of the tree, whose clocks arrive together and need no hold delay.
+proc gate_order {entries west} {
+  set window [expr {$::env(SCAN_WINDOW_UM) * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  set windows [dict create]
+  foreach entry $entries {
+    lassign $entry y x inst
+    set key [expr {$window > 0 ? int($x / $window) : 0}]
+    dict lappend windows $key [list [clock_gate $inst] $x $inst]
+  }
+  set order {}
+  foreach key [lsort -integer [expr {$west ? "-decreasing" : "-increasing"}] [dict keys $windows]] {
+    set gates [dict create]
+    foreach member [dict get $windows $key] {
+      dict lappend gates [lindex $member 0] $member
+    }
+    set runs {}
+    dict for {gate members} $gates {
+      set sum 0.0
+      foreach member $members {
+        set sum [expr {$sum + [lindex $member 1]}]
+      }
+      lappend runs [list [expr {$sum / [llength $members]}] $members]
+    }
+    set forward [expr {!$west}]
+    foreach run [lsort -real [expr {$west ? "-decreasing" : "-increasing"}] -index 0 $runs] {
+      set members [lsort -real [expr {$forward ? "-increasing" : "-decreasing"}] -index 1 [lindex $run 1]]
+      foreach member $members {
+        lappend order [list {} [lindex $member 1] [lindex $member 2]]
+      }
+      set forward [expr {!$forward}]
+    }
+  }
+  return $order
+}
+
 # chain lengths
 set main_domain clk
 set main {}
@@ -146,8 +201,8 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set band [lrange $by_height $first [expr {$first + $count - 1}]]
   incr first $count
   set half [expr {$count / 2}]
-  set lower [lsort -real -index 1 [lrange $band 0 [expr {$half - 1}]]]
-  set upper [lsort -real -decreasing -index 1 [lrange $band $half end]]
+  set lower [gate_order [lrange $band 0 [expr {$half - 1}]] 0]
+  set upper [gate_order [lrange $band $half end] 1]
   set order {}
   foreach entry [concat $lower $upper] {
     lappend order [lindex $entry 2]
