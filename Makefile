@@ -15,6 +15,7 @@ all: bench
 include model/model.mk
 include tb/bench.mk
 include flow/flow.mk
+include tests/mutant_survivor/mutant.mk
 
 # sign-off of the whole block from a clean build: the flow to GDS, the hand-off views, the
 # sign-off command and the project's own checks on the final database and its views

@@ -87,7 +87,9 @@ Open items
 
 * The mutation check's one survivor in control logic, ``rtl/pic_cancel.sv:258`` with
   ``|stage_valid[4:1]`` stuck at 0, is argued equivalent from the engine's cycle counts and a
-  random side-by-side simulation, not proven (runs/signoff_release.rst).
+  random side-by-side simulation, not proven (runs/signoff_release.rst). After the release,
+  ``make mutant-proof`` proved it equivalent by k-induction on a miter of ``pic_cancel`` and
+  the mutated copy.
 * The power ratios rest on zero-delay activity and are estimates. No simulation with delays
   was run for them.
 * The DRC ran the kit's main and extra decks with the SRAMs as black boxes and did not check

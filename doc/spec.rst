@@ -1134,13 +1134,17 @@ at 0 in ``pic_cancel`` (the logic of ``g_engine[0].settled``) survived. That
 term never decides ``settled``: the decisions of every valid slot are asked anew
 in FETCH, and the last of them is seen six cycles after the sweep's last issue at
 the earliest, one cycle after pipeline stage 4 has emptied. Bench run
-``backpressure`` reaches that one-cycle margin. A side-by-side simulation of
-``pic_cancel`` with and without the mutation on random inputs found no differing
-output, so the mutant is taken as equivalent. This is argued, not proven
-(runs/signoff_release.rst), and no test can kill it. The
-project's own checks cover the rest: a scan shift simulation through every
-chain, a four-state simulation in which no control output is unknown after
-reset, the gating count, a structural check that no flop driving an SRAM pin has
-an asynchronous reset, and a check of the placed design against the floorplan
-and scan targets (utilization, keep-outs, pin sides, macro orientation, chains
-and routing layers).
+``backpressure`` reaches that one-cycle margin, and no test can kill the mutant.
+``make mutant-survivor`` (tests/mutant_survivor/, outside CI) simulates
+``pic_cancel`` beside a copy with the mutation on random sweeps, decision-port
+contention and core resets, compares every output in every cycle, and found no
+difference in 8 seeds of 5,000,000 cycles. A variant that also waits for stage 5
+must differ there first. ``make mutant-proof`` proves the mutant equivalent by
+k-induction on a miter of the two copies, with every input free after a core
+reset, the clock gates modelled as latch and AND, and the decision store's
+contents left free (runs/signoff_release.rst). The project's own checks cover the
+rest: a scan shift simulation through every chain, a four-state simulation in
+which no control output is unknown after reset, the gating count, a structural
+check that no flop driving an SRAM pin has an asynchronous reset, and a check of
+the placed design against the floorplan and scan targets (utilization,
+keep-outs, pin sides, macro orientation, chains and routing layers).

@@ -141,14 +141,79 @@ anew in FETCH, which starts two cycles after the sweep's last issue at the earli
 there returns three cycles later and its bit is seen one cycle after that, six cycles after the
 last issue at the earliest, while pipeline stage 4 holds the last word five cycles after it.
 The term therefore never decides
-``settled``. Bench run ``backpressure`` reaches that one-cycle margin. A side-by-side simulation
-of ``pic_cancel`` with and without the mutation, on random inputs with random decision and lane
-contention (8 seeds of 5,000,000 cycles), gave no differing output, while the same harness
-found 79,521 differing cycles in 200,000 for a variant that waits for stage 5
-as well. A bounded formal comparison reached only 16 core cycles in 600 s and decides nothing.
-The survivor stays listed, argued equivalent but not proven. The harness is not part of the
-repository.
+``settled``. Bench run ``backpressure`` reaches that one-cycle margin.
 
+The harness in tests/mutant_survivor/ builds ``pic_cancel`` twice with Verilator, as written and
+as a copy in which sed holds the term at 0 in engine 0 alone, drives both from one random
+environment and compares every output on every edge. The environment starts windows of R
+with random window constants, offers each antenna 1 to 20 sweeps of random members, fingers,
+masks and starts within 511 samples of each other after random gaps, and ends R on r_done. It
+returns ring reads four cycles after the request with random data, gives the decision port's
+writes and lane reads 0 to 90% of the cycles in every phase, and asserts a core reset about
+once in 400,000 cycles. A run fails on any differing output, and also when engine 0 never left
+SETTLE with the sweep's last word in stage 5. With Verilator 5.046,
+``make mutant-survivor BUILD=/var/cache/mutant-build`` (4 jobs) took 1 min 45 s in all, two
+builds included, and the eight seeds 69 s of it:
+
+.. code-block:: text
+
+   seed 1: 200000 cycles, 35215 differing, 63 windows of R, 3 core resets
+   MUTANT DIFFERS in 35215 of 200000 cycles
+   stage5: 2 s
+   seed 1: 5000000 cycles, 0 differing, 1648 windows of R, 14 core resets
+     engine 0: 17461 sweeps, 16374 settled, 1972 of them with stage 5 busy
+     engine 1: 17105 sweeps, 16060 settled, 1865 of them with stage 5 busy
+   MUTANT SAME
+   survivor: 8 seeds of 5000000 cycles, 0 failed, 69 s
+
+The first block is the variant that waits for stage 5 as well, which the target runs first and
+must see differ. Seeds 1 to 8 gave no differing output, each in 32 to 35 s, and engine 0 left
+SETTLE with stage 5 busy between 1,932 and 2,116 times per seed.
+
+The proof is a miter of the same two copies in SymbiYosys (tests/mutant_survivor/, miter.sv
+and miter.sby). The clock gates are modelled as the kit cell's latch and AND, so it runs
+with ``multiclock on`` at two steps per clock cycle, and every read of the decision store
+returns one free word in both copies. Every input is free in every step, ``scan_en``
+included. The only assumptions are a core reset in the first step and one common state of both
+copies then. The miter asserts that every output and every register agree, and three
+invariants of the original engine that carry the argument above: dec_asked is 0 outside FETCH,
+the read and stages 1 to 3 are empty in SETTLE, and in SETTLE with stage 4 busy dec_got is 0
+while some slot is valid. It is split in two tasks. The control task holds the state
+machines, counters, the decision port's pipeline and every output but the two data words
+(``rmw_wr_data`` and ``dec_rd_data``). The data task holds the respreaders, sums, write word
+and decision capture, and takes the control task's result as an assumption, which is sound
+because no control register reads a data register.
+
+.. code-block:: text
+
+   make mutant-proof BUILD=/var/cache/mutant-build
+   [proof_control] summary: successful proof by k-induction.
+   [proof_control] DONE (PASS, rc=0)
+   [proof_data] engine_0.induction: ##   0:07:45  Temporal induction successful.
+   [proof_data] summary: Elapsed clock time [H:MM:SS (secs)]: 0:15:47 (947)
+   [proof_data] summary: successful proof by k-induction.
+   [proof_data] DONE (PASS, rc=0)
+   make mutant-proof-bad BUILD=/var/cache/mutant-build
+   [proof_stage5_control] summary: engine_0 (smtbmc yices) returned FAIL for induction
+   [proof_stage5_control] DONE (UNKNOWN, rc=4)
+
+Both tasks passed with yices, in 15 min 48 s for the target on 4 jobs. The control task took
+32 s: its base case passed 20 steps and its induction closed at 10 steps (five clock cycles).
+The data task took 15 min 47 s: its base case passed 4 steps and its induction closed at 2
+steps (one clock cycle) after 7 min 45 s. On the stage-5 variant the control task does not
+prove, in 30 s. Without the three invariants the control task's induction fails on the state
+equality, so they are needed. The mutant is therefore proven equivalent for ``pic_cancel`` as
+modelled, with the clock gates as latch and AND and with the decision store's contents left
+free.
+
+A first version of the miter toggled its clock from a flop on a ``(* gclk *)`` wire. read_slang
+drops that attribute, so the clock never toggled, and its base case passed without meaning.
+The clock now comes from formal_clock.v, read by ``read_verilog -formal``, and the
+counterexample of the stage-5 variant shows it toggling on every step.
+
+The sign-off command's own proof, which it limits to about a minute, left the mutant a
+survivor in this recording run and decided it equivalent in the release run below (its
+mutants.csv lists mutant 93 as equivalent).
 
 Port skew
 ---------
@@ -232,6 +297,7 @@ derates. Its clocks check on the final database:
 ``ing_data1[6]`` is now the worst at slow, 0.149 ns inside the limit, and came out as
 predicted (0.368 ns with the derate is 0.350 ns without it). Commits 63cdce3 and c576473 differ
 only in the ECO stage's scripts and settings, so both builds share every stage before it.
+
 Release run
 -----------
 
@@ -249,3 +315,65 @@ which adds runs/signoff.csv from the recording run. It passed every check in 48 
 
 Its mutation check drew 30 of 30 and 20 of 20 in control logic, one mutant of the draw proved
 equivalent.
+
+What the checks left out
+------------------------
+
+Under a check, the sign-off command prints a ``note:`` line for what that check left out or
+estimated. The notes below are those of the clean run (checks.*.notes in the report.json of
+its ``make signoff``). The work tree's recording run printed the same ones, and the release run
+printed them as well, with one more under drc and without the survivor, since its draw left
+none.
+
+mutants
+   16 mutants of the draw over all modules and 103 of the draw in control logic were set aside
+   by the command's rule, without proof, and others were drawn in their place. Each of them
+   changes only a RAM's pins while it is idle, reads that no output uses or the order of a
+   RAM's words, or scan mode. The one survivor in control logic is described above.
+
+rtl
+   The final netlist was proved equal to the RTL except at 20 of the 36,103 compare points,
+   which rest on 20,000 random cycles (``u_fht.g_stage[0].in_i[10]``, ``in_i[11]``, ``in_i[2]``
+   and 17 more). The comparison holds ``scan_en`` at 0 and leaves ``scan_out[5:0]`` out.
+
+equiv
+   The proof that the final netlist equals the synthesized one also holds ``scan_en`` at 0 and
+   leaves ``scan_out[5:0]`` out. Shift through every chain is simulated by scripts/scan_shift.py.
+
+structure
+   The two lockup latches (``scan_lockup_*``) and the two unread inputs (``apb_paddr[1:0]``)
+   pass because signoff/pic.toml lists them with a reason.
+
+crossings
+   ``scan_en`` and ``scan_in[5:0]`` are taken as 0, so paths along the scan chains are not
+   searched. An input that the SDC times against a clock is taken as synchronous unless a
+   crossing entry names it. ``test_mode`` is listed as static with a reason and is not
+   verified. The check looks at structure only, and leaves Gray coding, pulse widths and the
+   stability of data to the bench.
+
+electrical
+   Antenna diodes count as capacitance, and not as fanout.
+
+corners
+   The kit's extraction rules (IHP_rcx_patterns.rules) are nominal only, so the maximum and
+   minimum RC corners take their capacitance times 1.12 and 0.88.
+
+routing
+   The router's checker skips some LEF58_ENCLOSURE rules of the technology LEF. Nets with a
+   non-default rule were held to the LEF's spacing, and not to that rule's.
+
+power
+   The activity comes from a simulation without cell delays, so glitch power is left out.
+
+ir
+   The drop is static, with the supplies taken as ideal at the 42 TopMetal1 pin shapes of VDD
+   and the 42 of VSS.
+
+drc
+   The kit's four SRAM macro types (seven instances) are black boxes and are not checked
+   inside, and density was not checked. The release run also left out the kit's extra rules,
+   which the command does at a ``--release`` of over 10,000 cells. The clean run and the
+   recording run ran them.
+
+lvs
+   The same four SRAM macro types are black boxes, and only their pins are compared.

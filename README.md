@@ -30,7 +30,7 @@ ran in modes `func` and `shift` at the slow, typical and fast corners.
 | window of 40 users within 25,600 cycles | 24,244 cycles | bench `test=workload` |
 | result within 51,200 cycles of the last chip | 50,044 cycles | bench `test=workload` |
 | results bit-exact against the model | 12 of 12 runs pass on the RTL and on the synthesized and final netlists | bench, gatesim |
-| mutants caught | 30 of 30, 19 of 20 in control logic (one survivor, argued equivalent below) | mutants |
+| mutants caught | 30 of 30, 19 of 20 in control logic (one survivor, proven equivalent below) | mutants |
 | coverage 90% of lines and branches | 99.4% lines, 98.0% branches | coverage; CI |
 | core clock 122.88 MHz, routed, every corner | func setup +0.356 ns slow, +1.928 typical, +2.775 fast | slack |
 | hold at every corner, both modes | func +0.181 / +0.095 / +0.060 ns; shift +0.181 / +0.095 / +0.060 ns, with 0.20 ns skew between the clock pins | slack |
@@ -80,19 +80,29 @@ holds the views and runs/signoff.csv, and passed, rebuilt and record among its c
 
     SIGNOFF PASS pic: 31 passed; not applicable: frozen, levels, faults
 
-Release 1.0 is this database (doc/release.rst).
+Release 1.0 is this database (doc/release.rst). It is rebuilt by `make signoff NUM_THREADS=8`
+in a clean checkout of commit f842539, which is commit c576473 (flow and views) with the
+recording run's runs/signoff.csv added. `SIGNOFF_ARGS=--release` applies the release bars to
+that run. The clean-checkout build of c576473 in run `signoff_release` repeated the database
+byte for byte, and the release run at f842539 ran on the work tree's build of the same
+database, so this exact command has not been run from a clean checkout. The 1.0 GDS carries
+its write time in its header dates, so a rebuilt stream is compared with it by `strmcmp -s`
+and not by its sum (doc/release.rst, section Views).
 
 Open and listed:
 
-- The mutation check's one survivor in control logic, `rtl/pic_cancel.sv:258` with
-  `|stage_valid[4:1]` stuck at 0, could not be killed by a test. By the cycle counts of the
-  engine's control, an engine's decisions come back at least one cycle after its pipeline
-  stages 1 to 4 have emptied, so the term never decides `settled`. A random side-by-side
-  simulation of the engine with and without the mutation (8 seeds of 5,000,000 cycles) found no
-  difference. A bounded formal comparison did not reach the depth needed, so the equivalence is
-  argued, not proven (doc/spec.rst, section Verification).
 - The power ratios rest on zero-delay activity and are estimates.
 - The DRC read the SRAMs as black boxes and did not check density.
+
+The mutation check's one survivor in control logic, `rtl/pic_cancel.sv:258` with
+`|stage_valid[4:1]` stuck at 0 in engine 0, could not be killed by a test, because an engine's
+decisions come back at least one cycle after its pipeline stages 1 to 4 have emptied. It is
+proven equivalent by `make mutant-proof`, a k-induction proof on a miter of `pic_cancel` and a
+copy with the mutation, with every input free after a core reset, the clock gates modelled as
+latch and AND and the decision store's contents left free. `make mutant-survivor` simulates
+the same pair and found no differing output in 8 seeds of 5,000,000 cycles, while a variant
+that also waits for stage 5 differed in 35,215 of 200,000 cycles (runs/signoff_release.rst,
+doc/spec.rst, section Verification).
 
 Settled in this round of the implementation review (doc/design_review.rst): the outline is
 fixed (die 3,195.36 x 1,081.08 um, 51.9% starting utilization, within the die-area goal); the size estimate is corrected to the measured
@@ -106,6 +116,32 @@ SDC against the clock ports, describe the scan chains, and are checked against f
 database and the GDS (`make check-views`).
 
 The RTL is frozen at commit aa7fd61 (runs/rtl_freeze.rst).
+
+## What the checks left out
+
+The sign-off command notes what each check left out or estimated. The clean run of
+`signoff_release` noted the following (runs/signoff_release.rst).
+
+- The mutation check set aside 16 mutants of the draw over all modules and 103 of the draw in
+  control logic by its own rule, without proof, and drew others. Each of them changes only a
+  RAM's pins while idle, reads that no output uses or the order of a RAM's words, or scan mode.
+- The final netlist is compared with the synthesized netlist and with the RTL only with
+  `scan_en` at 0, and `scan_out[5:0]` is not compared. Against the RTL, 20 of the 36,103
+  compare points rest on 20,000 random cycles instead of a proof.
+- The crossings check takes `scan_en` and `scan_in[5:0]` as 0, takes `test_mode` as static
+  without verifying it, and leaves Gray coding, pulse widths and the stability of data to the
+  bench.
+- The kit's extraction rules are nominal only, so the slow and fast corners use the nominal
+  capacitance times 1.12 and 0.88. Antenna diodes count as capacitance and not as fanout.
+- The router's checker skips some LEF58_ENCLOSURE rules, and nets with a non-default rule were
+  held to the LEF's spacing and not to that rule's.
+- The power activity comes from a simulation without cell delays, so glitch power is left out.
+- The drop is static, with ideal supplies at the 42 TopMetal1 pin shapes of each rail.
+- DRC and LVS read the SRAMs as black boxes, and DRC did not check density. The release run
+  also left out the kit's extra DRC rules, as the command does at a release of over 10,000
+  cells.
+- The two lockup latches and the unread `apb_paddr[1:0]` pass the structure check because the
+  configuration lists them with a reason.
 
 ## Tools
 
@@ -137,6 +173,8 @@ netlist, and each of those two scripts on a bad input that it must reject. It en
 | `make project-checks` | scan shift, four-state, gating share and power ratios on a database (`CHECKS_DB=`) |
 | `make pictures PICTURES_RUN=name` | runs/layout.png and runs/density.png from the final database |
 | `make signoff` | all of the above from a clean build, the whole sign-off run and the project's checks on the final database and its views (`SIGNOFF_ARGS=--record` renews runs/signoff.csv; about 180 minutes on 8 threads) |
+| `make mutant-survivor` | `pic_cancel` beside the copy with the surviving mutation, 8 seeds of 5,000,000 cycles, after a variant that must differ (outside CI, about 2 minutes on 4 jobs) |
+| `make mutant-proof` | the k-induction proof that the pair is equivalent (about 17 minutes; `make mutant-proof-bad` must fail on the variant) |
 
 build/ is a link to a folder under /var/cache, made by hand; a fresh checkout builds into a plain
 build/ folder.
