@@ -356,7 +356,7 @@ ORIGINS = [
     (r"^(wire|fanout|load_slew|max_length|max_cap)\d+$", "slew, load and fanout repair"),
     (r"^(rebuffer|split|clone|gate_clone)\d+$", "setup repair"),
     (r"^hold\d+$", "hold repair"),
-    (r"^(clkbuf_|clkload|delaybuf_|clkfan_|sram_clock_|apb_clock_delay_)", "clock tree"),
+    (r"^(clkbuf_|clkload|delaybuf_|clkbal_|clkfan_|sram_clock_|apb_clock_delay_)", "clock tree"),
     (r"^clone_\d+_.*\.u_cell$", "clock tree"),
     (r"^sram_read_\d+$", "SRAM read buffers"),
     (r"^port_skew_buffer_\d+$", "port skew buffers"),
@@ -534,8 +534,12 @@ def main():
                 "SRAM branch" if name.startswith("sram_clock_") else \
                 "port skew" if name.startswith("port_skew_buffer_") else \
                 "APB delay" if name.startswith("apb_clock_delay_") else \
+                "balancing behind the gates" if name.startswith("clkbal_") else \
+                "delay buffers ahead of the gates" if name.startswith("delaybuf_") else \
                 "repair" if re.match(r"^(wire|fanout|max_length|rebuffer)\d+$", name) else "buffers"
             clock_kinds[kind] += 1
+    scan_enable_area = sum(areas[cells[name]] for name in scan_enable if name in cells)
+    print(f"scan-enable tree: {number(len(scan_enable & set(cells)))} cells, {number(round(scan_enable_area))} um2 (slow Liberty)")
     print("clock tree: " + ", ".join(f"{kind} {number(count)}" for kind, count in clock_kinds.most_common())
           + f"; hold cells {number(hold_cts)} at the tree stage, {number(hold_eco - hold_shift)} functional and "
           f"{number(hold_shift)} shift in the ECO; antenna diodes {number(antenna_routing)} in routing, "

@@ -69,6 +69,11 @@ scheme = "static"
 from = ["test_mode"]
 reason = "test_mode is 0 in functional operation and 1 in scan; it only selects the reset bypass of the APB reset synchronizer"
 
+# release 1.1: area recovered in the clock, hold and scan-enable trees
+[[goal]]
+figure = "cell_area_um2"
+max = 1215000
+
 # hand-off views committed as text, rebuilt by make views
 [[rebuilt]]
 committed = "views/pic_top.lef"
