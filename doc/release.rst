@@ -2,6 +2,60 @@
 Hoarfrost-PIC release notes
 ==============================
 
+Release 1.1 candidate
+=====================
+
+Release 1.1 recovers power and area in the clock tree, the hold repair and the scan-enable tree,
+with the function, the RTL (frozen at aa7fd61) and the locked testbench unchanged. Its candidate
+is the final database of run ``signoff_1_1`` (runs/signoff_1_1.rst), built by the flow of commit
+54e3495 at 8 threads, with the views at commit ec0e922. The sign-off command gave
+SIGNOFF PASS (30 checks passed) on it, and the project's checks passed. Release 1.1 is not declared yet:
+its clean-checkout run of ``make signoff`` and its release run have not ended.
+
+The flow takes out the tree builder's delay buffers ahead of the clock gates and balances each
+gate's subtree behind its gate, uses smaller leaf buffers, orders the scan chains by clock gate
+within 100 um windows, and gives ``scan_en`` the shift mode's budget instead of sizing its tree
+for the core clock (runs/tree_balance.rst, from the causes in runs/clock_tree_cause.rst and
+runs/hold_cause.rst). The GDS is written with zero header dates.
+
+==============================================  ===================  ===================  ================
+figure (slow corner)                            1.0                  1.1 candidate        target of 1.1
+==============================================  ===================  ===================  ================
+idle standard-cell power                        6.42 mW (13.4%)      5.12 mW (11.4%)      at most 5.4 mW
+10-user standard-cell power                     17.24 mW (36.0%)     15.51 mW (34.6%)     at most 40%
+full-load standard-cell power                   47.89 mW             44.87 mW             at most 47.89 mW
+hold-repair cells                               2,204                977                  at most 1,100
+scan-enable tree area                           36,119 um2           13,570 um2           at most 19,000
+cell area (``cell_area_um2``)                   1,235,289 um2        1,194,659 um2        at most 1,215,000
+registers moved by the ECO's port-skew step     6                    7                    none
+placed cells                                    59,642               58,840
+func setup, slow / hold, fast                   +0.356 / +0.060 ns   +0.160 / +0.034 ns
+clock skew (``clock_skew_ns``)                  1.412 ns             0.715 ns
+==============================================  ===================  ===================  ================
+
+The port-skew target is missed (runs/signoff_1_1.rst, section Release targets). The views'
+SHA-256 sums for the candidate database, whose pic_final.odb has the sum 9ad9066e...:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - File
+     - SHA-256
+   * - ``pic_top.gds``
+     - 981fde0bc3a399af9bf036b6ea39bdc1ba3637aadbce6a6ec384fde315775601
+   * - ``pic_top_slow.spef``
+     - a1cf1af0fa97c790973657e476676c634956e1f079dc77d97f3dd58b2e27aa1f
+   * - ``pic_top_fast.spef``
+     - 08d7e6fee4feeed5d8eff69dd5ed9354b78dfc26856c62c641cbd2cf9b9cfdcf
+   * - ``pic_top.v``
+     - 7fc2f67817987507e57f7af3ec4205e51b662d10389f05bbb2b89ce1d854f019
+   * - ``pic_top_pg.v``
+     - 17094dc98073020dec4b9b6c0ebedcd93a561407d1cf1f1f1623fc65d0363604
+
+The GDS sum is reproduced by a rebuild of the same database. The SPEF files carry their
+extraction date and differ from these sums in that line only.
+
 Release 1.0
 ===========
 

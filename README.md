@@ -11,8 +11,8 @@ built flat on IHP SG13G2 at 122.88 MHz with seven single-port SRAM macros.
 
 ![layout of the final database: macros, cell density, pins by edge and the grid](runs/layout.png)
 
-The picture is drawn from the final database of run `signoff_release` by flow/layout_picture.py
-(`make pictures`); runs/density.png shows its placement density. The specification is
+The picture is drawn from the final database of run `signoff_1_1`, the release 1.1 candidate,
+by flow/layout_picture.py (`make pictures`); runs/density.png shows its placement density. The specification is
 doc/spec.rst, the ports and registers doc/interface.rst, the design review doc/design_review.rst,
 the hand-off to the chip and decoder teams doc/integration.rst and the release notes
 doc/release.rst. Runs that decided something are recorded in runs/ (runs/runs.csv and one .rst
@@ -20,28 +20,28 @@ each).
 
 ## Targets
 
-Every figure below comes from run `signoff_release`: the final database of commit c576473,
-built by the flow at 8 threads and signed off by `signoff run signoff/pic.toml --record`, with
-the project's own checks on the same database (runs/signoff_release.rst). The sign-off command
-ran in modes `func` and `shift` at the slow, typical and fast corners.
+Every figure below comes from run `signoff_1_1`: the final database of the flow of commit
+54e3495 (views at ec0e922), built at 8 threads and signed off by `signoff run signoff/pic.toml
+--record`, with the project's own checks on the same database (runs/signoff_1_1.rst). The
+sign-off command ran in modes `func` and `shift` at the slow, typical and fast corners.
 
-| target (the specification's) | measured in run signoff_release | check |
+| target (the specification's) | measured in run signoff_1_1 | check |
 |---|---|---|
 | window of 40 users within 25,600 cycles | 24,244 cycles | bench `test=workload` |
 | result within 51,200 cycles of the last chip | 50,044 cycles | bench `test=workload` |
 | results bit-exact against the model | 12 of 12 runs pass on the RTL and on the synthesized and final netlists | bench, gatesim |
-| mutants caught | 30 of 30, 19 of 20 in control logic (one survivor, proven equivalent below) | mutants |
+| mutants caught | 30 of 30, 20 of 20 in control logic (mutant 93 proven equivalent) | mutants |
 | coverage 90% of lines and branches | 99.4% lines, 98.0% branches | coverage; CI |
-| core clock 122.88 MHz, routed, every corner | func setup +0.356 ns slow, +1.928 typical, +2.775 fast | slack |
-| hold at every corner, both modes | func +0.181 / +0.095 / +0.060 ns; shift +0.181 / +0.095 / +0.060 ns, with 0.20 ns skew between the clock pins | slack |
-| registers on ports near the mean clock arrival | clk 0.351 ns at slow (limit 0.5), apb_pclk 0.230 ns (limit 0.6) | clocks |
-| placed cells (plan's estimate about 31,000, corrected to the measured size) | 59,642 placed, 45,851 synthesized, 11,359 flops | size, placement; runs/cell_breakdown.rst |
-| 3:1 outline at 52% starting utilization | die 3,195.36 x 1,081.08 um (3,454,440 um², goal at most 3,455,000); 51.9% at the floorplan, 61.9% on sign-off's basis (final cells and macros over the core) | goals; scripts/check_floorplan.py |
-| pin edges, macro rows, six scan chains | met; chains of 1,893 and 1,894 flops, 2 lockup latches | scripts/check_floorplan.py, scripts/scan_shift.py |
+| core clock 122.88 MHz, routed, every corner | func setup +0.160 ns slow, +2.017 typical, +2.833 fast | slack |
+| hold at every corner, both modes | func +0.117 / +0.064 / +0.034 ns; shift +0.117 / +0.064 / +0.034 ns, with 0.20 ns skew between the clock pins | slack |
+| registers on ports near the mean clock arrival | clk 0.238 ns at slow (limit 0.5), apb_pclk 0.178 ns (limit 0.6) | clocks |
+| placed cells (plan's estimate about 31,000, corrected to the measured size) | 58,840 placed, 45,851 synthesized, 11,359 flops | size, placement; runs/cell_breakdown.rst |
+| 3:1 outline at 52% starting utilization | die 3,195.36 x 1,081.08 um (3,454,440 um², goal at most 3,455,000); 51.9% at the floorplan, 60.7% on sign-off's basis (final cells and macros over the core) | goals; scripts/check_floorplan.py |
+| pin edges, macro rows, six scan chains | met; chains of 1,893 and 1,894 flops, ordered by clock gate, 2 lockup latches | scripts/check_floorplan.py, scripts/scan_shift.py |
 | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | met | routing, grid |
-| static IR drop 3% per rail (block's share 1%) | 0.42 mV, 0.035% of 1.20 V on each rail, supplies ideal at all 42 TopMetal1 strap pins | ir |
-| idle at most 15% of full-load cell power | 13.4% at slow (13.7% typical); zero-delay activity of the final netlist with extracted parasitics (estimate) | scripts/power_ratio.py |
-| 10 users at most 40% of full-load cell power | 36.0% at slow (36.2% typical), same method | scripts/power_ratio.py |
+| static IR drop 3% per rail (block's share 1%) | 0.45 mV, 0.037% of 1.20 V on each rail, supplies ideal at all 42 TopMetal1 strap pins | ir |
+| idle at most 15% of full-load cell power | 11.4% at slow (11.7% typical); zero-delay activity of the final netlist with extracted parasitics (estimate) | scripts/power_ratio.py |
+| 10 users at most 40% of full-load cell power | 34.6% at slow (34.7% typical), same method | scripts/power_ratio.py |
 | 85% of flops behind clock gates | 96.3% (10,941 of 11,359), final netlist | scripts/gating_share.py |
 | no control output unknown after reset | 44,231 samples of soft_valid, apb_pready, apb_pslverr and irq known from cycle 41, on the RTL, the synthesized and the final netlist | scripts/xcheck.py |
 | DRC and LVS clean | 0 DRC markers (main and extra decks; density not checked, SRAMs black boxes), LVS pass | drc, lvs |
@@ -53,46 +53,70 @@ the block's own, with the supplies taken as ideal at all 42 TopMetal1 strap pins
 its share of the 3% is 1% (12 mV of 1.20 V), and the chip's feed from TopMetal2 is described
 in doc/integration.rst.
 
+## Release 1.1 against 1.0
+
+Release 1.1 recovers power and area in the clock tree, the hold repair and the scan-enable tree.
+The flow takes out the tree builder's delay buffers ahead of the clock gates and balances each
+gate's subtree behind its gate, uses sg13g2_buf_4 leaves, orders the scan chains by clock gate,
+and gives `scan_en` its shift budget instead of sizing its tree for the core clock
+(runs/tree_balance.rst). The causes were recorded first (runs/clock_tree_cause.rst,
+runs/hold_cause.rst). Slow corner, with the methods of release 1.0:
+
+| figure | release 1.0 (signoff_release) | 1.1 candidate (signoff_1_1) | target of 1.1 |
+|---|---|---|---|
+| idle standard-cell power | 6.42 mW (13.4%) | 5.12 mW (11.4%) | at most 5.4 mW, met |
+| full-load standard-cell power | 47.89 mW | 44.87 mW | at most 47.89 mW, met |
+| hold-repair cells | 2,204 | 977 | at most 1,100, met |
+| scan-enable tree area | 36,119 um² (33,889 by scripts/cell_breakdown.py) | 13,570 um² | at most 19,000 um², met |
+| cell area (`cell_area_um2`) | 1,235,289 um² | 1,194,659 um² | at most 1,215,000 um², met |
+| registers moved by the ECO's port-skew step | 6 | 7 | none, **missed** |
+| clock skew (`clock_skew_ns`) | 1.412 ns | 0.715 ns | |
+| func setup slow, hold fast | +0.356, +0.060 ns | +0.160, +0.034 ns | |
+| placed cells | 59,642 | 58,840 | |
+
+The port-skew target is missed: seven registers on clocked ports still lay more than 0.35 ns
+from the mean at slow after routing (the worst 0.406 ns, against 0.592 ns in release 1.0 and
+sign-off's 0.5 ns), six of them behind long-wire repair buffers inside the `u_ingest.clk_port`
+subtree, which the balancing of subtree means does not even out. The ECO moved them to other
+nets of their branch, none behind a new buffer. Balancing the leaves inside a subtree is the
+next attempt (runs/signoff_1_1.rst).
+
 ## Status
 
-The sign-off command passed on the final database of commit c576473:
+The sign-off command ran on the final database of the release 1.1 candidate (flow of commit
+54e3495, views at ec0e922) in the work tree where it was built:
 
     SIGNOFF PASS pic: 30 passed; not applicable: frozen, levels, faults, record
 
 `make project-checks`, `make check-views check-views-bad` and `make check-floorplan
-check-sram-pins` passed on the same database, the power ratios among them (idle 13.4%, 10 users
-36.0% of the full load at slow). `make signoff SIGNOFF_ARGS=--record NUM_THREADS=8`
-from a clean checkout of c576473 (fresh clone, empty build folder, empty HOME, the CI
-environment) repeated the build byte for byte, to the same pic_final.odb, and its sign-off ended
-`SIGNOFF PASS pic: 30 passed; not applicable: frozen, levels, faults, record`. Its project
-checks had passed as far as they had run when this was written (runs/signoff_release.rst).
+check-sram-pins` passed on the same database, the power ratios among them (idle 11.4%, 10 users
+34.6% of the full load at slow). `make signoff SIGNOFF_ARGS=--record NUM_THREADS=8` from a
+clean checkout of ec0e922 (fresh clone, empty build folder, empty HOME, the CI environment) was
+started and had not ended when this was written (runs/signoff_1_1.rst), and no release run has
+been made on the candidate. Release 1.1 is therefore not declared.
 
-The build differs from run signoff_closure (commit 3c64e22, the previous signed-off database,
-which missed the idle limit at 15.4%) in two flow changes. The clock tree's root buffer, which
-the tree builder also uses for every latency-balancing delay buffer and each gated subtree's
-root, is sg13g2_buf_4 in place of sg13g2_buf_16, which brings idle power within its limit
-(runs/power_ratios.rst). The smaller subtree roots left six registers on clocked ports up to
-0.57 ns from the mean clock arrival at slow, so the ECO now moves such registers to another
-clock net of their own branch (flow/port_skew.tcl, runs/signoff_release.rst).
-
-`signoff run signoff/pic.toml --release` ran on the same database at commit f842539, which
-holds the views and runs/signoff.csv, and passed, rebuilt and record among its checks:
-
-    SIGNOFF PASS pic: 31 passed; not applicable: frozen, levels, faults
-
-Release 1.0 is this database (doc/release.rst). It is rebuilt by `make signoff NUM_THREADS=8`
-in a clean checkout of commit f842539, which is commit c576473 (flow and views) with the
-recording run's runs/signoff.csv added. `SIGNOFF_ARGS=--release` applies the release bars to
-that run. The clean-checkout build of c576473 in run `signoff_release` repeated the database
-byte for byte, and the release run at f842539 ran on the work tree's build of the same
-database, so this exact command has not been run from a clean checkout. The 1.0 GDS carries
-its write time in its header dates, so a rebuilt stream is compared with it by `strmcmp -s`
-and not by its sum (doc/release.rst, section Views).
+Release 1.0 is the final database of run `signoff_release`, flow of commit c576473
+(doc/release.rst). Its sign-off gave `SIGNOFF PASS pic: 30 passed; not applicable: frozen,
+levels, faults, record`, and `signoff run signoff/pic.toml --release` at commit f842539, which
+holds its views and runs/signoff.csv, gave `SIGNOFF PASS pic: 31 passed; not applicable:
+frozen, levels, faults`. It is rebuilt by `make signoff NUM_THREADS=8` in a clean checkout of
+commit f842539; `SIGNOFF_ARGS=--release` applies the release bars to that run. The clean-checkout
+build of c576473 in run `signoff_release` repeated the database byte for byte, and the release
+run at f842539 ran on the work tree's build of the same database, so this exact command has not
+been run from a clean checkout. The 1.0 GDS carries its write time in its header dates, so a
+rebuilt stream is compared with it by `strmcmp -s` and not by its sum (doc/release.rst); later
+builds write zero dates.
 
 Open and listed:
 
+- Release 1.1 needs its clean-checkout `make signoff` and its release run.
+- The port-skew target of release 1.1 is missed (seven registers moved by the ECO, section
+  Release 1.1 against 1.0).
 - The power ratios rest on zero-delay activity and are estimates.
 - The DRC read the SRAMs as black boxes and did not check density.
+- 20 of the RTL comparison's compare points rest on random cycles; their cause is recorded in
+  runs/equiv_points.rst, and the one-option synthesis change that makes them prove costs 0.57%
+  of cell area and is not applied.
 
 The mutation check's one survivor in control logic, `rtl/pic_cancel.sv:258` with
 `|stage_valid[4:1]` stuck at 0 in engine 0, could not be killed by a test, because an engine's
@@ -120,7 +144,8 @@ The RTL is frozen at commit aa7fd61 (runs/rtl_freeze.rst).
 ## What the checks left out
 
 The sign-off command notes what each check left out or estimated. The clean run of
-`signoff_release` noted the following (runs/signoff_release.rst).
+`signoff_release` noted the following (runs/signoff_release.rst), and the recording run of
+`signoff_1_1` noted the same (runs/signoff_1_1.rst).
 
 - The mutation check set aside 16 mutants of the draw over all modules and 103 of the draw in
   control logic by its own rule, without proof, and drew others. Each of them changes only a
