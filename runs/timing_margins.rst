@@ -120,6 +120,11 @@ total, shift, typical                        3.98 uW
 
 The 7_placed figures rest on placement estimates. The SRAMs use their typical views at typical.
 
+These figures settled the question for release 1.1: the flow of commit 54e3495 gives ``scan_en``
+three core periods, about its shift budget, and no longer sizes its tree up, so the tree stays
+the one that placement builds for slew and fanout (13,570 um2 in run signoff_1_1,
+runs/tree_balance.rst).
+
 Endpoints and the early SRAM branch
 -----------------------------------
 
