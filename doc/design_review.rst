@@ -15,26 +15,29 @@ Each row names the bench run or flow check that covers it, and the last column
 says whether that has been run on the design as it stands and with what result.
 The figures come from these runs:
 
-* The sign-off command's bench check of run signoff_release ran the twelve
-  bench runs on the RTL, the reset during a commit slot in ``core_reset``
-  included, and all passed, with ``bench_window_cycles`` 24,244 and
-  ``bench_latency_cycles`` 50,044 from ``workload``.
+* The sign-off command's bench check of run signoff_1_1, the release 1.1
+  candidate, ran the twelve bench runs on the RTL, the reset during a commit
+  slot in ``core_reset`` included, and all passed, with ``bench_window_cycles``
+  24,244 and ``bench_latency_cycles`` 50,044 from ``workload``.
 * The mutation check caught 30 of 30 mutants, and 20 of 20 in control logic,
-  in run signoff_closure. In run signoff_release it caught 30 of 30 and 19 of
-  20 in control logic, with one survivor in ``pic_cancel``.
+  in run signoff_closure and in run signoff_1_1. In release 1.0 (run
+  signoff_release) it caught 30 of 30 and 19 of 20 in control logic, with one
+  survivor in ``pic_cancel``, which run signoff_1_1 drew again and proved
+  equivalent.
 * ``scripts/check_sram_pins.py`` passes on the synthesized netlist and rejects
   the netlist in ``tests/cases/sram_pins_bad``.
-* The flow through legal placement gives 53,076 placed cells (7_placed.odb of
-  run signoff_release, commit c576473, fill excluded).
+* The flow through legal placement gives 52,880 placed cells (7_placed.odb of
+  run signoff_1_1, flow of commit 54e3495, fill excluded).
 * ``scripts/gating_share.py`` finds 10,941 of 11,359 flops (96.3%) behind clock
-  gates on the synthesized, placed and clock-tree netlists, and on the final
-  netlist of run signoff_release.
+  gates on the synthesized and final netlists of run signoff_1_1, as it did on
+  the placed and clock-tree netlists of earlier builds.
 * ``make model-test`` passes.
 
 The hold at the SRAM inputs, the output timing and the crossings check are
-those of the whole sign-off run ``signoff_release`` (commit c576473), which
-ended SIGNOFF PASS, with scripts/endpoint_report.tcl on its final database for
-the SRAM inputs.
+those of the whole sign-off run ``signoff_1_1``, which ended SIGNOFF PASS. The
+SRAM inputs were listed one by one by scripts/endpoint_report.tcl on the final
+database of release 1.0 (run ``signoff_release``, commit c576473), and that
+script has not been run on the database of run ``signoff_1_1``.
 
 .. list-table::
    :header-rows: 1
@@ -126,7 +129,7 @@ the SRAM inputs.
        estimate.
      - placed cells after legal placement against 31,000, ``FIGURE
        window_cycles`` in ``workload``
-     - open, 53,076 placed at legal placement in run signoff_release (71%
+     - open, 52,880 placed at legal placement in run signoff_1_1 (71%
        over). Window passed (24,244)
    * - DR-8
      - serious
@@ -135,8 +138,8 @@ the SRAM inputs.
      - Capture registers, ingest words, context prefetch, staging register,
        queues, register file and result queue are gated by their own enables.
      - ``scripts/gating_share.py`` on the synthesized and final netlists
-     - passed, 96.3% on the synthesized, placed and clock-tree netlists and on
-       the final netlist of run signoff_release
+     - passed, 96.3% on the synthesized and final netlists of run signoff_1_1
+       (and on the placed and clock-tree netlists of earlier builds)
    * - DR-9
      - minor
      - An SRAM clock 0.5 ns early leaves hold at A_DIN negative by about 0.3 ns
@@ -145,11 +148,12 @@ the SRAM inputs.
        corner, which also adds read-path slack at the capture registers.
      - hold at every SRAM input at slow and fast after the clock tree, sign-off
        hold
-     - passed in run signoff_release. The worst SRAM input holds by
-       +0.102 ns at fast and +0.313 ns at slow, none under 0.1 ns, and sign-off
-       hold is +0.060 ns. The SRAM clock pins lead the registers by 0.89 to
-       1.05 ns at slow after the clock tree and by 0.91 to 1.15 ns on the final
-       database
+     - passed in run signoff_1_1, whose sign-off hold is +0.034 ns at fast
+       over every endpoint. The SRAM clock pins lead the registers by 0.963 to
+       1.043 ns at slow and 0.408 to 0.460 ns at fast after the clock tree, and
+       by 0.822 to 1.024 ns at slow on the final database (Liberty sessions of
+       the views). In release 1.0 (run signoff_release) the worst SRAM input
+       held by +0.102 ns at fast and +0.313 ns at slow
    * - DR-10
      - minor
      - The latency wait runs to the write of the word that holds sample 1024, up
@@ -280,7 +284,13 @@ Review of the implementation
 The routed block of commit e277fb7 was read against the requirements and its own
 records. The findings and their settlement follow. Each names what was run and
 its outcome. Unless a row names another run, the figures come from the whole
-sign-off run ``signoff_closure`` (runs/signoff_closure.rst).
+sign-off run ``signoff_closure`` (runs/signoff_closure.rst). The rows are the
+history of release 1.0. Release 1.1 has since changed the clock tree, the scan
+order and the scan-enable tree (runs/tree_balance.rst). The APB root chain of
+IR-3 is now made of sg13g2_buf_2 (24 buffers in run signoff_1_1), and the flow
+no longer times ``scan_en`` at the core clock nor sizes its tree up (IR-5), but
+gives it three core periods and the tree that placement repair builds for slew
+and fanout.
 
 .. list-table::
    :header-rows: 1
@@ -400,4 +410,5 @@ sign-off run ``signoff_closure`` (runs/signoff_closure.rst).
        cell density, pins by edge and the grid (``make pictures``), and a
        placement density picture beside it.
      - Fixed. runs/layout.png and runs/density.png are drawn from the final
-       database of run signoff_release, and the README opens with the first.
+       database of release 1.0 (run signoff_release), and the README opens with
+       the first.

@@ -19,9 +19,10 @@ users, and users are time-multiplexed through one shared lane.
 
 The block is built flat on IHP SG13G2 at 122.88 MHz with one lane
 (``LANES`` = 1). It holds seven single-port SRAM macros and, at legal placement,
-53,076 standard cells, 71% over the target of about 31,000 (section Units). That
+52,880 standard cells, 71% over the target of about 31,000 (section Units). That
 count is taken from the legally placed database (7_placed.odb) of run
-signoff_release, commit c576473, with fill excluded and the macros left out.
+signoff_1_1, the release 1.1 candidate built by the flow of commit 54e3495, with
+fill excluded and the macros left out.
 
 Ports, registers, the result record and the rules for configuration changes are
 given in the interface specification (Hoarfrost-PIC interface).
@@ -363,17 +364,18 @@ and the plan's figure of about 31,000 placed cells rested on them. The frozen RT
 synthesizes to 45,851 standard cells besides the seven macros, with 0.89 mm² in
 the slow Liberty, 11,359 flops (62.6% of that area) and 146 clock gates, at
 ``LANES`` = 1, the smallest choice. The size is that measured figure, not the
-estimate: the final database of run signoff_release (commit c576473) holds
-59,642 placed cells. The back end adds the clock tree (3,878 cells, with 131
-latency-balancing delay buffers and the ECO's four ``port_skew_buffer_*``
-buffers), the scan-enable and core reset buffer trees (2,293), other placement
-and repair buffers (3,532), ties (1,796), hold cells (2,204, of which 1,279
-delay scan inputs) and antenna diodes (74). The ECO adds 470 of these cells:
-431 hold buffers (344 for the functional mode and 87 for the shift mode), the
-four port-skew buffers, three repair buffers and 32 antenna diodes. The other
-1,773 hold cells come from the clock-tree stage.
-runs/cell_breakdown.rst gives the breakdown by unit, with each unit's flops
-against the state that this specification requires, and by flow stage. About
+estimate: the final database of run signoff_1_1 holds 58,840 placed cells
+(59,642 in release 1.0, run signoff_release). The back end adds the clock tree
+(4,573 cells, 837 of them balance buffers behind the gates), the scan-enable tree
+(1,864 cells, 13,570 um²), hold cells (977), and the other placement and repair
+buffers, ties and antenna diodes, as scripts/cell_breakdown.py counts them. Of
+the hold cells, 509 come from the clock-tree stage and 468 from the ECO (357 for
+the functional mode and 111 for the shift mode), and 325 of them delay scan
+inputs (SCD), 304 functional data inputs, 285 SRAM inputs and 63 other pins. The
+ECO also inserts six repair buffers and four antenna diodes (12_eco.log).
+runs/cell_breakdown.rst gives the breakdown of release 1.0 by unit, with each
+unit's flops against the state that this specification requires, and by flow
+stage. About
 2,700 of the flops are staging registers and an ingest queue beyond that state,
 and removing them would save an estimated 5,000 placed cells, far from the plan's
 figure.
@@ -502,8 +504,23 @@ trees, which also reach the ``apb_pclk`` flops, out of the 8.0 ns crossing bound
 In ``shift`` the free ``scan_en`` lets shift, capture and the enable's own
 transitions all be timed at the test clock.
 
+The flow's repair stages read the functional constraints with both test controls
+free, so that the shift paths are timed and repaired at the core clock. There
+``scan_en`` has a multicycle path of three core periods to ``clk``, about its
+24 ns in ``shift``, and a false path to ``apb_pclk``, because its input delay
+and the clock's mean arrival already use up the 8.0 ns crossing bound. Its
+buffer tree is therefore the one that placement repair builds for slew and
+fanout, and it is not sized up. The ECO removes both exceptions before its
+shift-mode hold repair, and sign-off times ``scan_en`` in ``shift`` only.
+
 Full scan uses six chains of 1,893 or 1,894 flops (11,359 in all), balanced in
-length and stitched in placement order. Chain 4 has two lockup latches
+length. Each chain takes a horizontal band of flops and runs east along the
+lower half of the band and back west along the upper half, so that it starts
+and ends near the scan ports. Along each half band it passes through windows of
+100 um in x (``SCAN_WINDOW_UM``), and inside a window the flops of one clock
+gate follow each other. Most shift paths therefore join two flops of one branch
+of the clock tree, whose clocks arrive together and need no hold delay. Chain 4
+has two lockup latches
 (sg13g2_dllrq_1) where it enters and leaves the ``apb_pclk`` flops, and no chain
 ends on the first stage of a synchronizer.
 
@@ -583,16 +600,16 @@ Utilization is quoted on four bases, which must not be compared with each other:
 
    * - Figure
      - Basis
-     - Value (run signoff_release)
+     - Value (run signoff_1_1)
    * - starting utilization (floorplan report, check_floorplan.py)
      - synthesized standard-cell area and macro area over core area
      - 51.9%
    * - design utilization (OpenROAD ``report_design_area`` in the stage logs)
      - area of every placed instance, macros and buffers included, over core area
-     - 58% at legal placement, 62% from the clock tree on
+     - 58% at legal placement, 60% from the clock tree on
    * - sign-off utilization (``utilisation_pct`` of the sign-off report)
      - final standard-cell area without fill, and macro area, over core area
-     - 61.9%
+     - 60.7%
    * - placement density (``PLACE_DENSITY``, 0.60)
      - the global placer's target cell density in each bin of the area left free
        by the macros and halos
@@ -673,8 +690,8 @@ that no cell is stranded there. In the placed database no cell lies closer than
 12.22 um to a macro. The middle band runs from y = 202.68 to 878.40 um
 (676 um high). The macros and halos leave 1,344,875 sites (2.44 mm²) for cells.
 Measured against that free area rather than the core, the synthesized cells fill
-37% of it, and the placed cells of run signoff_release 46% at legal placement and
-51% in the final database. This is a fifth basis beside those of the table under
+37% of it, and the placed cells of run signoff_1_1 45% at legal placement and
+49% in the final database (51% in release 1.0). This is a fifth basis beside those of the table under
 Outline.
 
 The registers that drive SRAM inputs and the registers that capture SRAM outputs
@@ -697,7 +714,8 @@ Pins
 
 Each pin region is the gap that its edge leaves between the macros, less the
 12 um halo at either end. The pins lie on the die edge. The placed positions are
-those of the final database of run signoff_release.
+those of the final database of run signoff_1_1, which are those of release 1.0
+(run signoff_release).
 
 .. list-table::
    :header-rows: 1
@@ -731,18 +749,31 @@ Clock tree
 ==========
 
 ``clk`` enters at the west edge. The tree is built from sg13g2_buf_4 and
-sg13g2_buf_8 under a sg13g2_buf_4 root, with registers clustered eight to a leaf
-buffer within 100 um, clock gates four to a buffer within 300 um, and trunk
-buffers 200 um apart. The clock gates sit near the root of each unit's subtree,
-so an idle unit's whole subtree stops. Where the builder leaves a net with more
-than eight loads, the flow splits the loads by position behind new sg13g2_buf_8
-buffers, which adds one level to that subtree.
+sg13g2_buf_8 under a sg13g2_buf_4 root, with registers clustered eight to a
+sg13g2_buf_4 leaf buffer within 100 um, clock gates four to a buffer within
+300 um, and trunk buffers 200 um apart. The clock gates sit near the root of each
+unit's subtree, so an idle unit's whole subtree stops. Where the builder leaves a
+net with more than eight loads, the flow splits the loads by position behind new
+sg13g2_buf_8 buffers, which adds one level to that subtree. The repair of long
+clock wires may not use sg13g2_buf_16. Every buffer ahead of the gates switches
+on every cycle whatever the load, so these cells are kept small for idle power
+(section Power and clock gating).
 
-The tree builder also makes the root of each gated subtree and every
-latency-balancing delay buffer (``delaybuf_*``) from the root cell. These delay
-buffers sit ahead of the gates and switch on every cycle whatever the load, so
-they are kept small for idle power (section Power and clock gating). The tree
-stage of run signoff_release inserted 131 of them, all on ``clk``.
+The subtrees are balanced behind their gates. The tree builder balances them with
+delay buffers ahead of the gates (``delaybuf_*``), which the flow takes out after
+it has run (126 in run signoff_1_1). Each gate's subtree is then delayed behind
+its gate by a chain of sg13g2_buf_2 (``clkbal_*``) until the mean slow arrival
+of its registers meets that of the latest subtree. Only the ungated registers'
+subtree has its chain ahead of it. The chains are sized in up to four rounds,
+each measuring the delay that one buffer added to each subtree. In run
+signoff_1_1 the tree stage inserted 837 balance buffers, 13 of them ahead of the
+ungated subtree, against a target of 4.099 ns at slow on placement estimates
+(runs/tree_balance.rst).
+
+The ``apb_pclk`` tree is delayed at its root by a chain of sg13g2_buf_2 until its
+registers see the ``clk`` tree's mean arrival, because in scan shift both clocks
+come from the tester together and every crossing path is timed as a synchronous
+one. In run signoff_1_1 the chain has 24 buffers.
 
 Sign-off holds every register on a clocked port within 0.5 ns of its clock's
 mean arrival at the slow corner (0.6 ns for ``apb_pclk``). The ECO therefore
@@ -750,19 +781,24 @@ moves each such register whose clock lies more than 0.35 ns from the mean, at
 slow with the 5% late derate (``PORT_SKEW_TARGET_NS``), to another clock net of
 its own branch, below the same clock gate or the root. Where no net of the branch
 lies near the mean, the register gets a new sg13g2_buf_8 (``port_skew_buffer_*``)
-on one. In run signoff_release the ECO moved six of the 120 ``clk`` port
-registers, four of them behind new buffers, and none on ``apb_pclk``. The
-sign-off clocks check then measured a port skew of 0.351 ns on ``clk`` at slow
-(``ing_data1[6]`` at 4.053 ns against a mean of 3.702 ns over 121 port
-registers), 0.210 ns at typical and 0.134 ns at fast, and 0.230 ns on
-``apb_pclk`` at slow (84 port registers). The clock-pin slew is at most 115.8 ps
-at typical, against 150 ps.
+on one. In run signoff_1_1 the worst ``clk`` port register lay 0.406 ns from the
+mean before the ECO (``u_ring.read_pin[2]``), and the ECO moved seven of the 120
+``clk`` port registers, none behind a new buffer, and none on ``apb_pclk``. In
+release 1.0 (run signoff_release) it had moved six, four of them behind new
+buffers. The sign-off clocks check of run signoff_1_1 then measured a port skew
+of 0.238 ns on ``clk`` at slow (``ing_data1[56]`` at 4.035 ns against a mean of
+3.797 ns over 121 port registers), 0.138 ns at typical and 0.104 ns at fast, and
+0.178 ns on ``apb_pclk`` at slow (84 port registers). The clock-pin slew is at
+most 118.7 ps at typical, against 150 ps.
 
-On the extracted final database of run signoff_release the register clock
-arrives between 3.249 and 4.731 ns after the clock pin at the slow corner, with
-a mean of 3.887 ns (latest rising arrival over the 11,263 flops with reset,
-scripts/endpoint_report.tcl), and between 1.338 and 1.907 ns, mean 1.588 ns, at
-the fast corner.
+At the tree stage of run signoff_1_1, on placement estimates, the register
+clock arrives between 3.819 and 4.569 ns after the clock pin at the slow corner
+(latest rising arrival with the late derate over the 11,263 flops with reset),
+and the subtree means lie between 4.079 and 4.329 ns at slow and 1.834 and
+1.958 ns at fast (runs/tree_balance.rst). scripts/endpoint_report.tcl has not
+been run on the extracted final database of that run. On the extracted final
+database of release 1.0 (run signoff_release) it gave 3.249 to 4.731 ns at slow,
+with a mean of 3.887 ns, and 1.338 to 1.907 ns, mean 1.588 ns, at fast.
 
 The SRAM clock pins hang on an early branch that reaches them about 1.0 ns
 ahead of the registers' mean arrival at the slow corner. The offset comes from
@@ -816,8 +852,9 @@ its macro, ahead of every clock gate, so that the hold checks at the SRAM inputs
 get common-path credit for the shared trunk. The flow measures every pin, moves a
 late tap to an earlier node and delays an early one with sg13g2_buf_2 buffers, at
 the slow corner, and then reports each pin's lead at both corners once every tap
-is in place. The clock-tree stage of run signoff_release gives these leads over
-the registers' mean arrival (4.011 ns at slow), on placement parasitics:
+is in place. The clock-tree stage of run signoff_1_1 gives these leads over
+the registers' mean arrival (4.104 ns at slow), on placement parasitics
+(8_cts.log):
 
 .. list-table::
    :header-rows: 1
@@ -827,44 +864,48 @@ the registers' mean arrival (4.011 ns at slow), on placement parasitics:
      - Lead, slow (ns)
      - Lead, fast (ns)
    * - ``u_ring0_even``
-     - 1.047
-     - 0.440
-   * - ``u_ring0_odd``
-     - 0.911
+     - 0.963
      - 0.408
+   * - ``u_ring0_odd``
+     - 1.005
+     - 0.423
    * - ``u_ring1_even``
-     - 1.040
-     - 0.465
+     - 0.993
+     - 0.434
    * - ``u_ring1_odd``
-     - 1.028
-     - 0.451
+     - 0.968
+     - 0.422
    * - ``u_context``
-     - 0.976
-     - 0.450
+     - 1.043
+     - 0.460
    * - ``u_fingers``
-     - 1.013
-     - 0.466
+     - 0.973
+     - 0.416
    * - ``u_decisions``
-     - 0.892
-     - 0.418
+     - 1.043
+     - 0.442
 
-When its own tap was placed, ``u_decisions`` led by 0.958 ns and ``u_ring0_odd``
-by 0.954 ns at slow. The table is taken after every tap has been joined to the
-trunk, and by then those two leads are 66 and 43 ps smaller.
+When its own tap was placed, ``u_ring0_even`` led by 0.985 ns at slow. The
+table is taken after every tap has been joined to the trunk, and by then that
+lead is 22 ps smaller. The other leads did not change.
 
 The offset is set from both corners. At slow an SRAM input needs the offset plus
 0.30 ns of clock-to-output to exceed the hold requirement of up to 1.09 ns and the
 0.05 ns uncertainty, so the lead must be at least 0.84 ns. At fast the same sum
 is 0.42 ns of hold requirement, 0.14 ns of clock-to-output and 0.05 ns, so the
-lead must be at least 0.33 ns. The lead at fast is 0.42 to 0.47 of that at slow
-(0.45 on average), because it is made of buffer and wire delays like the rest of
-the tree, so the fast corner asks for 0.70 to 0.79 ns at slow and the slow corner
-binds. A target of 1.0 ns at slow leaves at least 0.05 ns at slow (0.892 ns
+lead must be at least 0.33 ns. The lead at fast is 0.42 to 0.44 of that at slow
+(0.43 on average), because it is made of buffer and wire delays like the rest of
+the tree, so the fast corner asks for 0.75 to 0.79 ns at slow and the slow corner
+binds. A target of 1.0 ns at slow leaves at least 0.12 ns at slow (0.963 ns
 against 0.84) and 0.08 ns at fast (0.408 ns against 0.33) before hold repair. On
-the extracted final database of run signoff_release the leads are 0.909 to
-1.154 ns at slow and 0.379 to 0.465 ns at fast, and the worst hold at an SRAM
-input is +0.102 ns at fast (``u_ring0_odd`` A_DIN[32]), with no SRAM input under
-0.1 ns. These endpoints are listed in runs/timing_margins.rst.
+the extracted final database of run signoff_1_1 the Liberty sessions of ``make
+views`` put the SRAM clock pins 0.822 to 1.024 ns ahead of the registers' mean
+arrival at slow and 0.358 to 0.425 ns at fast (Hoarfrost-PIC integration notes,
+section Insertion delay). scripts/endpoint_report.tcl has not been run on that
+database. On the final database of release 1.0 (run signoff_release) it found
+the worst hold at an SRAM input at +0.102 ns at fast (``u_ring0_odd``
+A_DIN[32]), with no SRAM input under 0.1 ns, and those endpoints are listed in
+runs/timing_margins.rst.
 
 The offset costs setup time at the SRAM inputs, where it is plentiful, because
 every SRAM pin is driven straight from a flop. The worst case, at the largest
@@ -872,10 +913,10 @@ lead of 1.05 ns, is 8.138 - 1.05 - 0.97 - 0.40 - 0.25 = 5.5 ns of slack.
 
 The offset adds to the read path. The data leave the macro at the early edge
 plus the access time and are captured one period later at the register edge, so
-the slack is 8.138 + 0.91 - 6.73 - 0.15 (capture setup and wire) - 0.25 = 1.9 ns
-for the slowest macro (a ring macro, at the smallest ring lead of 0.911 ns) at
+the slack is 8.138 + 0.96 - 6.73 - 0.15 (capture setup and wire) - 0.25 = 2.0 ns
+for the slowest macro (a ring macro, at the smallest ring lead of 0.963 ns) at
 the worst table point. The 5% derate on the access and on both clock branches
-takes about 0.5 ns of that, which leaves about 1.4 ns, where the same path
+takes about 0.5 ns of that, which leaves about 1.5 ns, where the same path
 without the offset would keep about 0.5 ns. With ideal
 clocks, before the branch existed, the ring capture registers had the least
 setup slack of any functional path, +0.24 ns (run place_two_rounds).
@@ -905,12 +946,13 @@ free for signals over the standard cells. The pitch of 30.24 um is below the
 one VDD strap crosses them on every macro. The macros' VDD!, VDDARRAY! and VSS!
 pins are connected to VDD and VSS by name. TopMetal2 is left to the chip.
 
-The static drop is estimated at full load from the ``workload`` power on the
-final database of run signoff_release at the slow corner (section Power and
-clock gating): 47.9 mW of standard-cell power and 12.1 mW in the macros,
-44.3 mA and 11.2 mA at 1.08 V. The cell current is spread over the 8,539 rail
-segments of 75.6 um that hold cells, with a local density three times the
-average (15.6 uA per segment),
+The static drop was estimated at full load from the ``workload`` power on the
+final database of release 1.0 (run signoff_release) at the slow corner:
+47.9 mW of standard-cell power and 12.1 mW in the macros, 44.3 mA and 11.2 mA at
+1.08 V. Run signoff_1_1 draws less (44.87 mW and 12.15 mW, section Power and
+clock gating), so the estimate still bounds it. The cell current is spread over
+the 8,539 rail segments of 75.6 um that hold cells, with a local density three
+times the average (15.6 uA per segment),
 and the whole macro current is taken through one ring macro. The chip feeds the
 TopMetal1 straps along their length.
 
@@ -943,8 +985,9 @@ length (Hoarfrost-PIC integration notes, section Supplies).
 The estimate is about 0.04% per rail. If the chip fed the straps only at the
 north and south edges, each strap (6.9 ohm over the core height, 1.32 mA) would
 add about 1.1 mV. The sign-off analysis of the routed design replaces the
-estimate. In run signoff_release it gives 0.42 mV (0.035%) on VSS and 0.417 mV
-on VDD, both at leaf clock buffers of ``u_detect`` near the east edge. It takes
+estimate. In run signoff_1_1 it gives 0.447 mV (0.037%) on VSS, at the leaf
+clock buffer ``clkbuf_leaf_0_clk_regs`` in the middle band, and 0.393 mV
+(0.033%) on VDD (0.42 mV on either rail in release 1.0). It takes
 the supplies as ideal at all 42 TopMetal1 strap pins of each rail along their
 whole length, as the sign-off configuration gives them, so it measures the
 block's share alone and assumes the chip's feed described above.
@@ -990,7 +1033,7 @@ and these flops:
 
 That is 96.3% of 11,359 flops behind gates, against an estimate before
 synthesis of about 300 ungated flops in 7,550. The same count on the final
-netlist is the check. On the final netlist of run signoff_release it finds the
+netlist is the check. On the final netlist of run signoff_1_1 it finds the
 same flops behind 147 gates, because the tree builder copied the gate
 ``u_apb.u_response_gate`` (``clone_1_u_apb.u_response_gate.u_cell``).
 
@@ -1000,8 +1043,8 @@ about a quarter of their full-load time. scripts/power_ratio.py measures the
 ratios from zero-delay gate-level runs of ``idle``, ``users10`` and ``workload``
 on the final netlist with its extracted parasitics, over one window period of
 25,600 cycles from cycle 54,400. The limits hold at the slow corner, 1.08 V and
-125 C, and the SRAM macros are left out. Final database of run signoff_release
-(commit c576473):
+125 C, and the SRAM macros are left out. Final database of run signoff_1_1
+(``make check-power``):
 
 .. list-table::
    :header-rows: 1
@@ -1014,38 +1057,40 @@ on the final netlist with its extracted parasitics, over one window period of
      - Ratio, slow
      - Ratio, typical
    * - ``idle``
-     - 4.31
-     - 2.11
-     - 6.42
-     - 13.4%
-     - 13.7%
+     - 3.05
+     - 2.07
+     - 5.12
+     - 11.4%
+     - 11.7%
    * - ``users10``
-     - 4.31
-     - 12.93
-     - 17.24
-     - 36.0%
-     - 36.2%
+     - 3.05
+     - 12.46
+     - 15.51
+     - 34.6%
+     - 34.7%
    * - ``workload``
-     - 4.31
-     - 43.58
-     - 47.89
+     - 3.05
+     - 41.82
+     - 44.87
      - 100%
      - 100%
 
-The clock tree ahead of the gates runs whatever the load and takes 67% of the
-idle figure. In run signoff_closure, whose tree had a sg13g2_buf_16 root and the
-same cell in its 134 latency-balancing delay buffers, that part drew 6.12 mW and
-idle missed its limit at 15.4%. With sg13g2_buf_4 in their place it draws
-4.31 mW, and idle meets the limit with 1.6 points to spare
-(runs/power_ratios.rst).
+The clock tree ahead of the gates runs whatever the load and takes 59.5% of the
+idle figure, and idle meets its limit with 3.6 points to spare. In run
+signoff_closure the tree had a sg13g2_buf_16 root and the same cell in its 134
+latency-balancing delay buffers, and that part drew 6.12 mW, so idle missed its
+limit at 15.4%. With sg13g2_buf_4 in their place, in release 1.0 (run
+signoff_release), it drew 4.31 mW and idle was 13.4% (runs/power_ratios.rst).
+With the delay buffers taken out, sg13g2_buf_4 leaves and a sg13g2_buf_2 chain
+on ``apb_pclk``, it draws 3.05 mW in run signoff_1_1.
 The gates suppress 96.3% of the register clock cycles at idle, 87.5% with 10
 users and 61.3% at full load. Glitches are not counted, so the ratios lie
 slightly high.
 
-The sign-off command's own power check gives 43.31 mW at full load for the
-standard cells and macros together at the typical corner (run signoff_release),
+The sign-off command's own power check gives 40.46 mW at full load for the
+standard cells and macros together at the typical corner (run signoff_1_1),
 from the workload's activity over its own window. It is a different figure from
-the 47.89 mW above, which counts the standard cells alone at the slow corner
+the 44.87 mW above, which counts the standard cells alone at the slow corner
 over the window of the ratio check, and the two must not be compared.
 
 Verification
@@ -1128,10 +1173,12 @@ R is checked in the model's self-test, not in the bench.
 Coverage (90% of lines and branches over all runs) and mutation testing (26 of
 30 mutants caught over all modules, 14 of 20 in control logic) are measured by
 the sign-off command. Its mutation check caught 30 of 30, and 20 of 20 in
-control logic, in run signoff_closure. In run signoff_release it caught 30 of 30
-and 19 of 20 in control logic, where the mutant that holds ``|stage_valid[4:1]``
-at 0 in ``pic_cancel`` (the logic of ``g_engine[0].settled``) survived. That
-term never decides ``settled``: the decisions of every valid slot are asked anew
+control logic, in run signoff_closure, and in run signoff_1_1. In release 1.0
+(run signoff_release) it caught 30 of 30 and 19 of 20 in control logic, where the
+mutant that holds ``|stage_valid[4:1]`` at 0 in ``pic_cancel`` (the logic of
+``g_engine[0].settled``) survived. Run signoff_1_1 drew the same mutant (number
+93) beside the 20 that it caught, and the command itself proved it equivalent.
+That term never decides ``settled``: the decisions of every valid slot are asked anew
 in FETCH, and the last of them is seen six cycles after the sweep's last issue at
 the earliest, one cycle after pipeline stage 4 has emptied. Bench run
 ``backpressure`` reaches that one-cycle margin, and no test can kill the mutant.
