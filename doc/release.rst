@@ -9,8 +9,10 @@ Release 1.1 recovers power and area in the clock tree, the hold repair and the s
 with the function, the RTL (frozen at aa7fd61) and the locked testbench unchanged. Its candidate
 is the final database of run ``signoff_1_1`` (runs/signoff_1_1.rst), built by the flow of commit
 54e3495 at 8 threads, with the views at commit ec0e922. The sign-off command gave
-SIGNOFF PASS (30 checks passed) on it, and the project's checks passed. Release 1.1 is not declared yet:
-its clean-checkout run of ``make signoff`` and its release run have not ended.
+SIGNOFF PASS (30 checks passed) on it, and the project's checks passed. ``signoff run signoff/pic.toml
+--release`` on the same database at commit f5e6e60 passed (31 checks, rebuilt and record
+among them). Release 1.1 is not declared yet: its clean-checkout run of ``make signoff``
+repeated the flow byte for byte but had not ended its sign-off when this was written.
 
 The flow takes out the tree builder's delay buffers ahead of the clock gates and balances each
 gate's subtree behind its gate, uses smaller leaf buffers, orders the scan chains by clock gate

@@ -19,8 +19,20 @@ check-sram-pins``, each ending with exit status 0.
 
 ``make signoff SIGNOFF_ARGS=--record NUM_THREADS=8`` was started at 06:49 in a fresh clone of
 commit ec0e922 with an empty build folder and an empty HOME, in the environment that .ci/run
-sets. It had not ended when this record was written, so nothing is claimed for it here, and
-release 1.1 is not declared.
+sets. By 08:51 its flow had ended, and each stage database from 7_placed.odb to 11_fill.odb and
+pic_final.odb came out byte for byte as in the work tree's build (``cmp``). Its sign-off and the
+project's checks had not ended when this record was written, so no verdict or exit status is
+claimed for it, and release 1.1 is not declared.
+
+``signoff run signoff/pic.toml --release -j 6`` ran on the work tree's database at commit
+f5e6e60, which holds the views and the recording run's runs/signoff.csv. It passed in 1,907 s,
+with the rebuilt check comparing the ten committed views with those built from the database and
+the record check comparing its 17 figures with runs/signoff.csv. As in release 1.0, it left out
+the kit's extra DRC rules, which the command skips for a release of over 10,000 cells:
+
+.. code-block:: text
+
+   SIGNOFF PASS pic: 31 passed; not applicable: frozen, levels, faults
 
 Flow
 ----
@@ -190,5 +202,5 @@ without glitches, a static drop with ideal supplies at the 42 TopMetal1 pin shap
 DRC and LVS with the SRAMs as black boxes and DRC without density, and extraction corners at
 1.12 and 0.88 of the nominal capacitance.
 
-Not run on this build: a clean-checkout rebuild (started, not ended at this record), a release
-run with ``--release``, and a simulation with back-annotated delays for power.
+Not run on this build: the sign-off and project checks of the clean-checkout rebuild (started,
+not ended at this record) and a simulation with back-annotated delays for power.

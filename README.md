@@ -90,10 +90,16 @@ The sign-off command ran on the final database of the release 1.1 candidate (flo
 
 `make project-checks`, `make check-views check-views-bad` and `make check-floorplan
 check-sram-pins` passed on the same database, the power ratios among them (idle 11.4%, 10 users
-34.6% of the full load at slow). `make signoff SIGNOFF_ARGS=--record NUM_THREADS=8` from a
-clean checkout of ec0e922 (fresh clone, empty build folder, empty HOME, the CI environment) was
-started and had not ended when this was written (runs/signoff_1_1.rst), and no release run has
-been made on the candidate. Release 1.1 is therefore not declared.
+34.6% of the full load at slow). `signoff run signoff/pic.toml --release` on the same database
+at commit f5e6e60, which holds the views and runs/signoff.csv, passed with rebuilt and record
+among its checks:
+
+    SIGNOFF PASS pic: 31 passed; not applicable: frozen, levels, faults
+
+`make signoff SIGNOFF_ARGS=--record NUM_THREADS=8` from a clean checkout of ec0e922 (fresh
+clone, empty build folder, empty HOME, the CI environment) repeated the flow byte for byte, to
+the same pic_final.odb, but its sign-off and project checks had not ended when this was written
+(runs/signoff_1_1.rst). Release 1.1 is therefore not declared.
 
 Release 1.0 is the final database of run `signoff_release`, flow of commit c576473
 (doc/release.rst). Its sign-off gave `SIGNOFF PASS pic: 30 passed; not applicable: frozen,
@@ -109,7 +115,7 @@ builds write zero dates.
 
 Open and listed:
 
-- Release 1.1 needs its clean-checkout `make signoff` and its release run.
+- Release 1.1 needs its clean-checkout `make signoff` to end and pass, with make's exit status.
 - The port-skew target of release 1.1 is missed (seven registers moved by the ECO, section
   Release 1.1 against 1.0).
 - The power ratios rest on zero-delay activity and are estimates.
