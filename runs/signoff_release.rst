@@ -201,7 +201,9 @@ Both tasks passed with yices, in 15 min 48 s for the target on 4 jobs. The contr
 32 s: its base case passed 20 steps and its induction closed at 10 steps (five clock cycles).
 The data task took 15 min 47 s: its base case passed 4 steps and its induction closed at 2
 steps (one clock cycle) after 7 min 45 s. On the stage-5 variant the control task does not
-prove, in 30 s. Without the three invariants the control task's induction fails on the state
+prove, in 30 s, but its base case of 20 steps finds no difference there either, so this bad
+input shows that the proof does not close on a differing design, not a counterexample; the
+simulation above is what shows the variant differing. Without the three invariants the control task's induction fails on the state
 equality, so they are needed. The mutant is therefore proven equivalent for ``pic_cancel`` as
 modelled, with the clock gates as latch and AND and with the decision store's contents left
 free.
