@@ -2,17 +2,19 @@
 Hoarfrost-PIC release notes
 ==============================
 
-Release 1.1 candidate
-=====================
+Release 1.1
+===========
 
 Release 1.1 recovers power and area in the clock tree, the hold repair and the scan-enable tree,
-with the function, the RTL (frozen at aa7fd61) and the locked testbench unchanged. Its candidate
+with the function, the RTL (frozen at aa7fd61) and the locked testbench unchanged. Release 1.1
 is the final database of run ``signoff_1_1`` (runs/signoff_1_1.rst), built by the flow of commit
 54e3495 at 8 threads, with the views at commit ec0e922. The sign-off command gave
 SIGNOFF PASS (30 checks passed) on it, and the project's checks passed. ``signoff run signoff/pic.toml
 --release`` on the same database at commit f5e6e60 passed (31 checks, rebuilt and record
-among them). Release 1.1 is not declared yet: its clean-checkout run of ``make signoff``
-repeated the flow byte for byte but had not ended its sign-off when this was written.
+among them). ``make signoff SIGNOFF_ARGS=--record
+NUM_THREADS=8`` in a clean checkout of ec0e922 repeated the database and the GDS byte for byte,
+passed its sign-off (30 checks) and every check after it, and exited with status 0. Release 1.1
+is this database. The port-skew target is the one target of 1.1 that is missed.
 
 The flow takes out the tree builder's delay buffers ahead of the clock gates and balances each
 gate's subtree behind its gate, uses smaller leaf buffers, orders the scan chains by clock gate
@@ -21,7 +23,7 @@ for the core clock (runs/tree_balance.rst, from the causes in runs/clock_tree_ca
 runs/hold_cause.rst). The GDS is written with zero header dates.
 
 ==============================================  ===================  ===================  ================
-figure (slow corner)                            1.0                  1.1 candidate        target of 1.1
+figure (slow corner)                            1.0                  1.1                  target of 1.1
 ==============================================  ===================  ===================  ================
 idle standard-cell power                        6.42 mW (13.4%)      5.12 mW (11.4%)      at most 5.4 mW
 10-user standard-cell power                     17.24 mW (36.0%)     15.51 mW (34.6%)     at most 40%
@@ -36,7 +38,7 @@ clock skew (``clock_skew_ns``)                  1.412 ns             0.715 ns
 ==============================================  ===================  ===================  ================
 
 The port-skew target is missed (runs/signoff_1_1.rst, section Release targets). The views'
-SHA-256 sums for the candidate database, whose pic_final.odb has the sum 9ad9066e...:
+SHA-256 sums for this database, whose pic_final.odb has the sum 9ad9066e...:
 
 .. list-table::
    :header-rows: 1

@@ -1,5 +1,5 @@
-Sign-off of the release 1.1 candidate (signoff_1_1)
-===================================================
+Sign-off of release 1.1 (signoff_1_1)
+=====================================
 
 The flow of commit 54e3495 builds the clock tree balanced behind its gates, orders the scan
 chains by clock gate and leaves the scan-enable tree out of timing repair (runs/tree_balance.rst).
@@ -20,9 +20,20 @@ check-sram-pins``, each ending with exit status 0.
 ``make signoff SIGNOFF_ARGS=--record NUM_THREADS=8`` was started at 06:49 in a fresh clone of
 commit ec0e922 with an empty build folder and an empty HOME, in the environment that .ci/run
 sets. By 08:51 its flow had ended, and each stage database from 7_placed.odb to 11_fill.odb and
-pic_final.odb came out byte for byte as in the work tree's build (``cmp``). Its sign-off and the
-project's checks had not ended when this record was written, so no verdict or exit status is
-claimed for it, and release 1.1 is not declared.
+pic_final.odb came out byte for byte as in the work tree's build (``cmp``), as did its views' netlists and
+GDS, whose zero header dates now give the same sum. Its sign-off command passed, with its views
+equal to the committed ones (rebuilt) and its runs/signoff.csv equal to the committed one:
+
+.. code-block:: text
+
+   SIGNOFF PASS pic: 30 passed; not applicable: frozen, levels, faults, record
+
+The project's checks, the views' checks and the floorplan checks that ``make signoff`` runs
+after it all passed (idle 11.4%, 10 users 34.6% at slow, every bad input rejected), and the run
+ended with ``make exit 0 after 14860 s``. Its mutation draw caught 30 of 30 and 19 of 20 in
+control logic: the mutant at ``rtl/pic_cancel.sv:258`` survived the command's own short proof
+this time, where the recording run's draw had decided it equivalent; ``make mutant-proof``
+proves it equivalent (runs/signoff_release.rst). Release 1.1 is this database.
 
 ``signoff run signoff/pic.toml --release -j 6`` ran on the work tree's database at commit
 f5e6e60, which holds the views and the recording run's runs/signoff.csv. It passed in 1,907 s,
@@ -202,5 +213,4 @@ without glitches, a static drop with ideal supplies at the 42 TopMetal1 pin shap
 DRC and LVS with the SRAMs as black boxes and DRC without density, and extraction corners at
 1.12 and 0.88 of the nominal capacitance.
 
-Not run on this build: the sign-off and project checks of the clean-checkout rebuild (started,
-not ended at this record) and a simulation with back-annotated delays for power.
+Not run on this build: a simulation with back-annotated delays for power.

@@ -11,7 +11,7 @@ built flat on IHP SG13G2 at 122.88 MHz with seven single-port SRAM macros.
 
 ![layout of the final database: macros, cell density, pins by edge and the grid](runs/layout.png)
 
-The picture is drawn from the final database of run `signoff_1_1`, the release 1.1 candidate,
+The picture is drawn from the final database of run `signoff_1_1`, release 1.1,
 by flow/layout_picture.py (`make pictures`); runs/density.png shows its placement density. The specification is
 doc/spec.rst, the ports and registers doc/interface.rst, the design review doc/design_review.rst,
 the hand-off to the chip and decoder teams doc/integration.rst and the release notes
@@ -30,7 +30,7 @@ sign-off command ran in modes `func` and `shift` at the slow, typical and fast c
 | window of 40 users within 25,600 cycles | 24,244 cycles | bench `test=workload` |
 | result within 51,200 cycles of the last chip | 50,044 cycles | bench `test=workload` |
 | results bit-exact against the model | 12 of 12 runs pass on the RTL and on the synthesized and final netlists | bench, gatesim |
-| mutants caught | 30 of 30, 20 of 20 in control logic (mutant 93 proven equivalent) | mutants |
+| mutants caught | 30 of 30, 20 of 20 in control logic in the recording run (mutant 93 decided equivalent); the clean run drew it as a survivor (19 of 20), proven equivalent by `make mutant-proof` | mutants |
 | coverage 90% of lines and branches | 99.4% lines, 98.0% branches | coverage; CI |
 | core clock 122.88 MHz, routed, every corner | func setup +0.160 ns slow, +2.017 typical, +2.833 fast | slack |
 | hold at every corner, both modes | func +0.117 / +0.064 / +0.034 ns; shift +0.117 / +0.064 / +0.034 ns, with 0.20 ns skew between the clock pins | slack |
@@ -62,7 +62,7 @@ and gives `scan_en` its shift budget instead of sizing its tree for the core clo
 (runs/tree_balance.rst). The causes were recorded first (runs/clock_tree_cause.rst,
 runs/hold_cause.rst). Slow corner, with the methods of release 1.0:
 
-| figure | release 1.0 (signoff_release) | 1.1 candidate (signoff_1_1) | target of 1.1 |
+| figure | release 1.0 (signoff_release) | release 1.1 (signoff_1_1) | target of 1.1 |
 |---|---|---|---|
 | idle standard-cell power | 6.42 mW (13.4%) | 5.12 mW (11.4%) | at most 5.4 mW, met |
 | full-load standard-cell power | 47.89 mW | 44.87 mW | at most 47.89 mW, met |
@@ -83,7 +83,7 @@ next attempt (runs/signoff_1_1.rst).
 
 ## Status
 
-The sign-off command ran on the final database of the release 1.1 candidate (flow of commit
+The sign-off command ran on the final database of release 1.1 (flow of commit
 54e3495, views at ec0e922) in the work tree where it was built:
 
     SIGNOFF PASS pic: 30 passed; not applicable: frozen, levels, faults, record
@@ -98,8 +98,11 @@ among its checks:
 
 `make signoff SIGNOFF_ARGS=--record NUM_THREADS=8` from a clean checkout of ec0e922 (fresh
 clone, empty build folder, empty HOME, the CI environment) repeated the flow byte for byte, to
-the same pic_final.odb, but its sign-off and project checks had not ended when this was written
-(runs/signoff_1_1.rst). Release 1.1 is therefore not declared.
+the same pic_final.odb and the same GDS, its sign-off ended `SIGNOFF PASS pic: 30 passed; not
+applicable: frozen, levels, faults, record`, every project, view and floorplan check after it
+passed, and make exited with status 0 after 14,860 s (runs/signoff_1_1.rst). Release 1.1 is
+this database (doc/release.rst). It is rebuilt by `make signoff NUM_THREADS=8` in a clean
+checkout of this commit or of ec0e922.
 
 Release 1.0 is the final database of run `signoff_release`, flow of commit c576473
 (doc/release.rst). Its sign-off gave `SIGNOFF PASS pic: 30 passed; not applicable: frozen,
@@ -115,7 +118,6 @@ builds write zero dates.
 
 Open and listed:
 
-- Release 1.1 needs its clean-checkout `make signoff` to end and pass, with make's exit status.
 - The port-skew target of release 1.1 is missed (seven registers moved by the ECO, section
   Release 1.1 against 1.0).
 - The power ratios rest on zero-delay activity and are estimates.
