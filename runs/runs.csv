@@ -23,5 +23,5 @@ power_ratios_final,power ratios on the final database of run signoff_final (idle
 signoff_release,sign-off (flow of c576473 with the port-skew ECO; make signoff from a clean checkout),0.356,0.000,0.060,0,0,1235289
 power_ratios_release,power ratios on the final database of run signoff_release (idle 13.4%),,,,,,
 tree_balance,clock tree (tree-stage runs of the balancing behind the gates; build of 54e3495),0.170,0.000,0.100,,,
-signoff_1_1,sign-off (flow of 54e3495: tree balanced behind the gates; work-tree build at 8 threads),0.160,0.000,0.034,0,0,1194659
+signoff_1_1,sign-off (flow of 54e3495: tree balanced behind the gates; make signoff from a clean checkout of ec0e922),0.160,0.000,0.034,0,0,1194659
 power_ratios_1_1,power ratios on the final database of run signoff_1_1 (idle 11.4%),,,,,,
