@@ -35,15 +35,20 @@ SRAM_READ_LOAD_FF ?= 48
 # allows 0.5 ns without derates, and the moved pins are timed on estimates until routed.
 PORT_SKEW_TARGET_NS ?= 0.35
 
-export CTS_LEAF_BUFFER CTS_BALANCE_BUFFER PORT_SKEW_TARGET_NS GROUTE_ADJUST_METAL2 GROUTE_ADJUST_METAL3 GROUTE_ADJUST_UPPER ANTENNA_MARGIN_PCT HOLD_MARGIN_CTS_NS HOLD_MARGIN_NS \
+# The tree stage moves a port register in the same way when its arrival on placement estimates
+# lies further than this from the mean: the ECO's target less the 0.15 to 0.18 ns by which
+# registers behind long clock wires read later once routed (flow/cts.tcl).
+PORT_SKEW_TREE_NS ?= 0.2
+
+export CTS_LEAF_BUFFER CTS_BALANCE_BUFFER PORT_SKEW_TARGET_NS PORT_SKEW_TREE_NS GROUTE_ADJUST_METAL2 GROUTE_ADJUST_METAL3 GROUTE_ADJUST_UPPER ANTENNA_MARGIN_PCT HOLD_MARGIN_CTS_NS HOLD_MARGIN_NS \
 	SETUP_MARGIN_CTS_NS SRAM_READ_LOAD_FF
 
-cts_SETTINGS = $(openroad_SETTINGS) CTS_LEAF_BUFFER CTS_BALANCE_BUFFER HOLD_MARGIN_CTS_NS SETUP_MARGIN_CTS_NS MACRO_HALO_UM
+cts_SETTINGS = $(openroad_SETTINGS) CTS_LEAF_BUFFER CTS_BALANCE_BUFFER HOLD_MARGIN_CTS_NS SETUP_MARGIN_CTS_NS MACRO_HALO_UM PORT_SKEW_TREE_NS
 groute_SETTINGS = $(openroad_SETTINGS) GROUTE_ADJUST_METAL2 GROUTE_ADJUST_METAL3 GROUTE_ADJUST_UPPER ANTENNA_MARGIN_PCT
 droute_SETTINGS = $(openroad_SETTINGS) ANTENNA_MARGIN_PCT
 eco_SETTINGS = $(openroad_SETTINGS) PORT_SKEW_TARGET_NS HOLD_MARGIN_NS ANTENNA_MARGIN_PCT MACRO_HALO_UM SRAM_READ_LOAD_FF
 
-$(FLOW_BUILD)/8_cts.odb: $(call digest,$(FLOW_BUILD)/7_placed.odb flow/cts.tcl flow/load.tcl $(SDC_FUNC) $(call settings,cts))
+$(FLOW_BUILD)/8_cts.odb: $(call digest,$(FLOW_BUILD)/7_placed.odb flow/cts.tcl flow/port_skew.tcl flow/load.tcl $(SDC_FUNC) $(call settings,cts))
 	$(OPENROAD) -log $(FLOW_BUILD)/8_cts.log flow/cts.tcl
 
 $(FLOW_BUILD)/9_groute.odb: $(call digest,$(FLOW_BUILD)/8_cts.odb flow/global_route.tcl flow/load.tcl $(SDC_FUNC) $(call settings,groute))

@@ -551,6 +551,47 @@ foreach round {1 2} {
 }
 puts [format "apb clock: %d buffers at the root, registers at %.3f ns (slow)" $chain [mean_register_arrival apb_pclk]]
 
+# port registers
+# The tree places the registers on clocked ports near their clock's mean arrival here, so that
+# the ECO's port-skew step, which measures on extracted parasitics, finds none to move. Release
+# 1.1's routed block had seven of them more than the ECO's 0.35 ns from the mean: six behind the
+# long-wire buffers that repair_clock_nets put into the u_ingest.clk_port subtree, one on the
+# ungated subtree. On that build the registers behind long-wire buffers read up to 0.176 ns later
+# against the mean once routed than on this stage's estimates, the others up to 0.04 ns earlier
+# (runs/port_skew_tree.rst), so the target here is 0.35 ns less that gap, 0.2 ns. Moves stay
+# within a register's branch (below the same clock gate, or the ungated root), so the subtree
+# balancing above still holds.
+set ::port_skew_target $::env(PORT_SKEW_TREE_NS)
+source $::env(FLOW_DIR)/port_skew.tcl
+unset ::port_skew_target
+
+# A clock buffer whose loads have all moved away drives nothing, but would still switch at every
+# cycle: such buffers are taken out, up the chain, with their nets.
+set removed 0
+set emptied 1
+while {$emptied} {
+  set emptied 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set source [driver_of $net]
+    if {$source eq "NULL" || ![regexp {^sg13g2_buf_} [[[$source getInst] getMaster] getName]]} continue
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads} continue
+    odb::dbInst_destroy [$source getInst]
+    odb::dbNet_destroy $net
+    incr removed
+    set emptied 1
+  }
+}
+puts "port skew: $removed clock buffers left without loads taken out"
+estimate_parasitics -placement
+skew_report "tree stage, re-estimated"
+
 # scan enable and reset trees
 # Placement buffered the scan enable and the core reset with the smallest buffers, which take
 # up to 0.7 ns a level at the leaves against a half-period input budget. Every buffer and

@@ -1,8 +1,10 @@
 # Sign-off holds every register on a clocked port within 0.5 ns of its clock's mean arrival. The
 # tree balances gated branches only coarsely, and with sg13g2_buf_4 subtree roots one such
-# register came out 0.57 ns late at slow. Registers further than PORT_SKEW_TARGET_NS from the
-# mean are moved to another net of their own branch (below the same clock gate, or the root),
-# and the nets they leave and join are kept in ::port_skew_nets for the ECO to route again.
+# register came out 0.57 ns late at slow. Registers further than the target from the mean are
+# moved to another net of their own branch (below the same clock gate, or the root), and the
+# nets they leave and join are kept in ::port_skew_nets for the ECO to route again. The tree
+# stage runs this on placement estimates with ::port_skew_target set (PORT_SKEW_TREE_NS); the
+# ECO runs it on extracted parasitics with PORT_SKEW_TARGET_NS.
 
 proc skew_driver_of {net} {
   foreach iterm [$net getITerms] {
@@ -52,7 +54,7 @@ proc skew_branch {net} {
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set target $::env(PORT_SKEW_TARGET_NS)
+set target [expr {[info exists ::port_skew_target] ? $::port_skew_target : $::env(PORT_SKEW_TARGET_NS)}]
 set ::port_skew_nets {}
 sta::worst_slack_cmd max
 
@@ -109,10 +111,10 @@ foreach clock {clk apb_pclk} {
       incr count
     }
   }
-  set mean($clock) [expr {$total / $count}]
+  set skew_mean($clock) [expr {$total / $count}]
 }
 proc skew_report {label} {
-  global port_registers mean
+  global port_registers skew_mean target
   sta::worst_slack_cmd max
   foreach clock {clk apb_pclk} {
     set worst 0.0
@@ -123,8 +125,8 @@ proc skew_report {label} {
       set arrival [skew_arrival [skew_sta_pin $clock_pin] $clock]
       if {$arrival eq ""} continue
       incr count
-      set deviation [expr {abs($arrival - $mean($clock))}]
-      if {$deviation > $::env(PORT_SKEW_TARGET_NS)} {
+      set deviation [expr {abs($arrival - $skew_mean($clock))}]
+      if {$deviation > $target} {
         incr over
       }
       if {$deviation > $worst} {
@@ -133,7 +135,7 @@ proc skew_report {label} {
       }
     }
     puts [format "port skew %s: %s, %d port registers, mean %.3f ns (slow, derated), worst %.3f ns at %s, %d over %.2f ns" \
-      $label $clock $count $mean($clock) $worst $worst_name $over $::env(PORT_SKEW_TARGET_NS)]
+      $label $clock $count $skew_mean($clock) $worst $worst_name $over $target]
   }
 }
 skew_report "before"
@@ -183,7 +185,7 @@ dict for {name clock_pin} $port_registers {
     if {$arrival ne ""} break
   }
   if {$arrival eq ""} continue
-  set error [expr {$arrival - $mean($clock)}]
+  set error [expr {$arrival - $skew_mean($clock)}]
   if {abs($error) <= $target} continue
   set net [$clock_pin getNet]
   set branch [skew_branch $net]
@@ -201,7 +203,7 @@ dict for {name clock_pin} $port_registers {
       foreach buffer {0 1} {
         if {!$buffer && ($leaf_net eq $net || $gate || $distance > 200)} continue
         set predicted [expr {$load_arrival + 0.0002 * $distance + 0.15 * $buffer}]
-        set miss [expr {abs($predicted - $mean($clock))}]
+        set miss [expr {abs($predicted - $skew_mean($clock))}]
         if {$miss > abs($error) - 0.1} continue
         set score [expr {$miss + 0.0005 * $distance + 0.05 * $buffer}]
         if {$best eq "" || $score < [lindex $best 0]} {
