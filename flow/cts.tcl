@@ -557,7 +557,7 @@ puts [format "apb clock: %d buffers at the root, registers at %.3f ns (slow)" $c
 # 1.1's routed block had seven of them more than the ECO's 0.35 ns from the mean: six behind the
 # long-wire buffers that repair_clock_nets put into the u_ingest.clk_port subtree, one on the
 # ungated subtree. On that build the registers behind long-wire buffers read up to 0.176 ns later
-# against the mean once routed than on this stage's estimates, the others up to 0.04 ns earlier
+# against the mean once routed than on this stage's estimates, the others up to 0.05 ns earlier
 # (runs/port_skew_tree.rst), so the target here is 0.35 ns less that gap, 0.2 ns. Moves stay
 # within a register's branch (below the same clock gate, or the ungated root), so the subtree
 # balancing above still holds.
