@@ -71,7 +71,8 @@ Change tested
 
 The smallest flow change found that makes them prove is to elaborate with the hierarchy kept,
 as the check does. ``synth -flatten`` still flattens the design. The diff is one option on the
-``read_slang`` line of flow/synth.tcl and is not applied in the work tree. It was tested by
+``read_slang`` line of flow/synth.tcl. It was first tested outside the flow, as below, and then
+in the flow (section Tested in the flow). It is not applied. It was tested by
 ``yosys -c`` on a copy of flow/synth.tcl with the diff applied, with the settings that
 flow/flow.mk exports, into a separate build folder. Without the diff the same command rebuilt
 1_synth.v of signoff_release byte for byte (SHA-256 a7ce055e...).
@@ -101,3 +102,50 @@ are not known, and the area figures are synthesis figures only. The sign-off com
 and ``equiv`` checks were not run on it, so whether every other compare point still proves has
 not been checked. Only the 24 bits of ``wc_i`` and ``wc_q`` were compared here. The bench was not
 run on the changed netlist.
+
+Tested in the flow
+------------------
+
+The option was added to flow/synth.tcl in a separate checkout, on top
+of the flow of release 1.2's candidate (commit c7ebc2d, whose tree stage places the registers
+on clocked ports, runs/port_skew_tree.rst). ``make build/flow/2_floorplan.odb NUM_THREADS=8``
+in a separate build folder gave 47,129 cells and 894,578 um2 in 1_synth_stat.txt, the figures
+above. The sign-off command's RTL comparison was then run alone on that floorplan database,
+whose netlist is the synthesized one, and, as the control, on the floorplan database of release
+1.1 (flat elaboration, 1_synth.v of release 1.0):
+
+.. code-block:: text
+
+   signoff run signoff/pic.toml --only rtl -D final_odb=FLOORPLAN.odb -j 6 --out DIR
+
+=====================================  ==========================================================
+floorplan database                     ``rtl`` check
+=====================================  ==========================================================
+release 1.1 (flat elaboration)         PASS, 7 of 7 items, 244 s; note: not a full proof: 20 of
+                                       36103 compare points rest on 20000 random cycles
+                                       (``u_fht.g_stage[0].in_i[10]``, ...)
+``--keep-hierarchy``                   PASS, 6 of 6 items, 103 s; registers: 11407 of 11407
+                                       registers' next states proved equal to the RTL; no
+                                       random-cycle item and no such note
+=====================================  ==========================================================
+
+So the option makes every compare point prove on the synthesized netlist. The whole flow was
+then started on it from a clean checkout (``make signoff SIGNOFF_ARGS=--record
+NUM_THREADS=8``). Its placement differs from release 1.1's throughout, and at the tree stage
+(8_cts.log) 15 registers on clocked ports of ``clk`` and 7 of ``apb_pclk`` lay more than the
+stage's 0.2 ns from their mean on placement estimates, against 7 and 0 on the netlist of
+release 1.1. The stage moved 18 of them, but three ``u_out.head`` registers stayed 0.394 ns late:
+they sit at the far south-east corner of the ungated subtree, at about (2770, 153) um, behind
+long-wire buffers, and no net of that subtree within 400 um arrives nearer the mean. A variant
+of the step that also delays an earlier net of the branch by a chain of balance buffers, with a
+second pass, left the same three (tree stage only, separate build folder). On extracted
+parasitics registers of ordinary leaves read up to 0.05 ns earlier than on these estimates, so
+those three would still be near or over the ECO's 0.35 ns, and the release's port-skew target
+would be missed again. The run was stopped during detailed routing, so the final database, its
+timing and the ``rtl`` check on it are not known.
+
+Release 1.2 is therefore built without the option, and the 20 points rest on random cycles as in
+1.0 and 1.1. Making both prove and meet the port-skew target needs the ungated subtree's far
+leaves to be balanced inside the subtree, which was not done. The change still works only while
+the two readers create the names in the same order; a later edit of the RTL or a new Yosys can
+bring undecided points back, and the command's note then shows them.

@@ -3,9 +3,10 @@
 Generated files, not edited by hand. `make views` writes them from the final database into
 build/views/, and `make views-text` copies these into views/. The sign-off command's rebuilt
 check compares each with the one that `make views` builds (signoff/pic.toml, `[[rebuilt]]`).
-They were built from the final database of run `signoff_1_1`, the release 1.1 candidate
-(flow of commit 54e3495 at 8 threads, views committed at ec0e922). The LEF is unchanged from
-release 1.0 (run `signoff_release`, commit c576473).
+They were built from the final database of run `signoff_1_2`, release 1.2 (flow of commit
+c7ebc2d at 8 threads, built by `make signoff` in a clean checkout of that commit). The LEF and
+the scan DEF are unchanged from release 1.1 (run `signoff_1_1`), and the LEF from release 1.0
+(run `signoff_release`, commit c576473).
 doc/integration.rst describes each view and how the chip uses it.
 
 | file | view |
