@@ -173,6 +173,15 @@ if {1} {
   foreach net $::port_skew_nets {
     dict set touched [$net getName] $net
   }
+  # and the nets at which the sign-off DRC of an earlier build of this flow found a marker that
+  # the router's own checker does not see (ECO_REROUTE_NETS)
+  foreach name $::env(ECO_REROUTE_NETS) {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "ECO_REROUTE_NETS: no net $name"
+    }
+    dict set touched $name $net
+  }
   dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} {

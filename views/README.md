@@ -3,10 +3,11 @@
 Generated files, not edited by hand. `make views` writes them from the final database into
 build/views/, and `make views-text` copies these into views/. The sign-off command's rebuilt
 check compares each with the one that `make views` builds (signoff/pic.toml, `[[rebuilt]]`).
-They were built from the final database of run `signoff_1_2`, release 1.2 (flow of commit
-c7ebc2d at 8 threads, built by `make signoff` in a clean checkout of that commit). The LEF and
-the scan DEF are unchanged from release 1.1 (run `signoff_1_1`), and the LEF from release 1.0
-(run `signoff_release`, commit c576473).
+They were built from the final database of run `release_1_2`, release 1.2 (flow of the commit
+that added these views, at 8 threads: the flow of commit c7ebc2d with net `_18249_` routed again
+by the ECO, runs/drc_notch.rst). Against run `signoff_1_2`, whose views they replace, only the
+four timing models changed. The LEF and the scan DEF are unchanged from release 1.1 (run
+`signoff_1_1`), and the LEF from release 1.0 (run `signoff_release`, commit c576473).
 doc/integration.rst describes each view and how the chip uses it.
 
 | file | view |
