@@ -12,18 +12,17 @@ The decoder team receives the soft stream, which carries six soft metrics per
 user and symbol. The function and the register map are given in the
 Hoarfrost-PIC specification and the Hoarfrost-PIC interface specification.
 
-The hand-off comes from run ``signoff_1_1``, the release 1.1 candidate. Its
-final database was built by the flow of commit 54e3495 at 8 threads, and the
-sign-off command ran on it with ``signoff run signoff/pic.toml -j 6 --record``.
-It gave SIGNOFF PASS (30 checks passed, and frozen, levels, faults and record not
-applicable), and the project's checks pass on the same database, the power
-ratios included (idle 11.4% and 10 users 34.6% of full load at the slow corner).
-The views described here were built from it by ``make views`` and are those
-committed under views/ at commit ec0e922. Figures below that come from these
-views are marked "views of signoff_1_1", and figures of the sign-off command are
-those of its run on the same database. A ``make signoff`` from a clean checkout
-of commit ec0e922 had not ended when these notes were written, so the build has
-not yet been shown to repeat from a clean checkout.
+The hand-off comes from run ``release_1_2``, release 1.2. Its final database was
+built at 8 threads by the flow of commit c7ebc2d with one net routed again by
+the ECO (commit 740d5d6, runs/drc_notch.rst), and the sign-off command ran on
+it with ``signoff run signoff/pic.toml -j 6 --record`` and gave SIGNOFF PASS;
+the project's checks pass on the same database, the power ratios included (idle
+11.4% and 10 users 34.6% of full load at the slow corner). The views described
+here were built from it by ``make views`` and are those committed under views/
+at commit 740d5d6. Figures below that come from these views are marked "views of
+release_1_2", and figures of the sign-off command are those of its run on the
+same database (runs/release_1_2.rst). The timing models differ from those of the
+earlier candidate, run ``signoff_1_2``, by at most 0.06 ps in any table value.
 
 Pins
 ====
@@ -68,7 +67,7 @@ Supplies).
      - 42 straps each
      - the height of the core
 
-The positions are those of the LEF of the views of signoff_1_1, which is the LEF
+The positions are those of the LEF of the views of release_1_2, which is the LEF
 of release 1.0 (run ``signoff_release``) unchanged. The flow
 places the pins again in every run, so the LEF of the delivered database is the
 reference.
@@ -203,7 +202,7 @@ Outline
    :widths: 30 70
 
    * - Item
-     - Value (views of signoff_1_1)
+     - Value (views of release_1_2)
    * - die
      - 3,195.36 x 1,081.08 um, origin at the south-west corner
    * - core
@@ -252,27 +251,27 @@ direction. Setup uncertainty is 0.25 ns and hold uncertainty 0.05 ns for each
 clock in both modes, and the constraints apply 5% on-chip variation to cells and
 wires, early and late. Sign-off timed both modes at the slow, typical and fast
 corners with extracted parasitics. The worst slacks below are the sign-off
-command's figures of run ``signoff_1_1``:
+command's figures of run ``release_1_2``:
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Worst slack, run ``signoff_1_1``
+   * - Worst slack, run ``release_1_2``
      - Setup (ns)
      - Hold (ns)
    * - ``func``, slow
-     - 0.160
-     - 0.117
+     - 0.421
+     - 0.163
    * - ``func``, fast
-     - 2.833
-     - 0.034
+     - 2.821
+     - 0.052
    * - ``shift``, slow
-     - 13.869
-     - 0.117
+     - 14.123
+     - 0.163
    * - ``shift``, fast
-     - 18.738
-     - 0.034
+     - 18.685
+     - 0.052
 
 The worst ``shift`` setup path at slow runs from ``scan_en`` to the SCE pin of a
 clock gate, because the scan-enable tree is built for slew and fanout and is not
@@ -280,9 +279,9 @@ sized up.
 
 The sign-off clocks check of the same run bounds the spread of clock arrival
 over the registers that face the ports. In ``func`` at the slow corner the worst
-of the 121 ``clk`` port registers lies 0.238 ns from their mean arrival (limit
-0.5 ns), and the worst of the 84 ``apb_pclk`` port registers 0.178 ns (limit
-0.6 ns).
+of the 121 ``clk`` port registers, ``u_ring.read_pin[2]``, lies 0.231 ns from
+their mean arrival (limit 0.5 ns), and the worst of the 84 ``apb_pclk`` port
+registers 0.175 ns (limit 0.6 ns).
 
 Insertion delay
 ---------------
@@ -304,27 +303,27 @@ over every register of the clock:
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Arrival after the clock pin (views of signoff_1_1)
+   * - Arrival after the clock pin (views of release_1_2)
      - Slow (ns)
      - Fast (ns)
    * - ``clk`` registers, mean
-     - 3.704
-     - 1.519
+     - 3.711
+     - 1.521
    * - ``apb_pclk`` registers, mean
-     - 3.895
-     - 1.616
+     - 3.889
+     - 1.614
    * - SRAM clock pins (``A_CLK`` of the seven macros)
-     - 2.546 to 3.026
-     - 1.039 to 1.219
+     - 2.552 to 3.030
+     - 1.046 to 1.217
    * - SRAM lead on the ``clk`` register mean
-     - 0.822 to 1.024
-     - 0.358 to 0.425
+     - 0.825 to 1.025
+     - 0.362 to 0.420
    * - Liberty ``clk`` arcs, min and max (rise)
-     - 2.680 and 4.125
-     - 1.094 and 1.686
+     - 2.686 and 4.126
+     - 1.101 and 1.692
    * - Liberty ``apb_pclk`` arcs, min and max (rise)
-     - 3.714 and 4.265
-     - 1.538 and 1.754
+     - 3.715 and 4.257
+     - 1.538 and 1.752
 
 The Liberty models carry the insertion as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs on ``clk`` and ``apb_pclk``, nominal like every
@@ -482,7 +481,7 @@ shift, capture and the enable's own transitions are all timed.
      - 0
      -
 
-The chain lengths are those of the views of signoff_1_1, which trace the
+The chain lengths are those of the views of release_1_2, which trace the
 chains in the final database and hold them against the stitching's report. A
 load or unload takes as many shift cycles as the longest chain, 1,894.
 Both lockup latches are sg13g2_dllrq_1, transparent while their clock is low.
@@ -517,8 +516,8 @@ The static drop limit is 3% of the supply on each rail. The drops of the chip
 grid and of the block add, so the limit is split. The block's share is 1%
 (12 mV of 1.20 V) from its TopMetal1 pins to any cell or SRAM supply pin, and the
 chip grid has 2% (24 mV) up to those pins. Sign-off's static drop analysis of
-run ``signoff_1_1`` gives 0.393 mV (0.033%) on VDD and 0.447 mV (0.037%) on VSS,
-and its power check gives 40.46 mW for the ``workload`` run at the typical
+run ``release_1_2`` gives 0.395 mV (0.033%) on VDD and 0.450 mV (0.038%) on VSS,
+and its power check gives 40.45 mW for the ``workload`` run at the typical
 corner, averaged over the whole run with its configuration. The drop
 analysis takes the supplies as ideal at all 42 strap pins of each rail, along
 their whole length, so it measures the block's share alone and assumes the feed
@@ -614,76 +613,79 @@ names the reference pin and its arrivals.
    :header-rows: 1
    :widths: 28 18 18 18 18
 
-   * - Port delay (ns), views of signoff_1_1
+   * - Port delay (ns), views of release_1_2
      - ``func`` slow
      - ``func`` fast
      - ``shift`` slow
      - ``shift`` fast
    * - samples, input ``-max``
-     - 7.189
-     - 4.895
-     - 19.889
-     - 17.595
+     - 7.197
+     - 4.897
+     - 19.896
+     - 17.597
    * - ``soft_ready``, input ``-max``
-     - 7.589
-     - 5.295
-     - 19.889
-     - 17.595
+     - 7.596
+     - 5.297
+     - 19.896
+     - 17.597
    * - ``rst_n``, ``scan_in``, ``scan_en``, input ``-max``
-     - 7.958
-     - 5.664
-     - 19.889
-     - 17.595
+     - 7.965
+     - 5.666
+     - 19.896
+     - 17.597
    * - other ``clk`` inputs, ``-min``
-     - 3.519
-     - 1.443
-     - 3.519
-     - 1.443
+     - 3.525
+     - 1.445
+     - 3.525
+     - 1.445
    * - soft stream, output ``-max``
-     - 0.181
-     - 2.257
-     - 12.481
-     - 14.557
+     - 0.175
+     - 2.255
+     - 12.475
+     - 14.555
    * - ``scan_out``, output ``-max``
-     - 0.550
-     - 2.626
-     - 12.481
-     - 14.557
+     - 0.544
+     - 2.624
+     - 12.475
+     - 14.555
    * - ``clk`` outputs, ``-min``
-     - -3.889
-     - -1.595
-     - -3.889
-     - -1.595
+     - -3.897
+     - -1.597
+     - -3.897
+     - -1.597
    * - APB inputs and ``apb_presetn``, ``-max``
-     - 14.079
-     - 11.696
-     - 20.079
-     - 17.696
+     - 14.074
+     - 11.694
+     - 20.074
+     - 17.694
    * - APB inputs and ``apb_presetn``, ``-min``
-     - 3.691
-     - 1.535
-     - 3.691
-     - 1.535
+     - 3.686
+     - 1.533
+     - 3.686
+     - 1.533
    * - APB outputs and ``irq``, ``-max``
-     - 6.309
-     - 8.465
-     - 12.309
-     - 14.465
+     - 6.314
+     - 8.467
+     - 12.314
+     - 14.467
    * - APB outputs and ``irq``, ``-min``
-     - -4.079
-     - -1.696
-     - -4.079
-     - -1.696
+     - -4.074
+     - -1.694
+     - -4.074
+     - -1.694
    * - ``clk`` reference arrival, early and late
-     - 3.519, 3.889
-     - 1.443, 1.595
-     - 3.519, 3.889
-     - 1.443, 1.595
+     - 3.525, 3.896
+     - 1.445, 1.597
+     - 3.525, 3.896
+     - 1.445, 1.597
    * - ``apb_pclk`` reference arrival, early and late
-     - 3.691, 4.079
-     - 1.535, 1.696
-     - 3.691, 4.079
-     - 1.535, 1.696
+     - 3.686, 4.074
+     - 1.533, 1.694
+     - 3.686, 4.074
+     - 1.533, 1.694
+
+The figures are the SDC's four-decimal values rounded to three; the ``clk``
+reference arrival at slow is 3.8965 ns late, which the SDC header gives as 3.896.
 
 The chip times its own paths to and from the block's pins against these
 figures, measured from the clock edge at the block's clock pin. A chip path into
@@ -716,16 +718,16 @@ carry the block's own 5% on-chip variation. ``write_timing_model`` sets the
 constraints' derates aside, so scripts/liberty_ocv.py adds to each setup and
 hold value the slack that the input loses to the derates, measured in the same
 session from a zero input delay on the related clock. Its note at the head of
-each model gives the largest adders (up to 0.489 ns of setup and 0.277 ns of
-hold at slow, 0.183 ns and 0.113 ns at fast, each on ``scan_en`` in a ``shift``
+each model gives the largest adders (up to 0.477 ns of setup and 0.276 ns of
+hold at slow, 0.179 ns and 0.112 ns at fast, each on ``scan_en`` in a ``shift``
 model). A chip derate on cell checks
 (``set_timing_derate -cell_check``) would count the block's variation twice, so
 the chip must not apply one to these models.
 
 The input hold values include the block's insertion. Timed with its data
 launched from the edge at the block's clock pin, as in the read-back of ``make
-views``, an input shows a hold slack of about minus the insertion (-3.28 ns at
-slow and -1.41 ns at fast in ``func``) until the chip's tree, balanced as in
+views``, an input shows a hold slack of about minus the insertion (-3.50 ns at
+slow and -1.39 ns at fast in ``func``, the worst of each read-back) until the chip's tree, balanced as in
 section Insertion delay, is in.
 
 Parasitics
@@ -735,8 +737,8 @@ Both SPEF files are extracted from the final database by OpenRCX with the kit's
 rules for OpenROAD (IHP_rcx_patterns.rules), which are nominal. As sign-off
 defines its corners, the slow SPEF takes that capacitance times 1.12 and the
 fast SPEF times 0.88, coupling and ground capacitance alike, and resistance is
-not scaled. The views of signoff_1_1 hold 645.3 pF at slow and
-507.0 pF at fast.
+not scaled. The views of release_1_2 hold 645.7 pF at slow and
+507.3 pF at fast.
 
 Checks
 ------
@@ -754,7 +756,7 @@ layers, the GDS with the LEF, and the scan DEF and chain list with the netlist
 and the stitching. ``make check-views-bad`` gives it seven bad views, each of
 which must fail its own item.
 
-Running ``check-views`` and ``check-views-bad`` on the views of signoff_1_1 gave
+Running ``check-views`` and ``check-views-bad`` on the views of release_1_2 gave
 ``VIEWS PASS (0 failed)`` and ``PASS every bad view was rejected``:
 
 .. list-table::
@@ -776,8 +778,8 @@ Running ``check-views`` and ``check-views-bad`` on the views of signoff_1_1 gave
        labels
    * - spef
      - pass
-     - 645.3 pF at slow and 507.0 pF at fast, 1.1200 and 0.8800 times the
-       576.2 pF of the flow's nominal extraction, resistance 10.550 Mohm at both
+     - 645.7 pF at slow and 507.3 pF at fast, 1.1200 and 0.8800 times the
+       576.5 pF of the flow's nominal extraction, resistance 10.552 Mohm at both
    * - scan
      - pass
      - 8 DEF chains in 6 scan chains of 1,894 and 5 x 1,893 flops, 2 lockup
@@ -788,7 +790,7 @@ Running ``check-views`` and ``check-views-bad`` on the views of signoff_1_1 gave
        601 port queries in ``func`` and 600 in ``shift``
    * - liberty
      - pass
-     - 32 comparisons (eight per model), worst difference 0.8 ps against 20 ps,
+     - 32 comparisons (eight per model), worst difference 0.9 ps against 20 ps,
        and no constrained flat path at a port without arcs
    * - bad views
      - rejected
@@ -870,21 +872,21 @@ Constraints):
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Against the ``clk`` pin (ns), views of signoff_1_1
+   * - Against the ``clk`` pin (ns), views of release_1_2
      - Slow
      - Fast
    * - ``soft_valid``, ``soft_data``, output ``-max``
-     - 0.181
-     - 2.257
+     - 0.175
+     - 2.255
    * - ``soft_valid``, ``soft_data``, output ``-min``
-     - -3.889
-     - -1.595
+     - -3.897
+     - -1.597
    * - ``soft_ready``, input ``-max``
-     - 7.589
-     - 5.295
+     - 7.596
+     - 5.297
    * - ``soft_ready``, input ``-min``
-     - 3.519
-     - 1.443
+     - 3.525
+     - 1.445
 
 The delay from ``soft_data`` to the decoder's registers plus their setup, less
 their clock arrival after the edge at the block's ``clk`` pin, must not exceed
@@ -923,13 +925,13 @@ Chip team
    * - Item
      - Shown by
    * - GDS ``pic_top.gds``
-     - sign-off drc and lvs of run ``signoff_1_1``; ``check-views`` gds
+     - sign-off drc and lvs of run ``release_1_2``; ``check-views`` gds
        (outline, pin shapes and labels, nothing on TopMetal2 or TopVia2)
    * - LEF ``pic_top.lef``
      - ``check-views`` lef (outline, pins against the database, obstructions,
        chip layers)
    * - Netlists ``pic_top.v``, ``pic_top_pg.v``
-     - written from the final database that run ``signoff_1_1`` checked
+     - written from the final database that run ``release_1_2`` checked
        (equiv, lvs); ``check-views`` loads every SDC and times every model
        against ``pic_top.v``
    * - SPEF at slow and fast
@@ -939,20 +941,20 @@ Chip team
        without arcs); ``check-views-bad`` (wrong arc, missing OCV, missing arcs)
    * - SDC, two modes at two corners
      - ``check-views`` sdc; sign-off sdc, constrained and exceptions checks of
-       run ``signoff_1_1`` on the block's constraints
+       run ``release_1_2`` on the block's constraints
    * - Timing in both modes at slow and fast, shift skew between the clocks
-     - sign-off slack of run ``signoff_1_1``
+     - sign-off slack of run ``release_1_2``
    * - Clock insertion per corner
      - the Liberty sessions of ``make views`` (section Insertion delay)
    * - Scan DEF and chain list
      - ``check-views`` scan; the project's scan check (``make check-scan``,
        shift through every chain with ``apb_pclk`` in phase and 10 ns early and
-       late) in run ``signoff_1_1``
+       late) in run ``release_1_2``
    * - Static drop within the block's 1%
-     - sign-off ir of run ``signoff_1_1``
+     - sign-off ir of run ``release_1_2``
    * - Power and the idle and 10-user ratios
      - sign-off power and the project's power-ratio check (``make check-power``)
-       in run ``signoff_1_1``
+       in run ``release_1_2``
 
 Decoder team
 ------------
@@ -965,14 +967,14 @@ Decoder team
      - Shown by
    * - Record format and contents, bit-exact against the model
      - the bench's twelve runs on the RTL and the final netlist (sign-off bench
-       and gatesim of run ``signoff_1_1``)
+       and gatesim of run ``release_1_2``)
    * - South-edge budgets of ``soft_valid``, ``soft_data`` and ``soft_ready``
-     - sign-off slack of run ``signoff_1_1``; ``pic_func_slow.sdc`` and
+     - sign-off slack of run ``release_1_2``; ``pic_func_slow.sdc`` and
        ``pic_func_fast.sdc`` with ``check-views`` sdc
    * - Backpressure, queue depth and drops
      - bench run ``backpressure`` in the sign-off bench and gatesim of run
-       ``signoff_1_1``
+       ``release_1_2``
    * - Stream after a core reset and after an APB reset
      - bench runs ``core_reset`` and ``apb_reset`` in the same checks; the
        project's four-state check (``soft_valid`` known after reset) in run
-       ``signoff_1_1``
+       ``release_1_2``

@@ -2,6 +2,69 @@
 Hoarfrost-PIC release notes
 ==============================
 
+Release 1.2
+===========
+
+Release 1.2 meets the one target of release 1.1 that 1.1 missed: the ECO's port-skew step moves
+no register. The function, the RTL (frozen at aa7fd61) and the locked testbench are unchanged.
+Release 1.2 is the final database of run ``release_1_2`` (runs/release_1_2.rst), built at 8
+threads by the flow of commit 740d5d6, which holds its views:
+
+* The tree stage places the registers on clocked ports near their clock's mean arrival
+  (flow/port_skew.tcl at 0.2 ns on placement estimates) and takes out the clock buffers left
+  without loads (commit c7ebc2d, runs/port_skew_tree.rst).
+* The ECO routes one net again, ``_18249_``, whose Metal2 notch failed the sign-off DRC of the
+  first candidate, run ``signoff_1_2`` (commit 740d5d6, runs/drc_notch.rst).
+
+The sign-off command gave SIGNOFF PASS (30 checks passed) on the work tree's build, whose runs
+are recorded in runs/release_1_2.rst with the clean-checkout ``make signoff`` and the release
+run.
+
+==============================================  ===================  ===================  ===================  ================
+figure (slow corner)                            1.0                  1.1                  1.2                  target of 1.1
+==============================================  ===================  ===================  ===================  ================
+idle standard-cell power                        6.42 mW (13.4%)      5.12 mW (11.4%)      5.12 mW (11.4%)      at most 5.4 mW
+10-user standard-cell power                     17.24 mW (36.0%)     15.51 mW (34.6%)     15.51 mW (34.6%)     at most 40%
+full-load standard-cell power                   47.89 mW             44.87 mW             44.86 mW             at most 47.89 mW
+hold-repair cells                               2,204                977                  988                  at most 1,100
+scan-enable tree area                           36,119 um2           13,570 um2           13,563 um2           at most 19,000
+cell area (``cell_area_um2``)                   1,235,289 um2        1,194,659 um2        1,194,686 um2        at most 1,215,000
+registers moved by the ECO's port-skew step     6                    7                    0                    none
+placed cells                                    59,642               58,840               58,837
+func setup, slow / hold, fast                   +0.356 / +0.060 ns   +0.160 / +0.034 ns   +0.421 / +0.052 ns
+clock skew (``clock_skew_ns``)                  1.412 ns             0.715 ns             0.703 ns
+port skew, ``clk`` at slow (sign-off)           0.351 ns             0.238 ns             0.231 ns
+==============================================  ===================  ===================  ===================  ================
+
+Every target of release 1.1 is met. The views' SHA-256 sums for this database, whose
+pic_final.odb has the sum 123cdf21...:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - File
+     - SHA-256
+   * - ``pic_top.gds``
+     - f90af594da64990a8c4158df60a0a05a1e622270d12418e981e850f42b522f87
+   * - ``pic_top_slow.spef``
+     - 454ca0d74513bc89169016105bb7d4953523fca7c5b8223fa7ac18d0865a18f7
+   * - ``pic_top_fast.spef``
+     - cd4c13413d37d0dce5592592407152bab16adedcf0abc5803145ce6f015de8ab
+   * - ``pic_top.v``
+     - b4b9a4330bd3b6a9d55505fe31c590ef85c32b7d0634822623a17c7969aa8edb
+   * - ``pic_top_pg.v``
+     - a3a6a7d0c51acb80792b0fb45674e3e33c03b41a0c6eb52913da7591ea346c7f
+
+The GDS sum is reproduced by a rebuild of the same database. The SPEF files carry their
+extraction date and differ from these sums in that line only.
+
+Still open in release 1.2: 20 of the RTL comparison's 36,103 compare points rest on 20,000
+random cycles instead of a proof. The one-option synthesis change that makes them prove was
+built through to the GDS with a tree-stage step that also met the port-skew target, but its
+hold repair took 1,117 cells, over the 1,100 of release 1.1 (runs/equiv_points.rst), so it is
+not applied.
+
 Release 1.1
 ===========
 

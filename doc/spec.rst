@@ -21,8 +21,8 @@ The block is built flat on IHP SG13G2 at 122.88 MHz with one lane
 (``LANES`` = 1). It holds seven single-port SRAM macros and, at legal placement,
 52,880 standard cells, 71% over the target of about 31,000 (section Units). That
 count is taken from the legally placed database (7_placed.odb) of run
-signoff_1_1, the release 1.1 candidate built by the flow of commit 54e3495, with
-fill excluded and the macros left out.
+release_1_2, release 1.2, built by the flow of commit c7ebc2d (the same placed
+database as release 1.1's), with fill excluded and the macros left out.
 
 Ports, registers, the result record and the rules for configuration changes are
 given in the interface specification (Hoarfrost-PIC interface).
@@ -364,15 +364,16 @@ and the plan's figure of about 31,000 placed cells rested on them. The frozen RT
 synthesizes to 45,851 standard cells besides the seven macros, with 0.89 mm² in
 the slow Liberty, 11,359 flops (62.6% of that area) and 146 clock gates, at
 ``LANES`` = 1, the smallest choice. The size is that measured figure, not the
-estimate: the final database of run signoff_1_1 holds 58,840 placed cells
-(59,642 in release 1.0, run signoff_release). The back end adds the clock tree
-(4,573 cells, 837 of them balance buffers behind the gates), the scan-enable tree
-(1,864 cells, 13,570 um²), hold cells (977), and the other placement and repair
-buffers, ties and antenna diodes, as scripts/cell_breakdown.py counts them. Of
-the hold cells, 509 come from the clock-tree stage and 468 from the ECO (357 for
-the functional mode and 111 for the shift mode), and 325 of them delay scan
-inputs (SCD), 304 functional data inputs, 285 SRAM inputs and 63 other pins. The
-ECO also inserts six repair buffers and four antenna diodes (12_eco.log).
+estimate: the final database of run release_1_2 holds 58,837 placed cells
+(58,840 in release 1.1, run signoff_1_1, and 59,642 in release 1.0, run
+signoff_release). The back end adds the clock tree (4,569 cells, 837 of them
+balance buffers behind the gates), the scan-enable tree (1,863 cells,
+13,563 um²), hold cells (988), and the other placement and repair buffers, ties
+and antenna diodes, as scripts/cell_breakdown.py counts them. Of the hold cells,
+493 come from the clock-tree stage and 495 from the ECO (378 for the functional
+mode and 117 for the shift mode), and 315 of them delay scan inputs (SCD), 309
+functional data inputs, 298 SRAM inputs and 66 other pins. The ECO also inserts
+four repair buffers and eight antenna diodes.
 runs/cell_breakdown.rst gives the breakdown of release 1.0 by unit, with each
 unit's flops against the state that this specification requires, and by flow
 stage. About
@@ -600,7 +601,7 @@ Utilization is quoted on four bases, which must not be compared with each other:
 
    * - Figure
      - Basis
-     - Value (run signoff_1_1)
+     - Value (run release_1_2)
    * - starting utilization (floorplan report, check_floorplan.py)
      - synthesized standard-cell area and macro area over core area
      - 51.9%
@@ -690,7 +691,7 @@ that no cell is stranded there. In the placed database no cell lies closer than
 12.22 um to a macro. The middle band runs from y = 202.68 to 878.40 um
 (676 um high). The macros and halos leave 1,344,875 sites (2.44 mm²) for cells.
 Measured against that free area rather than the core, the synthesized cells fill
-37% of it, and the placed cells of run signoff_1_1 45% at legal placement and
+37% of it, and the placed cells of run release_1_2 45% at legal placement and
 49% in the final database (51% in release 1.0). This is a fifth basis beside those of the table under
 Outline.
 
@@ -714,7 +715,7 @@ Pins
 
 Each pin region is the gap that its edge leaves between the macros, less the
 12 um halo at either end. The pins lie on the die edge. The placed positions are
-those of the final database of run signoff_1_1, which are those of release 1.0
+those of the final database of run release_1_2, which are those of release 1.0
 (run signoff_release).
 
 .. list-table::
@@ -761,35 +762,39 @@ on every cycle whatever the load, so these cells are kept small for idle power
 
 The subtrees are balanced behind their gates. The tree builder balances them with
 delay buffers ahead of the gates (``delaybuf_*``), which the flow takes out after
-it has run (126 in run signoff_1_1). Each gate's subtree is then delayed behind
+it has run (126 in run release_1_2). Each gate's subtree is then delayed behind
 its gate by a chain of sg13g2_buf_2 (``clkbal_*``) until the mean slow arrival
 of its registers meets that of the latest subtree. Only the ungated registers'
 subtree has its chain ahead of it. The chains are sized in up to four rounds,
 each measuring the delay that one buffer added to each subtree. In run
-signoff_1_1 the tree stage inserted 837 balance buffers, 13 of them ahead of the
+release_1_2 the tree stage inserted 837 balance buffers, 13 of them ahead of the
 ungated subtree, against a target of 4.099 ns at slow on placement estimates
 (runs/tree_balance.rst).
 
 The ``apb_pclk`` tree is delayed at its root by a chain of sg13g2_buf_2 until its
 registers see the ``clk`` tree's mean arrival, because in scan shift both clocks
 come from the tester together and every crossing path is timed as a synchronous
-one. In run signoff_1_1 the chain has 24 buffers.
+one. In run release_1_2 the chain has 24 buffers.
 
 Sign-off holds every register on a clocked port within 0.5 ns of its clock's
-mean arrival at the slow corner (0.6 ns for ``apb_pclk``). The ECO therefore
-moves each such register whose clock lies more than 0.35 ns from the mean, at
-slow with the 5% late derate (``PORT_SKEW_TARGET_NS``), to another clock net of
-its own branch, below the same clock gate or the root. Where no net of the branch
-lies near the mean, the register gets a new sg13g2_buf_8 (``port_skew_buffer_*``)
-on one. In run signoff_1_1 the worst ``clk`` port register lay 0.406 ns from the
-mean before the ECO (``u_ring.read_pin[2]``), and the ECO moved seven of the 120
-``clk`` port registers, none behind a new buffer, and none on ``apb_pclk``. In
-release 1.0 (run signoff_release) it had moved six, four of them behind new
-buffers. The sign-off clocks check of run signoff_1_1 then measured a port skew
-of 0.238 ns on ``clk`` at slow (``ing_data1[56]`` at 4.035 ns against a mean of
-3.797 ns over 121 port registers), 0.138 ns at typical and 0.104 ns at fast, and
-0.178 ns on ``apb_pclk`` at slow (84 port registers). The clock-pin slew is at
-most 118.7 ps at typical, against 150 ps.
+mean arrival at the slow corner (0.6 ns for ``apb_pclk``). The tree stage
+therefore moves each such register whose clock lies more than 0.2 ns from the
+mean on placement estimates, at slow with the 5% late derate
+(``PORT_SKEW_TREE_NS``), to another clock net of its own branch, below the same
+clock gate or the root, and takes out clock buffers left without loads. Where no
+net of the branch lies near the mean, the register gets a new sg13g2_buf_8
+(``port_skew_buffer_*``) on one. The ECO repeats the step on extracted
+parasitics at 0.35 ns (``PORT_SKEW_TARGET_NS``), where registers behind long
+clock wires read up to 0.18 ns later (runs/port_skew_tree.rst). In run
+release_1_2 the tree stage moved seven of the 120 ``clk`` port registers (worst
+0.260 ns before, 0.198 ns after) and none on ``apb_pclk``, and the ECO moved none:
+its worst ``clk`` port register, ``u_ring.read_pin[2]``, lay 0.244 ns from the
+mean. In release 1.1 (run signoff_1_1) the ECO had moved seven, and in release 1.0
+(run signoff_release) six. The sign-off clocks check of run release_1_2 measured
+a port skew of 0.231 ns on ``clk`` at slow (``u_ring.read_pin[2]`` at 4.024 ns
+against a mean of 3.793 ns over 121 port registers), 0.142 ns at typical and
+0.108 ns at fast, and 0.175 ns on ``apb_pclk`` at slow (84 port registers). The
+clock-pin slew is at most 119.9 ps at typical, against 150 ps.
 
 At the tree stage of run signoff_1_1, on placement estimates, the register
 clock arrives between 3.819 and 4.569 ns after the clock pin at the slow corner
@@ -852,7 +857,7 @@ its macro, ahead of every clock gate, so that the hold checks at the SRAM inputs
 get common-path credit for the shared trunk. The flow measures every pin, moves a
 late tap to an earlier node and delays an early one with sg13g2_buf_2 buffers, at
 the slow corner, and then reports each pin's lead at both corners once every tap
-is in place. The clock-tree stage of run signoff_1_1 gives these leads over
+is in place. The clock-tree stage of run release_1_2 gives these leads over
 the registers' mean arrival (4.104 ns at slow), on placement parasitics
 (8_cts.log):
 
@@ -898,9 +903,9 @@ lead must be at least 0.33 ns. The lead at fast is 0.42 to 0.44 of that at slow
 the tree, so the fast corner asks for 0.75 to 0.79 ns at slow and the slow corner
 binds. A target of 1.0 ns at slow leaves at least 0.12 ns at slow (0.963 ns
 against 0.84) and 0.08 ns at fast (0.408 ns against 0.33) before hold repair. On
-the extracted final database of run signoff_1_1 the Liberty sessions of ``make
-views`` put the SRAM clock pins 0.822 to 1.024 ns ahead of the registers' mean
-arrival at slow and 0.358 to 0.425 ns at fast (Hoarfrost-PIC integration notes,
+the extracted final database of run release_1_2 the Liberty sessions of ``make
+views`` put the SRAM clock pins 0.825 to 1.025 ns ahead of the registers' mean
+arrival at slow and 0.362 to 0.420 ns at fast (Hoarfrost-PIC integration notes,
 section Insertion delay). scripts/endpoint_report.tcl has not been run on that
 database. On the final database of release 1.0 (run signoff_release) it found
 the worst hold at an SRAM input at +0.102 ns at fast (``u_ring0_odd``
@@ -949,7 +954,7 @@ pins are connected to VDD and VSS by name. TopMetal2 is left to the chip.
 The static drop was estimated at full load from the ``workload`` power on the
 final database of release 1.0 (run signoff_release) at the slow corner:
 47.9 mW of standard-cell power and 12.1 mW in the macros, 44.3 mA and 11.2 mA at
-1.08 V. Run signoff_1_1 draws less (44.87 mW and 12.15 mW, section Power and
+1.08 V. Run release_1_2 draws less (44.86 mW and 12.15 mW, section Power and
 clock gating), so the estimate still bounds it. The cell current is spread over
 the 8,539 rail segments of 75.6 um that hold cells, with a local density three
 times the average (15.6 uA per segment),
@@ -985,9 +990,10 @@ length (Hoarfrost-PIC integration notes, section Supplies).
 The estimate is about 0.04% per rail. If the chip fed the straps only at the
 north and south edges, each strap (6.9 ohm over the core height, 1.32 mA) would
 add about 1.1 mV. The sign-off analysis of the routed design replaces the
-estimate. In run signoff_1_1 it gives 0.447 mV (0.037%) on VSS, at the leaf
-clock buffer ``clkbuf_leaf_0_clk_regs`` in the middle band, and 0.393 mV
-(0.033%) on VDD (0.42 mV on either rail in release 1.0). It takes
+estimate. In run release_1_2 it gives 0.450 mV (0.038%) on VSS, at the leaf
+clock buffer ``clkbuf_leaf_0_clk_regs`` in the middle band, and 0.395 mV
+(0.033%) on VDD (0.447 and 0.393 mV in release 1.1, 0.42 mV on either rail in
+release 1.0). It takes
 the supplies as ideal at all 42 TopMetal1 strap pins of each rail along their
 whole length, as the sign-off configuration gives them, so it measures the
 block's share alone and assumes the chip's feed described above.
@@ -1033,7 +1039,7 @@ and these flops:
 
 That is 96.3% of 11,359 flops behind gates, against an estimate before
 synthesis of about 300 ungated flops in 7,550. The same count on the final
-netlist is the check. On the final netlist of run signoff_1_1 it finds the
+netlist is the check. On the final netlist of run release_1_2 it finds the
 same flops behind 147 gates, because the tree builder copied the gate
 ``u_apb.u_response_gate`` (``clone_1_u_apb.u_response_gate.u_cell``).
 
@@ -1043,7 +1049,7 @@ about a quarter of their full-load time. scripts/power_ratio.py measures the
 ratios from zero-delay gate-level runs of ``idle``, ``users10`` and ``workload``
 on the final netlist with its extracted parasitics, over one window period of
 25,600 cycles from cycle 54,400. The limits hold at the slow corner, 1.08 V and
-125 C, and the SRAM macros are left out. Final database of run signoff_1_1
+125 C, and the SRAM macros are left out. Final database of run release_1_2
 (``make check-power``):
 
 .. list-table::
@@ -1071,7 +1077,7 @@ on the final netlist with its extracted parasitics, over one window period of
    * - ``workload``
      - 3.05
      - 41.82
-     - 44.87
+     - 44.86
      - 100%
      - 100%
 
@@ -1082,15 +1088,15 @@ latency-balancing delay buffers, and that part drew 6.12 mW, so idle missed its
 limit at 15.4%. With sg13g2_buf_4 in their place, in release 1.0 (run
 signoff_release), it drew 4.31 mW and idle was 13.4% (runs/power_ratios.rst).
 With the delay buffers taken out, sg13g2_buf_4 leaves and a sg13g2_buf_2 chain
-on ``apb_pclk``, it draws 3.05 mW in run signoff_1_1.
+on ``apb_pclk``, it draws 3.05 mW in runs signoff_1_1 and release_1_2.
 The gates suppress 96.3% of the register clock cycles at idle, 87.5% with 10
 users and 61.3% at full load. Glitches are not counted, so the ratios lie
 slightly high.
 
-The sign-off command's own power check gives 40.46 mW at full load for the
-standard cells and macros together at the typical corner (run signoff_1_1),
+The sign-off command's own power check gives 40.45 mW at full load for the
+standard cells and macros together at the typical corner (run release_1_2),
 from the workload's activity over its own window. It is a different figure from
-the 44.87 mW above, which counts the standard cells alone at the slow corner
+the 44.86 mW above, which counts the standard cells alone at the slow corner
 over the window of the ratio check, and the two must not be compared.
 
 Verification
@@ -1173,11 +1179,12 @@ R is checked in the model's self-test, not in the bench.
 Coverage (90% of lines and branches over all runs) and mutation testing (26 of
 30 mutants caught over all modules, 14 of 20 in control logic) are measured by
 the sign-off command. Its mutation check caught 30 of 30, and 20 of 20 in
-control logic, in run signoff_closure, and in run signoff_1_1. In release 1.0
+control logic, in runs signoff_closure, signoff_1_1 and release_1_2. In release 1.0
 (run signoff_release) it caught 30 of 30 and 19 of 20 in control logic, where the
 mutant that holds ``|stage_valid[4:1]`` at 0 in ``pic_cancel`` (the logic of
-``g_engine[0].settled``) survived. Run signoff_1_1 drew the same mutant (number
-93) beside the 20 that it caught, and the command itself proved it equivalent.
+``g_engine[0].settled``) survived. Runs signoff_1_1 and release_1_2 drew the same
+mutant (number 93) beside the 20 that they caught, and the command itself proved
+it equivalent.
 That term never decides ``settled``: the decisions of every valid slot are asked anew
 in FETCH, and the last of them is seen six cycles after the sweep's last issue at
 the earliest, one cycle after pipeline stage 4 has emptied. Bench run

@@ -144,8 +144,47 @@ those three would still be near or over the ECO's 0.35 ns, and the release's por
 would be missed again. The run was stopped during detailed routing, so the final database, its
 timing and the ``rtl`` check on it are not known.
 
+Port taps with the option
+-------------------------
+
+A third build tried to keep the option and still meet the port-skew target. Its tree stage was
+the flow of release 1.2 with one more step after the port-skew moves (not committed): each port
+register still later than 0.1 ns after the moves, or earlier than 0.2 ns, on placement
+estimates, grouped by eight within 150 um, got a tap of its own, a chain of sg13g2_buf_2 placed
+beside the registers and fed from the nearest clock net of the same branch within 200 um that
+arrives early enough and has fewer than eight loads. The chain was then lengthened or shortened,
+re-estimated each round, until the group's mean arrival met the clock's mean. The whole flow
+ran at 8 threads in a separate build folder, from synthesis to the GDS:
+
+.. code-block:: text
+
+   port skew before: clk, 120 port registers, mean 4.341 ns (slow, derated), worst 0.390 ns at u_out.head\[1\]$_DFFE_PN0P_, 15 over 0.20 ns
+   port skew: 18 clock pins moved, 10 of them behind new buffers
+   port tap 1: 7 registers at 4.550 ns (+0.208) near (2587, 166) um, fed from net13680 (2.493 ns, 23 um away) through 17 buffers
+   port tap 2: 3 registers at 4.736 ns (+0.395) near (2769, 157) um, fed from clknet_leaf_29_clk (2.724 ns, 45 um away) through 15 buffers
+   port skew tree stage, re-estimated: clk, 120 port registers, mean 4.341 ns (slow, derated), worst 0.157 ns at u_lane.held_q\[57\]$_SDFF_PN1_, 0 over 0.20 ns
+   [INFO RSZ-0032] Inserted 699 hold buffers.
+   routed slow: setup 0.306 ns (total 0.000), hold -0.089 ns
+   port skew before: clk, 120 port registers, mean 4.244 ns (slow, derated), worst 0.216 ns at u_ring.pin_wdata\[8\]$_DFF_P_, 0 over 0.35 ns
+   port skew: 0 clock pins moved, 0 of them behind new buffers
+   [INFO RSZ-0032] Inserted 306 hold buffers.
+   [INFO RSZ-0032] Inserted 112 hold buffers.
+   func slow: setup 0.299 ns (total 0.000), hold 0.241 ns (total 0.000)
+   func fast: setup 2.711 ns (total 0.000), hold 0.092 ns (total 0.000)
+
+The three taps took 37 buffers. The ECO moved no port register, and the sign-off command's
+``rtl`` check alone on that final database (``--only rtl -D final_odb=...``) passed with 6 of 6
+items in 63 s, with no point left to random cycles. But hold repair inserted 1,117 buffers (699
+at the tree stage, 306 and 112 in the ECO), against the 1,100 that release 1.1 set and the 988
+of release 1.2. The option's placement needed more latency balancing before any tap (1,216
+balance buffers against 837), and a first version of the step, which tapped only registers over
+0.2 ns, gave 564 hold buffers at the tree stage but left seven registers behind long-wire
+buffers at +0.172 ns, within the 0.15 to 0.18 ns by which such registers read later once
+extracted. The other checks of the sign-off command, scripts/cell_breakdown.py (which stops on
+the tap buffers, a kind of cell that it does not know) and the bench were not run on it.
+
 Release 1.2 is therefore built without the option, and the 20 points rest on random cycles as in
-1.0 and 1.1. Making both prove and meet the port-skew target needs the ungated subtree's far
-leaves to be balanced inside the subtree, which was not done. The change still works only while
-the two readers create the names in the same order; a later edit of the RTL or a new Yosys can
-bring undecided points back, and the command's note then shows them.
+1.0 and 1.1. The three builds show that the option makes every point prove on any netlist tried,
+and that with it the port-skew and hold-cell targets were met only one at a time. The change
+still works only while the two readers create the names in the same order; a later edit of the
+RTL or a new Yosys can bring undecided points back, and the command's note then shows them.

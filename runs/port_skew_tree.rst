@@ -77,8 +77,9 @@ signoff_1_1's inserted 428.
 Routed result
 -------------
 
-The same flow, in the clean-checkout run of commit c7ebc2d that made release 1.2 (run
-signoff_1_2, runs/signoff_1_2.rst), repeated these tree-stage lines, routed with 0 violations,
+The same flow, in the clean-checkout run of commit c7ebc2d (run signoff_1_2, the first
+candidate of release 1.2, runs/drc_notch.rst), repeated these tree-stage lines, routed with 0
+violations,
 and its ECO then read the port registers on extracted parasitics (12_eco.log):
 
 .. code-block:: text
@@ -90,7 +91,8 @@ and its ECO then read the port registers on extracted parasitics (12_eco.log):
    port skew: 0 clock pins moved, 0 of them behind new buffers
 
 The ECO's port-skew step moved no register, which is the target of release 1.1, met in release
-1.2. The worst ``clk`` port register is ``u_ring.read_pin[2]`` at 0.244 ns, on the long-wire net
+1.2. Release 1.2 itself (run release_1_2, runs/release_1_2.rst) is this build with one more net
+routed again by the ECO, and its ECO gave the same lines. The worst ``clk`` port register is ``u_ring.read_pin[2]`` at 0.244 ns, on the long-wire net
 that the tree stage chose for it (predicted +0.120 ns there on estimates), and the worst
 ``apb_pclk`` one lies 0.188 ns from its mean. The ECO's hold repair inserted 378 buffers in the
 functional mode and 117 in the shift mode (357 and 111 in signoff_1_1).

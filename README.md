@@ -11,7 +11,7 @@ built flat on IHP SG13G2 at 122.88 MHz with seven single-port SRAM macros.
 
 ![layout of the final database: macros, cell density, pins by edge and the grid](runs/layout.png)
 
-The picture is drawn from the final database of run `signoff_1_1`, release 1.1,
+The picture is drawn from the final database of run `release_1_2`, release 1.2,
 by flow/layout_picture.py (`make pictures`); runs/density.png shows its placement density. The specification is
 doc/spec.rst, the ports and registers doc/interface.rst, the design review doc/design_review.rst,
 the hand-off to the chip and decoder teams doc/integration.rst and the release notes
@@ -20,26 +20,26 @@ each).
 
 ## Targets
 
-Every figure below comes from run `signoff_1_1`: the final database of the flow of commit
-54e3495 (views at ec0e922), built at 8 threads and signed off by `signoff run signoff/pic.toml
---record`, with the project's own checks on the same database (runs/signoff_1_1.rst). The
+Every figure below comes from run `release_1_2`: the final database of the flow of commit
+740d5d6, which holds its views, built at 8 threads and signed off by `signoff run signoff/pic.toml
+--record`, with the project's own checks on the same database (runs/release_1_2.rst). The
 sign-off command ran in modes `func` and `shift` at the slow, typical and fast corners.
 
-| target (the specification's) | measured in run signoff_1_1 | check |
+| target (the specification's) | measured in run release_1_2 | check |
 |---|---|---|
 | window of 40 users within 25,600 cycles | 24,244 cycles | bench `test=workload` |
 | result within 51,200 cycles of the last chip | 50,044 cycles | bench `test=workload` |
 | results bit-exact against the model | 12 of 12 runs pass on the RTL and on the synthesized and final netlists | bench, gatesim |
-| mutants caught | 30 of 30, 20 of 20 in control logic in the recording run (mutant 93 decided equivalent); the clean run drew it as a survivor (19 of 20), proven equivalent by `make mutant-proof` | mutants |
+| mutants caught | 30 of 30, 20 of 20 in control logic (mutant 93 decided equivalent by the command, and proven equivalent by `make mutant-proof`) | mutants |
 | coverage 90% of lines and branches | 99.4% lines, 98.0% branches | coverage; CI |
-| core clock 122.88 MHz, routed, every corner | func setup +0.160 ns slow, +2.017 typical, +2.833 fast | slack |
-| hold at every corner, both modes | func +0.117 / +0.064 / +0.034 ns; shift +0.117 / +0.064 / +0.034 ns, with 0.20 ns skew between the clock pins | slack |
-| registers on ports near the mean clock arrival | clk 0.238 ns at slow (limit 0.5), apb_pclk 0.178 ns (limit 0.6) | clocks |
-| placed cells (plan's estimate about 31,000, corrected to the measured size) | 58,840 placed, 45,851 synthesized, 11,359 flops | size, placement; runs/cell_breakdown.rst |
+| core clock 122.88 MHz, routed, every corner | func setup +0.421 ns slow, +2.023 typical, +2.821 fast | slack |
+| hold at every corner, both modes | func +0.163 / +0.091 / +0.052 ns; shift +0.163 / +0.091 / +0.052 ns, with 0.20 ns skew between the clock pins | slack |
+| registers on ports near the mean clock arrival | clk 0.231 ns at slow (limit 0.5), apb_pclk 0.175 ns (limit 0.6) | clocks |
+| placed cells (plan's estimate about 31,000, corrected to the measured size) | 58,837 placed, 45,851 synthesized, 11,359 flops | size, placement; runs/cell_breakdown.rst |
 | 3:1 outline at 52% starting utilization | die 3,195.36 x 1,081.08 um (3,454,440 um², goal at most 3,455,000); 51.9% at the floorplan, 60.7% on sign-off's basis (final cells and macros over the core) | goals; scripts/check_floorplan.py |
 | pin edges, macro rows, six scan chains | met; chains of 1,893 and 1,894 flops, ordered by clock gate, 2 lockup latches | scripts/check_floorplan.py, scripts/scan_shift.py |
 | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | met | routing, grid |
-| static IR drop 3% per rail (block's share 1%) | 0.45 mV, 0.037% of 1.20 V on each rail, supplies ideal at all 42 TopMetal1 strap pins | ir |
+| static IR drop 3% per rail (block's share 1%) | 0.45 mV, 0.038% of 1.20 V on VSS (0.395 mV on VDD), supplies ideal at all 42 TopMetal1 strap pins | ir |
 | idle at most 15% of full-load cell power | 11.4% at slow (11.7% typical); zero-delay activity of the final netlist with extracted parasitics (estimate) | scripts/power_ratio.py |
 | 10 users at most 40% of full-load cell power | 34.6% at slow (34.7% typical), same method | scripts/power_ratio.py |
 | 85% of flops behind clock gates | 96.3% (10,941 of 11,359), final netlist | scripts/gating_share.py |
@@ -53,56 +53,53 @@ the block's own, with the supplies taken as ideal at all 42 TopMetal1 strap pins
 its share of the 3% is 1% (12 mV of 1.20 V), and the chip's feed from TopMetal2 is described
 in doc/integration.rst.
 
-## Release 1.1 against 1.0
+## Releases 1.0, 1.1 and 1.2
 
-Release 1.1 recovers power and area in the clock tree, the hold repair and the scan-enable tree.
-The flow takes out the tree builder's delay buffers ahead of the clock gates and balances each
-gate's subtree behind its gate, uses sg13g2_buf_4 leaves, orders the scan chains by clock gate,
-and gives `scan_en` its shift budget instead of sizing its tree for the core clock
+Release 1.1 recovered power and area in the clock tree, the hold repair and the scan-enable
+tree. The flow takes out the tree builder's delay buffers ahead of the clock gates and balances
+each gate's subtree behind its gate, uses sg13g2_buf_4 leaves, orders the scan chains by clock
+gate, and gives `scan_en` its shift budget instead of sizing its tree for the core clock
 (runs/tree_balance.rst). The causes were recorded first (runs/clock_tree_cause.rst,
-runs/hold_cause.rst). Slow corner, with the methods of release 1.0:
+runs/hold_cause.rst). Release 1.2 meets the target that 1.1 missed: the tree stage places the
+registers on clocked ports near their clock's mean arrival, so that the ECO's port-skew step
+moves none (runs/port_skew_tree.rst), and the ECO routes one net again whose Metal2 notch had
+failed the sign-off DRC of the first 1.2 candidate (runs/drc_notch.rst). Slow corner, with the
+methods of release 1.0:
 
-| figure | release 1.0 (signoff_release) | release 1.1 (signoff_1_1) | target of 1.1 |
-|---|---|---|---|
-| idle standard-cell power | 6.42 mW (13.4%) | 5.12 mW (11.4%) | at most 5.4 mW, met |
-| full-load standard-cell power | 47.89 mW | 44.87 mW | at most 47.89 mW, met |
-| hold-repair cells | 2,204 | 977 | at most 1,100, met |
-| scan-enable tree area | 36,119 um² (33,889 by scripts/cell_breakdown.py) | 13,570 um² | at most 19,000 um², met |
-| cell area (`cell_area_um2`) | 1,235,289 um² | 1,194,659 um² | at most 1,215,000 um², met |
-| registers moved by the ECO's port-skew step | 6 | 7 | none, **missed** |
-| clock skew (`clock_skew_ns`) | 1.412 ns | 0.715 ns | |
-| func setup slow, hold fast | +0.356, +0.060 ns | +0.160, +0.034 ns | |
-| placed cells | 59,642 | 58,840 | |
+| figure | release 1.0 (signoff_release) | release 1.1 (signoff_1_1) | release 1.2 (release_1_2) | target of 1.1 |
+|---|---|---|---|---|
+| idle standard-cell power | 6.42 mW (13.4%) | 5.12 mW (11.4%) | 5.12 mW (11.4%) | at most 5.4 mW, met |
+| full-load standard-cell power | 47.89 mW | 44.87 mW | 44.86 mW | at most 47.89 mW, met |
+| hold-repair cells | 2,204 | 977 | 988 | at most 1,100, met |
+| scan-enable tree area | 36,119 um² (33,889 by scripts/cell_breakdown.py) | 13,570 um² | 13,563 um² | at most 19,000 um², met |
+| cell area (`cell_area_um2`) | 1,235,289 um² | 1,194,659 um² | 1,194,686 um² | at most 1,215,000 um², met |
+| registers moved by the ECO's port-skew step | 6 | 7 (missed) | 0 | none, met in 1.2 |
+| clock skew (`clock_skew_ns`) | 1.412 ns | 0.715 ns | 0.703 ns | |
+| func setup slow, hold fast | +0.356, +0.060 ns | +0.160, +0.034 ns | +0.421, +0.052 ns | |
+| placed cells | 59,642 | 58,840 | 58,837 | |
 
-The port-skew target is missed: seven registers on clocked ports still lay more than 0.35 ns
-from the mean at slow after routing (the worst 0.406 ns, against 0.592 ns in release 1.0 and
-sign-off's 0.5 ns), six of them behind long-wire repair buffers inside the `u_ingest.clk_port`
-subtree, which the balancing of subtree means does not even out. The ECO moved them to other
-nets of their branch, none behind a new buffer. Balancing the leaves inside a subtree is the
-next attempt (runs/signoff_1_1.rst).
+In release 1.2 the tree stage moved seven `clk` port registers that lay more than 0.2 ns from
+the mean on placement estimates (worst 0.260 ns) and took out four long-wire buffers left
+without loads; after routing, on extracted parasitics, the worst `clk` port register lay 0.244
+ns from the mean against the ECO's 0.35 ns, and the ECO moved none.
 
 ## Status
 
-The sign-off command ran on the final database of release 1.1 (flow of commit
-54e3495, views at ec0e922) in the work tree where it was built:
+The sign-off command ran on the final database of release 1.2 (flow and views of commit 740d5d6)
+in the work tree where it was built:
 
     SIGNOFF PASS pic: 30 passed; not applicable: frozen, levels, faults, record
 
-`make project-checks`, `make check-views check-views-bad` and `make check-floorplan
-check-sram-pins` passed on the same database, the power ratios among them (idle 11.4%, 10 users
-34.6% of the full load at slow). `signoff run signoff/pic.toml --release` on the same database
-at commit f5e6e60, which holds the views and runs/signoff.csv, passed with rebuilt and record
-among its checks:
+Its runs/signoff.csv is the committed one. The project's checks, the views' checks and the
+floorplan checks passed on the first candidate's database (run `signoff_1_2`, the same netlist
+with one net routed otherwise), the power ratios among them (idle 11.4%, 10 users 34.6% of the
+full load at slow). A clean-checkout `make signoff` of 740d5d6 and the release run are recorded
+in runs/release_1_2.rst.
 
-    SIGNOFF PASS pic: 31 passed; not applicable: frozen, levels, faults
-
-`make signoff SIGNOFF_ARGS=--record NUM_THREADS=8` from a clean checkout of ec0e922 (fresh
-clone, empty build folder, empty HOME, the CI environment) repeated the flow byte for byte, to
-the same pic_final.odb and the same GDS, its sign-off ended `SIGNOFF PASS pic: 30 passed; not
-applicable: frozen, levels, faults, record`, every project, view and floorplan check after it
-passed, and make exited with status 0 after 14,860 s (runs/signoff_1_1.rst). Release 1.1 is
-this database (doc/release.rst). It is rebuilt by `make signoff NUM_THREADS=8` in a clean
-checkout of this commit or of ec0e922.
+Release 1.1 is the final database of run `signoff_1_1`, flow of commit 54e3495 with its views
+at ec0e922 (doc/release.rst). Its clean-checkout `make signoff` repeated the database byte for
+byte and passed (30 checks), and its release run passed (31 checks). It is rebuilt by `make
+signoff NUM_THREADS=8` in a clean checkout of ec0e922.
 
 Release 1.0 is the final database of run `signoff_release`, flow of commit c576473
 (doc/release.rst). Its sign-off gave `SIGNOFF PASS pic: 30 passed; not applicable: frozen,
@@ -118,13 +115,18 @@ builds write zero dates.
 
 Open and listed:
 
-- The port-skew target of release 1.1 is missed (seven registers moved by the ECO, section
-  Release 1.1 against 1.0).
+- 20 of the RTL comparison's 36,103 compare points rest on 20,000 random cycles instead of a
+  proof. Their cause is recorded in runs/equiv_points.rst. The one-option synthesis change that
+  makes them prove (read_slang `--keep-hierarchy`) was built twice. With the tree stage of
+  release 1.2 it left three port registers 0.394 ns late at the tree stage (that build was
+  stopped in detailed routing). With a further tree-stage step that gives such registers chains
+  of their own, it ran to the GDS and met the port-skew target (0 moved, and the `rtl` check
+  proved every point on its final database) but took 1,117 hold cells, over the 1,100 of
+  release 1.1. It is not applied.
+- The ECO's list of nets to route again (`ECO_REROUTE_NETS`) names one net by its synthesized
+  name, which holds for this netlist and routing only (runs/drc_notch.rst).
 - The power ratios rest on zero-delay activity and are estimates.
 - The DRC read the SRAMs as black boxes and did not check density.
-- 20 of the RTL comparison's compare points rest on random cycles; their cause is recorded in
-  runs/equiv_points.rst, and the one-option synthesis change that makes them prove costs 0.57%
-  of cell area and is not applied.
 
 The mutation check's one survivor in control logic, `rtl/pic_cancel.sv:258` with
 `|stage_valid[4:1]` stuck at 0 in engine 0, could not be killed by a test, because an engine's
@@ -152,8 +154,8 @@ The RTL is frozen at commit aa7fd61 (runs/rtl_freeze.rst).
 ## What the checks left out
 
 The sign-off command notes what each check left out or estimated. The clean run of
-`signoff_release` noted the following (runs/signoff_release.rst), and the recording run of
-`signoff_1_1` noted the same (runs/signoff_1_1.rst).
+`signoff_release` noted the following (runs/signoff_release.rst), and the runs of `signoff_1_1`
+and `release_1_2` noted the same (runs/signoff_1_1.rst, runs/release_1_2.rst).
 
 - The mutation check set aside 16 mutants of the draw over all modules and 103 of the draw in
   control logic by its own rule, without proof, and drew others. Each of them changes only a
@@ -205,7 +207,7 @@ netlist, and each of those two scripts on a bad input that it must reject. It en
 | `make views` | the hand-off views into build/views/ (`make check-views check-views-bad` checks them) |
 | `make project-checks` | scan shift, four-state, gating share and power ratios on a database (`CHECKS_DB=`) |
 | `make pictures PICTURES_RUN=name` | runs/layout.png and runs/density.png from the final database |
-| `make signoff` | all of the above from a clean build, the whole sign-off run and the project's checks on the final database and its views (`SIGNOFF_ARGS=--record` renews runs/signoff.csv; about 180 minutes on 8 threads) |
+| `make signoff` | all of the above from a clean build, the whole sign-off run and the project's checks on the final database and its views (`SIGNOFF_ARGS=--record` renews runs/signoff.csv; about 130 minutes on 8 threads on the current machine, 250 on the one that built release 1.1) |
 | `make mutant-survivor` | `pic_cancel` beside the copy with the surviving mutation, 8 seeds of 5,000,000 cycles, after a variant that must differ (outside CI, about 2 minutes on 4 jobs) |
 | `make mutant-proof` | the k-induction proof that the pair is equivalent (about 17 minutes; `make mutant-proof-bad` must fail on the variant) |
 
