@@ -33,6 +33,13 @@ The figures come from these runs:
   the placed and clock-tree netlists of earlier builds.
 * ``make model-test`` passes.
 
+Run release_1_2, release 1.2, repeated the sign-off figures above: its bench check passed with
+the same window and latency, its mutation check caught 30 of 30 and 20 of 20 with the same
+mutant found equivalent, its sign-off hold at fast is +0.052 ns, and its placed database is
+that of release 1.1. ``scripts/gating_share.py`` gave the same 96.3% on the final netlist of its
+first candidate, run signoff_1_2, which is the same file as release 1.2's
+(runs/release_1_2.rst).
+
 The hold at the SRAM inputs, the output timing and the crossings check are
 those of the whole sign-off run ``signoff_1_1``, which ended SIGNOFF PASS. The
 SRAM inputs were listed one by one by scripts/endpoint_report.tcl on the final

@@ -25,3 +25,8 @@ power_ratios_release,power ratios on the final database of run signoff_release (
 tree_balance,clock tree (tree-stage runs of the balancing behind the gates; build of 54e3495),0.170,0.000,0.100,,,
 signoff_1_1,sign-off (flow of 54e3495: tree balanced behind the gates; make signoff from a clean checkout of ec0e922),0.160,0.000,0.034,0,0,1194659
 power_ratios_1_1,power ratios on the final database of run signoff_1_1 (idle 11.4%),,,,,,
+port_skew_tree,clock tree (tree-stage run of c7ebc2d on the placed database of signoff_1_1: port registers placed at the tree stage),,,,,,
+equiv_points,synthesis and floorplan with read_slang --keep-hierarchy (rtl check proves every compare point; not applied),,,,,,894578
+equiv_points_taps,whole flow with --keep-hierarchy and port taps at the tree stage (0 port registers moved; 1117 hold cells; not applied),0.299,0.000,0.092,,,
+signoff_1_2,sign-off (flow of c7ebc2d: port registers placed at the tree stage; make signoff from a clean checkout of e25f206; one M2.b DRC marker),0.421,0.000,0.052,0,1,1194686
+release_1_2,sign-off (flow of 740d5d6: the ECO routes net _18249_ again; ECO rerun on the filled database of signoff_1_2 and make signoff from a clean checkout),0.421,0.000,0.052,0,0,1194686

@@ -94,4 +94,5 @@ subtree means. Neither was corrected.
 
 Not measured at the tree stage: the typical corner's clock transition, the shift mode, port
 skew and the power of the chains behind the gates at full load. Those are figures of the
-routed build (runs/signoff_1_1.rst).
+routed build (runs/signoff_1_1.rst). Release 1.2 keeps this tree and adds the tree stage's port-register
+step (runs/port_skew_tree.rst, runs/release_1_2.rst).
