@@ -21,7 +21,7 @@ The block is built flat on IHP SG13G2 at 122.88 MHz with one lane
 (``LANES`` = 1). It holds seven single-port SRAM macros and, at legal placement,
 52,880 standard cells, 71% over the target of about 31,000 (section Units). That
 count is taken from the legally placed database (7_placed.odb) of run
-release_1_2, release 1.2, built by the flow of commit c7ebc2d (the same placed
+release_1_2, release 1.2, built by the flow of commit 740d5d6 (the same placed
 database as release 1.1's), with fill excluded and the macros left out.
 
 Ports, registers, the result record and the rules for configuration changes are
