@@ -16,9 +16,12 @@ threads by the flow of commit 740d5d6, which holds its views:
 * The ECO routes one net again, ``_18249_``, whose Metal2 notch failed the sign-off DRC of the
   first candidate, run ``signoff_1_2`` (commit 740d5d6, runs/drc_notch.rst).
 
-The sign-off command gave SIGNOFF PASS (30 checks passed) on the work tree's build, whose runs
-are recorded in runs/release_1_2.rst with the clean-checkout ``make signoff`` and the release
-run.
+The sign-off command gave SIGNOFF PASS (30 checks passed) on the work tree's build, with
+``--record``. ``signoff run signoff/pic.toml --release`` on the same database at commit 1a7a135
+passed (31 checks, rebuilt and record among them). ``make signoff SIGNOFF_ARGS=--record
+NUM_THREADS=8`` in a clean checkout of 740d5d6 repeated the database and the GDS byte for byte,
+passed its sign-off (30 checks) and every check after it, and exited with status 0. Release 1.2
+is this database (runs/release_1_2.rst).
 
 ==============================================  ===================  ===================  ===================  ================
 figure (slow corner)                            1.0                  1.1                  1.2                  target of 1.1

@@ -34,9 +34,38 @@ Its DRC found no marker, at the first candidate's notch or elsewhere, and every 
 shares with the first candidate's run agrees to the third decimal but setup at slow (+0.4206
 against +0.4207 ns) and the DRC count (0 against 1). Its runs/signoff.csv is the committed one.
 
-CLEAN_RESULT
+``make signoff SIGNOFF_ARGS=--record NUM_THREADS=8`` was started at 17:57 in a fresh clone of
+commit 740d5d6 with an empty build folder and an empty HOME, in the environment that .ci/run
+sets, beside the recording run. Its pic_final.odb and GDS came out byte for byte as the work
+tree's (``cmp``), as did 7_placed.odb, 8_cts.odb, 10_droute.odb, 11_fill.odb and both views'
+netlists; its 9_groute.odb differs from the first candidate's in bytes that did not carry into
+the detailed route. Its sign-off passed, with its views equal to the committed ones (rebuilt)
+and its runs/signoff.csv equal to the committed one:
 
-RELEASE_RESULT
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 3074 s
+   SIGNOFF PASS pic: 30 passed; not applicable: frozen, levels, faults, record
+
+The project's checks, the views' checks and the floorplan checks that ``make signoff`` runs
+after it all passed, each bad input rejected (gating 96.3%, four-state on the RTL and both
+netlists, scan shift of the six chains, idle 11.4% and 10 users 34.6% at slow, ``VIEWS PASS (0
+failed)``, every bad view rejected, floorplan and scan targets met, SRAM pin drivers), and make
+exited with status 0 at 20:08, after about 131 minutes. Release 1.2 is this database.
+
+``signoff run signoff/pic.toml --release -j 6`` ran on the work tree's database at commit
+1a7a135, which holds the views and the recording run's runs/signoff.csv (later commits change
+documents only). It passed in about 17 minutes, with the rebuilt check comparing the ten
+committed views with those built from the database and the record check comparing its 17
+figures with runs/signoff.csv. As in releases 1.0 and 1.1 it left out the kit's extra DRC rules,
+which the command skips for a release of over 10,000 cells:
+
+.. code-block:: text
+
+   PASS  rebuilt      10 of 10 items passed, 0 s
+   PASS  drc          3 of 3 items passed, 891 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS pic: 31 passed; not applicable: frozen, levels, faults
 
 Flow
 ----
@@ -124,7 +153,8 @@ extracted parasitics that differ on one net):
    POWER PASS idle 11.4% of workload at slow (5.12 of 44.86 mW, limit 15%), typical 11.7%
    POWER PASS users10 34.6% of workload at slow (15.51 of 44.86 mW, limit 40%), typical 34.7%
 
-POWER_CLEAN
+The clean-checkout run's ``make check-power`` on the release database gave the same table and
+the same groups to the last digit.
 
 ==============================  ==============  ==============  ==============  ==============
 group (slow, mW)                idle, 1.1       idle, 1.2       workload, 1.1   workload, 1.2

@@ -90,11 +90,24 @@ in the work tree where it was built:
 
     SIGNOFF PASS pic: 30 passed; not applicable: frozen, levels, faults, record
 
-Its runs/signoff.csv is the committed one. The project's checks, the views' checks and the
-floorplan checks passed on the first candidate's database (run `signoff_1_2`, the same netlist
-with one net routed otherwise), the power ratios among them (idle 11.4%, 10 users 34.6% of the
-full load at slow). A clean-checkout `make signoff` of 740d5d6 and the release run are recorded
-in runs/release_1_2.rst.
+Its runs/signoff.csv is the committed one. `signoff run signoff/pic.toml --release` on the same
+database at commit 1a7a135, which holds the views and runs/signoff.csv, passed with rebuilt and
+record among its checks:
+
+    SIGNOFF PASS pic: 31 passed; not applicable: frozen, levels, faults
+
+`make signoff SIGNOFF_ARGS=--record NUM_THREADS=8` from a clean checkout of 740d5d6 (fresh
+clone, empty build folder, empty HOME, the CI environment) repeated the database and the GDS
+byte for byte, its sign-off ended `SIGNOFF PASS pic: 30 passed; not applicable: frozen, levels,
+faults, record` with runs/signoff.csv equal to the committed one, every project, view and
+floorplan check after it passed (idle 11.4%, 10 users 34.6% of the full load at slow), and make
+exited with status 0 after about 131 minutes (runs/release_1_2.rst). Release 1.2 is this
+database (doc/release.rst). It is rebuilt by `make signoff NUM_THREADS=8` in a clean checkout of
+this commit or of 740d5d6.
+
+The first candidate of release 1.2, run `signoff_1_2` (flow of c7ebc2d, clean checkout of
+e25f206), failed its DRC on one Metal2 notch of the router's (0.2099 um against 0.21 um) and
+passed every other check; 740d5d6 routes that net again (runs/drc_notch.rst).
 
 Release 1.1 is the final database of run `signoff_1_1`, flow of commit 54e3495 with its views
 at ec0e922 (doc/release.rst). Its clean-checkout `make signoff` repeated the database byte for
