@@ -9,8 +9,9 @@ Release 1.2 is built by the flow of release 1.1 (commit 54e3495) with two change
   first candidate (commit 740d5d6, runs/drc_notch.rst).
 
 The RTL, the synthesis script and the stages up to the placed database are those of release
-1.1: the first candidate's stage databases 1_synth.v to 7_placed.odb were the same files as
-release 1.1's (``cmp``), and so are its netlist and placement here.
+1.1: an earlier clean build of c7ebc2d gave stage databases 1_synth.v to 7_placed.odb that were
+the same files as release 1.1's (``cmp``), and the clean build of release 1.2 below gave the same
+7_placed.odb as the first candidate's.
 
 Runs
 ----
