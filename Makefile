@@ -42,6 +42,8 @@ check:
 	bash scripts/ci_check.sh
 
 include flow/backend.mk
+include eco/eco.mk
+include eco/signoff.mk
 include flow/pictures.mk
 -include flow/views.mk
 -include scripts/checks.mk

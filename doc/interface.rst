@@ -148,8 +148,9 @@ after 65,535 with the period raised by one. A roll on the sample that would have
 index 0 anyway confirms the phase. A roll on any other sample is a PN
 realignment: STATUS.REALIGN is set, the sample gets index 0 of the next period,
 and window numbering restarts from it as after the first roll. A window that is
-running at a realignment completes, but its records are not defined, because
-ingest then writes the ring at the new numbering.
+running at a realignment runs to its end, but from the second edge after the
+roll sample it sends no record and writes nothing back to the ring (section
+Realignment during a window).
 
 Result output
 =============
@@ -173,7 +174,8 @@ Result output
 
 A record is transferred on every ``clk`` edge at which ``soft_valid`` and
 ``soft_ready`` are both 1. While ``soft_valid`` is 1 and ``soft_ready`` is 0,
-``soft_data`` and ``soft_valid`` hold.
+``soft_data`` and ``soft_valid`` hold, except at a core reset (section Core
+reset) and at the cut of a window (section Realignment during a window).
 
 A window sends one record per user that has at least one active finger, in user
 order. With the stage count at 2 the records are the stage-2 records and leave in
@@ -186,6 +188,58 @@ dropped, STATUS.DROPPED is set and the drop count rises by one, so a decoder tha
 stalls through a whole window receives exactly the first 8 records. At full load
 records are produced about 264 cycles apart, so a stall of up to about 2,000
 cycles loses none.
+
+Realignment during a window
+---------------------------
+
+A window runs from the edge at which it starts until its last drain ends. The
+commit slot that follows is not part of it. Let c be the ``clk`` edge at which
+the sample that carries a realignment roll is taken. Start events of the old
+numbering can fire up to edge c + 1. At edge c + 2 the numbering restarts, and
+an event of the old numbering that has not fired by then, such as one waiting
+for a commit slot to end, never fires. If a window is running after edge c + 1,
+that window is cut at edge c + 2:
+
+* A record of the window can still be transferred at edges up to c + 2. From
+  edge c + 3 on, ``soft_valid`` is never 1 with a record of the window, whatever
+  ``soft_ready`` does.
+* At edge c + 2 the window's records that wait in the result queue, the one on
+  ``soft_data`` included, are removed. Records of earlier windows that wait ahead
+  of them stay in the queue in their order and are sent as usual.
+* If the record on ``soft_data`` belongs to the window and ``soft_ready`` is 0
+  at edge c + 2, ``soft_valid`` falls at that edge without a transfer. This is
+  an exception to the rule that ``soft_valid`` and ``soft_data`` hold while
+  ``soft_ready`` is 0, as is a core reset.
+* Records that the window produces from edge c + 2 on are discarded. They are
+  not counted as drops and set no STATUS bit. STATUS.REALIGN is set as at every
+  realignment.
+* A record of the window that finds the queue full before edge c + 2 is dropped
+  and counted as usual. From edge c + 2 until the first record of a later window
+  the drop count and STATUS.DROPPED do not change.
+* From edge c + 2 on, the window's regeneration (R) writes no word back to the
+  ring. Ingest writes are not affected.
+
+The window runs its remaining phases to their end with the same timing as
+without the realignment, so overrun flags and commit slots are the same as in
+release 1.2. The ring stays correct for later windows (specification, section
+Rates and the window).
+
+A testbench cannot tell from the model how many of the window's records were
+produced before edge c + 2, because the model orders records by cycle
+estimates. It must accept, before edge c + 3, any prefix of the window's records
+less those counted as drops, in their order and each equal to the model's. It
+must refuse a record of the window presented from edge c + 3 on. Every other
+record is checked as usual.
+
+Release 1.2 does not cut the window. It sends the records of a window that runs
+at a realignment, and their contents are not defined, because ingest writes the
+ring at the new numbering while the window still reads it. Its R also writes
+back after the realignment, so in release 1.2 the first window after the
+realignment can read new samples with the old window's interference subtracted,
+where the two windows' spans meet in the ring. In release 1.3 those records are
+correct, and they can differ from release 1.2's. The decoder also receives more
+of them when it stalls, because the cut window's records no longer take places
+in the queue. Release 1.2 reads 0x50494331 in ID, release 1.3 reads 0x50494332.
 
 APB port
 ========
@@ -213,8 +267,8 @@ Register map
    * - 0x000
      - ID
      - RO
-     - 0x50494331
-     - identification
+     - 0x50494332
+     - identification (0x50494331 in release 1.2)
    * - 0x004
      - CTRL
      - RW
@@ -505,6 +559,10 @@ Where requests meet
    * - A record against a full result queue
      - The record is dropped and counted (section Result output). The window
        continues.
+   * - A PN realignment while a window runs
+     - The window is cut two edges after the roll sample is taken. Its waiting
+       and later records are discarded without counting, and it writes nothing
+       back to the ring (section Realignment during a window).
    * - A start event while a window runs (overrun)
      - The window for that event is skipped, flagged and counted, its long-code
        step still happens, and the running window completes with its commit
@@ -650,3 +708,11 @@ Every register has returned to its reset value, so the initial load is repeated,
 at least for the entries that were not yet committed. After STATUS.REALIGN the
 window numbering has restarted from the new roll, and the long code is armed
 again for the next period.
+
+Window k0, the first after a realignment, is chosen from the active D at the
+roll. If the active D then falls past a multiple of 512 before k0 starts, by a
+lowering written before or after the roll, k0 starts before the roll sample and
+reads samples from before it, and its records are not defined. Release 1.2
+behaves the same. Software therefore writes no lower DELAY from STATUS.REALIGN
+until SEQ shows a window running, and a realignment during a step-down of D
+leaves k0 undefined.

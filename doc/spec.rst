@@ -72,6 +72,33 @@ commit slot. With the stage count at 1 only S1 runs, and its records leave. The
 ring is changed in place, so R of window k also cancels part of the samples that
 window k+1 reads, and the model follows the same order.
 
+A realignment roll can arrive while a window runs. In release 1.3 that window is
+cut two edges after the roll sample is taken (doc/interface.rst, section
+Realignment during a window). It runs its remaining phases with unchanged
+timing, but its records are discarded and its R writes no word back to the
+ring. The write-back has to stop because ingest writes the ring at the new
+numbering from the roll on. The window's span lies at the old addresses, and a
+sweep over words that ingest has already rewritten would subtract the old
+window's interference from new samples.
+
+The ring then stays correct for every later window. A write-back in the two
+edges before the cut reaches only old words, because the first word of the new
+numbering is written at least 120 cycles after the roll. After the cut the
+window writes nothing, however long it still runs. The first window after the
+realignment, k0, touches samples from 512k0 + D on, which lie at or after the
+roll (section Rates and the window), and it starts only once ingest has written
+sample 512k0 + D + 1024. Every sample that it reads has therefore been written
+by ingest after the roll, and only R of k0 and later windows writes these
+samples again, as in normal operation. This holds while D is not lowered past a
+multiple of 512 between the roll and the start of k0. Otherwise k0 starts
+before the roll and reads samples from before it, as in release 1.2
+(doc/interface.rst, section After BRIDGE.LOST or a PN realignment).
+
+The write-back is blocked at the ring SRAMs' write-enable pin registers, for R's
+write cycles only. The blocked cycle remains an SRAM access, as a read that
+nobody captures, so the ring's arbitration and the ingest buffer see the same
+cycles as for the write.
+
 Cycle budget
 ------------
 
@@ -332,7 +359,8 @@ totals given below the table are measured.
      - 300
    * - ``pic_seq``
      - start events, phases, finger order, context reads and prefetch, commit
-       slot, phase enables issued a cycle early, overrun and skip
+       slot, phase enables issued a cycle early, overrun and skip, the cut of a
+       window at a realignment (release 1.3)
      - 1,500
    * - ``pic_lane``
      - stage-2 add-back, despread of four chips per cycle
@@ -350,7 +378,8 @@ totals given below the table are measured.
        the regeneration order
      - 8,500
    * - ``pic_out``
-     - result queue of 8 records, 64-bit valid/ready port
+     - result queue of 8 records, 64-bit valid/ready port, count of the records
+       queued ahead of the running window and their flush at a cut (release 1.3)
      - 800
    * - ``pic_apb``
      - APB slave, request and acknowledge crossing, register file, table queue
@@ -1170,6 +1199,45 @@ on four threads they took about 28 s on the RTL.
      - 40 users with fingers split 3 and 1 between the antennas and sweeps of
        256 words, so every other event is skipped, flagged and counted, while
        the commit slot is still served.
+
+Release 1.3 is verified on a copy of the sources with eco/model.patch,
+eco/bench.patch and eco/rtl.patch applied (``make eco-src``), in which the runs
+``apb``, ``core_reset`` and ``apb_reset`` are generated again for the new ID.
+Five runs are added for the cut of a window at a realignment. Their vectors in
+``tests/cases/`` come from the patched generator (``make eco-cases``). The
+sign-off command's bench takes twelve runs at most, so signoff/pic_eco.toml runs
+them as an extra bench, which counts for coverage and mutants, and
+``make eco-bench`` runs all seventeen on the patched RTL. Each new run checks the
+cut rule of doc/interface.rst, section Realignment during a window, and fails
+unless it reaches the situation that it names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - What it covers
+   * - ``realign_queue``
+     - Stage count 1. A roll 600 cycles into window 1 cuts it with two of its
+       records transferred, the third on ``soft_data`` with ``soft_ready`` low
+       and the fourth queued behind window 0's.
+   * - ``realign_stall``
+     - Stage count 1. One stall spans the cut of window 1, whose records leave
+       the queue while window 0's stay ahead and leave after the stall.
+   * - ``realign_next``
+     - 10 users with sweeps of about 2,700 cycles. A roll in R of window 0
+       blocks its write-back, and window 128 reads ring words that the
+       write-back would have changed. The generator checks that window 128's
+       records would differ with the write-back left running.
+   * - ``realign_slot``
+     - A COMMIT whose slot holds window 1's start event, with the roll on the
+       next sample. No record of window 1 may leave, and window 128 runs on
+       the committed SCALE and the armed long code.
+   * - ``realign_drop``
+     - Stage count 2. The queue is full of window 0's records (two dropped,
+       DROPPED cleared) when a roll in S1 cuts window 1. The stall ends among
+       window 1's discarded records, and COUNT and DROPPED read as before the
+       cut.
 
 Every run loads its whole table with EN = 0 before it enables processing, and
 every finger and order entry that a run reads is written first, so the runs also

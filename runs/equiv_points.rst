@@ -34,37 +34,70 @@ flattens on elaboration, and the check's reader, which keeps the hierarchy, leav
 differently, and from bit 2 up the outputs are built from different intermediate sums. They
 compute the same sum, but the check's SAT calls stop at 3,000 conflicts before they close.
 
-The cause was found by rerunning the check's ABC command on the cone alone. The cone was cut
-from each side by a short script outside the repository. The RTL was read by the check's own
-read.ys, and the netlist was flattened with the slow Liberty's cell functions. A miter with one
-output per register bit was then passed to:
+The cause was found on the cone alone. ``make equiv-points`` (scripts/equiv_points.py, outside
+CI) cuts it from both sides. It elaborates rtl/files.f with ``read_slang --keep-hierarchy``, as
+the check's reader does, and flattens and synthesizes it without ABC. The netlist is read with the
+slow Liberty's cell functions. The netlist flops of ``u_lane.wc_i`` and ``u_lane.wc_q`` are found
+through the names that the RTL gives to the registers' outputs, which include
+``u_fht.g_stage[0].in_i``. Both cones are cut at registers, and a miter with one output per
+register bit takes the 136 register outputs that both cones read as shared inputs. Each output is
+then passed on its own to the first steps of the check's ABC command, with a SAT limit set by
+``EQUIV_POINTS_CONFLICTS`` (10,000,000 unless given):
 
 .. code-block:: text
 
-   yosys-abc -s -c '&r abc.aig; &st; &fraig -x -C 3000; &sat -a -z -C 3000; &w abc.rest.aig; &put; write_cex abc.cases'
+   yosys-abc -q '&r miter.aig; &cone -O BIT; &st; &fraig -x -C 3000; &sat -v -z -C LIMIT; &w rest.aig'
 
-=========================================================================  ====================
-cone compared with the check's reading of the RTL                          undecided of 24 bits
-=========================================================================  ====================
-1_synth.v of signoff_release                                               20 (the same 20)
-flow netlist before ``dfflibmap`` and ABC                                  20
-the two sums alone, cut at their terms and count                           20
-flow's design with ``negate_count_*`` declared ahead of ``term_list_*``    0
-check's design with its nine addends in the flow's order                   0
-synthesis with ``synth -noalumacc``                                        20
-synthesis with ``read_slang --keep-hierarchy``                             0
-=========================================================================  ====================
+At the check's limit (``make equiv-points EQUIV_POINTS_CONFLICTS=3000``) the target leaves open
+exactly the 20 points of the check. The other netlists in the table were built by copies of
+flow/synth.tcl, with the settings that flow/flow.mk exports, into build/equiv_points, and passed
+to the same target as ``SYNTH_NETLIST``. The unchanged copy rebuilt 1_synth.v byte for byte.
 
-Moving only the two declarations in the flow's design, with no change of logic, makes every
-point prove. The order of the addends in the ``$macc_v2`` cell does not matter, since the
-check's design with them in the flow's order maps to the same gates as before. A deliberately
-broken netlist cone (one XOR inverted) gave counterexamples on seven bits, so the cut and the
-miter do detect a difference.
+==============================================================================  ====================
+netlist compared with the RTL at 3,000 conflicts                                undecided of 24 bits
+==============================================================================  ====================
+1_synth.v of signoff_release and release 1.2 (SHA-256 a7ce055e...)              20 (the same 20)
+synthesis of the RTL with ``negate_count_*`` declared ahead of ``term_list_*``  0
+synthesis with ``synth -noalumacc``                                             20
+synthesis with ``read_slang --keep-hierarchy``                                  0
+==============================================================================  ====================
 
-The 20 points are equal. The check's own miter of run signoff_release (abc.aig, 25,212 AND
-nodes, 8,570 outputs) leaves the same 20 outputs open after its command. Rerun on what it left
-(``&sat -a -z -v``), 18 of the 20 prove at a limit of 100,000 conflicts and all 20 at
-10,000,000, with 14,128 conflicts on average and in 10 to 15 s.
+Moving only the two declarations in a copy of rtl/pic_lane.sv, with no change of logic, makes
+every point prove against the unchanged RTL. Three comparisons first listed here (the flow
+netlist before ``dfflibmap`` and ABC, the two sums cut at their terms and count, and the check's
+design with its addends in the flow's order) rested on a cut of the cone that the repository
+does not hold, and they are withdrawn.
+
+``make equiv-points-bad`` runs the same proof on a copy of the netlist cone in which the first XOR
+gate by name (``_38398_``, an sg13g2_xnor2_1) is made an sg13g2_xor2_1, and passes only when a bit
+fails. It fails on ``wc_i[1]``, so the cut and the miter do detect a difference. The first cut had
+given counterexamples on seven bits with another gate inverted.
+
+The 20 points are equal. ``make equiv-points`` on 1_synth.v of release 1.2 ended as below in
+82 s on one core, 27 s of it for reading both sides and building the miter:
+
+.. code-block:: text
+
+   RTL cone: 855 gates, 136 inputs
+   netlist cone: 917 cells, 136 inputs, 0 of them outside the RTL cone
+   miter of 24 register bits, 136 shared inputs, built in 27 s
+     u_lane.wc_i[8]       proved          142,710 conflicts      5.9 s
+   EQUIV-POINTS PASS 24 of 24 bits proved at a limit of 10,000,000 conflicts
+
+=================================  ======  ===================================  ===============
+bits of ``wc_i`` and ``wc_q``      proved  conflicts of the SAT call            time per bit
+=================================  ======  ===================================  ===============
+0 and 1                            4       0 (closed by ``&fraig``)             0.1 s
+2 to 11                            20      8,318 to 142,710, 79,897 on average  0.4 to 5.9 s
+=================================  ======  ===================================  ===============
+
+The conflict counts repeat exactly from run to run, and the times vary with the machine's load.
+These figures differ from the ones first given here, which came from another miter (18 of the 20
+within 100,000 conflicts, 14,128 conflicts on average, 10 to 15 s each). In this miter 14 of the
+20 prove within 100,000 conflicts. The target compares the synthesized netlist only. The sign-off
+command's ``equiv`` check, in which an undecided point fails, proved the final netlist of
+signoff_release equal to this 1_synth.v with ``scan_en`` at 0, so the two proofs together carry
+the 20 points from the RTL to the final netlist.
 
 Change tested
 -------------
@@ -77,14 +110,14 @@ in the flow (section Tested in the flow). It is not applied. It was tested by
 flow/flow.mk exports, into a separate build folder. Without the diff the same command rebuilt
 1_synth.v of signoff_release byte for byte (SHA-256 a7ce055e...).
 
-========================================  ====================  ======================
-figure (1_synth_stat.txt)                 signoff_release       ``--keep-hierarchy``
-========================================  ====================  ======================
-cells                                     45,858                47,129 (+1,271)
-cell area                                 889,501 um2           894,578 um2 (+0.57%)
-flops                                     11,359                11,359
-undecided bits of the 24 in the cone      20                    0
-========================================  ====================  ======================
+==========================================================  ====================  ======================
+figure (1_synth_stat.txt)                                   signoff_release       ``--keep-hierarchy``
+==========================================================  ====================  ======================
+cells                                                       45,858                47,129 (+1,271)
+cell area                                                   889,501 um2           894,578 um2 (+0.57%)
+flops                                                       11,359                11,359
+undecided bits of the 24 (``make equiv-points``, 3,000)     20                    0
+==========================================================  ====================  ======================
 
 Flop, clock-gate and macro names and the ports are unchanged, and only the generated names of
 the tie and port buffer cells differ. The option only changes how the RTL is elaborated before
@@ -183,8 +216,10 @@ buffers at +0.172 ns, within the 0.15 to 0.18 ns by which such registers read la
 extracted. The other checks of the sign-off command, scripts/cell_breakdown.py (which stops on
 the tap buffers, a kind of cell that it does not know) and the bench were not run on it.
 
-Release 1.2 is therefore built without the option, and the 20 points rest on random cycles as in
-1.0 and 1.1. The three builds show that the option makes every point prove on any netlist tried,
-and that with it the port-skew and hold-cell targets were met only one at a time. The change
-still works only while the two readers create the names in the same order; a later edit of the
-RTL or a new Yosys can bring undecided points back, and the command's note then shows them.
+Release 1.2 is therefore built without the option. The sign-off command leaves the 20 points to
+random cycles as in 1.0 and 1.1, and ``make equiv-points`` proves them on the synthesized
+netlist (section Cause). The three builds show that the option makes every point prove on any
+netlist tried, and that with it the port-skew and hold-cell targets were met only one at a time.
+The change still works only while the two readers create the names in the same order; a later
+edit of the RTL or a new Yosys can bring undecided points back, and the command's note then
+shows them.

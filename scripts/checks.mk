@@ -12,6 +12,10 @@ CHAINS ?= $(FLOW_BUILD)/6_scan_chains.json
 SYNTH_NETLIST ?= $(FLOW_BUILD)/1_synth.v
 SPEF ?=
 
+# the bench, its cases and the RTL file list that the simulations use
+BENCH_ROOT ?= .
+RTL_FILELIST ?= rtl/files.f
+
 $(CHECKS_MODELS): scripts/cell_models.py $(CHECKS_LIBERTY)
 	@mkdir -p $(dir $@)
 	python3 scripts/cell_models.py $(CHECKS_LIBERTY) $@
@@ -59,17 +63,19 @@ check-scan-bad: checks-netlist $(CHECKS_MODELS)
 check-xprop: check-xprop-rtl check-xprop-netlist
 
 check-xprop-rtl:
-	python3 scripts/xcheck.py --rtl rtl/files.f --work $(CHECKS_BUILD)/xprop/rtl
+	python3 scripts/xcheck.py --rtl $(RTL_FILELIST) --bench-root $(BENCH_ROOT) --work $(CHECKS_BUILD)/xprop/rtl
 
 check-xprop-netlist: checks-netlist $(CHECKS_MODELS)
-	python3 scripts/xcheck.py --netlist $(SYNTH_NETLIST) --models $(CHECKS_MODELS) --work $(CHECKS_BUILD)/xprop/synth
-	python3 scripts/xcheck.py --netlist $(NETLIST) --models $(CHECKS_MODELS) \
+	python3 scripts/xcheck.py --netlist $(SYNTH_NETLIST) --models $(CHECKS_MODELS) --bench-root $(BENCH_ROOT) \
+		--work $(CHECKS_BUILD)/xprop/synth
+	python3 scripts/xcheck.py --netlist $(NETLIST) --models $(CHECKS_MODELS) --bench-root $(BENCH_ROOT) \
 		--work $(CHECKS_BUILD)/xprop/$(notdir $(basename $(NETLIST)))
 
 # the APB transfer state without its reset leaves apb_pready unknown
 check-xprop-bad: $(CHECKS_MODELS)
 	@mkdir -p $(CHECKS_BUILD)/xprop
-	python3 scripts/xcheck.py --netlist $(SYNTH_NETLIST) --models $(CHECKS_MODELS) --work $(CHECKS_BUILD)/xprop/bad \
+	python3 scripts/xcheck.py --netlist $(SYNTH_NETLIST) --models $(CHECKS_MODELS) --bench-root $(BENCH_ROOT) \
+		--work $(CHECKS_BUILD)/xprop/bad \
 		--drop-reset 'u_apb\.apb_state' --cycles 2000 > $(CHECKS_BUILD)/xprop/bad.log; \
 		test $$? -eq 1 && grep -q -E '^XCHECK FAIL [0-9]+ of [0-9]+ samples' $(CHECKS_BUILD)/xprop/bad.log \
 		&& grep -E '^copy|^XCHECK FAIL' $(CHECKS_BUILD)/xprop/bad.log
@@ -87,7 +93,7 @@ POWER_SPEF := $(if $(SPEF),$(SPEF),$(FLOW_BUILD)/13_final_slow.spef)
 POWER_SPEF_TYPICAL ?= $(FLOW_BUILD)/13_final.spef
 POWER_WORK = $(CHECKS_BUILD)/power/$(notdir $(basename $(NETLIST)))
 POWER_ARGS = --netlist $(NETLIST) --odb $(CHECKS_DB) --spef $(POWER_SPEF) --spef-typical $(POWER_SPEF_TYPICAL) \
-	--models $(CHECKS_MODELS) --work $(POWER_WORK) --threads $(CHECKS_THREADS)
+	--models $(CHECKS_MODELS) --work $(POWER_WORK) --threads $(CHECKS_THREADS) --bench-root $(BENCH_ROOT)
 
 check-power: checks-netlist $(CHECKS_MODELS)
 	python3 scripts/power_ratio.py $(POWER_ARGS)
@@ -124,3 +130,24 @@ project-checks:
 		grep -h -E '^(SCAN|XCHECK|GATING|POWER) (PASS|FAIL)' $$log | sed 's/^/      /'; \
 	done; \
 	test $$failed -eq 0
+
+# Next states of the lane's Walsh-chip registers, which the sign-off command's rtl check leaves
+# to random cycles, proved on the synthesized netlist. Run by hand, outside CI and project-checks.
+EQUIV_POINTS_BUILD := $(BUILD)/equiv_points
+EQUIV_POINTS_REGISTERS ?= u_lane.wc_i,u_lane.wc_q
+EQUIV_POINTS_CONFLICTS ?= 10000000
+EQUIV_POINTS_ARGS = --filelist $(FILELIST) --netlist $(SYNTH_NETLIST) --liberty $(CHECKS_LIBERTY) \
+	--macros $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib) \
+	--registers $(EQUIV_POINTS_REGISTERS) --conflicts $(EQUIV_POINTS_CONFLICTS)
+
+.PHONY: equiv-points equiv-points-bad
+equiv-points:
+	python3 scripts/equiv_points.py $(EQUIV_POINTS_ARGS) --work $(EQUIV_POINTS_BUILD)/synth
+
+# a copy of the netlist cone with one XOR gate inverted must fail on at least one bit
+equiv-points-bad:
+	@mkdir -p $(EQUIV_POINTS_BUILD)
+	python3 scripts/equiv_points.py $(EQUIV_POINTS_ARGS) --work $(EQUIV_POINTS_BUILD)/inverted --invert-gate \
+		> $(EQUIV_POINTS_BUILD)/inverted.log; \
+		test $$? -eq 1 && grep -q -E '^EQUIV-POINTS FAIL .*, [1-9][0-9]* failed' $(EQUIV_POINTS_BUILD)/inverted.log \
+		&& grep -E '^copy| failed |^EQUIV-POINTS' $(EQUIV_POINTS_BUILD)/inverted.log

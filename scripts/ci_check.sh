@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # the project's test command: sign-off's function checks, the flow through placement,
-# sign-off's early checks on the placed database and the floorplan check
+# sign-off's early checks on the placed database and the floorplan check, and release 1.3's
+# bench on its patched copy
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -38,6 +39,12 @@ step floorplan-check make check-floorplan
 step sram-pin-check-rejects-bad-input make check-sram-pins-bad
 step sram-pin-check make check-sram-pins
 step early signoff run signoff/pic.toml --early build/flow/7_placed.odb --out "$out/early"
+
+# release 1.3: the patches applied to a copy, and its bench on the patched RTL
+step eco-copy make eco-src
+step eco-cases-check make eco-cases-check
+step eco-bench make eco-bench
+step eco-function signoff run signoff/pic_eco.toml --only lock,design,bench -j 4 --out "$out/eco_function"
 
 echo "== function"
 if wait "$function_pid"; then

@@ -305,12 +305,13 @@ def simulate(args, runs, cycles):
     binary = os.path.join(args.work, "obj", "Vpower_top")
     sram_models = [os.path.join(KIT, name) for name in SRAM_MODELS]
     started = time.time()
-    if not newer(binary, [args.netlist, args.models, BENCH, wrapper]):
+    bench = os.path.join(args.bench_root, BENCH)
+    if not newer(binary, [args.netlist, args.models, bench, wrapper]):
         command = ["verilator", "--binary", "--timing", "-DFUNCTIONAL", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                    "-Wno-SPECIFYIGN", "-Wno-TIMESCALEMOD", "--trace-saif", "--trace-underscore",
                    "--top-module", "power_top", "-Mdir", os.path.join(args.work, "obj"),
                    "-j", str(args.threads), "--threads", "1",
-                   wrapper, BENCH, args.models, args.netlist] + sram_models
+                   wrapper, bench, args.models, args.netlist] + sram_models
         log = os.path.join(args.work, "build.log")
         with open(log, "w") as handle:
             try:
@@ -327,7 +328,7 @@ def simulate(args, runs, cycles):
     for run in runs:
         log = os.path.join(args.work, f"{run}.log")
         saif = os.path.join(args.work, f"{run}_sim.saif")
-        case = os.path.join("tests/cases", run)
+        case = os.path.join(args.bench_root, "tests/cases", run)
         vectors = [os.path.join(case, name) for name in os.listdir(case)]
         printed = open(log).read() if os.path.isfile(log) else ""
         window = (f"POWER window from cycle {args.from_cycle}\n", f"POWER window to cycle {args.to_cycle},")
@@ -337,7 +338,7 @@ def simulate(args, runs, cycles):
         if os.path.exists(saif):
             os.remove(saif)
         with open(log, "w") as handle:
-            process = subprocess.Popen([binary, f"+test={run}", f"+period_ns={PERIOD_NS}",
+            process = subprocess.Popen([binary, f"+test={run}", f"+cases={case}", f"+period_ns={PERIOD_NS}",
                                         f"+from_cycle={args.from_cycle}", f"+to_cycle={args.to_cycle}",
                                         f"+saif={saif}"], stdout=handle, stderr=subprocess.STDOUT)
         processes.append((run, log, saif, process))
@@ -398,6 +399,7 @@ def main():
     parser.add_argument("--spef-typical", required=True, help="extracted parasitics at the typical corner")
     parser.add_argument("--sdc", default="constraints/pic_func.sdc")
     parser.add_argument("--models", required=True, help="standard-cell models")
+    parser.add_argument("--bench-root", default=".", help="folder that holds tb/ and tests/cases/")
     parser.add_argument("--work", required=True)
     parser.add_argument("--runs", default="idle,users10,workload")
     parser.add_argument("--corners", default="slow,typical")
@@ -417,7 +419,7 @@ def main():
     if REFERENCE not in runs or VERDICT_CORNER not in corners or any(corner not in CORNERS for corner in corners):
         fail(f"the runs must include {REFERENCE} and the corners {VERDICT_CORNER}", 2)
     spefs = {"slow": args.spef, "typical": args.spef_typical}
-    inputs = [args.netlist, args.odb, args.sdc, args.models, BENCH] + [spefs[corner] for corner in corners]
+    inputs = [args.netlist, args.odb, args.sdc, args.models, os.path.join(args.bench_root, BENCH)] + [spefs[corner] for corner in corners]
     inputs += [os.path.join(KIT, name) for name in SRAM_MODELS]
     for corner in corners:
         inputs.append(os.path.join(PLATFORM, "lib", f"sg13g2_stdcell_{CORNERS[corner]}.lib"))
@@ -428,7 +430,7 @@ def main():
 
     # the window must follow every run's configuration and end before the run does
     for run in runs:
-        case = os.path.join("tests/cases", run)
+        case = os.path.join(args.bench_root, "tests/cases", run)
         if not os.path.isdir(case):
             fail(f"no vectors for the run {run}", 2)
         enabled, end = run_cycles(case)

@@ -90,6 +90,7 @@ def main():
     parser.add_argument("--models", help="standard-cell models for a netlist")
     parser.add_argument("--work", required=True)
     parser.add_argument("--test", default="apb", help="bench run that supplies samples and APB accesses")
+    parser.add_argument("--bench-root", default=".", help="folder that holds tb/ and tests/cases/")
     parser.add_argument("--cycles", type=int, default=10000)
     parser.add_argument("--timeout", type=int, default=1800)
     parser.add_argument("--drop-reset", metavar="PATTERN",
@@ -97,7 +98,7 @@ def main():
     args = parser.parse_args()
 
     os.makedirs(args.work, exist_ok=True)
-    sources = [BENCH]
+    sources = [os.path.join(args.bench_root, BENCH)]
     if args.rtl:
         if not os.path.isfile(args.rtl):
             fail(f"cannot read {args.rtl}", 2)
@@ -157,7 +158,8 @@ def main():
     started = time.time()
     log = os.path.join(args.work, "run.log")
     try:
-        result = subprocess.run(["vvp", "-n", image, f"+test={args.test}", "+period_ns=8.138"],
+        case = os.path.join(args.bench_root, "tests/cases", args.test)
+        result = subprocess.run(["vvp", "-n", image, f"+test={args.test}", f"+cases={case}", "+period_ns=8.138"],
                                 capture_output=True, text=True, timeout=args.timeout)
     except subprocess.TimeoutExpired:
         fail(f"simulation timed out after {args.timeout} s", 2)

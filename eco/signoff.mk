@@ -1,0 +1,39 @@
+# release 1.3's hand-off views, sign-off and project checks, on the ECO's final database
+
+ECO_VIEWS := $(BUILD)/views_eco
+ECO_CHECKS := $(BUILD)/checks_eco
+ECO_VIEWS_MAKE = $(MAKE) --no-print-directory -f flow/views.mk FLOW_BUILD=$(ECO_FLOW) VIEWS_BUILD=$(ECO_VIEWS) \
+	NUM_THREADS=$(NUM_THREADS)
+ECO_VIEWS_TEXT := pic_top.lef pic_top_func_slow.lib pic_top_func_fast.lib pic_top_shift_slow.lib \
+	pic_top_shift_fast.lib pic_func_slow.sdc pic_func_fast.sdc pic_shift_slow.sdc pic_shift_fast.sdc pic_top_scan.def
+
+.PHONY: eco-views eco-views-text eco-check-views eco-project-checks signoff-eco
+
+eco-views: $(ECO_FLOW)/pic_final.gds
+	$(ECO_VIEWS_MAKE) views
+
+# the views that a chip team reads as text, committed beside those of release 1.2
+eco-views-text: eco-views
+	@mkdir -p views/eco
+	cp $(addprefix $(ECO_VIEWS)/,$(ECO_VIEWS_TEXT)) views/eco/
+
+eco-check-views:
+	$(ECO_VIEWS_MAKE) check-views check-views-bad
+
+eco-project-checks:
+	$(MAKE) --no-print-directory project-checks FLOW_BUILD=$(ECO_FLOW) CHECKS_BUILD=$(ECO_CHECKS) \
+		CHECKS_DB=$(ECO_FLOW)/pic_final.odb SPEF=$(ECO_VIEWS)/pic_top_slow.spef \
+		BENCH_ROOT=$(ECO_SRC) RTL_FILELIST=$(ECO_SRC)/files.f
+	python3 scripts/check_sram_pins.py $(ECO_FLOW)/1_synth.v
+
+signoff-eco: eco-views
+	$(SIGNOFF) run signoff/pic_eco.toml -j $(NUM_THREADS) --out build/signoff/pic_eco $(SIGNOFF_ARGS); \
+	status=$$?; \
+	$(MAKE) eco-project-checks || status=1; \
+	$(MAKE) eco-check-views || status=1; \
+	exit $$status
+
+# every run of release 1.3's bench on the patched RTL, the new ones included
+.PHONY: eco-bench
+eco-bench: $(ECO_SRC)/files.f
+	$(MAKE) --no-print-directory -C $(ECO_SRC) -f tb/bench.mk bench BUILD=build
