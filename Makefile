@@ -18,9 +18,15 @@ include flow/flow.mk
 include tests/mutant_survivor/mutant.mk
 
 # sign-off of the whole block from a clean build: the flow to GDS, the hand-off views, the
-# sign-off command and the project's own checks on the final database and its views
+# sign-off command and the project's own checks on the final database and its views, then the
+# same for release 1.3's ECO on that database (eco/signoff.mk). The two run side by side once
+# release 1.2's database is built.
 signoff: flow-final
 	$(MAKE) views
+	$(MAKE) -j 2 --output-sync=recurse signoff-1-2 signoff-eco
+
+.PHONY: signoff-1-2
+signoff-1-2:
 	$(SIGNOFF) run signoff/pic.toml -j $(NUM_THREADS) --out build/signoff/pic $(SIGNOFF_ARGS); \
 	status=$$?; \
 	$(MAKE) project-checks CHECKS_DB=build/flow/pic_final.odb SPEF=build/views/pic_top_slow.spef || status=1; \

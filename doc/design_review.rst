@@ -419,3 +419,95 @@ and fanout.
      - Fixed. runs/layout.png and runs/density.png are drawn from the final
        database of release 1.0 (run signoff_release), and the README opens with
        the first.
+
+Review of the release 1.3 change
+================================
+
+The change of release 1.3 (the cut of a window at a PN realignment, and the new
+ID) was reviewed as an architecture change, with the requirements, the
+specification and the change request as the only input. Cases were worked
+through each phase of a window, the queue's states, the edges around the cut,
+close events (two rolls, a start event, a commit slot, a core reset), the
+stage count and the ring. The specification was changed for every finding, and
+each serious one has a bench run of the patched copy (``make eco-bench``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 26 25 22 14
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - R3-1
+     - serious
+     - A start event waits for a commit slot when the roll arrives. The text
+       did not say whether a window of the old numbering can start after the
+       roll, uncut.
+     - The interface states that events of the old numbering fire up to edge
+       c + 1, that a window started at c + 1 is cut at once, and that an event
+       not fired by c + 2 never fires. The RTL restarts the numbering at c + 2
+       and blocks the event in that cycle.
+     - ``realign_slot``
+     - Passes on the patched RTL. A slot lasts at most about 12 cycles, so no
+       run holds an event past c + 2.
+   * - R3-2
+     - serious
+     - D is lowered past a multiple of 512 between the roll and the start of
+       k0, so k0 starts before the roll and reads old samples.
+     - Stated as a limit of both releases: k0's records are then not defined,
+       and software writes no lower DELAY until a window runs after the roll.
+       The model refuses such a run.
+     - model refusal (``make model-test`` with eco/model.patch)
+     - Listed. Release 1.2 behaves the same.
+   * - R3-3
+     - serious
+     - The drop count around the cut could not be verified, so a design that
+       counted discarded records would pass.
+     - The interface states that the drop count and STATUS.DROPPED do not
+       change from c + 2 until a later window's first record.
+     - ``realign_drop``, which fails on a copy that counts discarded records
+       and on one that accepts them
+     - Passes on the patched RTL.
+   * - R3-4
+     - serious
+     - "Everything else as release 1.2" is not true where the cut window's
+       span meets the first later window's in the ring: release 1.2's
+       write-back changes that window's records, and release 1.3's records
+       differ from them.
+     - Stated in the interface and the integration notes as a correction of
+       release 1.2. The queue also keeps places that the cut window's records
+       took in release 1.2.
+     - ``realign_next``, whose generator checks that the records of window 128
+       differ with the write-back left running
+     - Passes on the patched RTL, and fails on a copy with the write-back
+       unblocked.
+   * - R3-5
+     - minor
+     - A record on ``soft_data`` at c + 2 was said to fall without a transfer
+       even with ``soft_ready`` at 1, and the hold rule had no exception.
+     - Only with ``soft_ready`` at 0, and the hold rule names the exception.
+     - ``realign_queue``
+     - Settled in the text.
+   * - R3-6
+     - minor
+     - Two figures of the ring argument were wrong (51,200 cycles at the
+       nominal spacing, a window length that an unsorted order exceeds).
+     - The argument no longer rests on either figure: the cut window writes
+       nothing after the cut, however long it runs.
+     - specification, section Rates and the window
+     - Settled in the text.
+   * - R3-7
+     - minor
+     - The block of the write-back did not say that ingest writes go on.
+     - Only R's write cycles are blocked.
+     - ``realign_next``
+     - Settled in the text.
+   * - R3-8
+     - minor
+     - "Any number of the window's records" would accept a gap.
+     - A prefix of the window's records, less those counted as drops.
+     - ``realign_queue``, ``realign_stall``
+     - Settled in the text.

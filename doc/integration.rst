@@ -909,6 +909,38 @@ then.
 An APB reset alone (``apb_presetn`` low) resets only the APB side of the bridge.
 The core keeps running, and windows and records go on unchanged.
 
+Stream at a PN realignment
+--------------------------
+
+In release 1.3 a PN realignment cuts the window that is running. Two ``clk``
+edges after the edge that takes the roll sample, the window's records that
+still wait in the block are removed, and its later records are never sent. A
+record of that window already on ``soft_data`` is withdrawn without a transfer
+if ``soft_ready`` is 0 at that edge. Records of earlier windows stay in the queue
+and leave as usual. The discarded records are not counted as drops. The decoder
+therefore never receives a record computed across a realignment, and it needs
+no rule of its own for them. STATUS.REALIGN still tells software that the
+numbering restarted. Release 1.2 sends such records, and their contents are not
+defined (Hoarfrost-PIC interface specification, section Realignment during a
+window).
+
+The first window after the realignment can give other records in release 1.3
+than in release 1.2, because release 1.2 lets the cut window write back into
+ring samples that the later window reads. Release 1.3's are the correct ones.
+
+Software tells the releases apart by ID, which reads 0x50494332 in release 1.3
+and 0x50494331 in release 1.2. No port, pin, register address or field changes
+between the two releases.
+
+Release 1.3's views are under views/eco/ (run ``eco_1_3``, runs/eco_1_3.rst). The
+LEF is the same file as release 1.2's, so pins, outline and obstructions do not
+move. The five new registers sit on the ``clk`` tree, which moves the mean
+register arrival from 3.711 to 3.717 ns at slow in ``func``, and the port delays
+of the hand-off SDC files and timing models, which count from it, move by a few
+picoseconds. The scan description lists the new registers in chain 0 (1,898
+flip-flops) and chain 2 (1,894). Release 1.3 has not yet passed its clean
+sign-off run, so these views are for trial integration.
+
 Hand-off checklist
 ==================
 

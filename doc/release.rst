@@ -2,6 +2,65 @@
 Hoarfrost-PIC release notes
 ==============================
 
+Release 1.3
+===========
+
+Release 1.3 is a functional change made as an ECO on release 1.2's routed database. At a PN
+realignment the window that is running is cut: its records that wait in the result queue are
+removed, its later records are discarded without counting, and its regeneration writes nothing
+back to the ring (Hoarfrost-PIC interface specification, section Realignment during a window).
+ID reads 0x50494332. Everything else behaves as release 1.2, except that the first window after
+such a realignment now reads a clean ring (doc/design_review.rst, R3-4).
+
+Release 1.2 stays as it is. Its RTL, bench, cases and flow are unchanged, and ``make signoff``
+still rebuilds its database byte for byte and signs it off with signoff/pic.toml. Release 1.3
+is built from them:
+
+* eco/rtl.patch, eco/model.patch and eco/bench.patch are applied to a copy of the RTL, model,
+  bench and cases (``make eco-src``), in which the three runs that read ID are generated again.
+  Five new runs (tests/cases/realign_*) come from the patched generator.
+* The patched RTL is synthesized by release 1.2's synthesis script. eco/cones.py compares every
+  register's fan-in cone in the two netlists, proves the cones that differ only in structure
+  equal, and writes the changed cones as a patch. eco/functional_eco.tcl applies it to release
+  1.2's pic_final.odb with every unchanged cell held, removes the logic left dead, hangs the new
+  registers on leaves of the ``clk`` tree, stitches them into chains 0 and 2, repairs setup and
+  hold in both modes and routes globally. eco/eco_route.tcl routes in detail with a
+  minimum-step rule (runs/minstep_rule.rst), repairs antennas and fills. No net or cell is
+  named in these scripts.
+* signoff/pic_eco.toml (level ``pic_eco``) includes the same locked limits, reads the patched
+  copy and its synthesized netlist, and holds a [frozen] table against release 1.2's database.
+
+Release 1.3 is not declared yet. Its ECO database was built and checked in the work tree (run
+``eco_1_3``, runs/eco_1_3.rst): every sign-off check passed, drc on the byte-identical GDS of
+the route before the last script change, and every project and view check passed. The clean
+``make signoff SIGNOFF_ARGS=--record NUM_THREADS=8``, runs/signoff.csv's ``pic_eco`` rows, the
+release run and the views' sums are still to come. The committed views under views/eco/ are
+those of run ``eco_1_3``.
+
+=============================================  ======================  ======================
+figure                                         1.2 (release_1_2)       1.3 (eco_1_3)
+=============================================  ======================  ======================
+ID                                             0x50494331              0x50494332
+cells moved, added, removed, resized           start database          0, 421, 78, 2
+nets rerouted                                  start database          6,015
+placed cells                                   58,837                  59,186
+cell area (``cell_area_um2``)                  1,194,686 um2           1,198,039 um2
+func setup slow, hold fast                     +0.421, +0.052 ns       +0.048, +0.027 ns
+port skew ``clk`` at slow (sign-off)           0.231 ns                0.284 ns
+clock skew (``clock_skew_ns``)                 0.703 ns                0.706 ns
+idle, 10 users of full load (slow)             11.4%, 34.6%            11.5%, 34.6%
+full-load standard-cell power (slow)           44.86 mW                44.93 mW
+flip-flops behind clock gates                  96.3% of 11,359         96.3% of 11,364
+scan chains                                    6, 1,893 to 1,894       6, 1,893 to 1,898
+coverage, lines and branches                   99.4%, 98.0%            99.4%, 98.4%
+mutants caught, all and control                30 of 30, 20 of 20      100%, 100%
+DRC markers, LVS                               0, pass                 0, pass
+=============================================  ======================  ======================
+
+Every target of the specification holds on the ECO's database. Its setup margin at slow is
+thin (0.048 ns), on an old path from ``soft_ready`` whose input buffer also drives the new
+cofactor muxes and could not be upsized without moving a neighbour (runs/eco_1_3.rst).
+
 Release 1.2
 ===========
 

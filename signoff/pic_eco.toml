@@ -86,16 +86,102 @@ plusargs = ["+test=realign_queue", "+test=realign_stall", "+test=realign_next", 
 [frozen]
 start = "build/flow/pic_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = []
-reason = "to be filled"
+except = [
+  "_39820_",
+  "_39821_",
+  "_39822_",
+  "_39823_",
+  "_39824_",
+  "_39825_",
+  "_39827_",
+  "_39828_",
+  "_39829_",
+  "_39830_",
+  "_39835_",
+  "_39836_",
+  "_39840_",
+  "_39841_",
+  "_39842_",
+  "_39844_",
+  "_39845_",
+  "_39846_",
+  "_39847_",
+  "_39848_",
+  "_39849_",
+  "_39850_",
+  "_39851_",
+  "_39852_",
+  "_53978_",
+  "_53979_",
+  "_53980_",
+  "_53981_",
+  "_53982_",
+  "_53983_",
+  "_53984_",
+  "_53985_",
+  "_53987_",
+  "_53988_",
+  "_53989_",
+  "_53990_",
+  "_53991_",
+  "_53992_",
+  "_53993_",
+  "_53994_",
+  "_53995_",
+  "_53996_",
+  "_53997_",
+  "_53998_",
+  "_53999_",
+  "_54000_",
+  "_54001_",
+  "_54002_",
+  "_54003_",
+  "_57015_",
+  "_57016_",
+  "_57017_",
+  "_57018_",
+  "_57212_",
+  "_57213_",
+  "_57405_",
+  "_57406_",
+  "_57782_",
+  "_57968_",
+  "_57969_",
+  "_58149_",
+  "_58280_",
+  "_58284_",
+  "_58287_",
+  "_58288_",
+  "_59209_",
+  "_59222_",
+  "_59233_",
+  "_59275_",
+  "hold17267",
+  "hold17649",
+  "place11666",
+  "place11667",
+  "place11681",
+  "place11682",
+  "place11999",
+  "place12001",
+  "place12355",
+  "u_out.older[0]$_DFF_PN0_",
+  "u_out.older[1]$_DFF_PN0_",
+  "u_out.older[2]$_DFF_PN0_",
+  "u_out.older[3]$_DFF_PN0_",
+  "u_seq.discard$_DFF_PN0_"
+]
+reason = "the ECO removes the cells that drove only the old cones of the changed registers (78, listed by the ECO in build/eco/flow/eco_edit.rpt), and its five new registers hang on leaves of the clk tree"
 
 [[goal]]
 figure = "cells_moved"
 max = 0
 
+# the patch's cone (376 gates and 5 registers, build/eco/flow/eco_cones.rpt) and up to 15% more
+# for the buffers of its repair, within 1% of release 1.2's 58,837 cells
 [[goal]]
 figure = "cells_added"
-max = 600
+max = 440
 
 # hand-off views of release 1.3, committed beside those of release 1.2 and rebuilt by make eco-views
 [[rebuilt]]

@@ -83,6 +83,38 @@ the mean on placement estimates (worst 0.260 ns) and took out four long-wire buf
 without loads; after routing, on extracted parasitics, the worst `clk` port register lay 0.244
 ns from the mean against the ECO's 0.35 ns, and the ECO moved none.
 
+## Release 1.3
+
+Release 1.3 cuts the window that runs at a PN realignment: its records waiting in the result
+queue are removed two `clk` edges after the roll sample, its later records are discarded
+without counting, and its regeneration writes nothing back to the ring; ID reads 0x50494332
+(doc/interface.rst, section Realignment during a window). It is made as an ECO on release 1.2's
+routed database, which `make signoff` still rebuilds byte for byte and signs off first. The RTL,
+model and bench changes are patches in eco/ applied to a copy (`make eco-src`), the ECO is the
+scripted stage eco/functional_eco.tcl and eco/eco_route.tcl (`make eco-final`), and its sign-off
+configuration is signoff/pic_eco.toml (level `pic_eco`, a [frozen] table against release 1.2's
+database). The change had its own review (doc/design_review.rst, R3-1 to R3-8).
+
+Figures of run `eco_1_3` (runs/eco_1_3.rst), built and checked in the work tree, beside release 1.2:
+
+| target | release 1.2 (release_1_2) | release 1.3 (eco_1_3) |
+|---|---|---|
+| ECO: no start cell moved, cells added within the cone's estimate (440, at most 600) | | 0 moved; 421 added, 78 removed, 2 resized, 6,015 nets rerouted |
+| func setup at slow, hold at fast, both modes | +0.421, +0.052 ns | +0.048, +0.027 ns |
+| port skew `clk`, `apb_pclk` at slow | 0.231, 0.175 ns | 0.284, 0.176 ns |
+| idle, 10 users of full load (estimates) | 11.4%, 34.6% | 11.5%, 34.6% |
+| clock gating | 96.3% | 96.3% |
+| six scan chains in a shift simulation | 1,893 to 1,894 flops | 1,893 to 1,898 flops |
+| bench runs bit-exact | 12 of 12 | 17 of 17 (`make eco-bench`), the twelve in the bench check |
+| coverage, mutants | 99.4% / 98.0%, 30 of 30 and 20 of 20 | 99.4% / 98.4%, 100% and 100% |
+| DRC, LVS | 0 markers, pass | 0 markers, pass |
+
+Release 1.3 is not declared: every check above passed in the work tree (the drc check on the
+byte-identical GDS of the route before its last script change), but the clean `make signoff`,
+runs/signoff.csv's `pic_eco` rows and `signoff run signoff/pic_eco.toml --release` are still to
+come. Its setup margin at slow is thin (0.048 ns, an old `soft_ready` path that now also drives
+the new cofactor muxes).
+
 ## Status
 
 The sign-off command ran on the final database of release 1.2 (flow and views of commit 740d5d6)
@@ -135,9 +167,16 @@ Open and listed:
   stopped in detailed routing). With a further tree-stage step that gives such registers chains
   of their own, it ran to the GDS and met the port-skew target (0 moved, and the `rtl` check
   proved every point on its final database) but took 1,117 hold cells, over the 1,100 of
-  release 1.1. It is not applied.
-- The ECO's list of nets to route again (`ECO_REROUTE_NETS`) names one net by its synthesized
-  name, which holds for this netlist and routing only (runs/drc_notch.rst).
+  release 1.1. It is not applied. `make equiv-points` proves the 24 register bits behind the 20
+  points with the project's own miter at 10,000,000 conflicts (outside CI).
+- Release 1.2's ECO list of nets to route again (`ECO_REROUTE_NETS`) names one net by its
+  synthesized name, which holds for that netlist and routing only (runs/drc_notch.rst). Its
+  cause, a staircase of two 5 nm steps that the router does not check, and a minimum-step rule
+  that the release 1.3 ECO's route uses in its place are in runs/minstep_rule.rst.
+- Release 1.3: the design's own twelve bench runs reach 99.1% of lines and 97.3% of branches;
+  the five new runs count only as an extra bench, because the bench check takes twelve runs at
+  most. One antenna diode of release 1.2 stays placed with its pin on no net after the ECO's
+  sweep. The four `older` registers hang on a leaf 107 to 162 um away.
 - The power ratios rest on zero-delay activity and are estimates.
 - The DRC read the SRAMs as black boxes and did not check density.
 
@@ -205,8 +244,11 @@ KLayout, Python 3 with NumPy, GNU make, and the IHP SG13G2 kit with its OpenROAD
 It runs the model's self-checks, `signoff run signoff/pic.toml --only lock,design,bench,coverage,mutants`,
 the flow from the RTL through legal placement, `signoff run --early` on the placed database,
 scripts/check_floorplan.py on the placed design and scripts/check_sram_pins.py on the synthesized
-netlist, and each of those two scripts on a bad input that it must reject. It ends with a line
-`N passed, N failed`.
+netlist, and each of those two scripts on a bad input that it must reject. For release 1.3 it
+applies the patches in eco/ to a copy (`make eco-src`), regenerates the new runs' vectors and
+compares them (`make eco-cases-check`), runs all seventeen bench runs on the patched RTL
+(`make eco-bench`) and `signoff run signoff/pic_eco.toml --only lock,design,bench`. It ends with
+a line `N passed, N failed`.
 .ci/run installs what it needs and calls it.
 
 ## Other targets
@@ -220,7 +262,13 @@ netlist, and each of those two scripts on a bad input that it must reject. It en
 | `make views` | the hand-off views into build/views/ (`make check-views check-views-bad` checks them) |
 | `make project-checks` | scan shift, four-state, gating share and power ratios on a database (`CHECKS_DB=`) |
 | `make pictures PICTURES_RUN=name` | runs/layout.png and runs/density.png from the final database |
-| `make signoff` | all of the above from a clean build, the whole sign-off run and the project's checks on the final database and its views (`SIGNOFF_ARGS=--record` renews runs/signoff.csv; about 130 minutes on 8 threads on the current machine, 250 on the one that built release 1.1) |
+| `make signoff` | release 1.2 from a clean build to GDS and its views, then side by side release 1.2's sign-off run with the project's checks on its database and views, and release 1.3's ECO, views, sign-off run and project checks (`SIGNOFF_ARGS=--record` renews runs/signoff.csv for `pic` and `pic_eco`) |
+| `make eco-src` | release 1.3's copy of the RTL, model, bench and cases with the patches in eco/ applied (build/eco/src) |
+| `make eco-bench` | the seventeen runs of release 1.3's bench on the patched RTL |
+| `make eco-final` | release 1.3's ECO on release 1.2's final database, to its GDS (build/eco/flow/pic_final.odb, .gds) |
+| `make eco-views` | release 1.3's hand-off views into build/views_eco/ (`make eco-views-text` copies the text views to views/eco/) |
+| `make signoff-eco` | release 1.3's views, `signoff run signoff/pic_eco.toml` and the project's checks on its database |
+| `make equiv-points` | the project's own proof of the 24 register bits whose 20 compare points the sign-off `rtl` check leaves to random cycles (outside CI, about 1.5 minutes; `make equiv-points-bad` must fail) |
 | `make mutant-survivor` | `pic_cancel` beside the copy with the surviving mutation, 8 seeds of 5,000,000 cycles, after a variant that must differ (outside CI, about 2 minutes on 4 jobs) |
 | `make mutant-proof` | the k-induction proof that the pair is equivalent (about 17 minutes; `make mutant-proof-bad` must fail on the variant) |
 
