@@ -33,8 +33,8 @@ is built from them:
 Release 1.3 is not declared yet. Its ECO database was built and checked in the work tree (run
 ``eco_1_3``, runs/eco_1_3.rst): every sign-off check passed, drc on the byte-identical GDS of
 the route before the last script change, and every project and view check passed. The clean
-``make signoff SIGNOFF_ARGS=--record NUM_THREADS=8``, runs/signoff.csv's ``pic_eco`` rows, the
-release run and the views' sums are still to come. The committed views under views/eco/ are
+``make signoff SIGNOFF_ARGS=--record NUM_THREADS=8``, the release run and the views' sums are
+still to come. runs/signoff.csv holds the ``pic_eco`` figures of the same database. The committed views under views/eco/ are
 those of run ``eco_1_3``.
 
 =============================================  ======================  ======================

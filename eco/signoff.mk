@@ -9,7 +9,11 @@ ECO_VIEWS_TEXT := pic_top.lef pic_top_func_slow.lib pic_top_func_fast.lib pic_to
 
 .PHONY: eco-views eco-views-text eco-check-views eco-project-checks signoff-eco
 
-eco-views: $(ECO_FLOW)/pic_final.gds
+# the views, the scan check and the view check read the chains under the flow's own name
+$(ECO_FLOW)/6_scan_chains.json: $(ECO_FLOW)/eco_scan_chains.json
+	cp $< $@
+
+eco-views: $(ECO_FLOW)/pic_final.gds $(ECO_FLOW)/6_scan_chains.json
 	$(ECO_VIEWS_MAKE) views
 
 # the views that a chip team reads as text, committed beside those of release 1.2

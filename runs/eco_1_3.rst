@@ -144,7 +144,10 @@ Not done in this run
 
 * The database was built by the stage scripts run by hand in separate folders of the build
   (the route stage into build/eco/flow_rules2), not by one ``make signoff`` from a clean
-  checkout, and runs/signoff.csv has no ``pic_eco`` rows yet. The clean run is release 1.3's.
+  checkout. Its files were then copied into build/eco/flow, and
+  ``signoff run signoff/pic_eco.toml --record`` with every check but drc passed 30 checks
+  there and wrote runs/signoff.csv's ``pic_eco`` rows, the same figures as above. The clean
+  run is release 1.3's.
 * ``signoff run signoff/pic_eco.toml --release`` has not been run.
 * One antenna diode of release 1.2 (``ANTENNA_31``) lost its net when the sweep removed the
   logic that it served, and stays placed with its pin on no net. LVS passed with it.

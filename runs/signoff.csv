@@ -14,3 +14,18 @@ pic,setup_slack_ns,0.420604
 pic,synth_cells,45851
 pic,timed_endpoints,60454
 pic,wire_length_um,3.59829e+06
+pic_eco,bench_latency_cycles,50044
+pic_eco,bench_window_cycles,24244
+pic_eco,cell_area_um2,1.19804e+06
+pic_eco,core_area_um2,3.36063e+06
+pic_eco,die_area_um2,3.45444e+06
+pic_eco,excepted_endpoints,166
+pic_eco,exceptions,7
+pic_eco,hold_slack_ns,0.027094
+pic_eco,max_delays_ns,8
+pic_eco,period_ns,8.138
+pic_eco,power_mw,40.5193
+pic_eco,setup_slack_ns,0.047508
+pic_eco,synth_cells,46073
+pic_eco,timed_endpoints,60489
+pic_eco,wire_length_um,3.63778e+06

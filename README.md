@@ -110,9 +110,9 @@ Figures of run `eco_1_3` (runs/eco_1_3.rst), built and checked in the work tree,
 | DRC, LVS | 0 markers, pass | 0 markers, pass |
 
 Release 1.3 is not declared: every check above passed in the work tree (the drc check on the
-byte-identical GDS of the route before its last script change), but the clean `make signoff`,
-runs/signoff.csv's `pic_eco` rows and `signoff run signoff/pic_eco.toml --release` are still to
-come. Its setup margin at slow is thin (0.048 ns, an old `soft_ready` path that now also drives
+byte-identical GDS of the route before its last script change, and runs/signoff.csv holds its
+`pic_eco` figures), but the clean `make signoff` and `signoff run signoff/pic_eco.toml --release`
+are still to come. Its setup margin at slow is thin (0.048 ns, an old `soft_ready` path that now also drives
 the new cofactor muxes).
 
 ## Status
