@@ -41,3 +41,14 @@ signoff-eco: eco-views
 .PHONY: eco-bench
 eco-bench: $(ECO_SRC)/files.f
 	$(MAKE) --no-print-directory -C $(ECO_SRC) -f tb/bench.mk bench BUILD=build
+
+# layout and density pictures of release 1.3's final database, and where the ECO changed release
+# 1.2's cells (PICTURES_RUN names the run that made the database)
+.PHONY: eco-pictures
+eco-pictures:
+	@test -f $(ECO_FLOW)/pic_final.odb || { echo "eco-pictures: no $(ECO_FLOW)/pic_final.odb, run make eco-final first"; exit 1; }
+	@test -n "$(PICTURES_RUN)" || { echo "eco-pictures: set PICTURES_RUN to the run that made $(ECO_FLOW)/pic_final.odb"; exit 1; }
+	openroad -python -no_init -no_splash -exit flow/layout_picture.py --database $(ECO_FLOW)/pic_final.odb \
+	  --run $(PICTURES_RUN) --commit $(PICTURES_COMMIT) --layout runs/layout_1_3.png --density runs/density_1_3.png
+	openroad -python -no_init -no_splash -exit eco/eco_picture.py --base $(ECO_BASE)/pic_final.odb \
+	  --eco $(ECO_FLOW)/pic_final.odb --run $(PICTURES_RUN) --commit $(PICTURES_COMMIT) --picture runs/eco_cells_1_3.png
