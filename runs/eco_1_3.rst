@@ -35,7 +35,9 @@ Stage
 =====================================  ===========================================================
 figure (sign-off frozen check)         value
 =====================================  ===========================================================
-cells added                            421 (376 patch gates, 5 registers, 40 repair buffers)
+cells added                            421 (376 patch gates, 5 registers, 40 repair buffers);
+                                       the route's antenna repair adds 6 diodes, which the
+                                       frozen check does not count
 cells removed                          78 (gates that drove only the old cones, and 2 hold and
                                        7 placement buffers on them)
 cells resized                          2 (a nor3 and the ``pn_realign`` register, by the repair)
@@ -51,6 +53,13 @@ o21ai, 19 mux2, 19 nand3, 12 xnor2, 10 nor3, 8 nor4, 7 nand2b, 7 nor2b, 6 a22oi,
 a221oi, 2 nand3b, one each of and2, or2, or3 and xor2, and 5 scan flip-flops with reset (381),
 with about 40 buffers and 5 antenna diodes on top. The plain cone without the port cofactors
 would need 208.
+
+runs/eco_cells_1_3.png (``make eco-pictures PICTURES_RUN=eco_1_3``, eco/eco_picture.py) marks
+where the cells were added, removed and resized, found by comparing the two final databases by
+instance name: the queue logic and the ``older`` registers beside ``u_out`` and the fingers
+SRAM (x 2,490 to 2,540 um), the window cut and ``discard`` in ``u_seq`` in the middle of the
+core, and the gating of the ring's write enables near the ring SRAMs' write-enable registers. runs/layout_1_3.png and runs/density_1_3.png are the
+layout and density pictures of the same database.
 
 The new registers hang on the ungated ``clk`` leaf nearest to them that has room under the
 fanout limit. The four ``older`` bits sit 107 to 162 um from the nearest register on their
