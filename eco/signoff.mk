@@ -2,8 +2,10 @@
 
 ECO_VIEWS := $(BUILD)/views_eco
 ECO_CHECKS := $(BUILD)/checks_eco
+# The database and GDS are named on the command line: the main make exports VIEWS_DB of release
+# 1.2's database, which the views' own default would not override.
 ECO_VIEWS_MAKE = $(MAKE) --no-print-directory -f flow/views.mk FLOW_BUILD=$(ECO_FLOW) VIEWS_BUILD=$(ECO_VIEWS) \
-	NUM_THREADS=$(NUM_THREADS)
+	VIEWS_DB=$(ECO_FLOW)/pic_final.odb VIEWS_GDS=$(ECO_FLOW)/pic_final.gds VIEWS_STAGE=final NUM_THREADS=$(NUM_THREADS)
 ECO_VIEWS_TEXT := pic_top.lef pic_top_func_slow.lib pic_top_func_fast.lib pic_top_shift_slow.lib \
 	pic_top_shift_fast.lib pic_func_slow.sdc pic_func_fast.sdc pic_shift_slow.sdc pic_shift_fast.sdc pic_top_scan.def
 
