@@ -148,6 +148,23 @@ bench, cases and RTL of the patched copy):
 Each bad-input target rejected its input. The power ratios rest on zero-delay activity of the
 patched bench and are estimates.
 
+The ``VIEWS PASS`` above is not a check of this database: the views' make inherited VIEWS_DB
+from the main make, so ``make eco-check-views`` compared the ECO's views with release 1.2's
+database (its command line reads ``--db build/flow/pic_final.odb``). The same fault made a
+later build of the views by make (``make eco-views`` into a separate folder at 4 threads)
+trace release 1.2's chains, and its chain description stopped on chain 0 (1,894 flops traced,
+1,898 stitched). Commit 45632f8 names the ECO's database and GDS on the views' command line.
+With it, ``make eco-views`` and ``make eco-check-views`` from that build (whose
+pic_final.odb is the same file as this run's) gave the ten committed text views byte for byte
+and passed against the ECO's own database:
+
+.. code-block:: text
+
+   PASS scan description: 8 DEF chains in 6 scan chains of 1898, 1893, 1894, 1893, 1893, 1893 flops, 2 lockup latches, every cell in the netlist
+   PASS liberty func slow clock to output max, model without derates: against flat timing without OCV; 106 ports, worst slack difference +0.8 ps at soft_data[44] (3.647 ns model, 3.646 ns flat), tolerance 20 ps
+   VIEWS PASS (0 failed)
+   PASS every bad view was rejected
+
 Not done in this run
 --------------------
 
