@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # the project's test command: sign-off's function checks, the flow through placement,
 # sign-off's early checks on the placed database and the floorplan check, and release 1.3's
-# bench on its patched copy
+# bench on its patched copy with its runs against the release run's surviving mutant
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -44,6 +44,8 @@ step early signoff run signoff/pic.toml --early build/flow/7_placed.odb --out "$
 step eco-copy make eco-src
 step eco-cases-check make eco-cases-check
 step eco-bench make eco-bench
+step eco-mutant make eco-mutant
+step eco-mutant-check-rejects-bad-input make eco-mutant-bad
 step eco-function signoff run signoff/pic_eco.toml --only lock,design,bench -j 4 --out "$out/eco_function"
 
 echo "== function"

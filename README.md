@@ -247,7 +247,9 @@ scripts/check_floorplan.py on the placed design and scripts/check_sram_pins.py o
 netlist, and each of those two scripts on a bad input that it must reject. For release 1.3 it
 applies the patches in eco/ to a copy (`make eco-src`), regenerates the new runs' vectors and
 compares them (`make eco-cases-check`), runs all seventeen bench runs on the patched RTL
-(`make eco-bench`) and `signoff run signoff/pic_eco.toml --only lock,design,bench`. It ends with
+(`make eco-bench`), checks that each of the five new runs catches the mutant that survived the
+release run's draw (`make eco-mutant`, with `make eco-mutant-bad` on an unchanged copy) and runs
+`signoff run signoff/pic_eco.toml --only lock,design,bench`. It ends with
 a line `N passed, N failed`.
 .ci/run installs what it needs and calls it.
 
@@ -268,6 +270,8 @@ a line `N passed, N failed`.
 | `make eco-final` | release 1.3's ECO on release 1.2's final database, to its GDS (build/eco/flow/pic_final.odb, .gds) |
 | `make eco-views` | release 1.3's hand-off views into build/views_eco/ (`make eco-views-text` copies the text views to views/eco/) |
 | `make signoff-eco` | release 1.3's views, `signoff run signoff/pic_eco.toml` and the project's checks on its database |
+| `make eco-mutant` | release 1.3's five new runs on the patched RTL with mutant 6 of the release run's draw (eco/mutants/older_sent.sed); each must fail (`make eco-mutant-bad` must fail on an unchanged function) |
+| `make eco-pictures PICTURES_RUN=name` | runs/layout_1_3.png, runs/density_1_3.png and runs/eco_cells_1_3.png (where the ECO added, removed and resized cells) |
 | `make equiv-points` | the project's own proof of the 24 register bits whose 20 compare points the sign-off `rtl` check leaves to random cycles (outside CI, about 1.5 minutes; `make equiv-points-bad` must fail) |
 | `make mutant-survivor` | `pic_cancel` beside the copy with the surviving mutation, 8 seeds of 5,000,000 cycles, after a variant that must differ (outside CI, about 2 minutes on 4 jobs) |
 | `make mutant-proof` | the k-induction proof that the pair is equivalent (about 17 minutes; `make mutant-proof-bad` must fail on the variant) |
