@@ -932,14 +932,15 @@ Software tells the releases apart by ID, which reads 0x50494332 in release 1.3
 and 0x50494331 in release 1.2. No port, pin, register address or field changes
 between the two releases.
 
-Release 1.3's views are under views/eco/ (run ``eco_1_3``, runs/eco_1_3.rst). The
+Release 1.3's views are under views/eco/ (run ``release_1_3``, runs/release_1_3.rst). The
 LEF is the same file as release 1.2's, so pins, outline and obstructions do not
 move. The five new registers sit on the ``clk`` tree, which moves the mean
 register arrival from 3.711 to 3.717 ns at slow in ``func``, and the port delays
 of the hand-off SDC files and timing models, which count from it, move by a few
 picoseconds. The scan description lists the new registers in chain 0 (1,898
-flip-flops) and chain 2 (1,894). Release 1.3 has not yet passed its clean
-sign-off run, so these views are for trial integration.
+flip-flops) and chain 2 (1,894). Release 1.3 is signed off (run
+``release_1_3``): the clean run built these views from the ECO's database, and
+the SHA-256 sums of its GDS, SPEF files and netlists are in doc/release.rst.
 
 Hand-off checklist
 ==================

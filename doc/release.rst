@@ -30,15 +30,24 @@ is built from them:
 * signoff/pic_eco.toml (level ``pic_eco``) includes the same locked limits, reads the patched
   copy and its synthesized netlist, and holds a [frozen] table against release 1.2's database.
 
-Release 1.3 is not declared yet. Its ECO database was built and checked in the work tree (run
-``eco_1_3``, runs/eco_1_3.rst): every sign-off check passed, drc on the byte-identical GDS of
-the route before the last script change, and every project and view check passed. The clean
-``make signoff SIGNOFF_ARGS=--record NUM_THREADS=8``, the release run and the views' sums are
-still to come. runs/signoff.csv holds the ``pic_eco`` figures of the same database. The committed views under views/eco/ are
-those of run ``eco_1_3``.
+Release 1.3 is the ECO database of run ``release_1_3`` (runs/release_1_3.rst): ``make signoff
+SIGNOFF_ARGS=--record NUM_THREADS=8`` in a clean checkout of commit 45632f8 (fresh clone, empty
+build folder and HOME, the CI environment). It rebuilt release 1.2's database and GDS byte for
+byte and signed them off (``SIGNOFF PASS pic: 29 passed``), built the ECO, whose database and
+GDS are the same files as those of the work tree's run ``eco_1_3``, and its views, which equal
+the committed views/eco/, and signed it off (``SIGNOFF PASS pic_eco: 30 passed``; the clone saw
+no locked files to compare). Every project, view, floorplan and SRAM-pin check after the two
+sign-off runs passed, runs/signoff.csv stayed as committed, and make exited with status 0 after
+171 minutes. ``signoff run signoff/pic_eco.toml --release`` passed on the same database (32
+checks, rebuilt, lock, frozen, goals and record among them).
+
+Commits: c24d779 (the change as patches, tests, specification and review), 414f489 (the ECO
+stage and sign-off configuration), 45632f8 (the views of the ECO made from its own database by
+make), 35cbf93 (``make eco-mutant`` for the mutant that a release run's draw left in the new
+logic). Runs: ``eco_1_3`` (runs/eco_1_3.rst), ``release_1_3`` (runs/release_1_3.rst).
 
 =============================================  ======================  ======================
-figure                                         1.2 (release_1_2)       1.3 (eco_1_3)
+figure                                         1.2 (release_1_2)       1.3 (release_1_3)
 =============================================  ======================  ======================
 ID                                             0x50494331              0x50494332
 cells moved, added, removed, resized           start database          0, 421, 78, 2
@@ -60,6 +69,47 @@ DRC markers, LVS                               0, pass                 0, pass
 Every target of the specification holds on the ECO's database. Its setup margin at slow is
 thin (0.048 ns), on an old path from ``soft_ready`` whose input buffer also drives the new
 cofactor muxes and could not be upsized without moving a neighbour (runs/eco_1_3.rst).
+
+The [frozen] figures against release 1.2's database: ``cells_moved`` 0 (goal 0),
+``cells_added`` 421 (goal 440, the estimate from the patch's cone; at most 600),
+``cells_removed`` 78, ``cells_resized`` 2 and ``nets_rerouted`` 6,015; ports, pins, pin
+order, outline, placement and clock tree kept but the listed exceptions. The views' SHA-256
+sums for this database, whose pic_final.odb has the sum 1135c43d...:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - File
+     - SHA-256
+   * - ``pic_top.gds``
+     - 55ae96654aeac48b05aebfc8b35001970ec04636843776bc6ca4540520791114
+   * - ``pic_top_slow.spef``
+     - 34bc2a35a0a6077b0174148550033e54db8e60abb26dd955b7a76379fba90dcd
+   * - ``pic_top_fast.spef``
+     - e7551faff9a985381426b4e955d6f53c4fa066e15cfa5fd3bc8e8ab9e8bd7daa
+   * - ``pic_top.v``
+     - e4a12799950fa2bee1455324a49024443cbc386a6d73926a4029a3379ae3356c
+   * - ``pic_top_pg.v``
+     - 37433fc3e44106d073f0efb4ac9be742b215fffe7b8b5e88f14a982c39da3ceb
+
+The SPEF files carry their extraction date and differ from these sums in that line only.
+
+Open in release 1.3, each listed with its figure:
+
+* A release run counts only the design's twelve bench runs for coverage and mutants, because
+  the bench check takes twelve runs at most and the five new runs are an extra bench. Those
+  twelve reach 99.1% of lines and 97.3% of branches, and the release run's draw left one
+  mutant in the new logic uncaught (mutant 6, ``u_out.older_sent`` stuck at 1 where
+  ``older_left`` is formed, 29 of 30 caught against a bar of 26). Each of the five new runs
+  catches it (``make eco-mutant``, in CI).
+* One antenna diode of release 1.2 (``ANTENNA_31``) stays placed with its pin on no net after
+  the ECO's sweep; LVS passed with it. The four ``older`` registers hang on a ``clk`` leaf 107
+  to 162 um away. Their hold repair used a hold uncertainty on their clock pins that restates
+  the SDC's 0.05 ns.
+* As in release 1.2: 20 of the RTL comparison's compare points rest on random cycles, the
+  power ratios on zero-delay activity, and DRC and LVS read the SRAMs as black boxes with no
+  density check.
 
 Release 1.2
 ===========

@@ -99,24 +99,24 @@ passed 29 checks and failed only routing, as above:
 
    PASS  drc          3 of 3 items passed, 3126 s
 
-==============================================  ==================  ==================
-figure (sign-off, slow corner unless named)     release 1.2         release 1.3 (ECO)
-==============================================  ==================  ==================
-func setup slow / typical / fast                +0.421 / +2.023 /   +0.048 / +1.705 /
-                                                +2.821 ns           +2.642 ns
-func hold slow / typical / fast                 +0.163 / +0.091 /   +0.166 / +0.093 /
-                                                +0.052 ns           +0.027 ns
-shift setup slow                                +14.123 ns          +14.091 ns
-port skew ``clk`` / ``apb_pclk``                0.231 / 0.175 ns    0.284 / 0.176 ns
-clock skew (``clock_skew_ns``)                  0.703 ns            0.706 ns
-clock slew                                      119.9 ps            119.8 ps
-placed cells                                    58,837              59,186
-cell area (``cell_area_um2``)                   1,194,686 um2       1,198,039 um2
-power (sign-off, typical)                       40.45 mW            40.52 mW
-static drop                                     0.45 mV             0.45 mV
-coverage, lines / branches                      99.4% / 98.0%       99.4% / 98.4%
-mutants, all / control                          30 of 30 / 20 of 20 100% / 100%
-==============================================  ==================  ==================
+==============================================  ======================  ======================
+figure (sign-off, slow corner unless named)     release 1.2             release 1.3 (ECO)
+==============================================  ======================  ======================
+func setup slow / typical / fast                +0.421 / +2.023 /       +0.048 / +1.705 /
+                                                +2.821 ns               +2.642 ns
+func hold slow / typical / fast                 +0.163 / +0.091 /       +0.166 / +0.093 /
+                                                +0.052 ns               +0.027 ns
+shift setup slow                                +14.123 ns              +14.091 ns
+port skew ``clk`` / ``apb_pclk``                0.231 / 0.175 ns        0.284 / 0.176 ns
+clock skew (``clock_skew_ns``)                  0.703 ns                0.706 ns
+clock slew                                      119.9 ps                119.8 ps
+placed cells                                    58,837                  59,186
+cell area (``cell_area_um2``)                   1,194,686 um2           1,198,039 um2
+power (sign-off, typical)                       40.45 mW                40.52 mW
+static drop                                     0.45 mV                 0.45 mV
+coverage, lines / branches                      99.4% / 98.0%           99.4% / 98.4%
+mutants, all / control                          30 of 30 / 20 of 20     100% / 100%
+==============================================  ======================  ======================
 
 Coverage of release 1.3 counts the five new runs, which signoff/pic_eco.toml gives as an extra
 bench because the bench check takes twelve runs at most. The design's own twelve runs alone

@@ -31,3 +31,4 @@ equiv_points_taps,whole flow with --keep-hierarchy and port taps at the tree sta
 signoff_1_2,sign-off (flow of c7ebc2d: port registers placed at the tree stage; make signoff from a clean checkout of e25f206; one M2.b DRC marker),0.421,0.000,0.052,0,1,1194686
 release_1_2,sign-off (flow of 740d5d6: the ECO routes net _18249_ again; ECO rerun on the filled database of signoff_1_2 and make signoff from a clean checkout),0.421,0.000,0.052,0,0,1194686
 eco_1_3,sign-off of the release 1.3 ECO on release 1.2's database in the work tree (stage scripts by hand; drc on the byte-identical GDS of the route before the minimum-step rule was taken out; no record),0.048,0.000,0.027,0,0,1198039
+release_1_3,sign-off of release 1.3 (make signoff from a clean checkout of 45632f8: release 1.2 rebuilt byte for byte and the ECO on it; its database the same file as eco_1_3; release run passed),0.048,0.000,0.027,0,0,1198039

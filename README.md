@@ -95,9 +95,25 @@ scripted stage eco/functional_eco.tcl and eco/eco_route.tcl (`make eco-final`), 
 configuration is signoff/pic_eco.toml (level `pic_eco`, a [frozen] table against release 1.2's
 database). The change had its own review (doc/design_review.rst, R3-1 to R3-8).
 
-Figures of run `eco_1_3` (runs/eco_1_3.rst), built and checked in the work tree, beside release 1.2:
+Release 1.3 is the ECO database of run `release_1_3` (runs/release_1_3.rst): `make signoff
+SIGNOFF_ARGS=--record NUM_THREADS=8` from a clean checkout of 45632f8 (fresh clone, empty build
+folder and HOME, the CI environment) rebuilt release 1.2 byte for byte and signed it off, then
+built the ECO on it, whose database and GDS are the same files as those of the work tree's run
+`eco_1_3`, and its views, which equal the committed views/eco/:
 
-| target | release 1.2 (release_1_2) | release 1.3 (eco_1_3) |
+    SIGNOFF PASS pic: 29 passed; not applicable: lock, frozen, levels, faults, record
+    SIGNOFF PASS pic_eco: 30 passed; not applicable: lock, levels, faults, record
+
+(the clone saw no locked files to compare). Every project, view, floorplan and SRAM-pin check
+after them passed, runs/signoff.csv stayed as committed, and make exited with status 0 after
+171 minutes. `signoff run signoff/pic_eco.toml --release` on the same database passed with
+rebuilt, lock, frozen, goals and record among its checks:
+
+    SIGNOFF PASS pic_eco: 32 passed; not applicable: levels, faults
+
+Targets of release 1.3 beside release 1.2:
+
+| target | release 1.2 (release_1_2) | release 1.3 (release_1_3) |
 |---|---|---|
 | ECO: no start cell moved, cells added within the cone's estimate (440, at most 600) | | 0 moved; 421 added, 78 removed, 2 resized, 6,015 nets rerouted |
 | func setup at slow, hold at fast, both modes | +0.421, +0.052 ns | +0.048, +0.027 ns |
@@ -106,14 +122,16 @@ Figures of run `eco_1_3` (runs/eco_1_3.rst), built and checked in the work tree,
 | clock gating | 96.3% | 96.3% |
 | six scan chains in a shift simulation | 1,893 to 1,894 flops | 1,893 to 1,898 flops |
 | bench runs bit-exact | 12 of 12 | 17 of 17 (`make eco-bench`), the twelve in the bench check |
-| coverage, mutants | 99.4% / 98.0%, 30 of 30 and 20 of 20 | 99.4% / 98.4%, 100% and 100% |
+| coverage, mutants | 99.4% / 98.0%, 30 of 30 and 20 of 20 | 99.4% / 98.4%, 100% and 100% with the new runs; the design's twelve runs alone 99.1% / 97.3% and 29 of 30 (release run) |
 | DRC, LVS | 0 markers, pass | 0 markers, pass |
 
-Release 1.3 is not declared: every check above passed in the work tree (the drc check on the
-byte-identical GDS of the route before its last script change, and runs/signoff.csv holds its
-`pic_eco` figures), but the clean `make signoff` and `signoff run signoff/pic_eco.toml --release`
-are still to come. Its setup margin at slow is thin (0.048 ns, an old `soft_ready` path that now also drives
-the new cofactor muxes).
+Its setup margin at slow is thin (0.048 ns, an old `soft_ready` path that now also drives the
+new cofactor muxes). runs/eco_cells_1_3.png shows where the ECO added, removed and resized
+cells; runs/layout_1_3.png is its layout picture. The views' sums are in doc/release.rst.
+
+How each release is rebuilt: `make signoff NUM_THREADS=8` in a clean checkout of this commit
+builds release 1.2 (flow of 740d5d6, unchanged) and release 1.3 (the ECO on it) and signs both
+off; `make flow-final views` alone gives release 1.2, `make eco-final eco-views` then release 1.3.
 
 ## Status
 
@@ -135,7 +153,8 @@ faults, record` with runs/signoff.csv equal to the committed one, every project,
 floorplan check after it passed (idle 11.4%, 10 users 34.6% of the full load at slow), and make
 exited with status 0 after about 131 minutes (runs/release_1_2.rst). Release 1.2 is this
 database (doc/release.rst). It is rebuilt by `make signoff NUM_THREADS=8` in a clean checkout of
-this commit or of 740d5d6.
+this commit or of 740d5d6; the clean run of release 1.3 (45632f8) rebuilt it byte for byte again
+and signed it off.
 
 The first candidate of release 1.2, run `signoff_1_2` (flow of c7ebc2d, clean checkout of
 e25f206), failed its DRC on one Metal2 notch of the router's (0.2099 um against 0.21 um) and
@@ -175,8 +194,14 @@ Open and listed:
   that the release 1.3 ECO's route uses in its place are in runs/minstep_rule.rst.
 - Release 1.3: the design's own twelve bench runs reach 99.1% of lines and 97.3% of branches;
   the five new runs count only as an extra bench, because the bench check takes twelve runs at
-  most. One antenna diode of release 1.2 stays placed with its pin on no net after the ECO's
-  sweep. The four `older` registers hang on a leaf 107 to 162 um away.
+  most, and a release run counts no extra bench. Its draw left mutant 6 in the new logic
+  (`u_out.older_sent` stuck at 1 where `older_left` is formed) uncaught by the twelve runs (29
+  of 30, bar 26); each of the five new runs catches it (`make eco-mutant`, in CI). One antenna
+  diode of release 1.2 stays placed with its pin on no net after the ECO's sweep. The four
+  `older` registers hang on a leaf 107 to 162 um away.
+- Release 1.3's view check in the work tree (run `eco_1_3`) had read release 1.2's database,
+  because the views' make inherited VIEWS_DB from the main make; 45632f8 fixes it, and the
+  clean run's view check read the ECO's database (runs/release_1_3.rst).
 - The power ratios rest on zero-delay activity and are estimates.
 - The DRC read the SRAMs as black boxes and did not check density.
 

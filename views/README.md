@@ -24,8 +24,10 @@ SHA-256 sums are in doc/release.rst.
 ## Release 1.3
 
 views/eco/ holds the same text views of release 1.3, built by `make eco-views` from the ECO's
-final database (eco/eco.mk) and copied by `make eco-views-text`; signoff/pic_eco.toml's
-`[[rebuilt]]` compares them with build/views_eco/. Against release 1.2 the LEF is the same
+final database (eco/signoff.mk) and copied by `make eco-views-text`; signoff/pic_eco.toml's
+`[[rebuilt]]` compares them with build/views_eco/. They are those of run `release_1_3`, whose
+clean `make signoff` built the same ten files (runs/release_1_3.rst); the sums of its GDS,
+SPEF files and netlists are in doc/release.rst. Against release 1.2 the LEF is the same
 file. The scan DEF lists the five new registers, which the ECO stitched into chain 0 (the four bits
 of `u_out.older`, now 1,898 flops) and chain 2 (`u_seq.discard`, now 1,894). The port delays of the SDC files and the timing models move by a few
 picoseconds, because the new registers on the `clk` tree move the mean register arrival that
