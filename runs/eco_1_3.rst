@@ -170,11 +170,13 @@ Not done in this run
 
 * The database was built by the stage scripts run by hand in separate folders of the build
   (the route stage into build/eco/flow_rules2), not by one ``make signoff`` from a clean
-  checkout. Its files were then copied into build/eco/flow, and
+  checkout (the clean run of release 1.3 did that, runs/release_1_3.rst). Its files were then
+  copied into build/eco/flow, and
   ``signoff run signoff/pic_eco.toml --record`` with every check but drc passed 30 checks
   there and wrote runs/signoff.csv's ``pic_eco`` rows, the same figures as above. The clean
   run is release 1.3's.
-* ``signoff run signoff/pic_eco.toml --release`` has not been run.
+* ``signoff run signoff/pic_eco.toml --release`` was not part of this run; it ran later on the
+  same database and passed (runs/release_1_3.rst).
 * One antenna diode of release 1.2 (``ANTENNA_31``) lost its net when the sweep removed the
   logic that it served, and stays placed with its pin on no net. LVS passed with it.
 * The 20 compare points of the ``rtl`` check that rest on random cycles, the zero-delay power
