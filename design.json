@@ -3,6 +3,7 @@
  "files": [
   "rtl/pic_sync.sv",
   "rtl/pic_icg.sv",
+  "rtl/pic_mux.sv",
   "rtl/pic_sram_512x64.sv",
   "rtl/pic_sram_256x64.sv",
   "rtl/pic_sram_256x48.sv",
@@ -16,6 +17,7 @@
   "rtl/pic_detect.sv",
   "rtl/pic_cancel.sv",
   "rtl/pic_out.sv",
+  "rtl/pic_id.sv",
   "rtl/pic_apb.sv",
   "rtl/pic_top.sv"
  ],

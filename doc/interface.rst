@@ -239,7 +239,8 @@ realignment can read new samples with the old window's interference subtracted,
 where the two windows' spans meet in the ring. In release 1.3 those records are
 correct, and they can differ from release 1.2's. The decoder also receives more
 of them when it stalls, because the cut window's records no longer take places
-in the queue. Release 1.2 reads 0x50494331 in ID, release 1.3 reads 0x50494332.
+in the queue. Release 1.2 reads 0x50494331 in ID, release 1.3 reads 0x50494332,
+and release 2.0, which has the function of release 1.3, reads 0x50494333.
 
 APB port
 ========
@@ -267,8 +268,9 @@ Register map
    * - 0x000
      - ID
      - RO
-     - 0x50494332
-     - identification (0x50494331 in release 1.2)
+     - 0x50494333
+     - identification, [7:0] revision (0x50494332 in release 1.3, 0x50494331
+       in release 1.2)
    * - 0x004
      - CTRL
      - RW
@@ -352,6 +354,12 @@ Register map
      - RW
      - kept
      - bits [63:32] of context entry e, a write queues the entry
+
+ID[7:0] is the revision byte, 0x33 in release 2.0. Each of its bits is taken
+from one of a pair of tie cells (sg13g2_tiehi and sg13g2_tielo) that are both
+in the layout, so that a later revision changes the byte in metal alone. The
+cells and the layers that such a change touches are given in the specification
+(Hoarfrost-PIC specification, section Metal-programmable ID).
 
 Every register except BRIDGE is in the core domain and is reset by the core
 reset. BRIDGE is in the APB domain and is reset by the APB reset. Unused bits

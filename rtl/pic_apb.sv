@@ -50,7 +50,17 @@ module pic_apb (
   input  logic        lc_armed
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h5049_4331;
+  localparam logic [23:0] ID_BASE = 24'h50_4943;
+  localparam logic [7:0] ID_REVISION = 8'h33;
+
+  // identification, revision byte from tie cells
+  logic [7:0] id_revision;
+
+  pic_id #(
+    .REVISION (ID_REVISION)
+  ) u_id (
+    .revision (id_revision)
+  );
 
   // apb reset
   logic apb_reset_sync;
@@ -709,7 +719,7 @@ module pic_apb (
 
   always_comb begin
     case (command_reg)
-      REG_ID: register_read = ID_VALUE;
+      REG_ID: register_read = {ID_BASE, id_revision};
       REG_CTRL: register_read = {31'd0, ctrl_en};
       REG_COMMIT: register_read = {31'd0, commit_pending};
       REG_STATUS: register_read = {26'd0, status};

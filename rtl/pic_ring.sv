@@ -20,6 +20,7 @@ module pic_ring (
   input  logic [1:0]            rmw_wr_req,
   input  logic [1:0][9:0]       rmw_wr_word,
   input  logic [1:0][63:0]      rmw_wr_data,
+  input  logic                  rmw_wr_block,
   output logic [17:0]           ring_written_n
 );
 
@@ -158,7 +159,10 @@ module pic_ring (
       // pin flops take no asynchronous reset, so a reset never cuts an access
       always_ff @(posedge clk) begin
         pin_en[a][p] <= access && !core_block;
-        pin_we[a][p] <= write && !core_block;
+
+        // a blocked write-back keeps its cycle as a read that nobody captures,
+        // so ingest waits exactly as it would for the write
+        pin_we[a][p] <= write && !core_block && !(rmw_write && rmw_wr_block);
         read_pin[a][p] <= access && !write && !core_block;
         read_access[a][p] <= read_pin[a][p];
       end

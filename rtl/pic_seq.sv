@@ -57,7 +57,10 @@ module pic_seq (
   output logic                  gate_lane,
   output logic                  gate_fht,
   output logic                  gate_detect,
-  output logic                  gate_cancel
+  output logic                  gate_cancel,
+  output logic                  win_running,
+  output logic                  win_cut,
+  output logic                  win_discard
 );
 
   typedef enum logic [2:0] {
@@ -95,6 +98,14 @@ module pic_seq (
   assign restart = (pn_known && !numbering) || pn_realign;
   assign running = (phase != IDLE) && (phase != SLOT);
 
+  // a realignment overtakes the running window, which then sends no record
+  // and writes no ring word until its last drain ends
+  logic discard;
+
+  assign win_running = running;
+  assign win_cut = running && pn_realign;
+  assign win_discard = win_cut || (running && discard);
+
   // an event that lands in a commit slot, or in the cycle that opens one,
   // waits for the slot to close
   assign fire = numbering && !behind && !restart && (phase != SLOT)
@@ -111,7 +122,9 @@ module pic_seq (
       evt_init <= 1'b0;
       ev_overrun <= 1'b0;
       win_k <= '0;
+      discard <= 1'b0;
     end else begin
+      discard <= win_discard;
       evt <= fire;
       evt_start <= start;
       evt_init <= restart;

@@ -113,6 +113,9 @@ module pic_top #(
   logic [1:0][9:0]       rmw_wr_word;
   logic [1:0][63:0]      rmw_wr_data;
   logic [17:0]           ring_written_n;
+  logic                  win_running;
+  logic                  win_cut;
+  logic                  win_discard;
 
   pic_ring u_ring (
     .clk            (clk),
@@ -134,6 +137,7 @@ module pic_top #(
     .rmw_rd_valid   (rmw_rd_valid),
     .rmw_rd_data    (rmw_rd_data),
     .rmw_wr_req     (rmw_wr_req),
+    .rmw_wr_block   (win_discard),
     .rmw_wr_word    (rmw_wr_word),
     .rmw_wr_data    (rmw_wr_data),
     .ring_written_n (ring_written_n)
@@ -270,7 +274,10 @@ module pic_top #(
     .gate_lane              (gate_lane),
     .gate_fht               (gate_fht),
     .gate_detect            (gate_detect),
-    .gate_cancel            (gate_cancel)
+    .gate_cancel            (gate_cancel),
+    .win_running            (win_running),
+    .win_cut                (win_cut),
+    .win_discard            (win_discard)
   );
 
   pic_pnref u_pnref (
@@ -469,6 +476,9 @@ module pic_top #(
     .core_block             (core_block),
     .rec_valid              (rec_valid),
     .rec_data               (rec_data),
+    .win_running            (win_running),
+    .win_cut                (win_cut),
+    .win_discard            (win_discard),
     .soft_valid             (soft_valid),
     .soft_data              (soft_data),
     .soft_ready             (soft_ready),

@@ -1,0 +1,1 @@
+s/older_sent = soft_valid & ready & (older != 4'd0);/older_sent = soft_valid \& ready;/
