@@ -30,12 +30,6 @@ SETUP_MARGIN_CTS_NS ?= 0.15
 # exceeds this (the outputs allow 64 fF), or when it is longer than 250 um.
 SRAM_READ_LOAD_FF ?= 48
 
-# Nets whose wires the ECO also takes up and routes again. The clean-checkout build of commit
-# e25f206 (run signoff_1_2) left one Metal2 notch of 0.2099 um against 0.21 um (M2.b) at
-# (984.48, 790.69) um on net _18249_, between its Via1 pad and a jog 5 nm narrower: the sign-off
-# DRC found it and the router's checker did not (runs/drc_notch.rst).
-ECO_REROUTE_NETS ?= _18249_
-
 # The ECO moves a port register to another clock net of its branch when its arrival at slow
 # (extracted, with the 5% late derate) lies further than this from its clock's mean. Sign-off
 # allows 0.5 ns without derates, and the moved pins are timed on estimates until routed.
@@ -46,13 +40,13 @@ PORT_SKEW_TARGET_NS ?= 0.35
 # registers behind long clock wires read later once routed (flow/cts.tcl).
 PORT_SKEW_TREE_NS ?= 0.2
 
-export CTS_LEAF_BUFFER CTS_BALANCE_BUFFER PORT_SKEW_TARGET_NS ECO_REROUTE_NETS PORT_SKEW_TREE_NS GROUTE_ADJUST_METAL2 GROUTE_ADJUST_METAL3 GROUTE_ADJUST_UPPER ANTENNA_MARGIN_PCT HOLD_MARGIN_CTS_NS HOLD_MARGIN_NS \
+export CTS_LEAF_BUFFER CTS_BALANCE_BUFFER PORT_SKEW_TARGET_NS PORT_SKEW_TREE_NS GROUTE_ADJUST_METAL2 GROUTE_ADJUST_METAL3 GROUTE_ADJUST_UPPER ANTENNA_MARGIN_PCT HOLD_MARGIN_CTS_NS HOLD_MARGIN_NS \
 	SETUP_MARGIN_CTS_NS SRAM_READ_LOAD_FF
 
 cts_SETTINGS = $(openroad_SETTINGS) CTS_LEAF_BUFFER CTS_BALANCE_BUFFER HOLD_MARGIN_CTS_NS SETUP_MARGIN_CTS_NS MACRO_HALO_UM PORT_SKEW_TREE_NS
 groute_SETTINGS = $(openroad_SETTINGS) GROUTE_ADJUST_METAL2 GROUTE_ADJUST_METAL3 GROUTE_ADJUST_UPPER ANTENNA_MARGIN_PCT
 droute_SETTINGS = $(openroad_SETTINGS) ANTENNA_MARGIN_PCT
-eco_SETTINGS = $(openroad_SETTINGS) PORT_SKEW_TARGET_NS ECO_REROUTE_NETS HOLD_MARGIN_NS ANTENNA_MARGIN_PCT MACRO_HALO_UM SRAM_READ_LOAD_FF
+eco_SETTINGS = $(openroad_SETTINGS) PORT_SKEW_TARGET_NS HOLD_MARGIN_NS ANTENNA_MARGIN_PCT MACRO_HALO_UM SRAM_READ_LOAD_FF
 
 $(FLOW_BUILD)/8_cts.odb: $(call digest,$(FLOW_BUILD)/7_placed.odb flow/cts.tcl flow/port_skew.tcl flow/load.tcl $(SDC_FUNC) $(call settings,cts))
 	$(OPENROAD) -log $(FLOW_BUILD)/8_cts.log flow/cts.tcl
@@ -60,13 +54,13 @@ $(FLOW_BUILD)/8_cts.odb: $(call digest,$(FLOW_BUILD)/7_placed.odb flow/cts.tcl f
 $(FLOW_BUILD)/9_groute.odb: $(call digest,$(FLOW_BUILD)/8_cts.odb flow/global_route.tcl flow/load.tcl $(SDC_FUNC) $(call settings,groute))
 	$(OPENROAD) -log $(FLOW_BUILD)/9_groute.log flow/global_route.tcl
 
-$(FLOW_BUILD)/10_droute.odb: $(call digest,$(FLOW_BUILD)/9_groute.odb flow/detail_route.tcl flow/load.tcl $(call settings,droute))
+$(FLOW_BUILD)/10_droute.odb: $(call digest,$(FLOW_BUILD)/9_groute.odb flow/detail_route.tcl flow/route_rules.tcl flow/load.tcl $(call settings,droute))
 	$(OPENROAD) -log $(FLOW_BUILD)/10_droute.log flow/detail_route.tcl
 
 $(FLOW_BUILD)/11_fill.odb: $(call digest,$(FLOW_BUILD)/10_droute.odb flow/fill.tcl flow/load.tcl $(call settings,openroad))
 	$(OPENROAD) -log $(FLOW_BUILD)/11_fill.log flow/fill.tcl
 
-$(FLOW_BUILD)/pic_final.odb: $(call digest,$(FLOW_BUILD)/11_fill.odb flow/eco.tcl flow/port_skew.tcl flow/load.tcl $(SDC_FUNC) $(SDC_SHIFT) $(call settings,eco))
+$(FLOW_BUILD)/pic_final.odb: $(call digest,$(FLOW_BUILD)/11_fill.odb flow/eco.tcl flow/port_skew.tcl flow/route_rules.tcl flow/load.tcl $(SDC_FUNC) $(SDC_SHIFT) $(call settings,eco))
 	$(OPENROAD) -log $(FLOW_BUILD)/12_eco.log flow/eco.tcl
 
 $(FLOW_BUILD)/pic_final.def: $(call digest,$(FLOW_BUILD)/pic_final.odb flow/final.tcl flow/load.tcl $(SDC_FUNC) $(call settings,openroad))

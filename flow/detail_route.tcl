@@ -4,6 +4,7 @@ read_checkpoint 9_groute
 if {![grt::have_routes]} {
   error "no global routes in the checkpoint"
 }
+source $::env(FLOW_DIR)/route_rules.tcl
 
 # routing
 # Signals stay on Metal2 to Metal5, with Metal1 for pin access only. The guides come with the
@@ -27,4 +28,5 @@ set violations [detailed_route_num_drvs]
 puts "detailed route: $violations violations after $round antenna rounds"
 check_supplies
 report_design_area
+remove_minstep_rules
 write_checkpoint 10_droute

@@ -10,6 +10,7 @@ foreach corner {slow fast} {
   }
 }
 read_db $build/11_fill.odb
+source $::env(FLOW_DIR)/route_rules.tcl
 set ::clock_tree_built 1
 read_flow_constraints
 set_parasitic_estimates
@@ -143,6 +144,19 @@ if {1} {
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS) -verbose
   puts [format "eco: shift hold %.3f ns after its repair" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 
+  # antenna diodes
+  # A diode whose net a repair removed is left on no net, so it goes as well.
+  set swept 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_antennanp"} continue
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      odb::dbInst_destroy $inst
+      incr swept
+    }
+  }
+  puts "eco: $swept antenna diodes on no net removed"
+
   # Only new and resized cells move in legalization, so the routed cells around them stay.
   set fixed {}
   foreach inst [$block getInsts] {
@@ -173,15 +187,6 @@ if {1} {
   foreach net $::port_skew_nets {
     dict set touched [$net getName] $net
   }
-  # and the nets at which the sign-off DRC of an earlier build of this flow found a marker that
-  # the router's own checker does not see (ECO_REROUTE_NETS)
-  foreach name $::env(ECO_REROUTE_NETS) {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      error "ECO_REROUTE_NETS: no net $name"
-    }
-    dict set touched $name $net
-  }
   dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -208,4 +213,5 @@ if {1} {
 }
 
 check_antennas -report_file $build/12_eco_antennas.rpt
+remove_minstep_rules
 write_checkpoint pic_final

@@ -7,9 +7,19 @@
 # The router reads the technology once a session: source this before its first command.
 set tech [ord::get_db_tech]
 set micron [$tech getDbUnitsPerMicron]
-foreach name {Metal2 Metal3 Metal4 Metal5} {
+set minstep_layers {Metal2 Metal3 Metal4 Metal5}
+foreach name $minstep_layers {
   set rule [odb::dbTechLayerMinStepRule_create [$tech findLayer $name]]
   $rule setMinStepLength [expr {round(0.01 * $micron)}]
   $rule setMinAdjLength1 [expr {round(0.05 * $micron)}]
   $rule setMinAdjLength1Valid 1
+}
+
+# The database keeps the platform's technology, so the rule goes again before it is written.
+proc remove_minstep_rules {} {
+  foreach name $::minstep_layers {
+    foreach rule [[$::tech findLayer $name] getTechLayerMinStepRules] {
+      odb::dbTechLayerMinStepRule_destroy $rule
+    }
+  }
 }
