@@ -61,9 +61,7 @@ module pic_out (
     valid_next = ~core_block & (load | (soft_valid & ~ready));
 
     next.load = load;
-    for (int i = 0; i < SLOTS; i++) begin
-      next.write[i] = push & (tail == 3'(i));
-    end
+    next.write = push ? SLOTS'(1) << tail : '0;
 
     // records queued ahead of the running window
     older_sent = soft_valid & ready & (older != 4'd0);
