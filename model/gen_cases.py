@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Test vectors of the block testbench, one folder per run under tests/cases."""
+"""Test vectors of the block testbench, one folder per case under tests/cases."""
 
 import argparse
 import os
@@ -19,9 +19,15 @@ WINDOW_PERIOD = pm.SYMBOL_SAMPLES * pm.SAMPLE_PERIOD
 # clk cycles from the start of the COMMIT write to rst_n falling in core_reset's last reset,
 # placed so that the design's slot has written some of the queued entries and not others
 SLOT_RESET_DELAY = 14
+# clk cycles from the start of the COMMIT write to the sample that completes window 1's target
+# word in realign_slot, placed so that the design's slot is open when that word is written
+SLOT_EVENT_LEAD = 8
 
 OP_READ, OP_WRITE, OP_POLL, OP_IRQ, OP_EITHER = 0, 1, 2, 3, 4
 F_ERROR, F_NOCHECK, F_ABORT, F_TIMED, F_SAME, F_FIRST_IF_ANY = 1, 2, 4, 8, 16, 32
+
+# what the bench must see at a cut
+CUT_HELD, CUT_SOME_SENT, CUT_NONE_SENT, CUT_OLDER_AFTER = 1, 2, 4, 8
 
 
 class Script:
@@ -97,6 +103,8 @@ class Run:
         self.forced_symbols = []
         self.checks = []
         self.write_back_changes = {}
+        self.cut_checks = []
+        self.late_changes = None
 
     # time
 
@@ -251,6 +259,12 @@ class Run:
         with open(os.path.join(folder, "figures.hex"), "w") as f:
             f.write(head)
             f.writelines("%08x %08x\n" % (r["window_ref"], r["latency_ref"]) for r in self.records)
+        if self.model.cuts:
+            with open(os.path.join(folder, "cut.hex"), "w") as f:
+                f.write(head)
+                for cut, checks in zip(self.model.cuts, self.cut_checks):
+                    f.write("%08x %08x %08x %03x %08x %x\n" % (cut["first"], cut["count"], cut["cycle"],
+                                                             cut["k"], cut["made"], checks))
         values = [("SAMPLE0", SAMPLE0), ("NSAMPLES", len(self.samples)),
                   ("NAPB", len(self.script.lines)), ("NCONTROL", len(self.control)),
                   ("NRECORDS", len(self.records)), ("END_CYCLE", self.end_cycle),
@@ -280,6 +294,11 @@ class Run:
             text += "  records changed by wrap %d, by one saturation %d, by sum bit 20 %d" % (
                 self.write_back_changes["wrap"], self.write_back_changes["once"],
                 self.write_back_changes["sum_bit"])
+        for cut in self.model.cuts:
+            text += "  cut k=%d at %d: %d records, %d made before it" % (cut["k"], cut["cycle"], cut["count"],
+                                                                      cut["made"])
+        if self.late_changes is not None:
+            text += ", %d later records changed by a late write-back" % self.late_changes
         return text
 
     def true_symbol(self, user, window):
@@ -369,11 +388,12 @@ def event(run, k, delay=None, roll=None, period=0):
     return run.event_cycle(roll, period, k, run.delay if delay is None else delay)
 
 
-def setup(run, config_cycle=400, lc=True):
-    """Long code for period 0 before the roll, full configuration, EN 3,000 cycles before window 0."""
+def setup(run, config_cycle=400, lc=True, first=0):
+    """Long code for period 0 before the roll, full configuration, EN 3,000 cycles before the
+    first window."""
     if lc:
         run.arm_long_code(200, run.lc_state(0))
-    run.configure(config_cycle, run.registers, en_cycle=event(run, 0) - 3000)
+    run.configure(config_cycle, run.registers, en_cycle=event(run, first) - 3000)
 
 
 def finish(run, last_event, tail=None):
@@ -385,7 +405,8 @@ def finish(run, last_event, tail=None):
 
 
 def fitted_end(run):
-    ends = [r["emit_high"] + END_MARGIN for r in run.model.records]
+    ends = [r["emit_high"] + END_MARGIN for r in run.model.records if r["state"] != "cut"]
+    ends += [cut["cycle"] + END_MARGIN for cut in run.model.cuts]
     ends += [line["high"] + 200 for line in run.script.lines]
     ends += [cycle + 200 for cycle, _, _ in run.control]
     return max(ends)
@@ -634,6 +655,14 @@ def run_apb():
     run.commit_and_wait(script.free(), timed=True)
     script.read(0, table_lo(40), want=far & every)
     script.read(0, table_hi(40), want=far >> 32)
+    # table reads while S1 of window 1 runs through the disabled entries, one context read in
+    # about four cycles, so that some of them wait for the context port
+    t = e1 + 900
+    for number in range(8):
+        script.read(t, table_lo(number), want=run.table[number] & every, timed=t > 0)
+        t = 0
+        script.read(0, table_hi(number), want=run.table[number] >> 32)
+
     t = e1 + 9000
     script.irq(t, 1)
     script.read(script.free(), pm.REG_STATUS, want=pm.ST_RANGE | pm.ST_COMMIT_DONE, timed=True)
@@ -648,6 +677,12 @@ def run_apb():
     finish(run, e1)
     run.checks.append(lambda r: check_config(r, "scale", [6, 4]))
     return run
+
+
+# Cycles from the cycle of an APB read line to rst_n falling, so that the core takes the read
+# two edges after rst_n falls and core_block rises on the next edge. The read of the second
+# reset in core_reset reaches the core 9 cycles after its line's cycle on the RTL.
+BLOCKED_READ_DELAY = 7
 
 
 def run_core_reset():
@@ -690,9 +725,13 @@ def run_core_reset():
     script.write(0, pm.REG_STAGES, 1)
     run.commit_and_wait(0)
 
-    # a second reset with only a lone low word staged
+    # A second reset with only a lone low word staged. A read reaches the core in the cycle
+    # before the reset blocks it, so it is never executed and must complete with PSLVERR. Its
+    # response is not checked, because it rests on the crossing's timing.
     script.write(0, table_lo(5), changed & every)
-    low = script.free() + 300
+    probe = script.free() + 300
+    script.add(probe, OP_READ, pm.REG_CTRL, 0, 0, F_NOCHECK | F_TIMED)
+    low = probe + BLOCKED_READ_DELAY
     high = low + 200
     run.control += [(low, 0, 0), (high, 0, 1)]
     script.read(high, pm.REG_BRIDGE, want=1, timed=True)
@@ -785,6 +824,9 @@ def check_lost(run, count):
         raise pm.ModelError("%s: %d records lost in the reset, intended %d" % (run.name, lost, count))
 
 
+SHORT_ABORT_VALUE = 0x5A17C3E9
+
+
 def run_apb_reset():
     run = new_run("apb_reset", 108, 10, 24, 3.0, [(pm.REG_SCALE, 6)])
     setup(run)
@@ -808,6 +850,13 @@ def run_apb_reset():
     t = max(phase_point(run, e0, "s2"), script.free())
     script.add(t, OP_READ, pm.REG_STATUS, 0, 0, F_ABORT | F_TIMED)
     script.read(t, pm.REG_ID, want=pm.ID_VALUE)
+
+    # A reset of one apb_pclk cycle during a write. Its request is still on its way to the core
+    # when the bridge leaves reset, so the read that follows at once waits for it, and must see
+    # the written value.
+    t = script.free()
+    script.add(t, OP_WRITE, pm.REG_LC_LO, SHORT_ABORT_VALUE, 1, F_ABORT | F_TIMED)
+    script.read(t, pm.REG_LC_LO, want=SHORT_ABORT_VALUE)
 
     # reset with no access in flight
     low = e0 + 14000
@@ -1005,6 +1054,295 @@ def run_overrun():
     return run
 
 
+def realign(run, cycle, period):
+    """A realignment roll on the sample at cycle; returns its line."""
+    line = run.line_after(cycle)
+    if run.cycle_of(line) != cycle:
+        raise pm.ModelError("%s: roll cycle %d is not a sample cycle" % (run.name, cycle))
+    run.epochs.append((line, period))
+    return line
+
+
+def one_finger(run, users):
+    for user in users:
+        for finger in (1, 2, 3):
+            set_finger(run, 4 * user + finger, enable=0)
+
+
+def realign_windows(run, single, joining):
+    """Users in single keep one finger each, so that their records come early in S1. Users in
+    joining are enabled after window 0, so that window 0 runs the others alone."""
+    one_finger(run, single)
+    sort_orders(run)
+    later = [n for user in joining for n in range(4 * user, 4 * user + 4)
+             if pm.unpack_entry(run.table[n])["enable"]]
+    for number in later:
+        set_finger(run, number, enable=0)
+    setup(run)
+    e0 = event(run, 0)
+    run.write_entries(e0 + 3000, [(n, set_finger(run, n, enable=1)) for n in later], timed_first=True)
+    return e0, event(run, 1)
+
+
+def finish_after(run, cycle):
+    run.lines = run.line_after(cycle) + 20
+    run.fit_end = True
+    run.end_cycle = cycle + 40000
+
+
+def read_cut_status(run, cycle):
+    """REALIGN set, and neither DROPPED nor the drop count raised by the discarded records."""
+    script = run.script
+    script.read(max(cycle, script.free()), pm.REG_STATUS, want=pm.ST_REALIGN,
+                mask=pm.ST_REALIGN | pm.ST_DROPPED, timed=True)
+    script.read(script.free(), pm.REG_COUNT, want=0, timed=True)
+
+
+def run_realign_queue():
+    run = new_run("realign_queue", 113, 6, 24, 3.0, [(pm.REG_STAGES, 1), (pm.REG_SCALE, 6)])
+    e0, e1 = realign_windows(run, [0, 1, 2, 3], [2, 3, 4, 5])
+
+    # Window 0's two records wait through a stall until window 1 has made its first four. The
+    # decoder then takes one record every 16 cycles, so window 1's first two are transferred
+    # and the roll cuts the window with its third on soft_data and its fourth in the queue.
+    cut = e1 + 600
+    drain = cut + 2 - 56
+    run.control += [(e0 - 1000, 2, 0x00010000), (drain, 2, 0x00100001), (cut + 1000, 2, 0x00010001)]
+    realign(run, cut, 1)
+    run.cut_checks = [CUT_HELD | CUT_SOME_SENT]
+    read_cut_status(run, cut + 3000)
+    finish_after(run, cut)
+    run.checks.append(lambda r: check_cut_run(r, made=4, held=2))
+    return run
+
+
+def run_realign_stall():
+    run = new_run("realign_stall", 114, 5, 24, 3.0, [(pm.REG_STAGES, 1), (pm.REG_SCALE, 6)])
+    e0, e1 = realign_windows(run, [0, 1, 2], [3, 4])
+
+    # one stall from before window 0's records to well after the cut
+    cut = e1 + 600
+    run.control += [(e0 - 1000, 2, 0x00010000), (cut + 1500, 2, 0x00010001)]
+    realign(run, cut, 1)
+    run.cut_checks = [CUT_NONE_SENT | CUT_OLDER_AFTER]
+    read_cut_status(run, cut + 3000)
+    finish_after(run, cut)
+    run.checks.append(lambda r: check_cut_run(r, made=3, held=3))
+    return run
+
+
+def run_realign_next():
+    run = new_run("realign_next", 115, 10, 0, 3.0, [(pm.REG_SCALE, 6)])
+
+    # Every sweep pairs an early and a late finger and carries no other, so that R is long. The
+    # sweeps run from the latest early finger down, so that the last of them still write the
+    # lowest ring addresses well after the roll.
+    for user in range(10):
+        for finger in range(4):
+            offset = int(run.rng.integers(0, 31)) if finger % 2 == 0 else int(run.rng.integers(481, 512))
+            move_path(run, 4 * user + finger, run.delay + offset)
+    for antenna in (0, 1):
+        fingers = run.sorted_orders(run.delay)[antenna]
+        half = len(fingers) // 2
+        listed = []
+        for early, late in zip(fingers[:half][::-1], fingers[half:]):
+            listed += [early, late, pm.FINGERS - 1, pm.FINGERS - 1]
+        for copy in (0, 1):
+            for i, word in enumerate(pm.pack_order(listed)):
+                run.table[pm.ORDER_BASE + 20 * copy + 10 * antenna + i] = word
+    setup(run)
+    e0 = event(run, 0)
+
+    # long code for period 1, armed ahead of the realignment roll that opens it
+    run.arm_long_code(e0 + 1000, run.lc_state(1))
+
+    # the roll lands in window 0's R, after the longest S1 and before the shortest R ends
+    cut = e0 + 3750
+    roll = realign(run, cut, 1)
+    e128 = event(run, 128, roll=roll, period=1)
+    read_cut_status(run, cut + 10000)
+    run.script.read(e128 + 12000, pm.REG_STATUS, want=pm.ST_REALIGN | pm.ST_LC_APPLIED,
+                    mask=pm.ST_REALIGN | pm.ST_DROPPED | pm.ST_LC_APPLIED, timed=True)
+    run.script.read(run.script.free(), pm.REG_COUNT, want=0, timed=True)
+    run.cut_checks = [CUT_NONE_SENT]
+    finish(run, e128)
+    run.checks.append(lambda r: check_cut_run(r, made=0, held=0))
+    run.checks.append(lambda r: check_started(r, [0, 128]))
+    run.checks.append(check_cut_in_regeneration)
+    run.checks.append(check_late_write_back)
+    return run
+
+
+def run_realign_slot():
+    run = new_run("realign_slot", 116, 6, 24, 3.0, [(pm.REG_SCALE, 6)])
+    setup(run)
+    script = run.script
+    e0, e1 = event(run, 0), event(run, 1)
+
+    # The long code of period 1 and a new SCALE are written between the windows. The COMMIT
+    # reaches the core as the word that starts window 1 is written, so its slot holds the event
+    # back, and the roll comes on the next sample.
+    run.arm_long_code(e1 - 4000, run.lc_state(1))
+    script.write(script.free(), pm.REG_SCALE, 5, timed=True)
+    script.write(e1 - SLOT_EVENT_LEAD, pm.REG_COMMIT, 1, timed=True)
+    cut = e1 + pm.SAMPLE_PERIOD
+    roll = realign(run, cut, 1)
+    e128 = event(run, 128, roll=roll, period=1)
+
+    # after the latest end of window 1, had it started
+    check = cut + 12000
+    script.read(check, pm.REG_COMMIT, want=0, timed=True)
+    script.read(script.free(), pm.REG_STATUS, want=pm.ST_REALIGN | pm.ST_COMMIT_DONE,
+                mask=pm.ST_REALIGN | pm.ST_COMMIT_DONE | pm.ST_DROPPED | pm.ST_OVERRUN | pm.ST_RANGE, timed=True)
+    script.read(script.free(), pm.REG_COUNT, want=0, timed=True)
+    run.cut_checks = [CUT_NONE_SENT]
+    finish(run, e128)
+    run.checks.append(lambda r: check_cut_run(r, made=0, held=0))
+    run.checks.append(lambda r: check_started(r, [0, 1, 128]))
+    run.checks.append(check_slot_scale)
+    return run
+
+
+def check_slot_scale(run):
+    """Window 1 may run either setting, and window 128 runs the committed one."""
+    last = run.started()[-1]
+    if last["cfg"]["scale"] != 5 or run.model.cuts[0]["k"] != 1:
+        raise pm.ModelError("%s: window 128 runs SCALE %d" % (run.name, last["cfg"]["scale"]))
+
+
+def run_realign_drop():
+    run = new_run("realign_drop", 117, 10, 24, 3.0, [(pm.REG_SCALE, 6)])
+    setup(run)
+    script = run.script
+    e0, e1 = event(run, 0), event(run, 1)
+
+    # A stall from before window 0 fills the queue with eight of its ten records and drops two.
+    # DROPPED is cleared before window 1, whose records all come in S2 after the roll in S1.
+    # The stall ends halfway through them, so that the queue is full for the first and has room
+    # for the last.
+    run.expect_drops = 2
+    cut = e1 + 1000
+    stall_end = e1 + REALIGN_DROP_STALL
+    run.control += [(e0 - 1000, 2, 0x00010000), (stall_end, 2, 0x00010001)]
+    script.read(e1 - 5000, pm.REG_COUNT, want=2 << 16, timed=True)
+    script.write(script.free(), pm.REG_STATUS, pm.ST_DROPPED, timed=True)
+    script.read(script.free(), pm.REG_STATUS, want=0, mask=pm.ST_DROPPED, timed=True)
+    realign(run, cut, 1)
+
+    # between the latest end of window 1 and the next window, COUNT and DROPPED as before
+    script.read(e1 + 12000, pm.REG_COUNT, want=2 << 16, timed=True)
+    script.read(script.free(), pm.REG_STATUS, want=pm.ST_REALIGN, mask=pm.ST_REALIGN | pm.ST_DROPPED,
+                timed=True)
+    run.cut_checks = [CUT_NONE_SENT | CUT_OLDER_AFTER]
+    finish_after(run, cut)
+    run.checks.append(lambda r: check_cut_run(r, made=0, held=8))
+    run.checks.append(lambda r: check_stall_split(r, stall_end))
+    return run
+
+
+# cycles from window 1's event to the end of the stall in realign_drop
+REALIGN_DROP_STALL = 5300
+
+
+def check_stall_split(run, stall_end):
+    """The stall ends among the cut window's records. The model's bounds on a record's time are
+    too wide to place some surely before and some surely after, so the estimates must put at
+    least three on either side."""
+    window = run.started()[1]
+    _, emission, _ = pm.window_estimate(window["outcome"], window["cfg"]["stages"])
+    times = sorted(window["time"] + cycles for cycles in emission.values())
+    before = sum(1 for t in times if t < stall_end - 100)
+    if not 3 <= before <= len(times) - 3:
+        raise pm.ModelError("%s: the stall ends with %d of %d records estimated before it"
+                            % (run.name, before, len(times)))
+
+
+def check_cut_run(run, made, held):
+    """One cut, with a symbol number of its own, at least made records made before it and held
+    records of the earlier window in a stall that ends at most 1,000 cycles before it."""
+    cuts = run.model.cuts
+    if len(cuts) != len(run.cut_checks) or len(cuts) != 1:
+        raise pm.ModelError("%s: %d cuts, intended 1" % (run.name, len(cuts)))
+    cut = cuts[0]
+    group = range(cut["first"], cut["first"] + cut["count"])
+    if cut["count"] == 0:
+        raise pm.ModelError("%s: the cut window has no records" % run.name)
+    others = [r for n, r in enumerate(run.records) if n not in group and r["k"] == cut["k"]]
+    if others:
+        raise pm.ModelError("%s: symbol %d of the cut window is also in another record" % (run.name, cut["k"]))
+    if cut["made"] < made:
+        raise pm.ModelError("%s: %d records of the cut window made before the cut, intended %d"
+                            % (run.name, cut["made"], made))
+    older = [r for stall in run.model.stalls if stall["low"] < cut["cycle"] < stall["high"] + 1000
+             for r in stall["held"] if r["k"] != cut["k"]]
+    if held and len(older) != held:
+        raise pm.ModelError("%s: %d older records in the stall across the cut, intended %d"
+                            % (run.name, len(older), held))
+
+
+def check_cut_in_regeneration(run):
+    """The roll falls after the longest S1 and before the shortest R has ended."""
+    window = run.started()[0]
+    outcome = window["outcome"]
+    detect = 200 + sum(4 + 66 * len(fingers) for fingers in outcome["by_user"].values())
+    regen_end = max(sweeps[-1][0] for sweeps in pm.regen_schedule(outcome) if sweeps)
+    offset = run.model.cuts[0]["cycle"] - window["time"]
+    if not 1.15 * detect + 200 < offset < 0.75 * regen_end - 200:
+        raise pm.ModelError("%s: roll %d cycles into the window, R spans %d to %d"
+                            % (run.name, offset, int(1.15 * detect), int(0.75 * regen_end)))
+
+
+def check_late_write_back(run):
+    """The window after the cut must read ring words that the cut window's R would have changed,
+    had its write-back gone on after the roll."""
+    model = pm.PicModel(cut_write_back=True)
+    lines = [dict(line) for line in run.script.lines]
+    records = model.simulate(SAMPLE0, run.samples, lines, run.control, run.end_cycle)
+    later = [(a, b) for a, b in zip(records, run.records) if a["k"] != run.model.cuts[0]["k"]]
+    run.late_changes = sum(a["word"] != b["word"] for a, b in later)
+    if len(records) != len(run.records) or run.late_changes == 0:
+        raise pm.ModelError("%s: records after the cut do not depend on the blocked write-back" % run.name)
+
+
+def run_drain():
+    # Only users 32 to 39 are enabled, with one finger each, and D = 3608 makes the windows
+    # 505 to 511, so that the queued records carry the high bits of the user and symbol fields.
+    delay = 7 * 512 + 24
+    run = new_run("drain", 118, 40, delay, 3.0, [(pm.REG_STAGES, 1), (pm.REG_SCALE, 6)])
+    for number in range(4 * DRAIN_FIRST_USER):
+        set_finger(run, number, enable=0)
+    one_finger(run, range(DRAIN_FIRST_USER, 40))
+    sort_orders(run)
+    setup(run, first=DRAIN_FIRST_WINDOW)
+
+    # In every window a stall holds six records, and soft_ready rises just before the seventh
+    # arrives, so that it is queued while the queue drains with soft_ready high. Each window
+    # queues six records, so the tail stands one slot earlier at every such push.
+    for k in range(DRAIN_FIRST_WINDOW, 512):
+        start = event(run, k)
+        run.control += [(start - 1000, 2, 0x00010000), (start + DRAIN_RELEASE, 2, 0x00010001)]
+    finish(run, event(run, 511))
+    run.checks.append(check_drain)
+    return run
+
+
+# Users and windows of the drain case, and the cycle after each event at which soft_ready rises.
+# With soft_ready held high the RTL takes the seventh record of a window into the output register
+# at edge 1100 after the event (its handshake follows at 1101), so soft_ready rises two edges
+# before it, while five records still wait in the queue.
+DRAIN_FIRST_USER = 32
+DRAIN_FIRST_WINDOW = 505
+DRAIN_RELEASE = 1098
+
+
+def check_drain(run):
+    """Eight records in every window, so that no stall can fill the queue."""
+    windows = run.started()
+    counts = [len(w["outcome"]["records"]) for w in windows]
+    if [w["k"] for w in windows] != list(range(DRAIN_FIRST_WINDOW, 512)) or set(counts) != {8}:
+        raise pm.ModelError("drain: windows %s with %s records" % ([w["k"] for w in windows], counts))
+
+
 RUNS = {
     "workload": run_workload,
     "users10": run_users10,
@@ -1018,6 +1356,12 @@ RUNS = {
     "pnroll": run_pnroll,
     "table_update": run_table_update,
     "overrun": run_overrun,
+    "realign_queue": run_realign_queue,
+    "realign_stall": run_realign_stall,
+    "realign_next": run_realign_next,
+    "realign_slot": run_realign_slot,
+    "realign_drop": run_realign_drop,
+    "drain": run_drain,
 }
 
 

@@ -25,7 +25,7 @@ RESULT_DEPTH = 8
 RELEASE_EDGES = 3
 LC_MASK42 = (1 << 42) - 1
 LC_POLY = 0x0A8E6F04EF
-ID_VALUE = 0x50494331
+ID_VALUE = 0x50494333
 
 # register byte addresses
 REG_ID = 0x000
@@ -382,7 +382,27 @@ def run_window(ring, context, k, lc_state, cfg, write_back="sweep", stuck_bit=No
         "range_error": range_error,
         "symbols": stage_results,
         "clipped": clipped,
+        "sweep_sums": sums,
     }
+
+
+def regen_schedule(outcome):
+    """Per antenna, the estimated end of each sweep (cycles from the window start) with its sums."""
+    detect = 200 + sum(4 + 66 * len(fingers) for fingers in outcome["by_user"].values())
+    schedule = [[], []]
+    for antenna in (0, 1):
+        cycles = detect + 40
+        sums = iter(outcome["sweep_sums"][antenna])
+        for members in outcome["sweeps"][antenna]:
+            cycles += 10
+            if not members:
+                continue
+            starts = [f["start"] for f in members]
+            lowest = min(starts)
+            cycles += (max((s - lowest) % EXT_MOD for s in starts) + 513 + 3) // 4 + 1
+            total_i, total_q = next(sums)
+            schedule[antenna].append((cycles, total_i, total_q))
+    return schedule
 
 
 def window_estimate(outcome, stages):
@@ -438,9 +458,15 @@ class Interval:
 class PicModel:
     """Port-level model. Call simulate() once with the whole stimulus."""
 
-    def __init__(self, write_back="sweep", stuck_bit=None):
+    def __init__(self, write_back="sweep", stuck_bit=None, cut_write_back=False):
         self.write_back = write_back
         self.stuck_bit = stuck_bit
+        self.cut_write_back = cut_write_back
+        self.ring_time = np.full(RING_SAMPLES, -1, dtype=np.int64)
+        self.cuts = []
+        self.last_cut = None
+        self.last_slot = None
+        self.late_sweeps = None
         self.context = [0] * 256
         self.ring = Ring()
         self.bridge_lost = 0
@@ -481,6 +507,7 @@ class PicModel:
         self.window = None
         self.slot_requested = False
         self.last_end_high = -1
+        self.lc_unsure = None
 
     # timeline helpers
 
@@ -505,7 +532,11 @@ class PicModel:
                 self.index = 0
                 self.restart_numbering()
             elif (self.index + 1) & 0xFFFF != 0:
-                if self.window is not None or time < self.last_end_high + 150:
+                if self.window is not None and time < self.window["start"] + 200:
+                    self.cut_at_start(time)
+                elif self.window is not None:
+                    self.cut_window(time)
+                elif time < self.last_end_high + 150:
                     raise ModelError("realignment at %d while a window may still run" % time)
                 self.period = (self.period + 1) & 3
                 self.index = 0
@@ -530,10 +561,109 @@ class PicModel:
             value_q = (word >> (16 * antenna + 8)) & 0xFF
             self.ring.i[antenna, address] = value_i - 256 if value_i > 127 else value_i
             self.ring.q[antenna, address] = value_q - 256 if value_q > 127 else value_q
+        self.ring_time[address] = time
+        if self.late_sweeps is not None:
+            self.write_back_late(time, address)
         self.ext_cycle[ext] = time
         if ext % 4 == 3:
             self.newest_word = ext
             self.check_events(time)
+
+    def cut_window(self, time):
+        """A realignment cuts the running window two edges after the roll sample. Its records
+        become a group of which the design may have sent any prefix by then."""
+        window = self.window
+        if time < window["start"] + 200:
+            raise ModelError("realignment at %d too close to the start of window k=%d at %d"
+                             % (time, window["k"], window["start"]))
+        if time + 100 > window["end_low"]:
+            raise ModelError("realignment at %d too close to the end of window k=%d (%d..%d)"
+                             % (time, window["k"], window["end_low"], window["end_high"]))
+        items = window["items"]
+        mine = set(id(item) for item in items)
+        for item in items:
+            if item["state"] == "dropped" and item["emit_low"] <= time + 2:
+                raise ModelError("record of k=%d user %d may find the queue full before the cut at %d"
+                                 % (item["k"], item["user"], time))
+
+        # the queue may hold every record of the window made before the cut, behind the older ones
+        for stall in self.stalls:
+            older = [r for r in stall["held"] if id(r) not in mine]
+            early = [r for r in stall["held"] + stall["edge"]
+                     if id(r) in mine and r["emit_low"] <= time + 2]
+            if early and len(older) + len(early) > RESULT_DEPTH:
+                raise ModelError("records of k=%d may fill the result queue before the cut at %d"
+                                 % (window["k"], time))
+            stall["cut"] += sum(1 for r in stall["held"] + stall["edge"] if id(r) in mine)
+            stall["held"] = older
+            stall["edge"] = [r for r in stall["edge"] if id(r) not in mine]
+
+        for item in items:
+            item["state"] = "cut"
+        made = sum(1 for item in items if item["emit_high"] < time)
+        self.cuts.append({"k": window["k"], "cycle": time, "items": items, "made": made})
+        self.last_cut = time
+        if self.cut_write_back:
+            schedule = regen_schedule(window["outcome"])
+            self.late_sweeps = [[(window["start"] + cycles, total_i, total_q)
+                                 for cycles, total_i, total_q in schedule[antenna]] for antenna in (0, 1)]
+
+    def cut_at_start(self, time):
+        """A roll just after an event, which may still wait for a commit slot at edge c + 2. Either
+        the window starts by edge c + 1 and is cut before it makes a record or reaches R, or the
+        event never fires. Only what both outcomes share is accepted."""
+        window = self.window
+        outcome = window["outcome"]
+        fingers = sum(len(f) for f in outcome["by_user"].values())
+        first_phase = 64 * fingers + 4 * len(outcome["by_user"])
+        if window["start"] + first_phase < time + 100:
+            raise ModelError("realignment at %d may meet R of window k=%d at %d" % (time, window["k"], window["start"]))
+        for item in window["items"]:
+            if item["emit_low"] < time + 100:
+                raise ModelError("realignment at %d close to the start of window k=%d, whose record for user %d "
+                                 "may come first" % (time, window["k"], item["user"]))
+        if outcome["range_error"]:
+            raise ModelError("window k=%d may not start before the realignment at %d but flags RANGE"
+                             % (window["k"], time))
+
+        # a commit around the event decides which settings the window runs on, so it may only
+        # change settings that leave the window's length alone
+        changes = []
+        if self.commit_pending:
+            changes = [name for name in SHADOW_RESET if self.written[name] != self.active[name]]
+            changes += ["table"] if self.queue else []
+        if self.last_slot is not None and self.last_slot["time"] > window["start"] - 400:
+            changes += self.last_slot["changes"]
+        if set(changes) - {"scale", "backoff"}:
+            raise ModelError("commit near event k=%d changes %s, which the realignment at %d leaves undecided"
+                             % (window["k"], ", ".join(sorted(set(changes))), time))
+
+        window["unsure"] = True
+        self.lc_unsure = window["k"]
+        self.boundaries.remove(window["event_boundary"])
+        self.boundary(window["start"] - 5, window["end_high"] + 150, "unsure", "k=%d" % window["k"],
+                      window["apb_index"])
+        window["boundary"].kind = "unsure"
+        for item in window["items"]:
+            item["state"] = "cut"
+        self.cuts.append({"k": window["k"], "cycle": time, "items": window["items"], "made": 0})
+        self.last_cut = time
+
+    def write_back_late(self, time, address):
+        """Write-back that goes on after the cut (release 1.2): every sweep of the cut window that
+        ends after a new sample is written subtracts its sum from that sample too."""
+        pending = False
+        for antenna in (0, 1):
+            for end, total_i, total_q in self.late_sweeps[antenna]:
+                if end <= time:
+                    continue
+                pending = True
+                raw_i = self.ring.i[antenna, address] - regen_step(total_i[address])
+                raw_q = self.ring.q[antenna, address] - regen_step(total_q[address])
+                self.ring.i[antenna, address] = sat8(raw_i)
+                self.ring.q[antenna, address] = sat8(raw_q)
+        if not pending:
+            self.late_sweeps = None
 
     def restart_numbering(self):
         self.next_k = (128 * self.period - (self.active["delay"] >> 9)) % 512
@@ -554,6 +684,10 @@ class PicModel:
 
     def event(self, time, k):
         self.boundary(time - 5, time + 20, "event", "k=%d" % k)
+        event_boundary = self.boundaries[-1]
+        if self.window is not None and self.window.get("unsure"):
+            raise ModelError("event k=%d at %d while window k=%d may or may not run"
+                             % (k, time, self.window["k"]))
         if (self.lc_armed is not None and self.lc_arm_period is not None
                 and k == (128 * self.lc_arm_period) % 512):
             lc_window = self.lc_armed
@@ -561,7 +695,11 @@ class PicModel:
             self.lc_arm_period = None
             self.status |= ST_LC_APPLIED
         else:
+            if self.lc_unsure is not None:
+                raise ModelError("long code of event k=%d depends on whether event k=%d fired"
+                                 % (k, self.lc_unsure))
             lc_window = self.lc_next
+        self.lc_unsure = None
         _, self.lc_next = lc_states(lc_window, SYMBOL_CHIPS)
 
         entry = {"k": k, "time": time, "lc": lc_window, "delay": self.active["delay"]}
@@ -583,9 +721,19 @@ class PicModel:
         if time < self.last_end_high + 150:
             raise ModelError("event k=%d at %d may come before the previous window ends (%d)"
                              % (k, time, self.last_end_high))
+
+        # an event waits for a requested slot
+        if self.slot_requested:
+            self.commit_slot(time, requested=True)
         cfg = dict(self.active)
         outcome = run_window(self.ring, self.context, k, lc_window, cfg, self.write_back,
                              self.stuck_bit)
+        if self.last_cut is not None:
+            for finger in outcome["fingers"]:
+                index = (finger["start"] + np.arange(SYMBOL_SAMPLES + 1)) % RING_SAMPLES
+                if (self.ring_time[index] < self.last_cut).any():
+                    raise ModelError("window k=%d reads ring samples written before the realignment at %d"
+                                     % (k, self.last_cut))
         if outcome["range_error"]:
             self.status |= ST_RANGE
         self.last_k = k
@@ -595,7 +743,8 @@ class PicModel:
         else:
             end_low, end_high = time + max(int(0.8 * total), minimum), time + int(1.15 * total)
         window = {"k": k, "start": time, "total": total, "end_low": end_low,
-                  "end_high": end_high, "cfg": cfg}
+                  "end_high": end_high, "cfg": cfg, "outcome": outcome, "items": [],
+                  "event_boundary": event_boundary, "apb_index": self.apb_index - 1}
         self.window = window
         self.last_end_high = end_high
         self.boundary(end_low, end_high + 150, "window_end", "k=%d" % k)
@@ -616,6 +765,7 @@ class PicModel:
                 "window_ref": window_ref, "latency_ref": latency_ref, "state": "pending",
             }
             self.records.append(item)
+            window["items"].append(item)
             self.offer(item)
         entry.update(result="started", outcome=outcome, cfg=cfg, total=total)
         self.windows.append(entry)
@@ -624,10 +774,15 @@ class PicModel:
         if self.window is not window:
             return
         self.window = None
+        if window.get("unsure") and (self.commit_pending or self.delay_target != self.active["delay"]):
+            raise ModelError("slot after window k=%d, which may not have started, would change settings"
+                             % window["k"])
         self.commit_slot(time, requested=self.commit_pending)
 
     def commit_slot(self, time, requested):
         if requested:
+            changes = [name for name in SHADOW_RESET if self.written[name] != self.active[name]]
+            self.last_slot = {"time": time, "changes": changes + (["table"] if self.queue else [])}
             for number, value in self.queue:
                 self.context[number] = value
             self.queue = []
@@ -660,21 +815,27 @@ class PicModel:
             period, high = value >> 16, value & 0xFFFF
             end = patterns[index + 1][0] if index + 1 < len(patterns) else 1 << 40
             if high == 0:
-                self.stalls.append([cycle, end, 0])
+                self.stalls.append({"low": cycle, "high": end, "held": [], "edge": [], "cut": 0})
             elif period - high > 64:
                 raise ModelError("soft_ready pattern at %d can hold records back too long" % cycle)
 
     def offer(self, record):
         """A record reaches the result queue: passed, or dropped when a stall has filled it."""
         for stall in self.stalls:
-            low, high = stall[0], stall[1]
+            low, high = stall["low"], stall["high"]
             if record["emit_high"] < low - 300 or record["emit_low"] > high + 300:
                 continue
+            # A record may meet a stall edge only if a realignment cuts it later, or if the stall
+            # cannot fill the queue, so that no record is dropped whichever side of the edge it
+            # falls on.
             if record["emit_low"] < low + 300 or record["emit_high"] > high - 300:
-                raise ModelError("record of k=%d user %d may meet a stall edge at %d or %d"
-                                 % (record["k"], record["user"], low, high))
-            if stall[2] < RESULT_DEPTH:
-                stall[2] += 1
+                record["edge"] = (low, high)
+                record["stall"] = stall
+                stall["edge"].append(record)
+                record["state"] = "sent"
+                return
+            if len(stall["held"]) < RESULT_DEPTH:
+                stall["held"].append(record)
                 record["state"] = "sent"
             else:
                 record["state"] = "dropped"
@@ -682,6 +843,9 @@ class PicModel:
                 self.boundary(record["emit_low"], record["emit_high"], "drop")
             return
         record["state"] = "sent"
+
+    def stall_has_room(self, stall):
+        return len(stall["held"]) + len(stall["edge"]) + stall["cut"] <= RESULT_DEPTH
 
     def record_dropped(self, time, record):
         if record["state"] != "dropped":
@@ -693,7 +857,7 @@ class PicModel:
         self.boundary(time - 20, time + 120, "core_reset")
         lost = bool(self.queue) or self.dirty or self.commit_pending or self.staged
         for record in self.records:
-            if record["state"] == "lost" or record["emit_high"] < time - 100:
+            if record["state"] in ("lost", "cut") or record["emit_high"] < time - 100:
                 continue
             if record["emit_low"] > time + 10:
                 record["state"] = "lost"
@@ -853,14 +1017,22 @@ class PicModel:
             raise ModelError("APB script not finished by END_CYCLE (line %d)" % self.apb_index)
         self.check_ambiguity()
         for record in self.records:
-            if record["state"] != "sent":
+            if "edge" in record and record["state"] != "cut" and not self.stall_has_room(record["stall"]):
+                raise ModelError("record of k=%d user %d may meet a stall edge at %d or %d"
+                                 % ((record["k"], record["user"]) + record["edge"]))
+            if record["state"] not in ("sent", "cut"):
                 continue
             if record["window_ref"] is None or record["latency_ref"] is None:
                 raise ModelError("record of k=%d user %d has no reference cycle" % (record["k"], record["user"]))
-            if record["emit_high"] > end_cycle - 500:
+            if record["state"] == "sent" and record["emit_high"] > end_cycle - 500:
                 raise ModelError("record of k=%d user %d may come after the end of the run"
                                  % (record["k"], record["user"]))
-        return [r for r in self.records if r["state"] == "sent"]
+        expected = [r for r in self.records if r["state"] in ("sent", "cut")]
+        position = dict((id(r), n) for n, r in enumerate(expected))
+        for cut in self.cuts:
+            cut["first"] = position[id(cut["items"][0])] if cut["items"] else len(expected)
+            cut["count"] = len(cut["items"])
+        return expected
 
     def reset_pin(self, time, value):
         if value == 0 and not self.core_in_reset:
@@ -941,7 +1113,7 @@ class PicModel:
 
 
 TIMELINE_ALL = {"roll", "event", "window_end", "slot", "core_reset", "core_release", "drop",
-                "apb_reset"}
+                "apb_reset", "unsure"}
 
 
 def access_sensitivity(line):
@@ -958,14 +1130,14 @@ def access_sensitivity(line):
         return core
     if line["op"] in (0, 4):
         if address >= TABLE_BASE or address in SHADOW_ADDR:
-            return core | {"window_end", "slot"}
+            return core | {"window_end", "slot", "unsure"}
         if address == REG_COMMIT:
-            return core | {"window_end", "slot", "event"}
+            return core | {"window_end", "slot", "event", "unsure"}
         return TIMELINE_ALL
     if address == REG_CTRL:
-        return core | {"event"}
+        return core | {"event", "unsure"}
     if address == REG_LC_HI:
-        return core | {"event", "roll"}
+        return core | {"event", "roll", "unsure"}
     if address == REG_STATUS:
         return TIMELINE_ALL
-    return core | {"window_end", "slot", "event"}
+    return core | {"window_end", "slot", "event", "unsure"}

@@ -161,12 +161,97 @@ def check_record(fault):
     return problems
 
 
+def check_cut(fault):
+    """A realignment cuts the running window. Its records leave the stalled queue, the older ones
+    stay ahead of the next window's, and a cut that could fill the queue is refused."""
+    def offer(model, k, users, time):
+        items = []
+        for user in users:
+            item = {"word": pm.make_record([0] * 6, k, user, True), "k": k, "user": user,
+                    "emit_low": time + 100 * user, "emit_high": time + 500 + 100 * user,
+                    "window_ref": 0, "latency_ref": 0, "state": "pending"}
+            model.records.append(item)
+            items.append(item)
+            model.offer(item)
+        return items
+
+    def cut_model(running):
+        model = pm.PicModel()
+        model.heap = []
+        model.sequence = 0
+        model.find_stalls([(0, 2, 0x00010000)])
+        older = offer(model, 0, range(3), 10000)
+        items = offer(model, 1, range(running), 40000)
+        model.window = {"k": 1, "start": 39800, "end_low": 45000, "end_high": 50000, "items": items}
+        return model, older, items
+
+    problems = []
+    model, older, items = cut_model(5)
+    if fault:
+        for item in items:
+            item["state"] = "cut"
+    else:
+        model.cut_window(40300)
+    later = offer(model, 128, range(5), 100000)
+    if any(item["state"] != "cut" for item in items):
+        problems.append("records of the cut window are not a cut group")
+    if [item["state"] for item in older + later] != ["sent"] * 8:
+        problems.append("older and later records %s, all eight should be sent"
+                        % [item["state"] for item in older + later])
+    if not fault and model.cuts[0]["made"] != 0:
+        problems.append("%d records counted as made before the cut" % model.cuts[0]["made"])
+
+    # a record that meets the full queue only after the cut is discarded, not dropped
+    model, _, items = cut_model(6)
+    model.cut_window(40300)
+    model.record_dropped(items[-1]["emit_high"], items[-1])
+    if model.drop_count or model.status & pm.ST_DROPPED:
+        problems.append("a record discarded after the cut is counted as a drop")
+
+    for running, time, reason in [(5, 39900, "a cut near the window's start"),
+                                  (5, 44950, "a cut near the window's end"),
+                                  (6, 40600, "a cut whose records could fill the queue")]:
+        model, _, _ = cut_model(running)
+        try:
+            model.cut_window(time)
+            problems.append("%s is accepted" % reason)
+        except pm.ModelError:
+            pass
+    return problems
+
+
+def check_stall_edge(fault):
+    """A record may meet a stall's edge only when the stall's records cannot fill the queue."""
+    problems = []
+    for count, room in [(pm.RESULT_DEPTH, True), (pm.RESULT_DEPTH + 1, False)]:
+        model = pm.PicModel()
+        model.heap = []
+        model.sequence = 0
+        model.find_stalls([(1000, 2, 0x00010000), (20000, 2, 0x00010001)])
+        for n in range(count):
+            time = 2000 + 2000 * n if n < count - 1 else 19900
+            item = {"word": pm.make_record([0] * 6, 0, n, True), "k": 0, "user": n,
+                    "emit_low": time, "emit_high": time + 50, "window_ref": 0, "latency_ref": 0,
+                    "state": "pending"}
+            model.records.append(item)
+            model.offer(item)
+        stall = model.stalls[0]
+        if fault:
+            stall["edge"] = []
+        if model.stall_has_room(stall) != room:
+            verdict = "refused" if room else "accepted"
+            problems.append("%d records with one at the stall's end are %s" % (count, verdict))
+    return problems
+
+
 CHECKS = {
     "transform": check_transform,
     "residual": check_residual,
     "sweep_saturation": check_sweep_saturation,
     "pn": check_pn,
     "record": check_record,
+    "cut": check_cut,
+    "stall_edge": check_stall_edge,
 }
 
 
