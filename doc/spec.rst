@@ -360,7 +360,7 @@ totals given below the table are measured.
    * - ``pic_seq``
      - start events, phases, finger order, context reads and prefetch, commit
        slot, phase enables issued a cycle early, overrun and skip, the cut of a
-       window at a realignment (release 1.3)
+       window at a realignment
      - 1,500
    * - ``pic_lane``
      - stage-2 add-back, despread of four chips per cycle
@@ -379,13 +379,16 @@ totals given below the table are measured.
      - 8,500
    * - ``pic_out``
      - result queue of 8 records, 64-bit valid/ready port, count of the records
-       queued ahead of the running window and their flush at a cut (release 1.3)
+       queued ahead of the running window and their flush at a cut
      - 800
    * - ``pic_apb``
-     - APB slave, request and acknowledge crossing, register file, table queue
+     - APB slave, request and acknowledge crossing, register file, table queue,
+       ID
      - 1,500
-   * - ``pic_sync``, ``pic_icg``, ``pic_sram_*``
-     - synchronizer, clock gate (sg13g2_slgcp_1) and SRAM wrappers
+   * - ``pic_sync``, ``pic_icg``, ``pic_mux``, ``pic_id``, ``pic_sram_*``
+     - synchronizer, clock gate (sg13g2_slgcp_1), select multiplexer
+       (sg13g2_mux2_1), ID tie cells (sg13g2_tiehi, sg13g2_tielo) and SRAM
+       wrappers
      -
 
 The estimates add to about 28,500 synthesized cells and 0.70 mm² of cell area,
@@ -413,6 +416,88 @@ figure.
 Only ``LANES`` = 1 is built. ``LANES`` = 2 would give each lane its own context
 and finger store (nine macros), put the lanes on opposite antennas, double the
 respreaders and place the second lane's table at 0x1000.
+
+Result queue
+------------
+
+``pic_out`` keeps seven records in clock-gated slots and the eighth in the
+output register. ``soft_ready`` arrives 3.7 ns into the cycle, so the queue's
+next state (head, tail, count, the count of older records and ``soft_valid``)
+and the enables of the slot gates and of the output register's gate are formed
+twice from registers and the core's other signals, once for ``soft_ready`` at 0
+and once at 1. ``soft_ready`` only selects between the two through one 2:1
+multiplexer per bit (22 bits), a kit cell behind ``pic_mux``, because synthesis
+would otherwise fold the port back into the next-state logic. In the
+synthesized netlist it passes one gate to each of its 22 endpoints, against up
+to 10 gates in release 1.2 and 17 in release 1.3.
+The output register's data select needs no ``soft_ready``, since the register is
+clocked only when it takes a record, and it then takes the head of the queue
+exactly when the slots hold one. The function is that of release 1.3 cycle for
+cycle, which ``make queue-equiv`` proves by k-induction with ``scan_en`` at 0.
+
+Metal-programmable ID
+=====================
+
+ID reads 0x50494333 in release 2.0. Bits 31 to 8 (0x504943) are constants in
+``pic_apb``. Bits 7 to 0 are the revision byte, 0x33 in release 2.0, and come
+from ``pic_id`` (instance ``u_apb.u_id``). Every bit has a pair of tie cells,
+an sg13g2_tiehi and an sg13g2_tielo, and the parameter ``REVISION`` selects the
+cell that drives the bit into the register read. The other cell stays in the
+netlist with its output open, because both cells are marked keep. A later
+revision made in metal alone moves the bits that change from one cell of their
+pair to the other. ``REVISION`` and the model's ID are then set to the new
+byte, so that the RTL, the netlist and the bench agree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 38 38
+
+   * - Bit
+     - 2.0 value
+     - Driving cell
+     - Open cell
+   * - 0, 1, 4, 5
+     - 1
+     - ``u_apb.u_id.g_bit[i].u_high``
+     - ``u_apb.u_id.g_bit[i].u_low``
+   * - 2, 3, 6, 7
+     - 0
+     - ``u_apb.u_id.g_bit[i].u_low``
+     - ``u_apb.u_id.g_bit[i].u_high``
+
+These are the cell names after synthesis flattens the design, and the cells
+drive the nets ``u_apb.u_id.g_bit[i].high`` and ``u_apb.u_id.g_bit[i].low``. The
+two tie cells that synthesis maps for the design's other constants are not part
+of the pairs.
+
+Placement and layers
+--------------------
+
+flow/id_pairs.tcl places the pairs at the start of the legal-placement stage,
+before repair and legalization. It finds the sixteen cells by the hierarchy
+``u_apb.u_id`` and their masters and places the pairs side by side in one row,
+bit 0 at the west end, each pair with its tie-high cell west of its tie-low
+cell. The tie-low cell is mirrored, so that the two output pins of a pair face
+each other across the common cell edge, 0.67 um apart. The eight pairs
+(30.72 um) take the free span of a row nearest to the centroid of the bits'
+loads, and their cells are fixed (FIRM), so legalization keeps every pair
+abutted. Both cells of a pair and the net of the open cell are dont_touch. In
+the test on release 1.2's database, with the sixteen cells added for the
+purpose, the row of pairs stood at (1,045.92, 763.56) um, 2 um from the
+centroid of its loads.
+
+The router reaches a tie cell with a Via1 on its Metal1 output pin and runs on
+from Metal2. None of the 1,791 tie nets in the final database of release 1.2
+has a Metal1 wire. A change of one bit therefore touches two layers at its
+pair: Via1, which moves from one output pin to the other, and Metal2, whose
+stub is drawn again over the new pin. A change in one layer alone would need a
+Metal2 path of the bit's net over both pins, with Via1 on one of them. The pins
+are 0.67 um apart in x and do not overlap in y (L_HI from 2.165 to 2.91 um in
+the cell, L_LO from 0.485 to 1.23 um), so that path is an L whose short leg runs
+against the vertical direction of Metal2. The detailed router does not draw
+such a path, and a stub drawn before routing or added after it would have to
+keep the Metal2 of other nets off the pair. The flow does neither, so a revision
+is changed at Via1 and Metal2 next to its pairs.
 
 Memories
 ========
@@ -775,6 +860,282 @@ those of the final database of run release_1_2, which are those of release 1.0
 Signals route on Metal1 to Metal5. The macros block Metal1 to Metal4, so only
 Metal5 crosses them.
 
+Spare cells
+===========
+
+The base layers hold 708 spare cells, so that a later change of the function
+can be made in the metal layers alone. flow/spares.tcl places them at the start
+of the legal-placement stage, after global placement and scan stitching, so the
+spare flip-flops are on no scan chain. Every spare is named
+``spare_r<region>c<cluster>_<n>`` and its tie cells
+``spare_r<region>c<cluster>_tie<n>``, and each tie net carries the name of its
+tie cell.
+
+Kinds and numbers
+-----------------
+
+The core is cut into three regions, each a third of its width (1,058.4 um), and
+every region holds the same set of 236 cells. For each kind the set holds the
+larger of two counts:
+
+* the cells of that kind in release 1.3's change built without the port
+  cofactors, 203 gates and 5 flip-flops in all,
+* the kind's share of the 4,115 gates in the fan-in of the control registers,
+  applied to those 203 gates and rounded.
+
+The control registers are every register and clock gate of ``u_seq``, ``u_out``
+and ``u_apb``, and the state, stage, count and handshake registers and clock
+gates of ``u_cancel`` and ``u_ring``, 1,830 in all. A change of release 1.3's
+size therefore fits into one region in its own kinds, and so does a change of
+that size in the mix of the control logic. The number of flip-flops follows the
+change alone. Every gate has drive 1, and the flip-flop is the flow's scan
+flip-flop with reset. flow/spare_plan.py writes both tables from the
+synthesized netlists of releases 1.2 and 1.3: flow/spare_cone.csv holds the
+change by kind, found by the endpoint comparison of eco/cones.py, and
+flow/spares.csv holds the set. Each file names the command that wrote it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Cell
+     - Change of 1.3
+     - Control share
+     - Per region
+     - Total
+   * - sg13g2_nand2_1
+     - 33
+     - 19.2%
+     - 39
+     - 117
+   * - sg13g2_nor2_1
+     - 37
+     - 14.3%
+     - 37
+     - 111
+   * - sg13g2_inv_1
+     - 33
+     - 16.7%
+     - 34
+     - 102
+   * - sg13g2_o21ai_1
+     - 19
+     - 12.5%
+     - 25
+     - 75
+   * - sg13g2_a21oi_1
+     - 14
+     - 8.0%
+     - 16
+     - 48
+   * - sg13g2_nor3_1
+     - 12
+     - 2.7%
+     - 12
+     - 36
+   * - sg13g2_xnor2_1
+     - 11
+     - 4.0%
+     - 11
+     - 33
+   * - sg13g2_a22oi_1
+     - 10
+     - 4.1%
+     - 10
+     - 30
+   * - sg13g2_nand3_1
+     - 5
+     - 4.3%
+     - 9
+     - 27
+   * - sg13g2_nor2b_1
+     - 7
+     - 2.0%
+     - 7
+     - 21
+   * - sg13g2_a221oi_1
+     - 2
+     - 3.1%
+     - 6
+     - 18
+   * - sg13g2_nand2b_1
+     - 4
+     - 2.6%
+     - 5
+     - 15
+   * - sg13g2_nand4_1, sg13g2_nor4_1, sg13g2_xor2_1
+     - 4, 4, 2
+     - 0.6%, 1.4%, 1.9%
+     - 4 each
+     - 12 each
+   * - sg13g2_nand3b_1
+     - 3
+     - 0.5%
+     - 3
+     - 9
+   * - sg13g2_mux2_1
+     - 0
+     - 0.9%
+     - 2
+     - 6
+   * - sg13g2_a21o_1, sg13g2_and2_1, sg13g2_and3_1
+     - 1 each
+     - 0.5%, 0.2%, 0.2%
+     - 1 each
+     - 3 each
+   * - sg13g2_sdfrbpq_1
+     - 5
+     -
+     - 5
+     - 15
+   * - all
+     - 208
+     -
+     - 236
+     - 708
+
+The 708 spares are 1.2% of the 58,837 placed cells of release 1.2, and 1.6%
+with their 233 tie cells.
+
+Places
+------
+
+Within a region, half of the gates and all flip-flops stand in clusters beside
+the control logic that lies in the region. There is one cluster for each of the
+output queue (``u_out``), the sequencer (``u_seq``), the APB registers
+(``u_apb``), the ring control and the canceller control, placed at the centroid
+of that logic's cells, which the script finds by instance name. A region takes
+the clusters of the logic whose centroid falls into it. The other half stands
+in six clusters on a grid over the band between the macro rows, at 1/6, 1/2 and
+5/6 of the region's width and at 1/4 and 3/4 of the band's height. A region
+without control logic spreads its whole set over the six. Each cluster is laid
+out at half density on whole rows around its point, with every tie cell next to
+the pins that it serves, and legalization fits it among the placed cells.
+
+On release 1.2's placement, which the test used, the clusters stand as below.
+The placement of release 2.0 moves the control clusters with their logic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 44 30
+
+   * - Region
+     - Clusters
+     - Place (um)
+     - Cells in each
+   * - 1
+     - c1 to c6
+     - grid, x = 187, 539 and 892, y = 378 and 704
+     - 38 to 40, one flip-flop in c1 to c5
+   * - 2
+     - c7
+     - sequencer, (2,021, 758)
+     - 31, two flip-flops
+   * - 2
+     - c8
+     - APB registers, (1,817, 861)
+     - 30, one flip-flop
+   * - 2
+     - c9
+     - ring control, (1,087, 657)
+     - 30, one flip-flop
+   * - 2
+     - c10
+     - canceller control, (1,472, 619)
+     - 29, one flip-flop
+   * - 2
+     - c11 to c16
+     - grid, x = 1,245, 1,598 and 1,950
+     - 19 or 20
+   * - 3
+     - c17
+     - output queue, (2,761, 121)
+     - 120, five flip-flops
+   * - 3
+     - c18 to c23
+     - grid, x = 2,303, 2,656 and 3,009
+     - 19 or 20
+
+Connections
+-----------
+
+Every input of a spare is tied and every output is open. RESET_B of the
+flip-flops is tied high and every other input low, with at most eight pins on
+one tie cell (the kit's fanout limit). The gates, their tie cells and the tie
+nets are dont_touch, so that the repairs, the tree stage and the ECO neither
+size nor remove them. A tie net stays within its cluster, at most 79 um wide in
+the test, below the 200 um at which the tree stage splits a tie net.
+
+The flip-flops are clocked from the net of the ``clk`` port, so the tree builder
+hangs them on leaves of the ungated subtree together with the other ungated
+registers (412 sinks in place of 397 in the test). They are not dont_touch,
+because the tree builder could not then move their clock pins.
+
+flow/spare_picture.py checks a database against flow/spares.csv: the count of
+every kind in every region, legal row sites, the tie cells and their nets, the
+dont_touch marks, clock pins that lead back to ``clk`` through buffers alone,
+open outputs, and the revision pairs (section Metal-programmable ID). It fails
+on any difference. ``make spare-picture`` runs it and draws runs/spares.png.
+
+Use in a metal change
+---------------------
+
+A spare gate is used by cutting its inputs from their tie net at the pins
+(Via1 and Metal2) and routing its inputs and output on the metal layers. The tie
+cell keeps its other pins, and unused spares stay tied.
+
+A spare flip-flop needs four more decisions.
+
+* Clock. CLK is already on a leaf of the ungated ``clk`` subtree, which serves
+  an ungated register as it is.
+* Reset. The core's asynchronous reset is ``core_rst_n``, the output of the
+  ``test_mode`` multiplexer behind the reset synchronizer in ``pic_top``. A
+  buffer tree from placement repair takes it to 991 registers in the test. A
+  register with asynchronous reset moves RESET_B to a net of that tree near it
+  that has fewer than eight loads. A register without one keeps its tie-high,
+  as most of the core's registers do.
+* Scan. The spare is on no chain. A used flip-flop is either left out of scan
+  and listed in the change's record, or stitched in by metal between two
+  neighbours on a chain. SCD then takes the previous flip-flop's output, the
+  next one's SCD takes its output, and SCE moves to the scan-enable tree. The
+  chain description of the views must then be written again.
+* Clock gate. A register that must be gated moves its CLK in metal to a leaf of
+  that gate's subtree near it. The leaf's load and skew change, so the change is
+  timed again on extracted parasitics.
+
+Cost
+----
+
+The figures below come from the legally placed database of the test, which is
+release 1.2's 6_stitch.odb (run release_1_2) taken through the legal-placement
+stage with the spares, and from the Liberty models. They are estimates for
+release 2.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Figure
+     - Value
+   * - cell area
+     - 8,696 um² (7,005 um² of spares and 1,691 um² of tie cells), 0.78% of the
+       1,116,780 um² of standard cells at legal placement
+   * - leakage at typical
+     - 0.097 uW from the cells' Liberty averages, against 15.3 uW for the
+       whole block in ``report_power`` on the same database
+   * - clock power of the 15 flip-flops
+     - 46 uW at typical and 37 uW at slow, at 122.88 MHz. Each clock pin takes
+       0.0208 pJ a cycle inside the cell (0.12 ns slew, D, SCD, SCE and Q low)
+       and charges 2.94 fF. At slow this is 0.7% of release 1.2's idle
+       standard-cell power of 5.12 mW.
+   * - clock gating share
+     - 15 more registers without a gate. On release 1.3's count the share
+       becomes 10,941 of 11,379 flip-flops, 96.2% in place of 96.3%.
+
+The tied gates never switch, so at idle they cost leakage alone. The clock
+figure leaves out the leaf buffers and wires that the tree adds for the 15
+sinks.
+
 Clock tree
 ==========
 
@@ -1133,11 +1494,25 @@ Verification
 
 A Python reference model is bit-exact at the result records. It also generates
 the stimulus (users, multipath, noise, PN phase and long code) and writes each
-run's vectors to ``tests/cases/`` together with the expected records. The
+case's vectors to ``tests/cases/`` together with the expected records. The
 self-checking SystemVerilog testbench drives the ports from the vectors,
 compares every record, and ends each run with BENCH PASS or BENCH FAIL. The
-twelve runs must take under 40 s together. With a Verilator build of the bench
-on four threads they took about 28 s on the RTL.
+bench has twelve runs, which must take under 40 s together. On the RTL of
+release 2.0 their simulator times in the sign-off command's bench check add up
+to 21.8 s, and ``make bench`` ran them one after another in 29.2 s
+(runs/bench_2_0.rst).
+
+Runs and cases
+--------------
+
+Each run plays the case of its own name. Four runs then play further cases,
+each from a full reset. A further case starts on a falling ``clk`` edge with
+both resets asserted and every input at its reset value, ``apb_pclk`` is
+restarted low with its first rising edge 3 ns later, and cycles are counted
+from zero again, so the case sees exactly the stimulus and the checks that it
+would see alone (``+test=CASE`` runs any case alone). The SRAMs keep what the
+earlier case wrote, which no case depends on (below). The power runs
+``workload``, ``users10`` and ``idle`` play their own case alone.
 
 .. list-table::
    :header-rows: 1
@@ -1167,10 +1542,12 @@ on four threads they took about 28 s on the RTL.
        8-bit wrap or one saturation of the whole sum would change the records.
        k = 6 and 7 are seen in ``workload`` and ``table_update``.
    * - ``apb``
-     - Register map, reset values, access types, PSLVERR cases, the staging
-       register, the ninth queued entry, writes while a commit is pending, an
-       entry committed before the first roll, and a table read before and after
-       its commit.
+     - Register map and ID, reset values, access types, PSLVERR cases, the
+       staging register, the ninth queued entry, writes while a commit is
+       pending, an entry committed before the first roll, and a table read
+       before and after its commit. Sixteen table reads fall in S1 of window 1
+       while the sequencer reads the disabled entries, so that some wait for the
+       context port.
    * - ``core_reset``
      - Three core resets, in S1 of window 0 with an entry queued, with a lone
        TABLE_LO staged and with two entries queued, each of which sets
@@ -1178,95 +1555,173 @@ on four threads they took about 28 s on the RTL.
        writes eight queued entries, and each entry must then read wholly old or
        wholly new with its neighbours and entry 0 unchanged. Accesses during
        the resets are refused, and an access and a roll sample in the first
-       cycle after a reset are taken. The last window runs on reset values.
+       cycle after a reset are taken. In the second reset a read reaches the
+       core one cycle before the reset blocks it and must still complete. The
+       last window runs on reset values.
    * - ``apb_reset``
      - APB resets during a write, during a read and with no access in flight,
-       each followed at once by an access, while records continue unchanged.
+       each followed at once by an access, while records continue unchanged. A
+       reset of one ``apb_pclk`` cycle ends while the aborted write's request
+       is still on its way to the core, and the read that follows must wait for
+       it and return the written value.
    * - ``backpressure``
      - ``soft_ready`` held low and toggled, records held stable, the queue
-       filled round its whole depth, and 12 dropped records counted.
+       filled round its whole depth, and 12 dropped records counted. Then the
+       cases ``drain``, ``realign_queue`` and ``realign_stall``.
    * - ``pnroll``
      - D = 1024, so the first roll is followed by windows 510, 511 and 0. The
        long code's high word is written between windows 511 and 0 and waits for
        the next roll. A realignment roll (period 1) is followed by windows 126,
-       127 and 128, and the armed state reaches window 128 alone.
+       127 and 128, and the armed state reaches window 128 alone. Then the case
+       ``realign_next``.
    * - ``table_update``
      - 10 users. A path drifts across offset 511 of the first D while D follows
        it, a word pair straddles a window start, registers are written in S1, R
        and S2, the idle order copy is rewritten and switched with ORDER_SEL, and
-       D is lowered by 40 in one write and stepped down by 8 per slot.
+       D is lowered by 40 in one write and stepped down by 8 per slot. Then the
+       case ``realign_slot``.
    * - ``overrun``
      - 40 users with fingers split 3 and 1 between the antennas and sweeps of
        256 words, so every other event is skipped, flagged and counted, while
-       the commit slot is still served.
+       the commit slot is still served. Then the case ``realign_drop``.
 
-Release 1.3 is verified on a copy of the sources with eco/model.patch,
-eco/bench.patch and eco/rtl.patch applied (``make eco-src``), in which the runs
-``apb``, ``core_reset`` and ``apb_reset`` are generated again for the new ID.
-Five runs are added for the cut of a window at a realignment. Their vectors in
-``tests/cases/`` come from the patched generator (``make eco-cases``). The
-sign-off command's bench takes twelve runs at most, so signoff/pic_eco.toml runs
-them as an extra bench, which counts for coverage and mutants, and
-``make eco-bench`` runs all seventeen on the patched RTL. Each new run checks the
-cut rule of doc/interface.rst, section Realignment during a window, and fails
-unless it reaches the situation that it names.
+The further cases are these. Each realignment case checks the cut rule of the
+interface specification, section Realignment during a window, and fails unless
+it reaches the situation that it names.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 82
+   :widths: 18 18 64
 
-   * - Run
+   * - Case
+     - Run
      - What it covers
+   * - ``drain``
+     - ``backpressure``
+     - Seven windows (505 to 511) of users 32 to 39 with one finger each. In
+       every window a stall holds six records and ``soft_ready`` rises two
+       edges before the seventh record enters the queue, so that it is queued
+       while the queue drains with ``soft_ready`` high, with the tail on a
+       different slot in each window. The queued records carry the high bits
+       of the user and symbol fields.
    * - ``realign_queue``
+     - ``backpressure``
      - Stage count 1. A roll 600 cycles into window 1 cuts it with two of its
        records transferred, the third on ``soft_data`` with ``soft_ready`` low
        and the fourth queued behind window 0's.
    * - ``realign_stall``
+     - ``backpressure``
      - Stage count 1. One stall spans the cut of window 1, whose records leave
        the queue while window 0's stay ahead and leave after the stall.
    * - ``realign_next``
+     - ``pnroll``
      - 10 users with sweeps of about 2,700 cycles. A roll in R of window 0
        blocks its write-back, and window 128 reads ring words that the
        write-back would have changed. The generator checks that window 128's
        records would differ with the write-back left running.
    * - ``realign_slot``
+     - ``table_update``
      - A COMMIT whose slot holds window 1's start event, with the roll on the
        next sample. No record of window 1 may leave, and window 128 runs on
        the committed SCALE and the armed long code.
    * - ``realign_drop``
+     - ``overrun``
      - Stage count 2. The queue is full of window 0's records (two dropped,
        DROPPED cleared) when a roll in S1 cuts window 1. The stall ends among
        window 1's discarded records, and COUNT and DROPPED read as before the
        cut.
 
-Every run loads its whole table with EN = 0 before it enables processing, and
-every finger and order entry that a run reads is written first, so the runs also
-pass from undefined SRAM contents. The residual of a single noiseless user after
-R is checked in the model's self-test, not in the bench.
+Every case loads its whole table with EN = 0 before it enables processing, and
+every finger and order entry that a case reads is written first, so the cases
+pass from undefined SRAM contents and after an earlier case alike. The residual
+of a single noiseless user after R is checked in the model's self-test, not in
+the bench. ``make cases-check`` regenerates every case and fails on any
+difference from the committed vectors.
+
+Coverage and mutants
+--------------------
 
 Coverage (90% of lines and branches over all runs) and mutation testing (26 of
 30 mutants caught over all modules, 14 of 20 in control logic) are measured by
-the sign-off command. Its mutation check caught 30 of 30, and 20 of 20 in
-control logic, in runs signoff_closure, signoff_1_1 and release_1_2. In release 1.0
-(run signoff_release) it caught 30 of 30 and 19 of 20 in control logic, where the
-mutant that holds ``|stage_valid[4:1]`` at 0 in ``pic_cancel`` (the logic of
-``g_engine[0].settled``) survived. Runs signoff_1_1 and release_1_2 drew the same
-mutant (number 93) beside the 20 that they caught, and the command itself proved
-it equivalent.
-That term never decides ``settled``: the decisions of every valid slot are asked anew
-in FETCH, and the last of them is seen six cycles after the sweep's last issue at
-the earliest, one cycle after pipeline stage 4 has emptied. Bench run
-``backpressure`` reaches that one-cycle margin, and no test can kill the mutant.
-``make mutant-survivor`` (tests/mutant_survivor/, outside CI) simulates
-``pic_cancel`` beside a copy with the mutation on random sweeps, decision-port
-contention and core resets, compares every output in every cycle, and found no
-difference in 8 seeds of 5,000,000 cycles. A variant that also waits for stage 5
-must differ there first. ``make mutant-proof`` proves the mutant equivalent by
-k-induction on a miter of the two copies, with every input free after a core
-reset, the clock gates modelled as latch and AND, and the decision store's
-contents left free (runs/signoff_release.rst). The project's own checks cover the
-rest: a scan shift simulation through every chain, a four-state simulation in
-which no control output is unknown after reset, the gating count, a structural
-check that no flop driving an SRAM pin has an asynchronous reset, and a check of
-the placed design against the floorplan and scan targets (utilization,
-keep-outs, pin sides, macro orientation, chains and routing layers).
+the sign-off command on the twelve runs. The targets of release 2.0 are those
+that release 1.2 reached, 99.4% of lines and 98.0% of branches, and every
+mutant of both draws caught or proven equivalent.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - RTL and bench
+     - Lines
+     - Branches
+     - Mutants
+     - Control
+   * - release 1.3, the twelve runs of release 1.2
+     - 99.1%
+     - 97.3%
+     - 29 of 30
+     - 20 of 20
+   * - release 2.0, the five realignment cases added to four runs
+     - 99.44%
+     - 98.38%
+     - 30 of 30
+     - 19 of 20
+   * - release 2.0, with ``drain`` and the added accesses
+     - 99.58%
+     - 98.92%
+     - 30 of 30
+     - 20 of 20
+
+The survivor of the second row held ``tail == 5`` inverted in the queue's next
+state for ``soft_ready`` at 1. That state writes a queue slot only when a record
+arrives while the queue drains with ``soft_ready`` high, which no earlier run
+did, and the case ``drain`` makes that push with the tail on each of the seven
+slots. The accesses added to ``apb``, ``apb_reset`` and ``core_reset`` reach the
+bridge's wait for an earlier request, a table read that waits for the context
+port, and an access taken by the core just before a reset blocks it.
+
+The six branches not covered cannot be reached by a functional run:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Place
+     - Reason
+   * - ``pic_apb`` and ``pic_top``, the ``test_mode`` side of the reset
+       multiplexers
+     - ``test_mode`` is 0 in functional operation. The scan shift simulation
+       runs with it at 1.
+   * - ``pic_seq``, default of the phase decode
+     - The phase register has seven states in three bits, is reset to IDLE
+       and is loaded only from the decode, so the eighth code never occurs.
+   * - ``pic_cancel``, RUN without an issue
+     - RUN is left on the issue whose read count equals the sweep's end, so
+       every cycle in RUN issues.
+   * - ``pic_lane``, both limits of the add-back step
+     - No run reaches them, ``backoff`` at full scale included. The unit is
+       unchanged since release 1.2, and whether 8-bit samples can reach the
+       limits has not been analysed.
+
+The mutation check's one survivor in control logic before release 2.0,
+``|stage_valid[4:1]`` held at 0 in ``pic_cancel`` (the logic of
+``g_engine[0].settled``, mutant 93), is drawn again and proven equivalent by the
+command itself. That term never decides ``settled``: the decisions of every
+valid slot are asked anew in FETCH, and the last of them is seen six cycles
+after the sweep's last issue at the earliest, one cycle after pipeline stage 4
+has emptied. Bench run ``backpressure`` reaches that one-cycle margin, and no
+test can kill the mutant. ``make mutant-survivor`` (tests/mutant_survivor/,
+outside CI) simulates ``pic_cancel`` beside a copy with the mutation on random
+sweeps, decision-port contention and core resets, compares every output in
+every cycle, and found no difference in 8 seeds of 5,000,000 cycles. A variant
+that also waits for stage 5 must differ there first. ``make mutant-proof``
+proves the mutant equivalent by k-induction on a miter of the two copies, with
+every input free after a core reset, the clock gates modelled as latch and AND,
+and the decision store's contents left free (runs/signoff_release.rst).
+
+The project's own checks cover the rest: a scan shift simulation through every
+chain, a four-state simulation in which no control output is unknown after
+reset, the gating count, a structural check that no flop driving an SRAM pin has
+an asynchronous reset, and a check of the placed design against the floorplan
+and scan targets (utilization, keep-outs, pin sides, macro orientation, chains
+and routing layers).

@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
-# the project's test command: sign-off's function checks, the flow through placement,
-# sign-off's early checks on the placed database and the floorplan check, and release 1.3's
-# bench on its patched copy with its runs against the release run's surviving mutant
+# the project's test command: sign-off's function checks, the committed cases against the
+# model, the queue's equivalence with release 1.3's, the flow through placement, sign-off's
+# early checks on the placed database, and the project's checks with their bad inputs
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -40,13 +40,12 @@ step sram-pin-check-rejects-bad-input make check-sram-pins-bad
 step sram-pin-check make check-sram-pins
 step early signoff run signoff/pic.toml --early build/flow/7_placed.odb --out "$out/early"
 
-# release 1.3: the patches applied to a copy, and its bench on the patched RTL
-step eco-copy make eco-src
-step eco-cases-check make eco-cases-check
-step eco-bench make eco-bench
-step eco-mutant make eco-mutant
-step eco-mutant-check-rejects-bad-input make eco-mutant-bad
-step eco-function signoff run signoff/pic_eco.toml --only lock,design,bench -j 4 --out "$out/eco_function"
+step cases-check make cases-check
+step cases-check-rejects-bad-input make cases-check-bad
+step queue-equiv make queue-equiv
+step queue-equiv-rejects-bad-input make queue-equiv-bad
+step four-state-rtl make check-xprop-rtl
+step lef-check-rejects-bad-input make check-lef-release-bad
 
 echo "== function"
 if wait "$function_pid"; then
