@@ -488,9 +488,12 @@ centroid of its loads.
 
 The router reaches a tie cell with a Via1 on its Metal1 output pin and runs on
 from Metal2. None of the 1,791 tie nets in the final database of release 1.2
-has a Metal1 wire. A change of one bit therefore touches two layers at its
-pair: Via1, which moves from one output pin to the other, and Metal2, whose
-stub is drawn again over the new pin. A change in one layer alone would need a
+has a Metal1 wire. In the routed test every bit's net leaves its cell through a
+Via1, then either a Metal2 stub of 0.8 to 4.6 um or a Via2 stacked on the Via1
+(bits 1 and 7), and runs to its load on Metal3 (bit 0 also on Metal4). A change
+of one bit therefore touches two layers at its pair: Via1, which moves from one
+output pin to the other, and Metal2, where a jog joins the new pin to the
+existing stub or Via2. A change in one layer alone would need a
 Metal2 path of the bit's net over both pins, with Via1 on one of them. The pins
 are 0.67 um apart in x and do not overlap in y (L_HI from 2.165 to 2.91 um in
 the cell, L_LO from 0.485 to 1.23 um), so that path is an L whose short leg runs
@@ -889,10 +892,13 @@ gates of ``u_cancel`` and ``u_ring``, 1,830 in all. A change of release 1.3's
 size therefore fits into one region in its own kinds, and so does a change of
 that size in the mix of the control logic. The number of flip-flops follows the
 change alone. Every gate has drive 1, and the flip-flop is the flow's scan
-flip-flop with reset. flow/spare_plan.py writes both tables from the
-synthesized netlists of releases 1.2 and 1.3: flow/spare_cone.csv holds the
-change by kind, found by the endpoint comparison of eco/cones.py, and
-flow/spares.csv holds the set. Each file names the command that wrote it.
+flip-flop with reset. flow/spare_plan.py writes both tables: flow/spare_cone.csv
+holds the change by kind, and flow/spares.csv holds the set. It compares the
+synthesized netlists of release 1.2 (``make synth`` at commit 740d5d6) and
+release 1.3 (``make eco-synth`` at commit ad79a6b) endpoint by endpoint, as
+release 1.3's ECO did, and takes the control logic's mix from release 1.3's
+netlist. Each file names the command that wrote it, with the two netlists
+copied to build/spares/release_1_2 and build/spares/release_1_3.
 
 .. list-table::
    :header-rows: 1
@@ -1075,7 +1081,9 @@ flow/spare_picture.py checks a database against flow/spares.csv: the count of
 every kind in every region, legal row sites, the tie cells and their nets, the
 dont_touch marks, clock pins that lead back to ``clk`` through buffers alone,
 open outputs, and the revision pairs (section Metal-programmable ID). It fails
-on any difference. ``make spare-picture`` runs it and draws runs/spares.png.
+on any difference. ``make spare-picture`` runs it and draws runs/spares.png. In
+the test it passed on the databases of legal placement, the tree stage, global
+routing and detailed routing, the last with no routing violation.
 
 Use in a metal change
 ---------------------

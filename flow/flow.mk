@@ -80,7 +80,8 @@ $(FLOW_BUILD)/5_global.odb: $(call digest,$(FLOW_BUILD)/4_scan.odb flow/global_p
 $(FLOW_BUILD)/6_stitch.odb: $(call digest,$(FLOW_BUILD)/5_global.odb flow/scan_stitch.tcl flow/load.tcl $(call settings,stitch))
 	$(OPENROAD) -log $(FLOW_BUILD)/6_stitch.log flow/scan_stitch.tcl
 
-$(FLOW_BUILD)/7_placed.odb: $(call digest,$(FLOW_BUILD)/6_stitch.odb flow/place_repair.tcl flow/load.tcl $(SDC_FUNC) $(call settings,openroad))
+$(FLOW_BUILD)/7_placed.odb: $(call digest,$(FLOW_BUILD)/6_stitch.odb flow/place_repair.tcl flow/spares.tcl flow/spares.csv \
+		flow/id_pairs.tcl flow/load.tcl $(SDC_FUNC) $(call settings,openroad))
 	$(OPENROAD) -log $(FLOW_BUILD)/7_placed.log flow/place_repair.tcl
 
 .PHONY: synth floorplan grid global-place place check-floorplan check-floorplan-bad

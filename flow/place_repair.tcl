@@ -3,6 +3,8 @@ read_checkpoint 6_stitch
 read_flow_constraints
 set_parasitic_estimates
 set block [ord::get_db_block]
+source $::env(FLOW_DIR)/spares.tcl
+source $::env(FLOW_DIR)/id_pairs.tcl
 
 # repair
 estimate_parasitics -placement

@@ -205,10 +205,13 @@ def main():
             handle.write(text)
         design = verilog.Netlist(args.netlist)
         print(f"mutant {args.netlist}: {note}")
-    flops = [instance for instance in design.instances if "SCD" in instance.pins]
+    # spare flip-flops stand on no chain until a metal change stitches them in
+    spares = [instance for instance in design.instances if "SCD" in instance.pins and instance.name.startswith("spare_")]
+    flops = [instance for instance in design.instances if "SCD" in instance.pins and instance not in spares]
     latches = [instance for instance in design.instances if LATCH_CELL.match(instance.cell)]
     width = design.vectors.get("scan_in", (0, 0))[0] + 1
-    print(f"netlist {args.netlist}: {len(flops)} scan flops, {len(latches)} latches, {width} scan inputs")
+    print(f"netlist {args.netlist}: {len(flops)} scan flops, {len(spares)} spare flops, {len(latches)} latches, "
+          f"{width} scan inputs")
     print(f"chain report {args.chains}: {len(chains)} chains, {sum(expected)} flops, {lockups} lockup latches")
     problems = []
     if len(chains) != width:
