@@ -12,17 +12,58 @@ The decoder team receives the soft stream, which carries six soft metrics per
 user and symbol. The function and the register map are given in the
 Hoarfrost-PIC specification and the Hoarfrost-PIC interface specification.
 
-The hand-off comes from run ``release_1_2``, release 1.2. Its final database was
-built at 8 threads by the flow of commit c7ebc2d with one net routed again by
-the ECO (commit 740d5d6, runs/drc_notch.rst), and the sign-off command ran on
-it with ``signoff run signoff/pic.toml -j 6 --record`` and gave SIGNOFF PASS;
-the project's checks pass on the same database, the power ratios included (idle
-11.4% and 10 users 34.6% of full load at the slow corner). The views described
-here were built from it by ``make views`` and are those committed under views/
-at commit 740d5d6. Figures below that come from these views are marked "views of
-release_1_2", and figures of the sign-off command are those of its run on the
-same database (runs/release_1_2.rst). The timing models differ from those of the
-earlier candidate, run ``signoff_1_2``, by at most 0.06 ps in any table value.
+The hand-off of release 2.0 comes from its final database, which ``make
+signoff`` builds from the RTL in a clean checkout and signs off. Its run is
+(2.0 run pending). Every view is rebuilt from that database by ``make views``.
+The figures below that come from views are marked "views of release_1_2" and
+are those of release 1.2, run ``release_1_2``, whose final database was built at
+8 threads by the flow of commit c7ebc2d with one net routed again by the ECO
+(commit 740d5d6, runs/drc_notch.rst). The sign-off command gave SIGNOFF PASS on
+it, and the project's checks passed on the same database, the power ratios
+included (idle 11.4% and 10 users 34.6% of full load at the slow corner). Its
+views are those committed under views/ at commit 740d5d6, and figures of the
+sign-off command are those of its run on the same database
+(runs/release_1_2.rst). The figures of release 2.0 replace them once its views
+are built (2.0 run pending). Pins, outline and obstructions stay as given
+here.
+
+Release 2.0
+===========
+
+Release 2.0 is a new base of the block with the function of release 1.3. The
+chip can take it in place of release 1.2 or 1.3 without a change of its
+floorplan.
+
+What does not change:
+
+* the ports, their directions, widths, clocks and budgets,
+* the pins with their layers, shapes, positions and order, the outline, the
+  obstructions and the places and orientations of the seven macros (``make
+  check-lef-release`` compares the abstract with release 1.3's),
+* the arcs of the timing models, which stand on the same ports in both modes,
+* the register map and the soft stream's record format.
+
+What changes:
+
+* The function of release 1.3 is in the RTL of record. At a PN realignment the
+  decoder sees release 1.3's behaviour (section Stream at a PN realignment).
+* ID reads 0x50494333. Its low byte, the revision, is taken from eight pairs of
+  tie cells placed side by side, one tie-high and one tie-low cell for each bit.
+  A later revision made in metal alone moves the bits that change to the other
+  cell of their pair, at Via1 and Metal2 next to the pairs, so that software
+  reads the new revision (Hoarfrost-PIC specification, section
+  Metal-programmable ID).
+* The base layers hold 708 spare cells in 23 clusters, gates of drive 1 and 15
+  scan flip-flops with reset, with every input tied and every output open. A later
+  change of the function of release 1.3's size can use them by changes to the
+  metal and via layers alone, so that the chip's base masks stay as they are
+  and the pins and outline hold. The spare flip-flops hang on the ``clk`` tree
+  without a clock gate and are on no scan chain, so the scan description does
+  not list them (Hoarfrost-PIC specification, section Spare cells).
+* Every view is rebuilt. The clock insertion, the port delays of the hand-off
+  SDC files, the values of the timing models, the chain lengths, the
+  parasitics and the sums of the GDS and netlists are those of the new
+  database.
 
 Pins
 ====
@@ -68,7 +109,8 @@ Supplies).
      - the height of the core
 
 The positions are those of the LEF of the views of release_1_2, which is the LEF
-of release 1.0 (run ``signoff_release``) unchanged. The flow
+of release 1.0 (run ``signoff_release``) unchanged and the LEF of release 1.3.
+``make check-lef-release`` holds release 2.0's abstract to it. The flow
 places the pins again in every run, so the LEF of the delivered database is the
 reference.
 
@@ -912,8 +954,8 @@ The core keeps running, and windows and records go on unchanged.
 Stream at a PN realignment
 --------------------------
 
-In release 1.3 a PN realignment cuts the window that is running. Two ``clk``
-edges after the edge that takes the roll sample, the window's records that
+In releases 1.3 and 2.0 a PN realignment cuts the window that is running. Two
+``clk`` edges after the edge that takes the roll sample, the window's records that
 still wait in the block are removed, and its later records are never sent. A
 record of that window already on ``soft_data`` is withdrawn without a transfer
 if ``soft_ready`` is 0 at that edge. Records of earlier windows stay in the queue
@@ -924,17 +966,18 @@ numbering restarted. Release 1.2 sends such records, and their contents are not
 defined (Hoarfrost-PIC interface specification, section Realignment during a
 window).
 
-The first window after the realignment can give other records in release 1.3
-than in release 1.2, because release 1.2 lets the cut window write back into
-ring samples that the later window reads. Release 1.3's are the correct ones.
+The first window after the realignment can give other records in releases 1.3
+and 2.0 than in release 1.2, because release 1.2 lets the cut window write back
+into ring samples that the later window reads. The records of releases 1.3 and
+2.0 are the correct ones.
 
-Software tells the releases apart by ID, which reads 0x50494332 in release 1.3
-and 0x50494331 in release 1.2. No port, pin, register address or field changes
-between the two releases.
+Software tells the releases apart by ID, which reads 0x50494333 in release 2.0,
+0x50494332 in release 1.3 and 0x50494331 in release 1.2. No port, pin, register
+address or field changes between the three releases.
 
-Release 1.3's views are under views/eco/ (run ``release_1_3``, runs/release_1_3.rst). The
-LEF is the same file as release 1.2's, so pins, outline and obstructions do not
-move. The five new registers sit on the ``clk`` tree, which moves the mean
+Release 1.3's views are under views/eco/ at its commits (run ``release_1_3``,
+runs/release_1_3.rst). The LEF is the same file as release 1.2's, so pins,
+outline and obstructions do not move. The five new registers sit on the ``clk`` tree, which moves the mean
 register arrival from 3.711 to 3.717 ns at slow in ``func``, and the port delays
 of the hand-off SDC files and timing models, which count from it, move by a few
 picoseconds. The scan description lists the new registers in chain 0 (1,898
@@ -945,8 +988,8 @@ the SHA-256 sums of its GDS, SPEF files and netlists are in doc/release.rst.
 Hand-off checklist
 ==================
 
-Each item below is given with the run or check that shows it. Acceptance is for
-the receiving team.
+Each item below is given with the run or check that shows it. The release run
+is that of release 2.0, (2.0 run pending). Acceptance is for the receiving team.
 
 Chip team
 ---------
@@ -958,13 +1001,13 @@ Chip team
    * - Item
      - Shown by
    * - GDS ``pic_top.gds``
-     - sign-off drc and lvs of run ``release_1_2``; ``check-views`` gds
+     - sign-off drc and lvs of the release run; ``check-views`` gds
        (outline, pin shapes and labels, nothing on TopMetal2 or TopVia2)
    * - LEF ``pic_top.lef``
      - ``check-views`` lef (outline, pins against the database, obstructions,
        chip layers)
    * - Netlists ``pic_top.v``, ``pic_top_pg.v``
-     - written from the final database that run ``release_1_2`` checked
+     - written from the final database that the release run checked
        (equiv, lvs); ``check-views`` loads every SDC and times every model
        against ``pic_top.v``
    * - SPEF at slow and fast
@@ -974,20 +1017,20 @@ Chip team
        without arcs); ``check-views-bad`` (wrong arc, missing OCV, missing arcs)
    * - SDC, two modes at two corners
      - ``check-views`` sdc; sign-off sdc, constrained and exceptions checks of
-       run ``release_1_2`` on the block's constraints
+       the release run on the block's constraints
    * - Timing in both modes at slow and fast, shift skew between the clocks
-     - sign-off slack of run ``release_1_2``
+     - sign-off slack of the release run
    * - Clock insertion per corner
      - the Liberty sessions of ``make views`` (section Insertion delay)
    * - Scan DEF and chain list
      - ``check-views`` scan; the project's scan check (``make check-scan``,
        shift through every chain with ``apb_pclk`` in phase and 10 ns early and
-       late) in run ``release_1_2``
+       late) in the release run
    * - Static drop within the block's 1%
-     - sign-off ir of run ``release_1_2``
+     - sign-off ir of the release run
    * - Power and the idle and 10-user ratios
      - sign-off power and the project's power-ratio check (``make check-power``)
-       in run ``release_1_2``
+       in the release run
 
 Decoder team
 ------------
@@ -1000,14 +1043,19 @@ Decoder team
      - Shown by
    * - Record format and contents, bit-exact against the model
      - the bench's twelve runs on the RTL and the final netlist (sign-off bench
-       and gatesim of run ``release_1_2``)
+       and gatesim of the release run)
    * - South-edge budgets of ``soft_valid``, ``soft_data`` and ``soft_ready``
-     - sign-off slack of run ``release_1_2``; ``pic_func_slow.sdc`` and
+     - sign-off slack of the release run; ``pic_func_slow.sdc`` and
        ``pic_func_fast.sdc`` with ``check-views`` sdc
    * - Backpressure, queue depth and drops
-     - bench run ``backpressure`` in the sign-off bench and gatesim of run
-       ``release_1_2``
+     - bench run ``backpressure`` in the sign-off bench and gatesim of the
+       release run
+   * - Stream at a PN realignment
+     - release 1.3's five realignment cases, played by the runs
+       ``backpressure``, ``pnroll``, ``table_update`` and ``overrun`` in the same
+       checks (runs/bench_2_0.rst); ``make queue-equiv`` proves the result queue
+       equal to release 1.3's
    * - Stream after a core reset and after an APB reset
      - bench runs ``core_reset`` and ``apb_reset`` in the same checks; the
-       project's four-state check (``soft_valid`` known after reset) in run
-       ``release_1_2``
+       project's four-state check (``soft_valid`` known after reset) in the
+       release run

@@ -2,6 +2,180 @@
 Hoarfrost-PIC release notes
 ==============================
 
+Release 2.0
+===========
+
+Release 2.0 is a new base of the block, built from the RTL by the flow of this tree. It carries
+the function of release 1.3 in the RTL of record, and ID reads 0x50494333. Release 1.3's change
+had to touch the base layers, because the base held no spare cells. Release 2.0 holds spare
+cells and a revision byte in tie cells, so that a later change can be made in the metal layers
+alone. The outline, the macro places and the pins with their shapes and order are those of
+releases 1.2 and 1.3.
+
+Changes
+-------
+
+* RTL. Release 1.3's realignment cut (``pic_seq``), its count of records queued ahead of the
+  running window (``pic_out``) and its block of the ring's write-back (``pic_ring``) are in
+  rtl/. The output queue forms its next state from registers for ``soft_ready`` at 0 and at 1,
+  and the port selects between the two through kit multiplexers behind ``pic_mux``. In the
+  synthesized netlist ``soft_ready`` passes one gate to each of its 22 endpoints, against up to
+  17 in release 1.3. ``make queue-equiv`` proves the queue equal to release 1.3's cycle for
+  cycle by k-induction. The RTL is frozen at 74f053e (runs/rtl_freeze.rst).
+* ID. The revision byte, 0x33, comes from eight pairs of an sg13g2_tiehi and an sg13g2_tielo
+  cell behind ``pic_id``, which flow/id_pairs.tcl places side by side in one row. A later
+  revision moves Via1 and Metal2 next to the pairs (Hoarfrost-PIC specification, section
+  Metal-programmable ID).
+* Spare cells. flow/spares.tcl places 708 spare cells in 23 clusters at the start of the
+  legal-placement stage. Each third of the core holds one full set of 236, derived by
+  flow/spare_plan.py from release 1.3's change without its port cofactors (208 cells, 5 of them
+  flip-flops) and from the cell mix of the control logic, so that a change of release 1.3's
+  size can be made in metal within one region. Their kinds, places, use and cost are given in
+  the Hoarfrost-PIC specification, section Spare cells, and ``make spare-picture`` draws them
+  into runs/spares.png.
+* Route. The minimum-step rule of runs/minstep_rule.rst is part of the base route from its
+  first detailed route and of the final stage's route, so that a later ECO routes only its own
+  nets. ``ECO_REROUTE_NETS`` and its synthesized net name have left the flow, and the final
+  stage removes antenna diodes that a repair leaves on no net.
+* Bench. Release 1.3's model and bench are in model/ and tb/. Its five realignment cases and
+  the new case ``drain`` run inside four of the design's own twelve runs, and every case comes
+  from the model with its generator (``make cases``, ``make cases-check``). The twelve runs
+  cover 99.58% of lines and 98.93% of branches and catch 30 of 30 and 20 of 20 mutants in the
+  recording draw (runs/bench_2_0.rst, runs/rtl_freeze.rst).
+* Tree. eco/, signoff/pic_eco.toml and views/eco/ stay at release 1.3's commits. ``make
+  signoff`` builds and signs off one database and compares its abstract with release 1.3's
+  (``make check-lef-release``).
+
+Commits: dda8624 (RTL, ID wrapper and queue proof), 9cd3810 (route rule, antenna sweep and the
+abstract comparison), 74f053e (the queue's write enables for Icarus, the RTL of record),
+056742e (model, bench and cases), 5cb6d1b (release 1.3's ECO leaves the tree), and the commit
+that adds the spare cells and the revision pairs to the flow. Runs: ``bench_2_0``
+(runs/bench_2_0.rst) and the release run (2.0 run pending).
+
+Release 2.0 is the final database of run (2.0 run pending). The views' SHA-256 sums for
+its database, whose pic_final.odb has the sum (2.0 run pending):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - File
+     - SHA-256
+   * - ``pic_top.gds``
+     - (2.0 run pending)
+   * - ``pic_top_slow.spef``
+     - (2.0 run pending)
+   * - ``pic_top_fast.spef``
+     - (2.0 run pending)
+   * - ``pic_top.v``
+     - (2.0 run pending)
+   * - ``pic_top_pg.v``
+     - (2.0 run pending)
+
+The SPEF files carry their extraction date and differ from these sums in that line only.
+
+Figures
+-------
+
+Slow corner unless named. Coverage and mutants count the design's twelve runs, and the power
+figures rest on zero-delay activity and are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 31 19 23 27
+
+   * - Figure
+     - 1.2 (release_1_2)
+     - 1.3 (release_1_3)
+     - 2.0
+   * - ID
+     - 0x50494331
+     - 0x50494332
+     - 0x50494333
+   * - spare cells
+     - none
+     - none
+     - 708 (flow/spares.csv)
+   * - placed cells
+     - 58,837
+     - 59,186
+     - (2.0 run pending)
+   * - cell area (``cell_area_um2``), at most 1,215,000 um2
+     - 1,194,686 um2
+     - 1,198,039 um2
+     - (2.0 run pending)
+   * - func setup slow, at least +0.30 ns in 2.0, and hold fast
+     - +0.421, +0.052 ns
+     - +0.048, +0.027 ns
+     - (2.0 run pending)
+   * - port skew ``clk`` at slow (sign-off)
+     - 0.231 ns
+     - 0.284 ns
+     - (2.0 run pending)
+   * - clock skew (``clock_skew_ns``)
+     - 0.703 ns
+     - 0.706 ns
+     - (2.0 run pending)
+   * - idle, 10 users of full load
+     - 11.4%, 34.6%
+     - 11.5%, 34.6%
+     - (2.0 run pending)
+   * - idle standard-cell power, at most 5.4 mW
+     - 5.12 mW
+     - 5.16 mW
+     - (2.0 run pending)
+   * - full-load standard-cell power, at most 47.89 mW
+     - 44.86 mW
+     - 44.93 mW
+     - (2.0 run pending)
+   * - hold-repair cells, at most 1,100
+     - 988
+     - not recorded
+     - (2.0 run pending)
+   * - scan-enable tree area, at most 19,000 um2
+     - 13,563 um2
+     - not recorded
+     - (2.0 run pending)
+   * - flip-flops behind clock gates
+     - 96.3% of 11,359
+     - 96.3% of 11,364
+     - (2.0 run pending)
+   * - scan chains
+     - 6, 1,893 to 1,894
+     - 6, 1,893 to 1,898
+     - (2.0 run pending)
+   * - coverage, lines and branches
+     - 99.4%, 98.0%
+     - 99.1%, 97.3%
+     - 99.58%, 98.93%
+   * - mutants caught in the release draw, all and control
+     - 30 of 30, 20 of 20
+     - 29 of 30 over all modules
+     - (2.0 run pending)
+   * - DRC markers, LVS
+     - 0, pass
+     - 0, pass
+     - (2.0 run pending)
+
+Release 1.3's coverage with its five extra runs was 99.4% and 98.4%. The recording draw on
+release 2.0's RTL caught 30 of 30 and 20 of 20, with mutant 93 proven equivalent by the
+command.
+
+Open in release 2.0, each listed with its figure:
+
+* A second draw on the RTL of dda8624 (``--seed 2``) caught 26 of 30 over all modules and 20
+  of 20 in control logic. Its four survivors lie outside the units that release 2.0 changes
+  (runs/bench_2_0.rst).
+* In release 1.2, 20 of the RTL comparison's compare points rested on random cycles. The flow
+  of release 2.0 does not use the keep-hierarchy synthesis that makes them prove, and its
+  count is (2.0 run pending).
+* The power ratios rest on zero-delay activity, and DRC and LVS read the SRAMs as black boxes
+  with no density check.
+
+Releases 1.0 to 1.3 stay as they are. Each is rebuilt by ``make signoff NUM_THREADS=8`` in a
+clean checkout of its commit: f842539 for release 1.0, ec0e922 for 1.1, 740d5d6 for 1.2 and
+5408cba (flow of 45632f8) for 1.3, which rebuilds release 1.2 and then the ECO on it.
+
 Release 1.3
 ===========
 
@@ -13,7 +187,7 @@ ID reads 0x50494332. Everything else behaves as release 1.2, except that the fir
 such a realignment now reads a clean ring (doc/design_review.rst, R3-4).
 
 Release 1.2 stays as it is. Its RTL, bench, cases and flow are unchanged, and ``make signoff``
-still rebuilds its database byte for byte and signs it off with signoff/pic.toml. Release 1.3
+at release 1.3's commits still rebuilds its database byte for byte and signs it off with signoff/pic.toml. Release 1.3
 is built from them:
 
 * eco/rtl.patch, eco/model.patch and eco/bench.patch are applied to a copy of the RTL, model,

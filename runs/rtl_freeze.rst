@@ -2,7 +2,8 @@ RTL freeze
 ==========
 
 The RTL under rtl/ (with rtl/files.f and rtl/lint.vlt) is frozen as it stands at commit
-aa7fd61. No file under rtl/ has changed since that commit.
+aa7fd61. No file under rtl/ changed after that commit in releases 1.0 to 1.3, whose change
+of release 1.3 was a patch in eco/ applied to a copy.
 
 What the runs asked of the RTL
 ------------------------------
@@ -36,3 +37,68 @@ What the runs asked of the RTL
 
 From here on, an RTL change needs a reason from a report, a review or a failing test, and is
 recorded in runs/ with that reason and the commit that makes it.
+
+Release 2.0
+-----------
+
+The freeze is renewed for release 2.0 at commit 74f053e. Its reason is the change request of
+release 2.0 (Release 2.0: new base with release 1.3's function in the RTL, spare cells and a
+metal-programmable ID, on the same outline and pins, section What changes, items 1 and 2).
+Three RTL changes came with it:
+
+* Release 1.3's function is folded into rtl/: the cut of the running window at a PN
+  realignment in ``pic_seq``, the count of records queued ahead of the running window in
+  ``pic_out``, and the block of the ring's write-back in ``pic_ring`` (commit dda8624).
+* The output queue forms its next state twice from registers, once for ``soft_ready`` at 0 and
+  once at 1, and ``soft_ready`` selects between them through kit multiplexers behind
+  ``pic_mux``. In release 1.3 the port reached the queue pointers through up to 17 gates and
+  left +0.048 ns of setup at slow. In 2.0's synthesized netlist it passes one gate to each of
+  its 22 endpoints (dda8624).
+* ID reads 0x50494333, and its low byte comes from the tie-cell pairs of ``pic_id``
+  (dda8624). Commit 74f053e decodes the queue's slot write enables by a shift, because Icarus
+  refused the size cast of a loop index and the four-state check could not compile the RTL.
+
+What the runs asked of the RTL of 74f053e
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Function: the twelve bench runs pass bit-exact against the model on the RTL, with release
+  1.3's five realignment cases and the new case ``drain`` played inside them
+  (runs/bench_2_0.rst). ``signoff run signoff/pic.toml --only design,bench,coverage,mutants``
+  on this RTL and the bench of commit 056742e gave:
+
+  .. code-block:: text
+
+     PASS  design       14 of 14 items passed, 2 s
+     PASS  coverage     3 of 3 items passed, 79 s
+     PASS  bench        16 of 16 items passed, 80 s
+     PASS  mutants      2 of 2 items passed, 521 s
+     lines 99.579 % (at least 90), 1420 of 1426 covered
+     branches 98.927 % (at least 90), 553 of 559 covered
+     all 100 % (at least 85), 30 of 30 caught (0 others proved equivalent, 1 set aside)
+     control 100 % (at least 70), 20 of 20 caught (1 others proved equivalent, 1 set aside)
+     figures: bench_window_cycles=24244 bench_latency_cycles=50044
+
+  The RTL of dda8624 gave 99.58% and 98.92% (1,421 of 1,427 lines, 551 of 557 branches) with
+  the same bench. 74f053e replaced a loop by one conditional assignment, which counts one
+  line less and two branches more.
+* Queue: ``make queue-equiv`` proves the restructured queue equal to release 1.3's cycle for
+  cycle by k-induction (depth 8, ``scan_en`` at 0), and ``make queue-equiv-bad`` fails on a
+  copy whose count of older records changes in one line:
+
+  .. code-block:: text
+
+     summary: engine_0 (smtbmc yices) returned pass for basecase
+     summary: engine_0 (smtbmc yices) returned pass for induction
+     summary: successful proof by k-induction.
+     DONE (PASS, rc=0)
+
+* Four state: ``make check-xprop-rtl`` passes on this RTL:
+
+  .. code-block:: text
+
+     XCHECK PASS 44231 samples of soft_valid, apb_pready, apb_pslverr, irq known from cycle 41 to 10001, RTL of rtl/files.f
+
+The gate-level runs, the structure, equivalence and crossings checks and the timing of the
+``soft_ready`` path on the routed database belong to release 2.0's sign-off run and were not
+part of the freeze. The rule above stands: a later RTL change needs a reason from a report, a
+review or a failing test, and is recorded in runs/ with that reason and its commit.

@@ -3,12 +3,14 @@
 Generated files, not edited by hand. `make views` writes them from the final database into
 build/views/, and `make views-text` copies these into views/. The sign-off command's rebuilt
 check compares each with the one that `make views` builds (signoff/pic.toml, `[[rebuilt]]`).
-They were built from the final database of run `release_1_2`, release 1.2 (flow of the commit
-that added these views, at 8 threads: the flow of commit c7ebc2d with net `_18249_` routed again
-by the ECO, runs/drc_notch.rst). Against run `signoff_1_2`, whose views they replace, only the
-four timing models changed. The LEF and the scan DEF are unchanged from release 1.1 (run
-`signoff_1_1`), and the LEF from release 1.0 (run `signoff_release`, commit c576473).
 doc/integration.rst describes each view and how the chip uses it.
+
+The views of release 2.0 are rebuilt by `make views` from release 2.0's final database, the
+database that `make signoff` builds and signs off in a clean checkout of this tree. Their
+run is (2.0 run pending). The abstract keeps release 1.3's outline and pins with their shapes and
+order, which `make check-lef-release` checks against tests/cases/lef_1_3/pic_top.lef. The scan
+DEF lists no spare flip-flop, because the spares are placed after scan stitching and are on no
+chain. The SHA-256 sums of the views that are not committed are in doc/release.rst.
 
 | file | view |
 |---|---|
@@ -21,14 +23,17 @@ doc/integration.rst describes each view and how the chip uses it.
 The GDS, the netlists and the SPEF files are built by `make views` and not committed; their
 SHA-256 sums are in doc/release.rst.
 
-## Release 1.3
+## Earlier releases
 
-views/eco/ holds the same text views of release 1.3, built by `make eco-views` from the ECO's
-final database (eco/signoff.mk) and copied by `make eco-views-text`; signoff/pic_eco.toml's
-`[[rebuilt]]` compares them with build/views_eco/. They are those of run `release_1_3`, whose
-clean `make signoff` built the same ten files (runs/release_1_3.rst); the sums of its GDS,
-SPEF files and netlists are in doc/release.rst. Against release 1.2 the LEF is the same
-file. The scan DEF lists the five new registers, which the ECO stitched into chain 0 (the four bits
-of `u_out.older`, now 1,898 flops) and chain 2 (`u_seq.discard`, now 1,894). The port delays of the SDC files and the timing models move by a few
-picoseconds, because the new registers on the `clk` tree move the mean register arrival that
-they count from (3.711 to 3.717 ns at slow in `func`).
+The views of earlier releases stay at their commits, and their sums are in doc/release.rst.
+
+| release | run | views |
+|---|---|---|
+| 1.3 | `release_1_3` | views/eco/ at commit 5408cba (made by make at 45632f8) |
+| 1.2 | `release_1_2` | views/ at commit 740d5d6 |
+| 1.1 | `signoff_1_1` | views/ at commit ec0e922 |
+| 1.0 | `signoff_release` | views/ at commit f842539 |
+
+The LEF of releases 1.0 to 1.3 is one file. Release 1.3's scan DEF lists its five new
+registers in chains 0 and 2, and its SDC files and timing models differ from release 1.2's by a
+few picoseconds in the port delays.
