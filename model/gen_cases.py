@@ -100,6 +100,7 @@ class Run:
         self.fit_end = False
         self.figures = 0
         self.expect_drops = 0
+        self.release_drops = {}
         self.forced_symbols = []
         self.checks = []
         self.write_back_changes = {}
@@ -202,6 +203,7 @@ class Run:
 
     def simulate(self):
         model = pm.PicModel()
+        model.release_drops = self.release_drops
         self.model = model
         records = model.simulate(SAMPLE0, self.samples, self.script.lines, self.control, self.end_cycle)
         self.records = records
@@ -469,9 +471,24 @@ def run_stage1():
     script.write(max(phase_point(run, event(run, 1), "s2"), script.free()), pm.REG_STAGES, 1, timed=True)
     script.write(script.free(), pm.REG_COMMIT, 1, timed=True)
     script.read(event(run, 1) + 15000, pm.REG_STAGES, want=1, timed=True)
-    finish(run, event(run, 2))
+
+    # A stall holds window 2's first eight records, and its ninth arrives on the edge at which
+    # the stall ends, so that it is dropped while the decoder takes one.
+    e2 = event(run, 2)
+    release = e2 + STAGE1_RELEASE
+    run.control += [(e2 - 1000, 2, 0x00010000), (release, 2, 0x00010001)]
+    run.expect_drops = 1
+    run.release_drops[release] = (2, 8)
+    script.read(e2 + 6000, pm.REG_COUNT, want=1 << 16, timed=True)
+    script.read(script.free(), pm.REG_STATUS, want=pm.ST_DROPPED, mask=pm.ST_DROPPED, timed=True)
+    finish(run, e2)
     run.checks.append(lambda r: check_config(r, "stages", [1, 2, 1]))
     return run
+
+
+# The RTL takes the ninth record of window 2 (user 8) into the queue at edge 2,479 after the event
+# of stage1.
+STAGE1_RELEASE = 2479
 
 
 def check_config(run, name, values):
@@ -879,10 +896,13 @@ def run_backpressure():
 
     # A stall over window 0's six records leaves one on soft_data and five in queue slots 0 to 4.
     # The stall over window 1 then fills the queue from slot 5 round to slot 4, so that every slot
-    # holds a record while later records are dropped. 12 of its 20 records are dropped.
+    # holds a record while later records are dropped. 12 of its 20 records are dropped, the last
+    # on the edge at which the stall ends.
+    release = e1 + BACKPRESSURE_RELEASE
     run.control += [(e0 + 200, 2, 0x00010000), (e0 + 8000, 2, 0x00030001), (e1 + 200, 2, 0x00010000),
-                    (e1 + 16000, 2, 0x00400001)]
+                    (release, 2, 0x00400001)]
     run.expect_drops = 12
+    run.release_drops[release] = (1, 19)
     run.write_entries(e0 + 9000, [(number, set_finger(run, number, enable=1)) for number in later],
                       timed_first=True)
     script.write(script.free(), pm.REG_IRQ_EN, pm.ST_DROPPED, timed=True)
@@ -894,6 +914,11 @@ def run_backpressure():
     finish(run, e1)
     run.checks.append(check_backpressure_counts)
     return run
+
+
+# The RTL takes window 1's last record (user 19) into the queue at edge 12,311 after the event of
+# backpressure. Its records come 263 cycles apart.
+BACKPRESSURE_RELEASE = 12311
 
 
 def check_backpressure_counts(run):

@@ -464,6 +464,8 @@ class PicModel:
         self.cut_write_back = cut_write_back
         self.ring_time = np.full(RING_SAMPLES, -1, dtype=np.int64)
         self.cuts = []
+        # stall end cycle to (k, user) of the record that arrives on that edge
+        self.release_drops = {}
         self.last_cut = None
         self.last_slot = None
         self.late_sweeps = None
@@ -825,10 +827,30 @@ class PicModel:
             low, high = stall["low"], stall["high"]
             if record["emit_high"] < low - 300 or record["emit_low"] > high + 300:
                 continue
+
+            # The record that a case names for the edge at which the stall ends still finds the
+            # queue full, because the full flag comes from registers, and is dropped although
+            # that edge transfers a record. The model cannot time a record to one edge, so the
+            # case takes that edge from the RTL. The window's earlier records come inside the
+            # stall and its later ones after it.
+            named = self.release_drops.get(high)
+            if named is not None and named[0] == record["k"]:
+                if record["user"] > named[1]:
+                    record["state"] = "sent"
+                    return
+                if record["user"] == named[1]:
+                    if len(stall["held"]) < RESULT_DEPTH or not record["emit_low"] <= high <= record["emit_high"]:
+                        raise ModelError("record of k=%d user %d cannot meet a full queue at %d"
+                                         % (record["k"], record["user"], high))
+                    self.drop(record)
+                    return
+                if record["emit_low"] < low + 300:
+                    raise ModelError("record of k=%d user %d may meet the stall's start at %d"
+                                     % (record["k"], record["user"], low))
             # A record may meet a stall edge only if a realignment cuts it later, or if the stall
             # cannot fill the queue, so that no record is dropped whichever side of the edge it
             # falls on.
-            if record["emit_low"] < low + 300 or record["emit_high"] > high - 300:
+            elif record["emit_low"] < low + 300 or record["emit_high"] > high - 300:
                 record["edge"] = (low, high)
                 record["stall"] = stall
                 stall["edge"].append(record)
@@ -838,11 +860,14 @@ class PicModel:
                 stall["held"].append(record)
                 record["state"] = "sent"
             else:
-                record["state"] = "dropped"
-                self.push(record["emit_high"], 0, self.record_dropped, record)
-                self.boundary(record["emit_low"], record["emit_high"], "drop")
+                self.drop(record)
             return
         record["state"] = "sent"
+
+    def drop(self, record):
+        record["state"] = "dropped"
+        self.push(record["emit_high"], 0, self.record_dropped, record)
+        self.boundary(record["emit_low"], record["emit_high"], "drop")
 
     def stall_has_room(self, stall):
         return len(stall["held"]) + len(stall["edge"]) + stall["cut"] <= RESULT_DEPTH
