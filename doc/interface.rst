@@ -185,7 +185,11 @@ window sends none.
 The result queue holds 8 records, counting the one presented on ``soft_data``.
 The window never waits for the decoder. A record that finds the queue full is
 dropped, STATUS.DROPPED is set and the drop count rises by one, so a decoder that
-stalls through a whole window receives exactly the first 8 records. At full load
+stalls through a whole window receives exactly the first 8 records. Whether the
+queue is full is decided from the records it holds before the edge, whatever
+``soft_ready`` does. A record that arrives at the edge at which the decoder
+takes a record from a full queue is therefore dropped and counted, and the place
+that the transfer frees takes records from the next edge on. At full load
 records are produced about 264 cycles apart, so a stall of up to about 2,000
 cycles loses none.
 
@@ -270,7 +274,7 @@ Register map
      - RO
      - 0x50494333
      - identification, [7:0] revision (0x50494332 in release 1.3, 0x50494331
-       in release 1.2)
+       in release 1.2, 0x34 for the first metal revision of 2.0)
    * - 0x004
      - CTRL
      - RW
@@ -357,9 +361,12 @@ Register map
 
 ID[7:0] is the revision byte, 0x33 in release 2.0. Each of its bits is taken
 from one of a pair of tie cells (sg13g2_tiehi and sg13g2_tielo) that are both
-in the layout, so that a later revision changes the byte in metal alone. The
-cells and the layers that such a change touches are given in the specification
-(Hoarfrost-PIC specification, section Metal-programmable ID).
+in the layout, so that a later revision changes the byte in metal alone. Every
+release, base or metal, takes the next ASCII character of the byte, so the first
+metal revision of release 2.0 reads 0x50494334 and a later base takes the first
+value that no release has used. The cells and the layers that such a change
+touches are given in the specification (Hoarfrost-PIC specification, section
+Metal-programmable ID).
 
 Every register except BRIDGE is in the core domain and is reset by the core
 reset. BRIDGE is in the APB domain and is reset by the APB reset. Unused bits
@@ -564,7 +571,8 @@ Where requests meet
        antenna until the SRAM is free. A sweep holds the antenna's SRAMs for at
        most about 260 cycles and ingest adds one word every 200 cycles, so the
        buffer never fills.
-   * - A record against a full result queue
+   * - A record against a full result queue, also at an edge that transfers a
+       record
      - The record is dropped and counted (section Result output). The window
        continues.
    * - A PN realignment while a window runs

@@ -422,18 +422,135 @@ Result queue
 
 ``pic_out`` keeps seven records in clock-gated slots and the eighth in the
 output register. ``soft_ready`` arrives 3.7 ns into the cycle, so the queue's
-next state (head, tail, count, the count of older records and ``soft_valid``)
-and the enables of the slot gates and of the output register's gate are formed
-twice from registers and the core's other signals, once for ``soft_ready`` at 0
-and once at 1. ``soft_ready`` only selects between the two through one 2:1
-multiplexer per bit (22 bits), a kit cell behind ``pic_mux``, because synthesis
-would otherwise fold the port back into the next-state logic. In the
-synthesized netlist it passes one gate to each of its 22 endpoints, against up
-to 10 gates in release 1.2 and 17 in release 1.3.
-The output register's data select needs no ``soft_ready``, since the register is
-clocked only when it takes a record, and it then takes the head of the queue
-exactly when the slots hold one. The function is that of release 1.3 cycle for
-cycle, which ``make queue-equiv`` proves by k-induction with ``scan_en`` at 0.
+next state and the enables of the slot gates and of the output register's gate
+are formed twice from registers and the core's other signals (function
+``queue_next``), once for ``soft_ready`` at 0 and once at 1. ``soft_ready`` only
+selects between the two through one 2:1 multiplexer per bit, a kit cell
+(sg13g2_mux2_1) behind ``pic_mux``, because synthesis would otherwise fold the
+port back into the next-state logic. The selected state has 22 bits:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 8 78
+
+   * - Field
+     - Bits
+     - Content
+   * - ``load``
+     - 1
+     - enable of the output register's clock gate
+   * - ``write``
+     - 7
+     - enables of the slot gates, one hot at slot ``tail`` on a push, else 0
+   * - ``valid``
+     - 1
+     - ``soft_valid``
+   * - ``head``
+     - 3
+     - slot of the oldest queued record, 0 to 6
+   * - ``tail``
+     - 3
+     - slot that the next queued record takes, 0 to 6
+   * - ``count``
+     - 3
+     - records in the slots, 0 to 7. The output register is not counted,
+       because ``soft_valid`` tells whether it holds a record.
+   * - ``older``
+     - 4
+     - records ahead of the running window, the output register's included,
+       0 to 8
+
+In each copy an arriving record is taken unless the queue is full,
+``core_block`` is high or the window's records are discarded. It goes straight
+to the output register when that register is empty or being emptied and the
+slots are empty, and into slot ``tail`` otherwise (a push). The output register
+takes slot ``head`` when it is empty or being emptied and the slots hold a
+record (a pop). A push and a pop on one edge leave ``count`` unchanged. A cut
+(``win_cut``) has priority over a push: tail and count are set from the older
+records that stay, counted after a pop on the same edge, and ``soft_valid``
+falls when none remains. ``core_block`` stops every push and pop and clears
+``soft_valid``, and head, tail and count keep their values until the core reset
+unless a cut falls on the same edge.
+
+The queue is full when ``soft_valid`` is 1 and ``count`` is 7, both registers,
+and the drop event ``ev_dropped`` is formed from the full flag, the arriving
+record, ``core_block`` and ``win_discard``. A drop therefore never depends on
+``soft_ready``, and a record that arrives at the edge at which a full queue
+transfers one is dropped (interface specification, section Result output).
+STATUS.DROPPED and the drop count are formed in ``pic_apb`` from
+``ev_dropped``, so none of them is among the 22 bits.
+
+Release 1.3's ``u_out.older_sent``, a transfer while a record ahead of the
+running window waits (mutant 6 of its draw), is a variable of ``queue_next``.
+It is 0 in the copy for ``soft_ready`` at 0 and equals ``soft_valid`` with a
+nonzero ``older`` in the copy at 1, and it reaches the registers only through
+the older, tail, count and valid bits, so the netlist no longer has it as a
+net of its own.
+
+The output register's data select uses ``count`` where release 1.3 used its
+pop term, so it needs no ``soft_ready``. The register is clocked only when
+``load`` is 1, and ``load`` is a pop, which needs a queued record, or a record
+sent straight on, which needs empty slots. On every edge that clocks the
+register ``count`` is therefore nonzero exactly when it takes slot ``head``.
+No invariant of the queue state is needed, and none should be assumed: while
+``core_block`` is high the output register is empty with records left in the
+slots until the core reset.
+
+``soft_ready`` has the input budget of section Port timing. In the synthesized
+netlist it passes one gate to each of its 22 endpoints, the D pins of
+``soft_valid``, head, tail, count and older and the enable pins of the eight
+clock gates. Release 1.2 took it through up to 10 gates. The synthesized
+netlist of release 1.3 (``make eco-synth`` at commit ad79a6b) took it through
+up to 17 gates, to ``u_out.tail[1]``, and to 86 endpoints that include the
+output register's data. The figure of 19 belongs to release 1.3's ECO on the
+release 1.2 netlist (runs/eco_1_3.rst): its first plain cone took the port
+through 19 gates and missed setup by 0.40 ns after routing, and the signed-off
+ECO built each cone for both values of the port, so that the port's input
+buffer drove the 19 mux selects of those copies and left +0.048 ns at slow.
+Setup slack at the 22 endpoints is taken from the release's sign-off run.
+
+The function is that of release 1.3 cycle for cycle, which ``make
+queue-equiv`` proves by k-induction on a miter of the two queues
+(tests/queue_equiv/). ``make queue-equiv-bad`` must see the proof fail on each
+of two changed copies, and scripts/ci_check.sh runs both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Item
+     - Scope of the proof
+   * - Reference
+     - ``pic_out`` of release 1.3, taken from its RTL patch (eco/rtl.patch at
+       commit ad79a6b) under the module name ``pic_out_1_3``
+       (tests/queue_equiv/pic_out_1_3.sv). Without that file the proof fails.
+   * - Compared on every step
+     - ``soft_valid``, ``soft_data`` and ``ev_dropped``, the registers head,
+       tail, count and older, the contents of the seven slots, and the enables
+       of the seven slot gates and of the output gate
+   * - Free inputs
+     - ``core_rst_n`` after the first step, ``core_block``, ``rec_valid``,
+       ``rec_data``, ``win_running``, ``win_cut``, ``win_discard`` and
+       ``soft_ready``
+   * - Start
+     - both queues in a core reset with equal slot contents, since the slots
+       have no reset
+   * - Cells
+     - ``pic_mux`` and ``pic_icg`` are read as RTL, not as black boxes. Their
+       kit cells are modelled as a 2:1 multiplexer and as a latch, open while
+       the clock is low, followed by an AND, and the clock toggles on every
+       step.
+   * - Test inputs
+     - ``scan_en`` held at 0, as in the sign-off comparison, because with every
+       gate open the output register takes records that the scan flops never
+       capture in shift. ``pic_out`` has no ``test_mode`` input.
+   * - Depth
+     - 8 steps. The base case and the induction both pass, so the proof is
+       complete.
+   * - Bad inputs
+     - ``older_sent`` counted with no older record waiting, and the ``tail ==
+       5`` term of slot 5's write enable inverted in the copy for
+       ``soft_ready`` at 1. Each fails the base case and the induction.
 
 Metal-programmable ID
 =====================
@@ -445,8 +562,19 @@ an sg13g2_tiehi and an sg13g2_tielo, and the parameter ``REVISION`` selects the
 cell that drives the bit into the register read. The other cell stays in the
 netlist with its output open, because both cells are marked keep. A later
 revision made in metal alone moves the bits that change from one cell of their
-pair to the other. ``REVISION`` and the model's ID are then set to the new
-byte, so that the RTL, the netlist and the bench agree.
+pair to the other.
+
+Every release, base or metal, takes the next value of the byte, counted in ASCII
+characters: 0x31 ('1') in release 1.2, 0x32 in release 1.3 and 0x33 in release
+2.0. The first metal revision of base 2.0 takes 0x34, the next one 0x35, and a
+later base release takes the first value that no release has used. After 0x39
+the count goes on at 0x41 ('A').
+
+A metal revision is an ECO on the taped-out base. ``REVISION`` stays 0x33 in
+rtl/, so that ``make`` still builds the base. The revision's new byte goes into
+the ECO's RTL patch in eco/, and a script moves the changed bits on the base
+database. The edited layout is checked by LVS and by equivalence against the
+patched netlist, and the bench reads the new ID on that netlist.
 
 .. list-table::
    :header-rows: 1
@@ -481,10 +609,18 @@ cell. The tie-low cell is mirrored, so that the two output pins of a pair face
 each other across the common cell edge, 0.67 um apart. The eight pairs
 (30.72 um) take the free span of a row nearest to the centroid of the bits'
 loads, and their cells are fixed (FIRM), so legalization keeps every pair
-abutted. Both cells of a pair and the net of the open cell are dont_touch. In
-the test on release 1.2's database, with the sixteen cells added for the
-purpose, the row of pairs stood at (1,045.92, 763.56) um, 2 um from the
-centroid of its loads.
+abutted. Both cells of a pair and both of its nets are dont_touch, so that
+neither the repairs nor the tree stage's tie splitting (at 200 um) can move a
+load onto another cell. Both marks are set before repair, which is where tie
+cells are first split or buffered. The script stops unless it finds exactly
+sixteen cells and every bit drives its loads from one cell. On release 2.0's
+6_stitch.odb the row of pairs stands at (1,754.88, 748.44) um, 0.4 um from the
+centroid of its eight loads.
+
+flow/spare_picture.py checks on the final database that the loads of every bit
+hang directly on one output of its pair with no buffer or inverter between,
+that the other output is open, that both nets are dont_touch, that the pair is
+abutted and fixed, and that the bits read 0x33.
 
 The router reaches a tie cell with a Via1 on its Metal1 output pin and runs on
 from Metal2. None of the 1,791 tie nets in the final database of release 1.2
@@ -501,6 +637,15 @@ against the vertical direction of Metal2. The detailed router does not draw
 such a path, and a stub drawn before routing or added after it would have to
 keep the Metal2 of other nets off the pair. The flow does neither, so a revision
 is changed at Via1 and Metal2 next to its pairs.
+
+This is a known limitation against the aim of a change in one layer. A
+one-layer structure would need both choices drawn in advance as fixed shapes
+(each tie output on its own Via1 and Metal2 stub to a landing under a fixed
+Metal3 segment of the bit's net, with Via2 on the selected landing) and Metal2
+and Metal3 blockages around the pair. The flow has no step that draws fixed
+signal shapes before the router, so it was not built for release 2.0. A
+revision therefore touches Via1 and Metal2 at the pair, and its jog must be
+checked for the minimum-step rule.
 
 Memories
 ========
@@ -660,7 +805,7 @@ Port timing
      - output delay 3.7 ns, leaving 4.19 ns from the registers
    * - ``soft_ready``
      - south
-     - input delay 3.7 ns
+     - input delay 3.7 ns, leaving 4.19 ns to the queue's 22 endpoints
    * - APB ports and ``irq``
      - west
      - input and output delay 10 ns of the 20 ns period
@@ -866,7 +1011,7 @@ Metal5 crosses them.
 Spare cells
 ===========
 
-The base layers hold 708 spare cells, so that a later change of the function
+The base layers hold 867 spare cells, so that a later change of the function
 can be made in the metal layers alone. flow/spares.tcl places them at the start
 of the legal-placement stage, after global placement and scan stitching, so the
 spare flip-flops are on no scan chain. Every spare is named
@@ -877,247 +1022,410 @@ tie cell.
 Kinds and numbers
 -----------------
 
-The core is cut into three regions, each a third of its width (1,058.4 um), and
-every region holds the same set of 236 cells. For each kind the set holds the
-larger of two counts:
-
-* the cells of that kind in release 1.3's change built without the port
-  cofactors, 203 gates and 5 flip-flops in all,
-* the kind's share of the 4,115 gates in the fan-in of the control registers,
-  applied to those 203 gates and rounded.
-
-The control registers are every register and clock gate of ``u_seq``, ``u_out``
-and ``u_apb``, and the state, stage, count and handshake registers and clock
-gates of ``u_cancel`` and ``u_ring``, 1,830 in all. A change of release 1.3's
-size therefore fits into one region in its own kinds, and so does a change of
-that size in the mix of the control logic. The number of flip-flops follows the
-change alone. Every gate has drive 1, and the flip-flop is the flow's scan
-flip-flop with reset. flow/spare_plan.py writes both tables: flow/spare_cone.csv
-holds the change by kind, and flow/spares.csv holds the set. It compares the
+The core is cut into three regions, each a third of its width (1,058.4 um).
+flow/spare_plan.py derives the set of a region from release 1.3's change built
+without the port cofactors, which is 203 gates and 5 flip-flops, 208 cells in
+all. The ECO record's figure of 208 counts these cells. It compares the
 synthesized netlists of release 1.2 (``make synth`` at commit 740d5d6) and
-release 1.3 (``make eco-synth`` at commit ad79a6b) endpoint by endpoint, as
-release 1.3's ECO did, and takes the control logic's mix from release 1.3's
-netlist. Each file names the command that wrote it, with the two netlists
-copied to build/spares/release_1_2 and build/spares/release_1_3.
+release 1.3 (``make eco-synth`` at commit ad79a6b) endpoint by endpoint, and
+assigns every gate of the change to the unit of the register it feeds, the
+output queue first. The output registers ``soft_valid`` and ``ev_dropped`` at
+the top count with the queue.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 18 18 18 18
+   :widths: 25 25 25 25
+
+   * - Unit
+     - Gates
+     - Flip-flops
+     - Registers changed
+   * - ``u_out`` and its output registers
+     - 140
+     - 4
+     - 20
+   * - ``u_apb``
+     - 37
+     - 0
+     - 2
+   * - ``u_ring``
+     - 26
+     - 0
+     - 4
+   * - ``u_seq``
+     - 0
+     - 1
+     - 1
+
+The numbers of a region follow from that table in four steps.
+
+* Every region holds the change's gates of each kind. A kind that the control
+  logic uses and the change does not gets its share of the 4,115 gates in the
+  fan-in of the 1,830 control registers, applied to the 203 gates. That adds two
+  sg13g2_mux2_1 (0.9%).
+* The region that holds the output queue (region 3 in release 2.0) holds the
+  queue's 140 gates a second time, because a change of release 1.3's kind to the
+  queue's state must be made in both the ready=0 and the ready=1 next-state copy.
+  It also holds one sg13g2_mux2_1 for each of the 20 queue registers that the
+  change touches, which selects between the two copies.
+* Every region holds cells that a metal change needs beyond its gates: two
+  sg13g2_buf_2 and one sg13g2_buf_4 for a net that leaves its cluster, two
+  sg13g2_dlygate4sd3_1 for hold, and one sg13g2_slgcp_1 for a new enable.
+* Every cluster holds two sg13g2_antennanp diodes, because a diode is a base
+  cell and the new routes of a metal change land on gate inputs.
+
+Five sg13g2_sdfrbpq_1 on ``clk`` stand in every region, and three more on
+``apb_pclk`` stand beside the APB bridge. flow/spare_cone.csv holds the change by
+unit and kind, and flow/spares.csv holds the set. Each file names the command
+that wrote it, with the two netlists copied to build/spares/release_1_2 and
+build/spares/release_1_3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 14 14 14
 
    * - Cell
      - Change of 1.3
-     - Control share
-     - Per region
+     - Queue's part
+     - Region 1 and 2
+     - Region 3
      - Total
-   * - sg13g2_nand2_1
-     - 33
-     - 19.2%
-     - 39
-     - 117
    * - sg13g2_nor2_1
      - 37
-     - 14.3%
+     - 21
      - 37
-     - 111
-   * - sg13g2_inv_1
-     - 33
-     - 16.7%
-     - 34
-     - 102
+     - 58
+     - 132
+   * - sg13g2_inv_1, sg13g2_nand2_1
+     - 33 each
+     - 23 each
+     - 33 each
+     - 56 each
+     - 122 each
    * - sg13g2_o21ai_1
      - 19
-     - 12.5%
-     - 25
-     - 75
+     - 11
+     - 19
+     - 30
+     - 68
    * - sg13g2_a21oi_1
      - 14
-     - 8.0%
-     - 16
-     - 48
+     - 13
+     - 14
+     - 27
+     - 55
    * - sg13g2_nor3_1
      - 12
-     - 2.7%
+     - 11
      - 12
-     - 36
+     - 23
+     - 47
    * - sg13g2_xnor2_1
      - 11
-     - 4.0%
+     - 10
      - 11
-     - 33
+     - 21
+     - 43
    * - sg13g2_a22oi_1
      - 10
-     - 4.1%
+     - 4
      - 10
-     - 30
-   * - sg13g2_nand3_1
-     - 5
-     - 4.3%
-     - 9
-     - 27
+     - 14
+     - 34
    * - sg13g2_nor2b_1
      - 7
-     - 2.0%
-     - 7
-     - 21
-   * - sg13g2_a221oi_1
-     - 2
-     - 3.1%
-     - 6
-     - 18
-   * - sg13g2_nand2b_1
-     - 4
-     - 2.6%
      - 5
-     - 15
-   * - sg13g2_nand4_1, sg13g2_nor4_1, sg13g2_xor2_1
-     - 4, 4, 2
-     - 0.6%, 1.4%, 1.9%
-     - 4 each
-     - 12 each
-   * - sg13g2_nand3b_1
-     - 3
-     - 0.5%
-     - 3
-     - 9
+     - 7
+     - 12
+     - 26
    * - sg13g2_mux2_1
      - 0
-     - 0.9%
+     - 0
+     - 2
+     - 20
+     - 24
+   * - sg13g2_nand3_1
+     - 5
+     - 4
+     - 5
+     - 9
+     - 19
+   * - sg13g2_nand2b_1, sg13g2_nor4_1
+     - 4 each
+     - 4 each
+     - 4 each
+     - 8 each
+     - 16 each
+   * - sg13g2_nand4_1
+     - 4
+     - 1
+     - 4
+     - 5
+     - 13
+   * - sg13g2_nand3b_1
+     - 3
+     - 2
+     - 3
+     - 5
+     - 11
+   * - sg13g2_xor2_1
+     - 2
+     - 1
+     - 2
+     - 3
+     - 7
+   * - sg13g2_a221oi_1
+     - 2
+     - 0
+     - 2
      - 2
      - 6
    * - sg13g2_a21o_1, sg13g2_and2_1, sg13g2_and3_1
      - 1 each
-     - 0.5%, 0.2%, 0.2%
+     - 1 each
+     - 1 each
+     - 2 each
+     - 4 each
+   * - sg13g2_buf_2, sg13g2_dlygate4sd3_1
+     -
+     -
+     - 2 each
+     - 2 each
+     - 6 each
+   * - sg13g2_buf_4, sg13g2_slgcp_1
+     -
+     -
+     - 1 each
      - 1 each
      - 3 each
-   * - sg13g2_sdfrbpq_1
-     - 5
+   * - sg13g2_antennanp
      -
+     -
+     - 14, 26
+     - 18
+     - 58
+   * - sg13g2_sdfrbpq_1 on ``clk``
+     - 5
+     - 4
+     - 5
      - 5
      - 15
+   * - sg13g2_sdfrbpq_1 on ``apb_pclk``
+     -
+     -
+     - 0, 3
+     - 0
+     - 3
    * - all
      - 208
-     -
-     - 236
-     - 708
+     - 144
+     - 230, 245
+     - 392
+     - 867
 
-The 708 spares are 1.2% of the 58,837 placed cells of release 1.2, and 1.6%
-with their 233 tie cells.
+The 867 spares come with 258 tie cells. They are 1.59% of the 54,362 cells at
+legal placement of release 2.0, and 1.63% of the 53,237 cells other than spares
+and their ties.
 
 Places
 ------
 
-Within a region, half of the gates and all flip-flops stand in clusters beside
-the control logic that lies in the region. There is one cluster for each of the
-output queue (``u_out``), the sequencer (``u_seq``), the APB registers
-(``u_apb``), the ring control and the canceller control, placed at the centroid
-of that logic's cells, which the script finds by instance name. A region takes
-the clusters of the logic whose centroid falls into it. The other half stands
-in six clusters on a grid over the band between the macro rows, at 1/6, 1/2 and
-5/6 of the region's width and at 1/4 and 3/4 of the band's height. A region
-without control logic spreads its whole set over the six. Each cluster is laid
-out at half density on whole rows around its point, with every tie cell next to
-the pins that it serves, and legalization fits it among the placed cells.
+Within a region, half of the gates and all ``clk`` flip-flops stand in clusters
+beside the control logic that lies in the region, the rest in six clusters on a
+grid over the band between the macro rows, at 1/6, 1/2 and 5/6 of the region's
+width and at 1/4 and 3/4 of the band's height. flow/spares.tcl groups the
+control registers by unit, part and region and places a cluster at the centroid
+of every group of at least 20 registers. The parts are the APB bridge (registers
+clocked from ``apb_pclk``, found by tracing each clock pin back to its port) and
+the register file of ``u_apb``, each engine of the canceller control, the
+canceller's shared control, and the ring control beside each ring pair (north
+for ring 0, south for ring 1). The ``apb_pclk`` flip-flops stand in the bridge's
+cluster. Each cluster is laid out at half density on whole rows around its
+point, with every tie cell next to the pins that it serves, and legalization
+fits it among the placed cells.
 
-On release 1.2's placement, which the test used, the clusters stand as below.
-The placement of release 2.0 moves the control clusters with their logic.
+The table gives the clusters on release 2.0's 6_stitch.odb, taken through the
+legal-placement stage with the spares. Groups with fewer than 20 registers (the
+bridge's 13 in region 1, the ring's 5, 10 and 9) have no cluster of their own.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 16 44 30
+   :widths: 10 12 36 20 22
 
    * - Region
-     - Clusters
-     - Place (um)
-     - Cells in each
+     - Cluster
+     - Group and place (um)
+     - Registers
+     - Spares
    * - 1
-     - c1 to c6
+     - c1
+     - APB register file, (204, 790)
+     - 32
+     - 112
+   * - 1
+     - c2 to c7
      - grid, x = 187, 539 and 892, y = 378 and 704
-     - 38 to 40, one flip-flop in c1 to c5
-   * - 2
-     - c7
-     - sequencer, (2,021, 758)
-     - 31, two flip-flops
+     -
+     - 19 or 20
    * - 2
      - c8
-     - APB registers, (1,817, 861)
-     - 30, one flip-flop
+     - APB bridge, (1,489, 814)
+     - 50
+     - 20, three ``apb_pclk`` flip-flops
    * - 2
      - c9
-     - ring control, (1,087, 657)
-     - 30, one flip-flop
+     - canceller shared control, (1,658, 484)
+     - 23
+     - 18
    * - 2
-     - c10
-     - canceller control, (1,472, 619)
-     - 29, one flip-flop
+     - c10, c11
+     - engine 0, (1,433, 756), engine 1, (1,354, 558)
+     - 61 each
+     - 18 each
    * - 2
-     - c11 to c16
+     - c12
+     - APB register file, (1,784, 863)
+     - 532
+     - 18
+   * - 2
+     - c13
+     - ring 0 control, (1,225, 736)
+     - 38
+     - 18
+   * - 2
+     - c14
+     - sequencer, (1,922, 756)
+     - 230
+     - 17
+   * - 2
+     - c15 to c20
      - grid, x = 1,245, 1,598 and 1,950
+     -
      - 19 or 20
    * - 3
-     - c17
-     - output queue, (2,761, 121)
-     - 120, five flip-flops
+     - c21
+     - output queue, (2,826, 101)
+     - 469
+     - 66
    * - 3
-     - c18 to c23
+     - c22
+     - APB register file, (2,308, 881)
+     - 232
+     - 65
+   * - 3
+     - c23
+     - sequencer, (2,327, 778)
+     - 64
+     - 64
+   * - 3
+     - c24 to c29
      - grid, x = 2,303, 2,656 and 3,009
-     - 19 or 20
+     -
+     - 32 or 33
+
+The distance from every control register to its nearest cluster, center to
+center and Manhattan, is logged at the legal-placement stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Unit
+     - Registers
+     - Largest (um)
+     - Mean (um)
+   * - output queue
+     - 469
+     - 318
+     - 155
+   * - sequencer
+     - 294
+     - 306
+     - 146
+   * - APB
+     - 859
+     - 293
+     - 124
+   * - ring control
+     - 62
+     - 291
+     - 141
+   * - canceller control
+     - 145
+     - 307
+     - 78
 
 Connections
 -----------
 
-Every input of a spare is tied and every output is open. RESET_B of the
-flip-flops is tied high and every other input low, with at most eight pins on
-one tie cell (the kit's fanout limit). The gates, their tie cells and the tie
-nets are dont_touch, so that the repairs, the tree stage and the ECO neither
-size nor remove them. A tie net stays within its cluster, at most 79 um wide in
-the test, below the 200 um at which the tree stage splits a tie net.
+Every input of a spare gate or flip-flop is tied and every output is open.
+RESET_B of the flip-flops is tied high and every other input low, with at most
+eight pins on one tie cell (the kit's fanout limit). A spare clock gate has GATE,
+SCE and CLK tied low, because a CLK on the clock net would make its GCLK an open
+clock. A change connects CLK to a leaf of the clock it gates. A spare diode's A
+pin stays on no net, and a change connects it to the net that it protects. The
+gates, diodes, their tie cells and the tie nets are dont_touch, so that the
+repairs and the tree stage neither size nor remove them. The final-stage sweep
+of flow/eco.tcl, which removes a diode on no net, must skip every instance named
+``spare_*``.
 
-The flip-flops are clocked from the net of the ``clk`` port, so the tree builder
-hangs them on leaves of the ungated subtree together with the other ungated
-registers (412 sinks in place of 397 in the test). They are not dont_touch,
-because the tree builder could not then move their clock pins.
+The flip-flops are clocked from the net of their port (``clk`` or
+``apb_pclk``), so the tree builder hangs them on leaves of the ungated subtree.
+They are not dont_touch, because the tree builder could not then move their
+clock pins.
 
 flow/spare_picture.py checks a database against flow/spares.csv: the count of
-every kind in every region, legal row sites, the tie cells and their nets, the
-dont_touch marks, clock pins that lead back to ``clk`` through buffers alone,
-open outputs, and the revision pairs (section Metal-programmable ID). It fails
-on any difference. ``make spare-picture`` runs it and draws runs/spares.png. In
-the test it passed on the databases of legal placement, the tree stage, global
-routing and detailed routing, the last with no routing violation.
+every kind in every region, the diodes of every cluster, the three ``apb_pclk``
+flip-flops, legal row sites, the tie cells and their nets, the dont_touch marks,
+clock pins that lead back to ``clk`` or ``apb_pclk`` through buffers alone, open
+outputs and open diodes, and the revision pairs (section Metal-programmable ID).
+It fails on any difference. ``make spare-picture`` runs it and draws
+runs/spares.png. ``make check-spares`` runs it on ``CHECKS_DB`` (by default
+build/flow/pic_final.odb) without a picture. ``make check-spares-bad`` makes a
+copy with a buffer on revision bit 0 and one spare diode removed
+(flow/spares_break.tcl) and passes only if the check fails on both.
 
 Use in a metal change
 ---------------------
 
 A spare gate is used by cutting its inputs from their tie net at the pins
 (Via1 and Metal2) and routing its inputs and output on the metal layers. The tie
-cell keeps its other pins, and unused spares stay tied.
+cell keeps its other pins, and unused spares stay tied. A drive-1 gate drives a
+net within its cluster, and a net to another cluster is driven by a spare
+sg13g2_buf_2 or sg13g2_buf_4. A change to the queue's next state is made in both
+copies, and ``soft_ready`` stays the last select before the register.
 
 A spare flip-flop needs four more decisions.
 
-* Clock. CLK is already on a leaf of the ungated ``clk`` subtree, which serves
-  an ungated register as it is.
+* Clock. CLK is already on a leaf of the ungated ``clk`` or ``apb_pclk``
+  subtree, which serves an ungated register as it is. A register that must be
+  gated moves its CLK in metal to a leaf of that gate's subtree near it, or takes
+  a spare clock gate whose CLK is connected to a leaf. The leaf's load and skew
+  change, so the change is timed again on extracted parasitics.
 * Reset. The core's asynchronous reset is ``core_rst_n``, the output of the
   ``test_mode`` multiplexer behind the reset synchronizer in ``pic_top``. A
-  buffer tree from placement repair takes it to 991 registers in the test. A
   register with asynchronous reset moves RESET_B to a net of that tree near it
-  that has fewer than eight loads. A register without one keeps its tie-high,
-  as most of the core's registers do.
-* Scan. The spare is on no chain. A used flip-flop is either left out of scan
-  and listed in the change's record, or stitched in by metal between two
-  neighbours on a chain. SCD then takes the previous flip-flop's output, the
-  next one's SCD takes its output, and SCE moves to the scan-enable tree. The
-  chain description of the views must then be written again.
-* Clock gate. A register that must be gated moves its CLK in metal to a leaf of
-  that gate's subtree near it. The leaf's load and skew change, so the change is
-  timed again on extracted parasitics.
+  that has fewer than eight loads, so that the added load does not change the
+  tree's slew. The new load is timed for recovery and removal in ``func`` and
+  with ``test_mode`` at 1. A register on the APB side takes the ``apb_presetn``
+  synchronizer's tree in the same way. A register that drives an SRAM pin keeps
+  RESET_B tied high, because the structural check forbids an asynchronous reset
+  there, and so does a register without reset.
+* Scan. A used flip-flop is stitched into a chain by metal, at a position whose
+  neighbours share its clock leaf or at a chain end. SCD then takes the previous
+  flip-flop's output, the next one's SCD takes its output, and SCE moves to the
+  scan-enable tree. Shift hold is timed again, with a spare delay cell where it
+  fails, and the scan DEF of the views is written again. The unused spares stand
+  on no chain, and the scan check leaves them out by name.
+* Hold. A hold violation of the change is fixed with the region's
+  sg13g2_dlygate4sd3_1 cells.
 
 Cost
 ----
 
-The figures below come from the legally placed database of the test, which is
-release 1.2's 6_stitch.odb (run release_1_2) taken through the legal-placement
-stage with the spares, and from the Liberty models. They are estimates for
-release 2.0.
+The area figures come from release 2.0's 6_stitch.odb taken through the
+legal-placement stage with the spares (build/spares2). The clock figures are
+estimates from the Liberty models.
 
 .. list-table::
    :header-rows: 1
@@ -1126,23 +1434,24 @@ release 2.0.
    * - Figure
      - Value
    * - cell area
-     - 8,696 um² (7,005 um² of spares and 1,691 um² of tie cells), 0.78% of the
-       1,116,780 um² of standard cells at legal placement
-   * - leakage at typical
-     - 0.097 uW from the cells' Liberty averages, against 15.3 uW for the
-       whole block in ``report_power`` on the same database
-   * - clock power of the 15 flip-flops
-     - 46 uW at typical and 37 uW at slow, at 122.88 MHz. Each clock pin takes
-       0.0208 pJ a cycle inside the cell (0.12 ns slew, D, SCD, SCE and Q low)
-       and charges 2.94 fF. At slow this is 0.7% of release 1.2's idle
-       standard-cell power of 5.12 mW.
+     - 10,435 um² of spares and tie cells, 0.93% of the 1,123,330 um² of
+       standard cells at legal placement. The final cell area against the
+       1,215,000 um² limit is given by the sign-off run.
+   * - clock power of the 15 ``clk`` flip-flops
+     - 46 uW at typical and 37 uW at slow, at 122.88 MHz (estimate). Each clock
+       pin takes 0.0208 pJ a cycle inside the cell at typical (0.12 ns slew, D,
+       SCD, SCE and Q low) and charges 2.94 fF.
+   * - clock power of the 3 ``apb_pclk`` flip-flops
+     - 3.7 uW at typical, at 50 MHz (estimate)
+   * - leaf buffers
+     - In the tree stage of release 2.0's first build (8_cts_v1.odb, with 15
+       spare flip-flops on ``clk``), two sg13g2_buf_8 drive a spare flip-flop
+       alone and eight further leaf nets carry a spare with other sinks.
    * - clock gating share
-     - 15 more registers without a gate. On release 1.3's count the share
-       becomes 10,941 of 11,379 flip-flops, 96.2% in place of 96.3%.
+     - 18 more registers without a gate. On release 1.3's count the share
+       becomes 10,941 of 11,382 flip-flops, 96.1%.
 
-The tied gates never switch, so at idle they cost leakage alone. The clock
-figure leaves out the leaf buffers and wires that the tree adds for the 15
-sinks.
+The tied gates never switch, so at idle they cost leakage alone.
 
 Clock tree
 ==========
@@ -1542,7 +1851,10 @@ earlier case wrote, which no case depends on (below). The power runs
        records. This is the idle activity.
    * - ``stage1``
      - Stage count 1, changed to 2 in S1 of window 0 and back to 1 in S2 of
-       window 1. Each change takes effect from the next window.
+       window 1. Each change takes effect from the next window. A stall holds
+       window 2's first eight records, and its ninth arrives on the edge at
+       which the stall ends, so that it is dropped while a record is
+       transferred. COUNT and DROPPED are read after the window.
    * - ``backoff``
      - k = 8, 4 and 5 in three windows, written in R and S2. The input is near
        full scale (19% of samples clipped) and two fingers sit off their paths,
@@ -1574,8 +1886,10 @@ earlier case wrote, which no case depends on (below). The power runs
        it and return the written value.
    * - ``backpressure``
      - ``soft_ready`` held low and toggled, records held stable, the queue
-       filled round its whole depth, and 12 dropped records counted. Then the
-       cases ``drain``, ``realign_queue`` and ``realign_stall``.
+       filled round its whole depth, and 12 dropped records counted, the last
+       of them on the edge at which the stall ends while a record is
+       transferred. Then the cases ``drain``, ``realign_queue`` and
+       ``realign_stall``.
    * - ``pnroll``
      - D = 1024, so the first roll is followed by windows 510, 511 and 0. The
        long code's high word is written between windows 511 and 0 and waits for

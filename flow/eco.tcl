@@ -145,10 +145,11 @@ if {1} {
   puts [format "eco: shift hold %.3f ns after its repair" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 
   # antenna diodes
-  # A diode whose net a repair removed is left on no net, so it goes as well.
+  # A diode whose net a repair removed is left on no net, so it goes as well. Spare diodes
+  # stand on no net until a change connects them.
   set swept 0
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "sg13g2_antennanp"} continue
+    if {[[$inst getMaster] getName] ne "sg13g2_antennanp" || [string match spare_* [$inst getName]]} continue
     set net [[$inst findITerm A] getNet]
     if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
       odb::dbInst_destroy $inst

@@ -3,8 +3,10 @@ set block [ord::get_db_block]
 # id tie pairs
 # Each bit of the revision byte has a tie-high and a tie-low cell, and its net is on one of
 # them. The pairs are placed abutted in one row near their loads and fixed, so that a metal
-# change moves a bit from one cell to its neighbour.
+# change moves a bit from one cell to its neighbour. Both nets of a pair are dont_touch, so
+# that neither repair nor tie splitting moves a load away from the pair.
 set id_pairs [dict create]
+set id_cells 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {$master ni {sg13g2_tiehi sg13g2_tielo}} continue
@@ -13,7 +15,11 @@ foreach inst [$block getInsts] {
       error "id pairs: two $master cells in bit $bit"
     }
     dict set id_pairs $bit $master $inst
+    incr id_cells
   }
+}
+if {$id_cells != 16} {
+  error "id pairs: found $id_cells tie cells under u_apb.u_id, expected 16"
 }
 if {[lsort -integer [dict keys $id_pairs]] ne {0 1 2 3 4 5 6 7}} {
   error "id pairs: found bits [lsort -integer [dict keys $id_pairs]] under u_apb.u_id, expected 0 to 7"
@@ -46,7 +52,8 @@ foreach bit [lsort -integer [dict keys $id_pairs]] {
     if {$count} {
       lappend used $master
       incr loads $count
-    } elseif {$net ne "NULL"} {
+    }
+    if {$net ne "NULL"} {
       $net setDoNotTouch 1
     }
     $inst setDoNotTouch 1

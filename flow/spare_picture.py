@@ -10,9 +10,10 @@ import pya
 parser = argparse.ArgumentParser()
 parser.add_argument("--database", required=True)
 parser.add_argument("--plan", required=True)
-parser.add_argument("--run", required=True)
-parser.add_argument("--commit", required=True)
-parser.add_argument("--picture", required=True)
+parser.add_argument("--run")
+parser.add_argument("--commit")
+parser.add_argument("--picture", help="picture to draw; without it the database is only checked")
+parser.add_argument("--revision", type=lambda text: int(text, 0), default=0x33, help="expected revision byte")
 parser.add_argument("--width", type=int, default=1600)
 arguments = parser.parse_args()
 
@@ -25,8 +26,14 @@ if database.getChip() is None:
 block = database.getChip().getBlock()
 unit = block.getDbUnitsPerMicron()
 
+APB_FLOP = "sg13g2_sdfrbpq_1:apb_pclk"
+DIODE = "sg13g2_antennanp"
 with open(arguments.plan) as handle:
-    plan = {row["cell"]: int(row["region"]) for row in csv.DictReader(line for line in handle if not line.startswith("#"))}
+    table = list(csv.DictReader(line for line in handle if not line.startswith("#")))
+plan = {row["cell"]: int(row["region"]) for row in table if ":" not in row["cell"]}
+queue_plan = {row["cell"]: int(row["queue_region"]) for row in table if ":" not in row["cell"]}
+cluster_diodes = sum(int(row["extra"]) for row in table if row["cell"] == DIODE + ":cluster")
+apb_flops = sum(int(row["total"]) for row in table if row["cell"] == APB_FLOP)
 
 
 def microns(box):
@@ -61,12 +68,38 @@ for inst in block.getInsts():
         continue
     (ties if match.group(2) else cells)[name] = (int(match.group(1)), inst)
 
-counts = collections.Counter((region, inst.getMaster().getName()) for region, inst in cells.values())
+
+
+def clock_of(inst):
+    clock = inst.findITerm("CLK") if inst.getMaster().isSequential() else None
+    net = clock.getNet() if clock is not None else None
+    if net is not None and any(bterm.getName() == "apb_pclk" for bterm in net.getBTerms()):
+        return ":apb_pclk"
+    return ""
+
+
+# the queue's region, by its registers
+queue_regions = collections.Counter(
+    min(3, 1 + int(3 * (inst.getLocation()[0] / unit - core[0]) / (core[2] - core[0])))
+    for inst in block.getInsts() if inst.getName().startswith("u_out.") and inst.getMaster().isSequential())
+if not queue_regions:
+    problems.append("no register of u_out")
+queue_region = queue_regions.most_common(1)[0][0] if queue_regions else 0
+
+counts = collections.Counter((region, inst.getMaster().getName() + clock_of(inst)) for region, inst in cells.values())
+diodes = collections.Counter(name.split("_")[1] for name, (_, inst) in cells.items() if inst.getMaster().getName() == DIODE)
+for cluster in sorted({name.split("_")[1] for name in cells}):
+    if diodes[cluster] != cluster_diodes:
+        problems.append(f"cluster {cluster}: {diodes[cluster]} diodes, planned {cluster_diodes}")
+found_apb = sum(count for (region, cell), count in counts.items() if cell == APB_FLOP)
+if found_apb != apb_flops:
+    problems.append(f"{found_apb} spare flip-flops on apb_pclk, planned {apb_flops}")
 regions = sorted({region for region, _ in cells.values()} | {1, 2, 3})
 for region in regions:
-    for cell in sorted(set(plan) | {cell for other, cell in counts if other == region}):
-        if counts[region, cell] != plan.get(cell, 0):
-            problems.append(f"region {region}: {counts[region, cell]} {cell}, planned {plan.get(cell, 0)}")
+    expected = queue_plan if region == queue_region else plan
+    for cell in sorted(set(expected) | {cell for other, cell in counts if other == region}):
+        if cell not in (APB_FLOP, DIODE) and counts[region, cell] != expected.get(cell, 0):
+            problems.append(f"region {region}: {counts[region, cell]} {cell}, planned {expected.get(cell, 0)}")
 
 # legal places
 rows = {}
@@ -119,7 +152,7 @@ def clock_root(net):
 
 
 for name, (_, inst) in cells.items():
-    flop = inst.getMaster().isSequential()
+    flop = inst.getMaster().getName() == "sg13g2_sdfrbpq_1"
     if inst.isDoNotTouch() == flop:
         problems.append(f"{name} is {'' if flop else 'not '}dont_touch")
     for iterm in inst.getITerms():
@@ -132,10 +165,13 @@ for name, (_, inst) in cells.items():
         if iterm.isOutputSignal():
             if net is not None and any(other.isInputSignal() for other in net.getITerms()):
                 problems.append(f"{name}/{pin} drives a load")
-        elif pin == "CLK":
+        elif inst.getMaster().getName() == "sg13g2_antennanp":
+            if net is not None:
+                problems.append(f"{name}/{pin} is on net {net.getName()}")
+        elif pin == "CLK" and flop:
             root = clock_root(net)
-            if root != "clk":
-                problems.append(f"{name}/CLK hangs from {root}, not from the clk port")
+            if root not in ("clk", "apb_pclk"):
+                problems.append(f"{name}/CLK hangs from {root}, not from the clk or apb_pclk port")
         else:
             expected = "sg13g2_tiehi" if pin == "RESET_B" else "sg13g2_tielo"
             drivers = [other.getInst() for other in net.getITerms() if other.isOutputSignal()] if net else []
@@ -160,6 +196,7 @@ for inst in block.getInsts():
 if sorted(pairs) != list(range(8)):
     problems.append(f"revision bits {sorted(pairs)} under u_apb.u_id, expected 0 to 7")
 pair_boxes = []
+revision = 0
 for bit, pair in sorted(pairs.items()):
     if set(pair) != set(TIES):
         problems.append(f"revision bit {bit} has {sorted(pair)}")
@@ -172,112 +209,140 @@ for bit, pair in sorted(pairs.items()):
             problems.append(f"{inst.getName()} is not fixed and dont_touch")
     pair_boxes.append((min(high.xMin(), low.xMin()) / unit, high.yMin() / unit, max(high.xMax(), low.xMax()) / unit, high.yMax() / unit))
 
+    # every load on one output, straight from the tie cell
+    used = []
+    for kind, pin in (("sg13g2_tiehi", "L_HI"), ("sg13g2_tielo", "L_LO")):
+        net = pair[kind].findITerm(pin).getNet()
+        if net is None:
+            continue
+        if not net.isDoNotTouch():
+            problems.append(f"revision bit {bit}: net {net.getName()} is not dont_touch")
+        loads = [iterm for iterm in net.getITerms() if iterm.isInputSignal()]
+        if loads:
+            used.append(kind)
+        for load in loads:
+            if re.match(r"sg13g2_(buf|inv|dly)", load.getInst().getMaster().getName()):
+                problems.append(f"revision bit {bit}: {load.getInst().getName()} buffers the bit")
+    if len(used) != 1:
+        problems.append(f"revision bit {bit} drives loads from {len(used)} of its two cells")
+    elif used[0] == "sg13g2_tiehi":
+        revision |= 1 << bit
+if len(pairs) == 8 and revision != arguments.revision:
+    problems.append(f"revision pairs read 0x{revision:02X}, expected 0x{arguments.revision:02X}")
+id_cells = sum(len(pair) for pair in pairs.values())
+if id_cells != 16:
+    problems.append(f"{id_cells} revision tie cells, expected 16")
+
 spare_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for _, inst in list(cells.values()) + list(ties.values())) / unit / unit
 
-# drawing
-# text needs an application; offscreen, since no display is open
-application = pya.QGuiApplication(["spare_picture", "-platform", "offscreen"])
-scale = (arguments.width - 28) / (die[2] - die[0])
-top, bottom = 34, 96
-height = round(top + bottom + (die[3] - die[1]) * scale)
-image = pya.QImage(arguments.width, height, pya.QImage.Format_RGB32)
-image.fill(pya.QColor(255, 255, 255))
-painter = pya.QPainter(image)
-painter.setRenderHint(pya.QPainter.Antialiasing, True)
+if arguments.picture is not None:
+    # drawing
+    # text needs an application; offscreen, since no display is open
+    application = pya.QGuiApplication(["spare_picture", "-platform", "offscreen"])
+    scale = (arguments.width - 28) / (die[2] - die[0])
+    top, bottom = 34, 96
+    height = round(top + bottom + (die[3] - die[1]) * scale)
+    image = pya.QImage(arguments.width, height, pya.QImage.Format_RGB32)
+    image.fill(pya.QColor(255, 255, 255))
+    painter = pya.QPainter(image)
+    painter.setRenderHint(pya.QPainter.Antialiasing, True)
 
 
-def colour(value):
-    return pya.QColor((value >> 16) & 255, (value >> 8) & 255, value & 255)
+    def colour(value):
+        return pya.QColor((value >> 16) & 255, (value >> 8) & 255, value & 255)
 
 
-def point(x, y):
-    return pya.QPointF(14 + (x - die[0]) * scale, top + (die[3] - y) * scale)
+    def point(x, y):
+        return pya.QPointF(14 + (x - die[0]) * scale, top + (die[3] - y) * scale)
 
 
-def rectangle(box, fill=None, line=None, width=1.0, style=pya.Qt.SolidLine):
-    pen = pya.QPen(pya.Qt.NoPen)
-    if line is not None:
-        pen = pya.QPen(pya.QBrush(line), width)
-        pen.setStyle(style)
-    painter.setPen(pen)
-    painter.setBrush(pya.QBrush(pya.Qt.NoBrush) if fill is None else pya.QBrush(fill))
-    painter.drawRect(pya.QRectF(point(box[0], box[3]), point(box[2], box[1])))
+    def rectangle(box, fill=None, line=None, width=1.0, style=pya.Qt.SolidLine):
+        pen = pya.QPen(pya.Qt.NoPen)
+        if line is not None:
+            pen = pya.QPen(pya.QBrush(line), width)
+            pen.setStyle(style)
+        painter.setPen(pen)
+        painter.setBrush(pya.QBrush(pya.Qt.NoBrush) if fill is None else pya.QBrush(fill))
+        painter.drawRect(pya.QRectF(point(box[0], box[3]), point(box[2], box[1])))
 
 
-def text(string, x, y, pixels=13, ink=0x222222, bold=False):
-    typeface = pya.QFont("DejaVu Sans")
-    typeface.setPixelSize(pixels)
-    typeface.setBold(bold)
-    painter.setFont(typeface)
-    painter.setPen(pya.QPen(colour(ink)))
-    painter.drawText(pya.QRectF(x, y - 100.0, 3000.0, 200.0), int(pya.Qt.AlignLeft) | int(pya.Qt.AlignVCenter), string)
+    def text(string, x, y, pixels=13, ink=0x222222, bold=False):
+        typeface = pya.QFont("DejaVu Sans")
+        typeface.setPixelSize(pixels)
+        typeface.setBold(bold)
+        painter.setFont(typeface)
+        painter.setPen(pya.QPen(colour(ink)))
+        painter.drawText(pya.QRectF(x, y - 100.0, 3000.0, 200.0), int(pya.Qt.AlignLeft) | int(pya.Qt.AlignVCenter), string)
 
 
-for name, box in macros:
-    rectangle(box, fill=colour(0xe9edf3), line=colour(0x2b2b2b), width=1.4)
-    corner = point(box[0], (box[1] + box[3]) / 2)
-    text(name, corner.x + 8, corner.y, 15, 0x555555, True)
-rectangle(core, line=colour(0x888888), style=pya.Qt.DashLine)
-for third in (1, 2):
-    x = core[0] + third * (core[2] - core[0]) / 3
-    painter.setPen(pya.QPen(pya.QBrush(colour(0xaaaaaa)), 1.0, pya.Qt.DashLine))
-    painter.drawLine(pya.QLineF(point(x, core[1]), point(x, core[3])))
-for region in (1, 2, 3):
-    corner = point(core[0] + (region - 0.5) * (core[2] - core[0]) / 3, die[3])
-    text(f"region {region}", corner.x - 30, corner.y - 12, 13, 0x555555, True)
-rectangle(die, line=colour(0x000000), width=2.0)
+    for name, box in macros:
+        rectangle(box, fill=colour(0xe9edf3), line=colour(0x2b2b2b), width=1.4)
+        corner = point(box[0], (box[1] + box[3]) / 2)
+        text(name, corner.x + 8, corner.y, 15, 0x555555, True)
+    rectangle(core, line=colour(0x888888), style=pya.Qt.DashLine)
+    for third in (1, 2):
+        x = core[0] + third * (core[2] - core[0]) / 3
+        painter.setPen(pya.QPen(pya.QBrush(colour(0xaaaaaa)), 1.0, pya.Qt.DashLine))
+        painter.drawLine(pya.QLineF(point(x, core[1]), point(x, core[3])))
+    for region in (1, 2, 3):
+        corner = point(core[0] + (region - 0.5) * (core[2] - core[0]) / 3, die[3])
+        text(f"region {region}", corner.x - 30, corner.y - 12, 13, 0x555555, True)
+    rectangle(die, line=colour(0x000000), width=2.0)
 
-groups = [
-    ("inverters", r"inv", 0x1f77b4, 2.2),
-    ("nand", r"nand", 0x2ca02c, 2.2),
-    ("nor", r"nor", 0xff7f0e, 2.2),
-    ("and-or-invert", r"(a\d+oi?|o\d+ai?)_", 0x9467bd, 2.2),
-    ("xor, xnor", r"xn?or", 0x8c564b, 2.2),
-    ("and, or, mux", r"(and|or)\d|mux", 0x17becf, 2.2),
-    ("flip-flops", r"sdfr", 0xd62728, 5.0),
-    ("ties", r"tie", 0xaaaaaa, 1.6),
-]
-members = collections.defaultdict(list)
-for name, (_, inst) in list(ties.items()) + list(cells.items()):
-    cell = inst.getMaster().getName().removeprefix("sg13g2_")
-    group = next(label for label, pattern, _, _ in groups if re.match(pattern, cell))
-    members[group].append(microns(inst.getBBox()))
-for label, _, ink, size in groups:
-    painter.setPen(pya.QPen(pya.Qt.NoPen))
-    painter.setBrush(pya.QBrush(colour(ink)))
-    for box in members[label]:
-        painter.drawEllipse(point((box[0] + box[2]) / 2, (box[1] + box[3]) / 2), size, size)
-clusters = collections.defaultdict(list)
-for name, (_, inst) in cells.items():
-    clusters[name.split("_")[1].split("c")[1]].append(microns(inst.getBBox()))
-for number, boxes in clusters.items():
-    corner = point(max(box[2] for box in boxes), max(box[3] for box in boxes))
-    text(f"c{number}", corner.x + 3, corner.y, 11, 0x444444)
-for box in pair_boxes:
-    rectangle(box, fill=colour(0x000000))
-if pair_boxes:
-    low = point(min(box[0] for box in pair_boxes), max(box[3] for box in pair_boxes))
-    text("revision tie pairs", low.x - 10, low.y - 12, 12, 0x000000, True)
+    groups = [
+        ("inverters", r"inv", 0x1f77b4, 2.2),
+        ("nand", r"nand", 0x2ca02c, 2.2),
+        ("nor", r"nor", 0xff7f0e, 2.2),
+        ("and-or-invert", r"(a\d+oi?|o\d+ai?)_", 0x9467bd, 2.2),
+        ("xor, xnor", r"xn?or", 0x8c564b, 2.2),
+        ("and, or, mux", r"(and|or)\d|mux", 0x17becf, 2.2),
+        ("buffers, delays", r"buf|dly", 0xbcbd22, 2.8),
+        ("clock gates", r"slgcp", 0xe377c2, 4.0),
+        ("diodes", r"antenna", 0x7f7f7f, 2.0),
+        ("flip-flops", r"sdfr", 0xd62728, 5.0),
+        ("ties", r"tie", 0xaaaaaa, 1.6),
+    ]
+    members = collections.defaultdict(list)
+    for name, (_, inst) in list(ties.items()) + list(cells.items()):
+        cell = inst.getMaster().getName().removeprefix("sg13g2_")
+        group = next(label for label, pattern, _, _ in groups if re.match(pattern, cell))
+        members[group].append(microns(inst.getBBox()))
+    for label, _, ink, size in groups:
+        painter.setPen(pya.QPen(pya.Qt.NoPen))
+        painter.setBrush(pya.QBrush(colour(ink)))
+        for box in members[label]:
+            painter.drawEllipse(point((box[0] + box[2]) / 2, (box[1] + box[3]) / 2), size, size)
+    clusters = collections.defaultdict(list)
+    for name, (_, inst) in cells.items():
+        clusters[name.split("_")[1].split("c")[1]].append(microns(inst.getBBox()))
+    for number, boxes in clusters.items():
+        corner = point(max(box[2] for box in boxes), max(box[3] for box in boxes))
+        text(f"c{number}", corner.x + 3, corner.y, 11, 0x444444)
+    for box in pair_boxes:
+        rectangle(box, fill=colour(0x000000))
+    if pair_boxes:
+        low = point(min(box[0] for box in pair_boxes), max(box[3] for box in pair_boxes))
+        text("revision tie pairs", low.x - 10, low.y - 12, 12, 0x000000, True)
 
-x = 14.0
-legend_y = height - 62
-for label, _, ink, size in groups:
-    painter.setPen(pya.QPen(pya.Qt.NoPen))
-    painter.setBrush(pya.QBrush(colour(ink)))
-    painter.drawEllipse(pya.QPointF(x + 6, legend_y), 4.0, 4.0)
-    string = f"{label} ({len(members[label])})"
-    text(string, x + 16, legend_y, 13)
-    x += 26 + 7.5 * len(string)
-text(f"{os.path.basename(arguments.database)} of run {arguments.run}, commit {arguments.commit}, drawn by flow/spare_picture.py:"
-     f" {len(cells)} spare cells and {len(ties)} tie cells in {len({name.split('_')[1] for name in cells})} clusters,"
-     f" {spare_area:,.0f} um² ({100 * spare_area / cell_area:.2f}% of the cell area)", 14, height - 36)
-text("every input tied, outputs open; the core is cut into three regions of one spare set each;"
-     " SRAM macros in grey, named by their wrapper", 14, height - 18)
-painter.end()
-if not image.save(arguments.picture, "PNG"):
-    raise SystemExit(f"cannot write {arguments.picture}")
+    x = 14.0
+    legend_y = height - 62
+    for label, _, ink, size in groups:
+        painter.setPen(pya.QPen(pya.Qt.NoPen))
+        painter.setBrush(pya.QBrush(colour(ink)))
+        painter.drawEllipse(pya.QPointF(x + 6, legend_y), 4.0, 4.0)
+        string = f"{label} ({len(members[label])})"
+        text(string, x + 16, legend_y, 13)
+        x += 26 + 7.5 * len(string)
+    text(f"{os.path.basename(arguments.database)} of run {arguments.run}, commit {arguments.commit}, drawn by flow/spare_picture.py:"
+         f" {len(cells)} spare cells and {len(ties)} tie cells in {len({name.split('_')[1] for name in cells})} clusters,"
+         f" {spare_area:,.0f} um² ({100 * spare_area / cell_area:.2f}% of the cell area)", 14, height - 36)
+    text("every input tied, outputs open; the core is cut into three regions of one spare set each;"
+         " SRAM macros in grey, named by their wrapper", 14, height - 18)
+    painter.end()
+    if not image.save(arguments.picture, "PNG"):
+        raise SystemExit(f"cannot write {arguments.picture}")
 
-print(f"spare picture: {arguments.picture}")
+    print(f"spare picture: {arguments.picture}")
 kinds = sorted({cell for _, cell in counts})
 print("cell".ljust(20) + "".join(f"region {region}".rjust(10) for region in regions) + "total".rjust(8))
 for cell in kinds:

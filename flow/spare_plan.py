@@ -285,6 +285,21 @@ def prove(old, new, pairs, work, threads):
 
 SPARE_FLOP = "sg13g2_sdfrbpq_1"
 REGIONS = 3
+QUEUE = "u_out"
+NEXT_STATE = "next_state"
+MUX = "sg13g2_mux2_1"
+APB_FLOP = "sg13g2_sdfrbpq_1:apb_pclk"
+APB_FLOPS = 3
+
+# cells a metal change needs beyond its cone, per region
+EXTRA = {
+    "sg13g2_buf_2": 2,
+    "sg13g2_buf_4": 1,
+    "sg13g2_dlygate4sd3_1": 2,
+    "sg13g2_slgcp_1": 1,
+}
+CLUSTER_DIODE = "sg13g2_antennanp:cluster"
+CLUSTER_DIODES = 2
 
 # registers of the control logic, by RTL name
 CONTROL = re.compile(
@@ -351,23 +366,36 @@ def plain_cone(arguments, library):
         if library.combinational(instance.cell):
             existing.add(structure.number(old, instance.pins[library.output_pin(instance.cell)][0]))
 
-    gates = {}
-    stack = [new_ends[key] for key in changed]
-    while stack:
-        net = new.resolve(stack.pop())
-        if new.leaf(net) is not None or structure.number(new, net) in existing:
-            continue
-        instance = new.gate(net)
-        if instance.name in gates:
-            continue
-        gates[instance.name] = instance
-        stack += [instance.pins[pin][0] for pin in library.cells[instance.cell]["inputs"]]
+    # A gate reached from several units counts once, with the queue first, since the queue's
+    # share is doubled for 2.0's two next-state copies. The output registers at the top
+    # (soft_valid, ev_dropped) belong to the queue.
+    def unit_of(key):
+        if key.startswith("port:"):
+            return "port"
+        return key.split(".")[0] if "." in key else QUEUE
 
-    kinds = collections.Counter(spare_cell(kind_of(instance.cell), library) for instance in gates.values())
+    order = sorted(changed, key=lambda key: (unit_of(key) != QUEUE, key))
+    gates = {}
+    for key in order:
+        stack = [new_ends[key]]
+        while stack:
+            net = new.resolve(stack.pop())
+            if new.leaf(net) is not None or structure.number(new, net) in existing:
+                continue
+            instance = new.gate(net)
+            if instance.name in gates:
+                continue
+            gates[instance.name] = (unit_of(key), instance)
+            stack += [instance.pins[pin][0] for pin in library.cells[instance.cell]["inputs"]]
+
+    kinds = collections.Counter((unit, spare_cell(kind_of(instance.cell), library)) for unit, instance in gates.values())
     for register in sorted({key.rpartition("/")[0] for key in added}):
-        kinds[SPARE_FLOP] += 1
+        kinds[unit_of(register), SPARE_FLOP] += 1
+    for register in sorted({key.rpartition("/")[0] for key in changed if not key.startswith("port:")}):
+        kinds[unit_of(register), NEXT_STATE] += 1
+    flops = sum(count for (unit, cell), count in kinds.items() if cell == SPARE_FLOP)
     print(f"spare plan: {len(changed) - len(added)} changed and {len(added)} new endpoints, "
-          f"{len(gates)} gates and {kinds[SPARE_FLOP]} registers in the plain cone")
+          f"{len(gates)} gates and {flops} registers in the plain cone")
     return kinds
 
 
@@ -404,31 +432,48 @@ def main():
 
     if arguments.command == "cone":
         kinds = plain_cone(arguments, library)
-        rows = [(cell, count) for cell, count in sorted(kinds.items())]
-        write_table(arguments.out, command, rows, ("cell", "count"))
+        rows = [(unit, cell, count) for (unit, cell), count in sorted(kinds.items())]
+        write_table(arguments.out, command, rows, ("unit", "cell", "count"))
         return 0
 
-    cone_kinds = {row["cell"]: int(row["count"]) for row in read_table(arguments.cone)}
+    cone_kinds = collections.Counter()
+    queue_kinds = collections.Counter()
+    next_state = 0
+    for row in read_table(arguments.cone):
+        if row["cell"] == NEXT_STATE:
+            next_state += int(row["count"]) if row["unit"] == QUEUE else 0
+            continue
+        cone_kinds[row["cell"]] += int(row["count"])
+        if row["unit"] == QUEUE:
+            queue_kinds[row["cell"]] += int(row["count"])
     control_kinds, control_registers = control_mix(arguments, library)
-    cone_gates = sum(count for cell, count in cone_kinds.items() if cell != SPARE_FLOP)
     control_gates = sum(control_kinds.values())
 
-    # One region holds the cone's gates of each kind, or the cone's size in the control logic's
-    # proportion where that asks for more.
+    # Every region holds the cone's gates of each kind, and a kind that the control logic uses
+    # but the cone lacks gets its share of the cone's size. The queue's region also holds the
+    # queue's share a second time, for the ready=0 and ready=1 copies, and a mux2 for each
+    # queue register the change touches.
     rows = []
-    for cell in sorted(set(cone_kinds) | set(control_kinds)):
+    cone_gates = sum(count for cell, count in cone_kinds.items() if cell != SPARE_FLOP)
+    for cell in sorted(set(cone_kinds) | set(control_kinds) | set(EXTRA)):
         if cell == SPARE_FLOP:
             continue
         share = control_kinds.get(cell, 0) / control_gates
         scaled = math.floor(cone_gates * share + 0.5)
-        count = max(cone_kinds.get(cell, 0), scaled)
-        if count:
-            rows.append((cell, cone_kinds.get(cell, 0), control_kinds.get(cell, 0), f"{100 * share:.1f}", count))
-    flops = cone_kinds.get(SPARE_FLOP, 0)
-    rows.append((SPARE_FLOP, flops, control_registers, "", flops))
-    write_table(arguments.out, command, [row + (REGIONS * row[-1],) for row in rows],
-                ("cell", "cone", "control", "control_pct", "region", "total"))
-    print(f"spare plan: {sum(row[-1] for row in rows)} cells per region, {REGIONS} regions")
+        region = (cone_kinds[cell] or scaled) + EXTRA.get(cell, 0)
+        queue = max(region, cone_kinds[cell] + queue_kinds[cell] + (next_state if cell == MUX else 0) + EXTRA.get(cell, 0))
+        if region or queue:
+            rows.append((cell, cone_kinds[cell], queue_kinds[cell], control_kinds.get(cell, 0),
+                         f"{100 * share:.1f}", EXTRA.get(cell, 0), region, queue))
+    flops = cone_kinds[SPARE_FLOP]
+    rows.append((SPARE_FLOP, flops, queue_kinds[SPARE_FLOP], control_registers, "", 0, flops, flops))
+    rows = [row + ((REGIONS - 1) * row[-2] + row[-1],) for row in rows]
+    rows.append((APB_FLOP, 0, 0, 0, "", APB_FLOPS, 0, 0, APB_FLOPS))
+    rows.append((CLUSTER_DIODE, 0, 0, 0, "", CLUSTER_DIODES, 0, 0, ""))
+    write_table(arguments.out, command, rows,
+                ("cell", "cone", "queue", "control", "control_pct", "extra", "region", "queue_region", "total"))
+    print(f"spare plan: {sum(row[-3] for row in rows)} cells in a region and {sum(row[-2] for row in rows)} "
+          f"in the queue's, {REGIONS} regions, {next_state} queue registers in the cone")
     return 0
 
 

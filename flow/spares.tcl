@@ -3,15 +3,27 @@ set db [ord::get_db]
 
 # plan
 set plan {}
+set queue_plan {}
 set table [open $::env(FLOW_DIR)/spares.csv]
 while {[gets $table line] >= 0} {
   if {[string match #* $line]} continue
   set fields [split $line ,]
   if {[lindex $fields 0] eq "cell"} {
+    set header $fields
     set region_field [lsearch -exact $fields region]
+    set queue_field [lsearch -exact $fields queue_region]
+    continue
+  }
+  if {[lindex $fields 0] eq "sg13g2_sdfrbpq_1:apb_pclk"} {
+    set apb_flops [lindex $fields end]
+    continue
+  }
+  if {[lindex $fields 0] eq "sg13g2_antennanp:cluster"} {
+    set cluster_diodes [lindex $fields [lsearch -exact $header extra]]
     continue
   }
   dict set plan [lindex $fields 0] [lindex $fields $region_field]
+  dict set queue_plan [lindex $fields 0] [lindex $fields $queue_field]
 }
 close $table
 
@@ -33,46 +45,117 @@ foreach macro [macros] {
   }
 }
 
+# clock port of a register, through clock gates and buffers
+proc clock_port {inst} {
+  set iterm [$inst findITerm CLK]
+  for {set depth 0} {$depth < 32} {incr depth} {
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      return ""
+    }
+    set net [$iterm getNet]
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set source [$driver getInst]
+    set iterm [$source findITerm CLK]
+    if {$iterm eq "NULL"} {
+      set iterm [$source findITerm A]
+    }
+  }
+  return ""
+}
+
+# control groups
+# Every control register is grouped by unit, part and region. The bridge (apb_pclk) stands
+# apart from the register file, the engines from each other, and the ring control goes with
+# the ring pair on its side of the core.
 set control {
   queue {^u_out\.}
   sequencer {^u_seq\.}
   apb {^u_apb\.}
-  ring {^u_ring\.(head|tail|done|lane_stage|lane_ant_stage|lane_odd_stage|rmw_stage|rmw_odd_stage|read_pin|u_ring\d_(even|odd)\.(en|we))}
-  canceller {^u_cancel\.(engine_|dec_stage|lane_stage|slot_stage|done_sent|g_engine\\\[\d\\\]\.(state|stage_valid|read_|dec_asked|dec_got|last_loaded|low_ready))}
+  ring {^u_ring\.(head|tail|done|lane_stage|lane_ant_stage|lane_odd_stage|rmw_stage|rmw_odd_stage|read_pin|u_ring\d_(even|odd)\.(en|we)|g_ant\\\[\d\\\]\.g_sram\\\[\d\\\]\.u_icg_)}
+  canceller {^u_cancel\.(engine_|dec_stage|lane_stage|slot_stage|done_sent|dec_pin_(en|we)|dec_read_|g_engine\\\[\d\\\]\.(state|stage_valid|read_|dec_asked|dec_got|last_loaded|low_ready|low_reg|first_word|start_position|u_icg_))}
 }
-set anchors [dict create]
-dict for {name pattern} $control {
-  set count 0
-  set sum_x 0
-  set sum_y 0
-  foreach inst [$block getInsts] {
-    if {![regexp $pattern [$inst getName]]} continue
-    lassign [$inst getLocation] x y
-    incr count
-    incr sum_x $x
-    incr sum_y $y
+set middle_y [expr {([$core yMin] + [$core yMax]) / 2}]
+set groups [dict create]
+set registers {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isSequential]} continue
+  set name [$inst getName]
+  set unit ""
+  dict for {candidate pattern} $control {
+    if {[regexp $pattern $name]} {
+      set unit $candidate
+      break
+    }
   }
-  if {!$count} {
-    error "spares: no cell of the $name logic matches $pattern"
+  if {$unit eq ""} continue
+  lassign [$inst getLocation] x y
+  set part $unit
+  if {$unit eq "apb"} {
+    set part [expr {[clock_port $inst] eq "apb_pclk" ? "bridge" : "registers"}]
+  } elseif {$unit eq "canceller" && [regexp {g_engine\\?\[(\d)\\?\]} $name -> engine]} {
+    set part "engine$engine"
+  } elseif {$unit eq "ring"} {
+    set part "ring[expr {$y >= $middle_y ? 0 : 1}]"
   }
-  set x [expr {$sum_x / $count}]
-  set y [expr {$sum_y / $count}]
   set region [expr {min(2, ($x - [$core xMin]) / $region_width)}]
-  dict lappend anchors $region [list $name $x $y]
+  dict lappend groups [list $region $part] [list $x $y]
+  lappend registers [list $unit $x $y]
 }
 
-# The region's gates are interleaved by kind, so that every cluster gets a share of each.
-set items {}
-dict for {cell count} $plan {
-  if {$cell eq "sg13g2_sdfrbpq_1"} continue
-  for {set index 0} {$index < $count} {incr index} {
-    lappend items [list [expr {($index + 0.5) / $count}] $cell]
+set anchors [dict create]
+foreach key [lsort [dict keys $groups]] {
+  lassign $key region part
+  set members [dict get $groups $key]
+  puts "spares: region [expr {$region + 1}] $part, [llength $members] registers"
+  if {[llength $members] < 20} continue
+  set sum_x 0
+  set sum_y 0
+  foreach member $members {
+    incr sum_x [lindex $member 0]
+    incr sum_y [lindex $member 1]
+  }
+  dict lappend anchors $region [list $part [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
+}
+foreach unit [dict keys $control] {
+  if {![llength [lsearch -all -index 0 $registers $unit]]} {
+    error "spares: no register of the $unit logic"
   }
 }
-set gates [lmap item [lsort -real -index 0 $items] {lindex $item 1}]
+if {![llength [lsearch -all -index 0 [concat {*}[dict values $anchors]] bridge]]} {
+  error "spares: the APB bridge has no group of 20 registers"
+}
+
+# The queue's region holds the larger set, for the queue's two next-state copies.
+set queue_members {}
+dict for {key members} $groups {
+  if {[lindex $key 1] eq "queue"} {
+    lappend queue_members [list [llength $members] [lindex $key 0]]
+  }
+}
+set queue_region [lindex [lsort -integer -decreasing -index 0 $queue_members] 0 1]
+puts "spares: the queue's set in region [expr {$queue_region + 1}]"
+
+# The region's gates are interleaved by kind, so that every cluster gets a share of each.
+proc interleave {plan} {
+  set items {}
+  dict for {cell count} $plan {
+    if {$cell eq "sg13g2_sdfrbpq_1"} continue
+    for {set index 0} {$index < $count} {incr index} {
+      lappend items [list [expr {($index + 0.5) / $count}] $cell]
+    }
+  }
+  return [lmap item [lsort -real -index 0 $items] {lindex $item 1}]
+}
 
 set clusters {}
 for {set region 0} {$region < 3} {incr region} {
+  set gates [interleave [expr {$region == $queue_region ? $queue_plan : $plan}]]
   set x0 [expr {[$core xMin] + $region * $region_width}]
   set near {}
   if {[dict exists $anchors $region]} {
@@ -101,22 +184,39 @@ for {set region 0} {$region < 3} {incr region} {
     incr index
   }
 
-  set flops [expr {[llength $near] ? [llength $near] : 6}]
+  # clk flip-flops at the control clusters outside the bridge, apb_pclk ones at the bridge
+  set clocked {}
+  for {set place 0} {$place < [llength $near]} {incr place} {
+    if {[lindex $near $place 0] ne "bridge"} {
+      lappend clocked $place
+    }
+  }
+  if {![llength $clocked]} {
+    set clocked [lsearch -all -index 0 $places spread]
+  }
   for {set index 0} {$index < [dict get $plan sg13g2_sdfrbpq_1]} {incr index} {
-    set place [expr {$index % $flops}]
-    lset places $place 4 [concat [lindex $places $place 4] sg13g2_sdfrbpq_1]
+    set place [lindex $clocked [expr {$index % [llength $clocked]}]]
+    lset places $place 4 [concat [lindex $places $place 4] clk]
+  }
+  set bridge [lsearch -index 0 $near bridge]
+  if {$bridge >= 0} {
+    for {set index 0} {$index < $apb_flops} {incr index} {
+      lset places $bridge 4 [concat [lindex $places $bridge 4] apb_pclk]
+    }
   }
   foreach place $places {
+    lset place 3 [concat [lindex $place 3] [lrepeat $cluster_diodes sg13g2_antennanp]]
     lappend clusters [list $region {*}$place]
   }
 }
 
 # cells and ties
 # Every input is tied, RESET_B high and all others low, eight pins to a tie cell within the
-# cluster. The gates and ties are dont_touch. The flip-flops hang on the clk port's own net, so
-# the tree builder takes them as sinks of the ungated subtree, and they are left free of
+# cluster. The gates and ties are dont_touch. The flip-flops hang on their clock port's own net,
+# so the tree builder takes them as sinks of the ungated subtree, and they are left free of
 # dont_touch because the tree builder cannot move the clock pin of a dont_touch cell.
-set clock_net [[$block findBTerm clk] getNet]
+# A spare clock gate has CLK tied low too, because on the clock net its GCLK would be an open
+# clock. A spare diode's A pin stays on no net, since a diode on a tie net is useless.
 set tie_pins {sg13g2_tiehi L_HI sg13g2_tielo L_LO}
 
 proc spare_tie {name kind pins} {
@@ -145,15 +245,18 @@ foreach cluster $clusters {
   set pending [dict create sg13g2_tielo {} sg13g2_tiehi {}]
   set ties 0
   set number 0
-  foreach cell [concat $flops $gates] {
+  set cells [concat [lmap clock $flops {list sg13g2_sdfrbpq_1 $clock}] [lmap cell $gates {list $cell {}}]]
+  foreach entry $cells {
+    lassign $entry cell clock
     set inst [odb::dbInst_create $block [$db findMaster $cell] ${prefix}_[incr number]]
     lappend sequence $inst
     lappend spare_cells $inst
+    if {$cell eq "sg13g2_antennanp"} continue
     foreach iterm [$inst getITerms] {
       if {![$iterm isInputSignal]} continue
       set pin [[$iterm getMTerm] getName]
-      if {$pin eq "CLK"} {
-        $iterm connect $clock_net
+      if {$pin eq "CLK" && $clock ne ""} {
+        $iterm connect [[$block findBTerm $clock] getNet]
         continue
       }
       set kind [expr {$pin eq "RESET_B" ? "sg13g2_tiehi" : "sg13g2_tielo"}]
@@ -208,3 +311,26 @@ foreach {tie net} $spare_ties {
   $net setDoNotTouch 1
 }
 puts "spares: [llength $spare_cells] spare cells in [llength $clusters] clusters"
+
+# distance from every control register to its nearest cluster
+set places [lmap cluster $clusters {lrange $cluster 2 3}]
+foreach unit [dict keys $control] {
+  set count 0
+  set total 0.0
+  set worst 0.0
+  foreach register [lsearch -all -inline -index 0 $registers $unit] {
+    lassign $register unit x y
+    set nearest {}
+    foreach place $places {
+      set distance [expr {abs($x - [lindex $place 0]) + abs($y - [lindex $place 1])}]
+      if {$nearest eq "" || $distance < $nearest} {
+        set nearest $distance
+      }
+    }
+    incr count
+    set total [expr {$total + [um $nearest]}]
+    set worst [expr {max($worst, [um $nearest])}]
+  }
+  puts [format "spares: %s, %d registers, nearest cluster at most %.0f um and %.0f um on average" \
+    $unit $count $worst [expr {$total / $count}]]
+}
