@@ -32,6 +32,7 @@ signoff-run:
 	$(MAKE) check-views check-views-bad || status=1; \
 	$(MAKE) check-floorplan check-sram-pins || status=1; \
 	$(MAKE) check-lef-release check-lef-release-bad || status=1; \
+	$(MAKE) check-spares check-spares-bad CHECKS_DB=build/flow/pic_final.odb || status=1; \
 	exit $$status
 
 # The outline and the pins with their shapes and order are those of release 1.3 (and 1.2), so
