@@ -36,6 +36,8 @@ step model-test make model-test
 step floorplan-check-rejects-bad-input make check-floorplan-bad
 step flow-through-placement make place NUM_THREADS=8
 step floorplan-check make check-floorplan
+step spare-check make check-spares CHECKS_DB=build/flow/7_placed.odb
+step spare-check-rejects-bad-input make check-spares-bad CHECKS_DB=build/flow/7_placed.odb
 step sram-pin-check-rejects-bad-input make check-sram-pins-bad
 step sram-pin-check make check-sram-pins
 step early signoff run signoff/pic.toml --early build/flow/7_placed.odb --out "$out/early"
