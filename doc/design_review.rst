@@ -511,3 +511,184 @@ each serious one has a bench run of the patched copy (``make eco-bench``).
      - A prefix of the window's records, less those counted as drops.
      - ``realign_queue``, ``realign_stall``
      - Settled in the text.
+
+Review of the release 2.0 change
+================================
+
+The change of release 2.0 (release 1.3's function in the RTL with the result
+queue's next state selected by ``soft_ready``, the spare cells and the
+metal-programmable ID) was reviewed as an architecture change, with the
+requirements, the specification and the change request as the only input. The
+first spare plan, with 708 spares in 23 clusters, was the one reviewed. The
+specification was changed for every finding. Each serious finding has the test
+or run named in the table, or is listed as open with its reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 26 25 22 14
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - R20-1
+     - serious
+     - The spares were sized from release 1.3's plain cone, but a queue change
+       in 2.0 must be made in both copies of the next state, and a new state
+       bit needs a mux2 (2 in each region).
+     - The cone is split by unit. The queue's region holds the queue's 140
+       gates a second time and 20 mux2, one for each queue register that
+       release 1.3 touched (flow/spare_plan.py, flow/spares.csv).
+     - ``make check-spares`` counts the kinds of every region against the plan
+     - Fixed in the plan. No trial change was made (R20-12).
+   * - R20-2
+     - serious
+     - No spare buffers, delay cells or clock gates, so a long net, a hold
+       miss or a new enable could not be mended in metal.
+     - Every region holds 2 sg13g2_buf_2, 1 sg13g2_buf_4, 2
+       sg13g2_dlygate4sd3_1 and 1 sg13g2_slgcp_1 with every input tied low.
+     - ``make check-spares``
+     - Fixed. The longest net that a drive-1 spare can drive within the slew
+       limit and the setup margin is not derived (listed).
+   * - R20-3
+     - serious
+     - A metal change cannot add an antenna diode.
+     - Two sg13g2_antennanp in every cluster, on no net. The final stage's
+       diode sweep leaves them.
+     - ``make check-spares`` (diodes per cluster, inputs on no net)
+     - Fixed.
+   * - R20-4
+     - serious
+     - Control clusters stood at the centroid of scattered logic.
+     - One cluster at each placed group of at least 20 control registers
+       (by unit, part and third of the core; bridge and register file apart;
+       each engine and ring pair apart). The flow reports each register's
+       distance to its nearest cluster.
+     - 7_placed log of the release's run; spec section Spare cells
+     - Fixed. The largest distance is about 320 um.
+   * - R20-5
+     - serious
+     - Spares are set among the logic after global placement, and their
+       timing cost was not reported.
+     - Not changed. The clusters are laid out at half density and
+       legalization moves the cells around them.
+     - Sign-off slack and port skew of the release's run
+     - Open. Displacement was not measured.
+   * - R20-6
+     - serious
+     - Scan for a used spare flip-flop was not settled, and the unused spares
+       stand on no chain.
+     - The specification gives the procedure (stitch at a chain end or
+       between neighbours on the same leaf, repair shift hold, write the scan
+       DEF again). The scan check leaves spares out by name and reports them.
+     - ``make check-scan`` on the final netlist
+     - Procedure stated, not tried (R20-12).
+   * - R20-7
+     - serious
+     - No spare flip-flop on ``apb_pclk``.
+     - Three scan flip-flops on the ``apb_pclk`` net at the bridge.
+     - ``make check-spares`` (clock of every spare flip-flop)
+     - Fixed.
+   * - R20-8
+     - minor
+     - Reset rules for a used spare were incomplete.
+     - Stated (SRAM pins keep a tie, recovery and removal timed again in both
+       modes).
+     - spec
+     - Fixed.
+   * - R20-9
+     - minor
+     - Clock and leakage costs without corners or leaf buffers.
+     - Corners named, leaf buffers counted from the tree stage.
+     - spec
+     - Fixed. The figures are estimates.
+   * - R20-10
+     - minor
+     - Area not compared with the 1,215,000 um2 goal.
+     - The sign-off ``cell_area_um2`` of the release's run is compared.
+     - goals check of the release's run
+     - Fixed.
+   * - R20-11
+     - minor
+     - The cone's size read 208 gates in one place and 203 in another.
+     - 203 gates and 5 flip-flops, 208 cells, stated once.
+     - flow/spare_cone.csv
+     - Fixed.
+   * - R20-12
+     - serious
+     - The metal-change plan was never tried on the base.
+     - A trial metal change on a copy of the final database (one gate, one
+       flip-flop, the ID byte), checked by a layer XOR, DRC, LVS, timing and
+       the bench, is the test.
+     - none
+     - Open. Not made in this release.
+   * - R20-13
+     - serious
+     - A revision change touches Via1 and Metal2 at the pair, not one layer.
+     - A pre-drawn structure in which one via layer selects was studied and
+       not built, because the router would have to keep it and other nets'
+       Metal2 off the pair. Stated as a limitation.
+     - spec section Metal-programmable ID
+     - Open.
+   * - R20-14
+     - serious
+     - Even the two-layer change is not proved: no keep-out, and a rerouted
+       load could take the net elsewhere.
+     - The procedure and the keep-outs are stated.
+     - none
+     - Open with R20-12.
+   * - R20-15
+     - serious
+     - The ID's nets were not protected, so a repair could buffer a bit.
+     - Both nets of every pair are dont_touch from 7_placed, the flow stops
+       unless it finds 16 cells, and the final database is checked (loads on
+       one pair output with no buffer, the other open, pairs abutted, 0x33).
+     - ``make check-spares``, and ``check-spares-bad`` (a buffered bit and a
+       removed diode fail)
+     - Fixed.
+   * - R20-16
+     - serious
+     - Changing REVISION in rtl/ would build a new base.
+     - rtl/ keeps the base's value. A metal revision is an ECO with its byte
+       in a patch and a script on the base database, checked by LVS and
+       equivalence against the patched netlist.
+     - spec
+     - Fixed in the specification.
+   * - R20-17
+     - minor
+     - No rule for numbering revisions.
+     - The low byte counts every release, base or metal, in ASCII digits.
+     - interface specification
+     - Fixed.
+   * - R20-18
+     - serious
+     - A full queue meeting a transfer on the same edge had no stated outcome.
+     - The record is dropped and counted, since ``full`` comes from registers.
+       Stated once in the interface specification.
+     - ``stage1`` and ``backpressure`` now arrive on that edge and check COUNT
+       and DROPPED (no run reached it before)
+     - Fixed.
+   * - R20-19
+     - serious
+     - The proof that the queue equals release 1.3's had no stated scope.
+     - The reference, compared outputs, free inputs, cell models, depth and
+       result are in the specification, and the proof runs in CI.
+     - ``make queue-equiv``, and ``queue-equiv-bad`` with two changed copies
+       (the review's slot-5 mutant among them)
+     - Fixed.
+   * - R20-20
+     - minor
+     - No timing figure for ``soft_ready``.
+     - The input budget is in the port timing table. Its slack comes from the
+       release's sign-off run.
+     - slack check of the release's run
+     - Fixed.
+   * - R20-21
+     - minor
+     - The late-select state could not be checked.
+     - The 22 bits, their widths and priorities and the output register's
+       select are listed, and the 17 and 19 gate figures are told apart.
+     - spec section Result queue
+     - Fixed.
