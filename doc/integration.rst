@@ -53,12 +53,13 @@ What changes:
   cell of their pair, at Via1 and Metal2 next to the pairs, so that software
   reads the new revision (Hoarfrost-PIC specification, section
   Metal-programmable ID).
-* The base layers hold 708 spare cells in 23 clusters, gates of drive 1 and 15
-  scan flip-flops with reset, with every input tied and every output open. A later
+* The base layers hold 867 spare cells in 29 clusters: gates of drive 1, buffers,
+  delay cells, clock gates, antenna diodes and 18 scan flip-flops with reset (15 on
+  ``clk``, 3 on ``apb_pclk``), with every input tied and every output open. A later
   change of the function of release 1.3's size can use them by changes to the
   metal and via layers alone, so that the chip's base masks stay as they are
-  and the pins and outline hold. The spare flip-flops hang on the ``clk`` tree
-  without a clock gate and are on no scan chain, so the scan description does
+  and the pins and outline hold. The spare flip-flops hang on the ``clk`` and
+  ``apb_pclk`` trees without a clock gate and are on no scan chain, so the scan description does
   not list them (Hoarfrost-PIC specification, section Spare cells).
 * Every view is rebuilt. The clock insertion, the port delays of the hand-off
   SDC files, the values of the timing models, the chain lengths, the

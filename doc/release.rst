@@ -26,11 +26,13 @@ Changes
   cell behind ``pic_id``, which flow/id_pairs.tcl places side by side in one row. A later
   revision moves Via1 and Metal2 next to the pairs (Hoarfrost-PIC specification, section
   Metal-programmable ID).
-* Spare cells. flow/spares.tcl places 708 spare cells in 23 clusters at the start of the
-  legal-placement stage. Each third of the core holds one full set of 236, derived by
-  flow/spare_plan.py from release 1.3's change without its port cofactors (208 cells, 5 of them
-  flip-flops) and from the cell mix of the control logic, so that a change of release 1.3's
-  size can be made in metal within one region. Their kinds, places, use and cost are given in
+* Spare cells. flow/spares.tcl places 867 spare cells in 29 clusters at the start of the
+  legal-placement stage, one cluster at each placed group of control registers and six spread
+  over each third of the core. Each third holds release 1.3's change without its port cofactors
+  (208 cells, 5 of them flip-flops) kind by kind, with buffers, delay cells, a clock gate and
+  diodes, and the output queue's third holds the queue's part a second time with a mux2 for each
+  queue register, so that a change of release 1.3's size can be made in metal within one region
+  (flow/spare_plan.py). Their kinds, places, use and cost are given in
   the Hoarfrost-PIC specification, section Spare cells, and ``make spare-picture`` draws them
   into runs/spares.png.
 * Route. The minimum-step rule of runs/minstep_rule.rst is part of the base route from its
@@ -95,7 +97,7 @@ figures rest on zero-delay activity and are estimates.
    * - spare cells
      - none
      - none
-     - 708 (flow/spares.csv)
+     - 867 (flow/spares.csv)
    * - placed cells
      - 58,837
      - 59,186

@@ -31,7 +31,7 @@ its path is as short as in release 1.2. The RTL is frozen at commit 74f053e
 
 ID reads 0x50494333. Its low byte comes from eight pairs of tie cells placed side by side, so
 that a later revision is renumbered in metal (doc/spec.rst, section Metal-programmable ID). The
-base layers hold 708 spare cells in 23 clusters for changes made in metal alone (doc/spec.rst,
+base layers hold 867 spare cells in 29 clusters for changes made in metal alone (doc/spec.rst,
 section Spare cells). The minimum-step rule of runs/minstep_rule.rst is part of the base route
 from its first detailed route, so no script routes a named net again. The outline, the macro
 places and the pins with their shapes and order are those of releases 1.2 and 1.3, and
