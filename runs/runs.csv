@@ -32,3 +32,5 @@ signoff_1_2,sign-off (flow of c7ebc2d: port registers placed at the tree stage; 
 release_1_2,sign-off (flow of 740d5d6: the ECO routes net _18249_ again; ECO rerun on the filled database of signoff_1_2 and make signoff from a clean checkout),0.421,0.000,0.052,0,0,1194686
 eco_1_3,sign-off of the release 1.3 ECO on release 1.2's database in the work tree (stage scripts by hand; drc on the byte-identical GDS of the route before the minimum-step rule was taken out; no record),0.048,0.000,0.027,0,0,1198039
 release_1_3,sign-off of release 1.3 (make signoff from a clean checkout of 45632f8: release 1.2 rebuilt byte for byte and the ECO on it; its database the same file as eco_1_3; release run passed),0.048,0.000,0.027,0,0,1198039
+flow_2_0_a,release 2.0 work-tree build to GDS with the first spare plan (708 spares; flow logs only; not signed off),,,,,,
+flow_2_0_b,release 2.0 work-tree build to GDS with the spare plan after the review (867 spares; routed -0.231 ns before the final stage; flow logs only; not signed off),,,,0,0,
