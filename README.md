@@ -115,10 +115,19 @@ of c576473 in run `signoff_release` repeated its database byte for byte.
 
 ## Status
 
-Release 2.0 is not signed off yet. Its clean `make signoff SIGNOFF_ARGS=--record
-NUM_THREADS=8` and its release run: (2.0 run pending).
+Release 2.0 is not signed off yet. Two work-tree builds reached GDS (runs/flow_2_0.rst), and
+the second, with the spare plan after the design review, is the candidate. Neither has been
+through the sign-off command, and its clean `make signoff SIGNOFF_ARGS=--record NUM_THREADS=8`
+and release run have not been made: (2.0 run pending).
 
 Open and listed:
+
+- The candidate's worst setup path, an APB queue gate enable, reads +0.242 ns at slow without
+  the OCV derate, so func setup is expected to miss the +0.30 ns bar (runs/flow_2_0.rst).
+- Four serious review findings stay open (doc/design_review.rst): no trial metal change has been
+  made on the base (R20-12 and R20-14), a revision change of the ID touches Via1 and Metal2
+  rather than one layer (R20-13), and the timing cost of placing the spares after global
+  placement was not measured (R20-5).
 
 - 20 of the RTL comparison's 36,103 compare points in release 1.2 rested on 20,000 random cycles
   instead of a proof (runs/equiv_points.rst). The one-option synthesis change that makes them
