@@ -62,12 +62,26 @@ sg13g2_nor4_1 that drives 57 fF with a 1.52 ns slew, 1.36 ns of the path:
                    1.519    0.009    9.393 ^ u_apb.g_queue[4].u_entry_gate.u_cell/GATE (sg13g2_slgcp_1)
                                      0.242   slack (MET)
 
-With the derate, sign-off will read less. The change request's bar is +0.30 ns at slow, which
-release 1.2 met with +0.421 ns, so this path is expected to miss it. The APB queue's gate
+The change request's bar is +0.30 ns at slow, which release 1.2 met with +0.421 ns. The APB queue's gate
 enables were not on release 1.2's worst list. The spare clusters beside the APB register file
 (c12, 18 cells at 1,784, 863 um) and the longer wire are the likely cause, not traced yet.
 
-Not run on either build: the hand-off views, the sign-off command, the project's checks, the
+The sign-off command's timing group then ran on flow_2_0_b, ``signoff run signoff/pic.toml
+--only slack,clocks,electrical -j 8 --out build/sig_timing``, with its own extraction and the
+5% OCV:
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed, 72 s
+   PASS  electrical   19 of 19 items passed, 72 s
+   PASS  clocks       16 of 16 items passed, 144 s
+   figures: period_ns=8.138 setup_slack_ns=0.24186 hold_slack_ns=0.07223
+
+Func setup at slow is +0.242 ns (typical +2.073, fast +2.731) and hold at fast +0.072 ns; shift
+setup +14.202 ns and hold as in func. Every slack is positive, but func setup misses the change
+request's +0.30 ns bar by 0.058 ns on the path above.
+
+Not run on either build: the hand-off views, the rest of the sign-off command, the project's checks, the
 spare check on the final database, the comparison of the abstract with release 1.3's, and the
 pictures. The first build's views and sign-off were started and stopped to give the second
 build the cores.

@@ -122,8 +122,9 @@ and release run have not been made: (2.0 run pending).
 
 Open and listed:
 
-- The candidate's worst setup path, an APB queue gate enable, reads +0.242 ns at slow without
-  the OCV derate, so func setup is expected to miss the +0.30 ns bar (runs/flow_2_0.rst).
+- The candidate's sign-off timing group passes (slack, clocks, electrical), but func setup at
+  slow is +0.242 ns on an APB queue gate enable, 0.058 ns short of the +0.30 ns bar
+  (runs/flow_2_0.rst).
 - Four serious review findings stay open (doc/design_review.rst): no trial metal change has been
   made on the base (R20-12 and R20-14), a revision change of the ID touches Via1 and Metal2
   rather than one layer (R20-13), and the timing cost of placing the spares after global
