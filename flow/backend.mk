@@ -26,6 +26,13 @@ HOLD_MARGIN_NS ?= 0.1
 # which read up to 0.081 ns more slack than the routed block on its twenty worst paths
 SETUP_MARGIN_CTS_NS ?= 0.15
 
+# setup margin of the ECO stage's repair, on the routed block's extracted parasitics at the slow
+# corner. Release 2.0's bar for func setup at slow is +0.30 ns. Without a margin the stage left
+# +0.242 ns on a clock-gate enable (an sg13g2_nor4_1 driving 57 fF), which sign-off's own
+# extraction read alike (+0.2419 ns, runs/flow_2_0.rst). The 0.05 ns above the bar is for the
+# stage's new buffers, which are timed on estimates until they are routed.
+SETUP_MARGIN_NS ?= 0.35
+
 # The ECO buffers an SRAM read net at its pin when its extracted load at the slow corner
 # exceeds this (the outputs allow 64 fF), or when it is longer than 250 um.
 SRAM_READ_LOAD_FF ?= 48
@@ -41,12 +48,12 @@ PORT_SKEW_TARGET_NS ?= 0.35
 PORT_SKEW_TREE_NS ?= 0.2
 
 export CTS_LEAF_BUFFER CTS_BALANCE_BUFFER PORT_SKEW_TARGET_NS PORT_SKEW_TREE_NS GROUTE_ADJUST_METAL2 GROUTE_ADJUST_METAL3 GROUTE_ADJUST_UPPER ANTENNA_MARGIN_PCT HOLD_MARGIN_CTS_NS HOLD_MARGIN_NS \
-	SETUP_MARGIN_CTS_NS SRAM_READ_LOAD_FF
+	SETUP_MARGIN_CTS_NS SETUP_MARGIN_NS SRAM_READ_LOAD_FF
 
 cts_SETTINGS = $(openroad_SETTINGS) CTS_LEAF_BUFFER CTS_BALANCE_BUFFER HOLD_MARGIN_CTS_NS SETUP_MARGIN_CTS_NS MACRO_HALO_UM PORT_SKEW_TREE_NS
 groute_SETTINGS = $(openroad_SETTINGS) GROUTE_ADJUST_METAL2 GROUTE_ADJUST_METAL3 GROUTE_ADJUST_UPPER ANTENNA_MARGIN_PCT
 droute_SETTINGS = $(openroad_SETTINGS) ANTENNA_MARGIN_PCT
-eco_SETTINGS = $(openroad_SETTINGS) PORT_SKEW_TARGET_NS HOLD_MARGIN_NS ANTENNA_MARGIN_PCT MACRO_HALO_UM SRAM_READ_LOAD_FF
+eco_SETTINGS = $(openroad_SETTINGS) PORT_SKEW_TARGET_NS HOLD_MARGIN_NS SETUP_MARGIN_NS ANTENNA_MARGIN_PCT MACRO_HALO_UM SRAM_READ_LOAD_FF
 
 $(FLOW_BUILD)/8_cts.odb: $(call digest,$(FLOW_BUILD)/7_placed.odb flow/cts.tcl flow/port_skew.tcl flow/load.tcl $(SDC_FUNC) $(call settings,cts))
 	$(OPENROAD) -log $(FLOW_BUILD)/8_cts.log flow/cts.tcl

@@ -113,7 +113,7 @@ if {1} {
   }
   puts "eco: $buffered SRAM outputs buffered"
 
-  repair_timing -setup -repair_tns 100 -verbose
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN_NS) -repair_tns 100 -verbose
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS) -verbose
 
   # shift mode

@@ -74,7 +74,7 @@ $(FLOW_BUILD)/3_grid.odb: $(call digest,$(FLOW_BUILD)/2_floorplan.odb flow/grid.
 $(FLOW_BUILD)/4_scan.odb: $(call digest,$(FLOW_BUILD)/3_grid.odb flow/scan_replace.tcl flow/load.tcl $(call settings,openroad))
 	$(OPENROAD) -log $(FLOW_BUILD)/4_scan.log flow/scan_replace.tcl
 
-$(FLOW_BUILD)/5_global.odb: $(call digest,$(FLOW_BUILD)/4_scan.odb flow/global_place.tcl flow/load.tcl $(SDC_FUNC) $(call settings,global))
+$(FLOW_BUILD)/5_global.odb: $(call digest,$(FLOW_BUILD)/4_scan.odb flow/global_place.tcl flow/pins.csv flow/load.tcl $(SDC_FUNC) $(call settings,global))
 	$(OPENROAD) -log $(FLOW_BUILD)/5_global.log flow/global_place.tcl
 
 $(FLOW_BUILD)/6_stitch.odb: $(call digest,$(FLOW_BUILD)/5_global.odb flow/scan_stitch.tcl flow/load.tcl $(call settings,stitch))

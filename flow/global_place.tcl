@@ -122,11 +122,13 @@ puts [format "sram pin registers: %d cells packed beside the pin edges, %.1f um 
   [llength $pinned] [expr {[llength $pinned] ? $moved / 1000.0 / [llength $pinned] : 0}]]
 
 # placement
-# Cells are spread once without the pins, the pins are then placed in their edge regions next
-# to the cells that they reach, and the placement is run again with them.
+# Cells are spread once without the pins, the pins are then placed where releases 1.2 and 1.3
+# had them (flow/pins.csv), and the placement is run again with them. Up to release 1.3 the pin
+# placer put each pin in its edge region next to the cells that it reaches; with release 2.0's
+# netlist it moved 100 of the 201 signal pins, by up to 240 um (scan_out[1]), so the chip's
+# floorplan would not have held.
 global_placement -skip_io -density $::env(PLACE_DENSITY)
-constrain_pins
-place_pins -hor_layers Metal3 -ver_layers Metal2
+place_listed_pins $::env(FLOW_DIR)/pins.csv
 global_placement -density $::env(PLACE_DENSITY) -timing_driven -routability_driven
 foreach inst $pinned {
   $inst setPlacementStatus PLACED

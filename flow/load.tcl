@@ -135,6 +135,55 @@ proc constrain_pins {} {
   set_io_pin_constraint -pin_names $west -region left:$west_low-$west_high
 }
 
+# Release 2.0 keeps the pins of releases 1.2 and 1.3 with their shapes, so that the chip's
+# floorplan holds: every signal pin goes where flow/pins.csv (made by scripts/pin_list.py from
+# release 1.3's abstract) puts it, fixed, and the flow stops unless each pin's box is the listed
+# one and every signal pin is listed.
+proc place_listed_pins {path} {
+  set block [ord::get_db_block]
+  set unit [$block getDbUnitsPerMicron]
+  set listed [dict create]
+  set source [open $path]
+  foreach line [split [read $source] "\n"] {
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    set fields [split $line ,]
+    if {[llength $fields] != 6} {
+      error "$path: cannot read '$line'"
+    }
+    lassign $fields name layer x_low y_low x_high y_high
+    if {[$block findBTerm $name] eq "NULL"} {
+      error "$path: the block has no pin $name"
+    }
+    place_pin -pin_name $name -layer $layer \
+      -location [list [expr {($x_low + $x_high) / 2.0}] [expr {($y_low + $y_high) / 2.0}]] \
+      -pin_size [list [expr {$x_high - $x_low}] [expr {$y_high - $y_low}]]
+    dict set listed $name [list $layer {*}[lmap value [list $x_low $y_low $x_high $y_high] {expr {round($value * $unit)}}]]
+  }
+  close $source
+  set count 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set name [$bterm getName]
+    if {![dict exists $listed $name]} {
+      error "pin $name is not in $path"
+    }
+    set boxes {}
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+      if {[$bpin getPlacementStatus] ni {FIRM LOCKED}} {
+        $bpin setPlacementStatus FIRM
+      }
+    }
+    if {$boxes ne [list [dict get $listed $name]]} {
+      error "pin $name lies at $boxes, listed at [dict get $listed $name]"
+    }
+    incr count
+  }
+  puts "pins: $count signal pins placed as listed in $path"
+}
+
 # The platform's figures read signal wires 13% light against extraction at the slow corner, and
 # Metal5 at less than half, so repair saw 0.4 ns more setup slack than the routed block had.
 # Signal wires and Metal5 take the extracted figures per um (runs/timing_margins.rst).

@@ -219,10 +219,13 @@ for {set region 0} {$region < 3} {incr region} {
 # clock. A spare diode's A pin stays on no net, since a diode on a tie net is useless.
 set tie_pins {sg13g2_tiehi L_HI sg13g2_tielo L_LO}
 
+# A tie's net is named apart from the tie itself: with one name for both, the parasitics'
+# name map read the nodes of 258 tie nets as pins of the tie cells, and timing dropped their
+# coupling to 1,163 neighbouring nets (0.85 pF at the slow corner, runs/flow_2_0.rst).
 proc spare_tie {name kind pins} {
   global block db tie_pins sequence spare_ties
   set tie [odb::dbInst_create $block [$db findMaster $kind] $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_net]
   [$tie findITerm [dict get $tie_pins $kind]] connect $net
   foreach iterm $pins {
     $iterm connect $net

@@ -324,14 +324,22 @@ switch $view {
     puts $file "  \]\n\}"
     close $file
 
+    # The spare flip-flops (flow/spares.tcl) are scan flip-flops on no chain until a metal
+    # change uses one; every other scan flip-flop must be on a chain.
     set flops 0
+    set spares 0
     foreach inst [$block getInsts] {
       if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
-        incr flops
+        if {[regexp {^spare_r\d+c\d+_\d+$} [$inst getName]]} {
+          incr spares
+        } else {
+          incr flops
+        }
       }
     }
+    puts "scan flops: $total on the chains, $spares spare flip-flops on none"
     if {$flops != $total} {
-      error "$flops scan flops in the database, $total on the chains"
+      error "$flops scan flops in the database besides $spares spares, $total on the chains"
     }
     replace_file $out/pic_top_scan_traced.json.tmp $out/pic_top_scan_traced.json
   }

@@ -361,6 +361,8 @@ ORIGINS = [
     (r"^sram_read_\d+$", "SRAM read buffers"),
     (r"^port_skew_buffer_\d+$", "port skew buffers"),
     (r"^ANTENNA_", "antenna diodes"),
+    (r"^spare_r\d+c\d+_tie\d+$", "spare ties"),
+    (r"^spare_r\d+c\d+_\d+$", "spare cells"),
 ]
 
 
@@ -503,7 +505,7 @@ def main():
             else:
                 label = "synthesis, logic"
         elif label in ("ties split by eight", "hold repair", "antenna diodes", "SRAM read buffers", "port buffers",
-                       "lockup latches", "lockup latch ties", "ties split by position"):
+                       "lockup latches", "lockup latch ties", "ties split by position", "spare cells", "spare ties"):
             pass
         elif name in clock:
             label = "clock tree"
@@ -521,7 +523,8 @@ def main():
     order = ["synthesis, logic", "synthesis, flops (scan flops from stage 4)", "synthesis, clock gates",
              "ties split by eight", "ties split by position", "lockup latches", "lockup latch ties", "port buffers",
              "scan-enable tree", "core reset tree", "placement buffers, other nets", "slew, load and fanout repair",
-             "clock tree", "setup repair", "hold repair", "SRAM read buffers", "antenna diodes"]
+             "clock tree", "setup repair", "hold repair", "SRAM read buffers", "antenna diodes", "spare cells",
+             "spare ties"]
     if set(groups) - set(order):
         fail(f"unsorted groups {sorted(set(groups) - set(order))}")
     lines = [[label, number(groups[label])] for label in order if groups[label]]
