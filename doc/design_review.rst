@@ -574,8 +574,14 @@ or run named in the table, or is listed as open with its reason.
        timing cost was not reported.
      - Not changed. The clusters are laid out at half density and
        legalization moves the cells around them.
-     - Sign-off slack and port skew of the release's run
-     - Open. Displacement was not measured.
+     - Sign-off slack and port skew of the release's run; a placement
+       without spares (runs/flow_2_0.rst, section The fourth build)
+     - Measured at legal placement only. From the same global placement
+       (flow_2_0_d's 6_stitch), legal placement with the spares moved the
+       53,252 placed cells by 3.13 um on average (99th percentile 9.02 um,
+       263 over 10 um) and without them by 3.11 um (8.87 um, 218); setup at
+       7_placed was +0.094 ns in both. The cost after the tree and routing
+       was not measured, since a build without spares to GDS was not run.
    * - R20-6
      - serious
      - Scan for a used spare flip-flop was not settled, and the unused spares

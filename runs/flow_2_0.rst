@@ -1,9 +1,10 @@
 Release 2.0 builds in the work tree (flow_2_0)
 ==============================================
 
-Two builds of release 2.0 ran from the RTL of record (74f053e) to GDS in the work tree at 8
-threads, ``make flow-final NUM_THREADS=8``. Neither has been judged by the sign-off command, so
-none of the figures below is a sign-off figure, and release 2.0 is not declared.
+Four builds of release 2.0 ran from the RTL of record (74f053e) to GDS in the work tree at 8
+threads, ``make flow-final NUM_THREADS=8``. The first two are described first; the third
+(flow_2_0_c) and the fourth (flow_2_0_d), which the release's clean run repeats, follow in
+sections of their own with the causes that the earlier builds' runs showed.
 
 The first build (flow_2_0_a, flow of commit 4687c31) carried the first spare plan, 708 spares in
 23 clusters. The second (flow_2_0_b, build/flow2 of commit d60c143, the spare plan after the
@@ -85,3 +86,128 @@ Not run on either build: the hand-off views, the rest of the sign-off command, t
 spare check on the final database, the comparison of the abstract with release 1.3's, and the
 pictures. The first build's views and sign-off were started and stopped to give the second
 build the cores.
+
+
+The third build (flow_2_0_c)
+----------------------------
+
+Two faults of flow_2_0_b were found in the sign-off command's runs on it, and one cause each was
+fixed in the flow. The third build ran from the legal-placement stage (its inputs up to scan
+stitching were flow_2_0_b's, content unchanged) to GDS, ``make flow-final NUM_THREADS=8``, in
+about 70 minutes.
+
+**Tie nets named as their tie cells.** flow/spares.tcl gave each of the 258 spare tie nets the
+name of its tie cell. A full sign-off run on flow_2_0_b (``signoff run signoff/pic.toml -j 6
+--out build/sig_cand``, views not built) then failed ten checks: Yosys refused the final
+netlist (``Cannot add cell `\spare_r1c1_tie1' because a signal with the same name was already
+created``), which stopped rtl, structure, crossings, equiv, gatesim, power and ir; parasitics
+found 257 loaded nets without parasitics (all spare tie nets); rebuilt and record failed as
+expected without views or a record. The timer read the tie nets' nodes in the parasitics as pins
+of the tie cells (STA-1652, over 1,000 warnings) and dropped their coupling to 1,163 neighbouring
+nets, 0.85 pF of the 242 pF of coupling at the slow corner (counted from sign-off's SPEF by a
+short scan of its name map and coupling entries, not kept). The same run's drc (0 markers, 55
+minutes), lvs, mutants, bench, coverage, sdc, placement, macros, routing, antenna, slack,
+electrical, clocks and goals passed. The tie nets are now named ``<tie cell>_net``; every other
+name in the block was already unique. In flow_2_0_c no STA-1652 warning remains in the ECO and
+final stages' logs. Placement, the tree and global routing were the same as flow_2_0_b's to the
+reported figure (7_placed +0.06 ns, tree stage -0.01 ns, global route -0.01 ns, 54,362 placed
+cells).
+
+**No setup margin in the ECO stage.** The ECO stage repairs setup on the routed block's
+extracted parasitics, and did so without a margin, so the gate enable above stayed at +0.242
+ns, which sign-off's own extraction read alike (+0.2419 ns). The change request's bar is +0.30
+ns, so the stage now repairs to ``SETUP_MARGIN_NS`` = 0.35 ns (flow/backend.mk), 0.05 ns above
+the bar for its new cells, which are timed on estimates until they are routed. In flow_2_0_c it
+found one endpoint under the margin and sized the sg13g2_nor4_1 up; no buffer was added.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - figure (flow logs, slow corner unless named)
+     - flow_2_0_b
+     - flow_2_0_c
+   * - setup on the routed block, extracted, before the ECO stage (ns)
+     - -0.231 (one endpoint)
+     - -0.231 (one endpoint)
+   * - cells resized by the ECO's setup repair
+     - 0
+     - 1
+   * - hold cells added by the ECO stage (functional, shift)
+     - 213, 107
+     - 213, 107
+   * - nets routed again by the ECO stage
+     - 649
+     - 654
+   * - func setup at slow, final, extracted (13_final_timing.rpt, ns)
+     - +0.242
+     - +0.342
+   * - func hold at fast, final (ns)
+     - +0.072
+     - +0.072
+   * - worst setup endpoint at slow
+     - u_apb.g_queue[4].u_entry_gate
+     - u_seq.u_icg_pin_addr (gate enable)
+
+scripts/cell_breakdown.py on flow_2_0_c's stage databases (its classes gained the spare cells
+and their ties in this change) counts 60,175 placed cells, 831 hold cells (511 at the tree stage,
+213 functional and 107 shift in the ECO) and a scan-enable tree of 1,878 cells and 13,668 um2
+(slow Liberty). The spare cells and ties are 867 and 258 of the placed cells.
+
+The sign-off command's checks that had failed on flow_2_0_b for the netlist and the parasitics,
+with the timing group, ran on flow_2_0_c: ``signoff run signoff/pic.toml -j 6 --only
+rtl,structure,crossings,equiv,parasitics,power,ir,gatesim,slack,clocks,electrical --out
+build/sig_quick``. All eleven passed (power_mw 40.908, setup_slack_ns 0.34223, hold_slack_ns
+0.072228).
+
+``make views`` on flow_2_0_c first stopped in the scan trace: ``11382 scan flops in the
+database, 11364 on the chains``. The 18 spare flip-flops are scan flip-flops on no chain, as the
+specification says. flow/views.tcl now counts them apart by name and still stops on any other
+scan flip-flop off the chains (``scan flops: 11364 on the chains, 18 spare flip-flops on
+none``).
+
+The views then built, and ``make check-lef-release`` failed: ``LEF MATCH FAIL: 100
+differences``. The outline, the obstructions and the pin order and layers were release 1.3's,
+but 100 of the 201 signal pins lay elsewhere on their edges, by up to 240 um (scan_out[1]; the
+APB pins on the west edge by 0.8 to 41 um). The pin placer had put each pin next to the cells
+that it reaches, and with release 2.0's netlist those cells lie elsewhere. This is the change
+request's item 6, so flow_2_0_c cannot be release 2.0.
+
+The fourth build (flow_2_0_d)
+-----------------------------
+
+The global placement stage now places every signal pin where flow/pins.csv lists it, fixed, in
+place of the pin placer. flow/pins.csv is generated by scripts/pin_list.py from release 1.3's
+abstract (tests/cases/lef_1_3/pic_top.lef), 201 signal pins; the supply pins are the power
+grid's. The stage stops unless each pin's box is the listed one and every signal pin is listed.
+On a copy of the list without ``apb_pclk``, run on flow_2_0_c's 5_global database, it stopped
+with ``pin apb_pclk is not in ...``. Since placement starts again, flow_2_0_d ran from the
+floorplan stage (unchanged databases up to scan insertion) to GDS.
+
+**Cost of the spares at placement** (design review R20-5). The legal-placement stage ran a
+second time on flow_2_0_d's 6_stitch database with the line that sources flow/spares.tcl left
+out (a copy of flow/place_repair.tcl in a scratch folder, 4 threads; not kept). A short odb
+script compared each cell's place at 6_stitch with its place at 7_placed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - 53,252 cells of global placement
+     - with the spares (flow_2_0_d)
+     - without the spares
+   * - displacement, mean
+     - 3.13 um
+     - 3.11 um
+   * - displacement, 99th percentile
+     - 9.02 um
+     - 8.87 um
+   * - cells moved over 10 um
+     - 263
+     - 218
+   * - setup at 7_placed, ideal clocks (ns)
+     - +0.094
+     - +0.094
+
+The largest move, 2,094 um, is the same cell in both and comes from the repair, not from
+legalization. The cost after the tree stage and routing was not measured.

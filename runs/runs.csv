@@ -34,3 +34,4 @@ eco_1_3,sign-off of the release 1.3 ECO on release 1.2's database in the work tr
 release_1_3,sign-off of release 1.3 (make signoff from a clean checkout of 45632f8: release 1.2 rebuilt byte for byte and the ECO on it; its database the same file as eco_1_3; release run passed),0.048,0.000,0.027,0,0,1198039
 flow_2_0_a,release 2.0 work-tree build to GDS with the first spare plan (708 spares; flow logs only; not signed off),,,,,,
 flow_2_0_b,release 2.0 work-tree build to GDS with the spare plan after the review (867 spares; routed -0.231 ns before the final stage; flow logs only; not signed off),,,,0,0,
+flow_2_0_c,release 2.0 work-tree build to GDS with tie nets named apart from their tie cells and a 0.35 ns setup margin in the ECO stage (sign-off checks rtl structure crossings equiv parasitics power ir gatesim slack clocks electrical passed; its pins moved from release 1.3's so not the release),0.342,0.000,0.072,0,0,
