@@ -70,10 +70,35 @@ for inst in block.getInsts():
 
 
 
+def clock_root(net):
+    """The port that a clock pin hangs from through buffers and inverters, or what stops it.
+    The walk ends only at a port, another cell or a net seen before: release 2.0's clock paths
+    to the spare flip-flops run through 33 to 35 buffers (root wire buffers, tree levels and the
+    balancing chains behind the gates), so a fixed depth of 32 had read them as loops."""
+    seen = set()
+    while True:
+        if net is None:
+            return "no net"
+        if net.getName() in seen:
+            return "loop"
+        seen.add(net.getName())
+        for bterm in net.getBTerms():
+            return bterm.getName()
+        drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+        if len(drivers) != 1:
+            return f"{len(drivers)} drivers"
+        master = drivers[0].getInst().getMaster().getName()
+        if not re.match(r"sg13g2_(buf|inv)_", master):
+            return master
+        net = drivers[0].getInst().findITerm("A").getNet()
+
+
+
+# A spare flip-flop's clock is the port that its CLK pin hangs from: the port's own net at
+# placement, a leaf of the tree in the final database.
 def clock_of(inst):
     clock = inst.findITerm("CLK") if inst.getMaster().isSequential() else None
-    net = clock.getNet() if clock is not None else None
-    if net is not None and any(bterm.getName() == "apb_pclk" for bterm in net.getBTerms()):
+    if clock is not None and clock_root(clock.getNet()) == "apb_pclk":
         return ":apb_pclk"
     return ""
 
@@ -134,23 +159,6 @@ for name, (_, inst) in list(cells.items()) + list(ties.items()):
 
 
 # connections
-def clock_root(net):
-    """The port that a clock pin hangs from through buffers and inverters, or what stops it."""
-    for _ in range(32):
-        if net is None:
-            return "no net"
-        for bterm in net.getBTerms():
-            return bterm.getName()
-        drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
-        if len(drivers) != 1:
-            return f"{len(drivers)} drivers"
-        master = drivers[0].getInst().getMaster().getName()
-        if not re.match(r"sg13g2_(buf|inv)_", master):
-            return master
-        net = drivers[0].getInst().findITerm("A").getNet()
-    return "loop"
-
-
 for name, (_, inst) in cells.items():
     flop = inst.getMaster().getName() == "sg13g2_sdfrbpq_1"
     if inst.isDoNotTouch() == flop:

@@ -211,3 +211,68 @@ script compared each cell's place at 6_stitch with its place at 7_placed:
 
 The largest move, 2,094 um, is the same cell in both and comes from the repair, not from
 legalization. The cost after the tree stage and routing was not measured.
+
+flow_2_0_d ran to GDS in about 75 minutes (floorplan at 16:14, GDS at 17:29 UTC), detailed route
+0 violations after one antenna round, the ECO route 0 violations. Its flow figures beside
+flow_2_0_c's:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - figure (flow logs, slow corner unless named)
+     - flow_2_0_c
+     - flow_2_0_d
+   * - placed cells at 7_placed, cell area (um2)
+     - 54,362, 1,123,330
+     - 54,546, 1,123,928
+   * - setup at 7_placed, ideal clocks (ns)
+     - +0.06
+     - +0.094
+   * - setup after the tree stage (ns)
+     - -0.01
+     - +0.16
+   * - setup after global route (ns)
+     - -0.01
+     - -0.00
+   * - routed block before the ECO stage, setup slow / hold fast (ns)
+     - -0.231 / -0.084
+     - +0.205 / +0.006
+   * - ECO setup repair
+     - 1 cell resized
+     - 4 cells resized (5 endpoints under 0.35 ns)
+   * - nets routed again by the ECO stage
+     - 654
+     - 944
+   * - func setup slow / hold fast, final, extracted (ns)
+     - +0.342 / +0.072
+     - +0.369 / +0.085
+   * - placed cells, final
+     - 60,175
+     - 60,913
+   * - hold cells (tree stage, ECO functional, ECO shift)
+     - 831 (511, 213, 107)
+     - 1,169 (706, 353, 110)
+   * - scan-enable tree (slow Liberty)
+     - 1,878 cells, 13,668 um2
+     - 2,099 cells, 15,301 um2
+
+The release run repeats flow_2_0_d. Its hold cells, 1,169, miss the power and area job's bar of
+1,100 (first attempt). scripts/hold_paths.tcl and scripts/hold_cause.py (commands of
+runs/hold_cause.rst, two sessions at a time, 2 threads each) on both builds:
+
+* 1,058 of flow_2_0_d's 1,169 hold cells sit on paths between the branches of different clock
+  gates (736 of 831 in flow_2_0_c), 40 within one gate, 71 at ports, none within one leaf. The
+  rise is in D endpoints between gates: 489 cells against 237. At the tree stage D cells rose
+  from 97 to 285 and at the ECO from 64 to 92.
+* The tree reaches the flops later and wider: the branch means of the scan flops span 1.657 to
+  1.850 ns at fast (1.508 to 1.692 ns in flow_2_0_c), and at slow the 90th percentile of the
+  capture-minus-launch skew between gates is 0.273 ns against 0.200 ns. The tree stage added
+  1,116 balancing buffers behind the gates against 849.
+* Without its hold cells the tree-stage database would fail 803 hold endpoints at fast at the
+  0.1 ns margin; every SCD and D deficit there is skew (each passes at zero skew).
+
+So the cause is the skew between gate branches that the tree built on this placement, with the
+pins where release 1.3 had them; the margin is not the cause. Not tried in this session: a
+tighter balancing of the gated subtrees, or scan order by branch (runs/hold_cause.rst estimated
+about 70 cells from the latter), each a new build from the tree stage.
