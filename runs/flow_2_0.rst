@@ -276,3 +276,65 @@ So the cause is the skew between gate branches that the tree built on this place
 pins where release 1.3 had them; the margin is not the cause. Not tried in this session: a
 tighter balancing of the gated subtrees, or scan order by branch (runs/hold_cause.rst estimated
 about 70 cells from the latter), each a new build from the tree stage.
+
+Sign-off of flow_2_0_d (work tree)
+----------------------------------
+
+``make views NUM_THREADS=8`` built the views from flow_2_0_d's final database (pic_final.odb
+SHA-256 2e8f1733..., GDS 04656130...); ``make check-lef-release`` passed (``LEF MATCH PASS:
+outline, pins with their shapes and order, and obstructions equal``) and ``make check-views``
+passed (``VIEWS PASS (0 failed)``, every bad view rejected). The views are committed under views/.
+``make spare-picture`` and ``make check-spares`` on the final database passed after the fix
+described below, and so did ``make check-spares-bad``.
+
+``make signoff-run SIGNOFF_ARGS=--record NUM_THREADS=6`` then ran the sign-off command and the
+project's checks:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 3533 s
+   FAIL  goals        3 of 4 items passed, 0 s
+           fail cell_area_um2: 1.2153e+06 (at most 1.215e+06)
+   figures: ... cell_area_um2=1.2153e+06 wire_length_um=3.743e+06 power_mw=41.04 period_ns=8.138
+            setup_slack_ns=0.36923 hold_slack_ns=0.084557 timed_endpoints=60489 ...
+   SIGNOFF FAIL pic (not signed off): 29 passed; failed: goals; not applicable: frozen, levels,
+            faults, record
+
+Every check but goals passed: lock, rebuilt (the committed views), design, size, structure,
+bench, placement, antenna, crossings, equiv, grid, coverage, parasitics, electrical, corners,
+slack, exceptions, constrained, clocks, sdc, power, macros, routing, gatesim, ir, rtl, lvs,
+mutants and drc. Func setup at slow is +0.369 ns (bar +0.30 ns), hold +0.085 ns. The cell area,
+1,215,262 um2 by the spare check's count of the same database, is 262 um2 over the goal of
+1,215,000 um2. flow_2_0_d has 338 more hold cells and 267 more balancing buffers than
+flow_2_0_c; the sign-off run on flow_2_0_b, whose placement and tree flow_2_0_c repeats, read
+1.2077e+06 um2. The area of each class was not summed.
+flow_2_0_d is therefore not release 2.0. The record that the run wrote (runs/signoff.csv) was
+not committed, so the file keeps release 1.2's figures.
+
+Of the project's checks, check-gating (96.1%, 10,941 of 11,382 flip-flops; the 18 spares are on
+the free clock), check-gating-bad, check-xprop-netlist, check-xprop-bad, check-xprop-rtl,
+check-scan (6 chains of 1,894 flops, 11,364 flops, two lockup latches) and check-scan-bad
+passed. check-power and check-power-bad failed: Verilator 5.046 stopped with ``Internal Error:
+tb/pic_tb.sv:918:9: ../V3Localize.cpp:210: AstVarRef not under function`` while building the
+gate-level bench with SAIF tracing. The line is the bench's call of ``apb_master`` inside its
+loop over a run's cases, which release 2.0's bench added; the bench itself builds without
+tracing. Tried and not kept (commit 14e8cb6 is taken back): a Verilator configuration file with
+``tracing_off -scope "power_top.bench" -levels 1`` let the RTL build pass but not the
+gate-level one; ``tracing_off -file`` for the bench with ``tracing_on`` for the block's scope
+built, but traced none of the block's signals; ``-fno-localize`` crashed Verilator
+(signal 11); ``-fno-inline`` had not finished after 20 minutes. So the power ratios and the
+idle and full-load cell power of release 2.0 have not been measured by the project's check.
+The sign-off command's own power check passed (power_mw 41.04 at the workload).
+
+Two faults of the project's own scripts were found on the way and fixed:
+
+* flow/spare_picture.py followed a spare flip-flop's clock pin through at most 32 buffers and
+  read deeper paths as loops; in the final database they run through 33 to 35. It also took a
+  flip-flop's clock from the net on its pin, which is a leaf of the tree after the tree stage,
+  so every ``apb_pclk`` spare counted as ``clk``. It now walks to the port and stops only at a
+  net seen before. Until then the check had run only on 7_placed.
+* ``make signoff-run NUM_THREADS=6`` on a build made at 8 threads reran the flow, because each
+  stage's settings hold the thread count and check-floorplan depends on 7_placed. The rerun was
+  stopped in the tree stage; stages 2_floorplan to 7_placed had been overwritten at 6 threads,
+  and the final database was kept (copy with its sum). The flow was started again at 8 threads.
+  ``make signoff`` runs everything at one thread count, so the clean run does not meet this.

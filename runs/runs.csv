@@ -35,3 +35,4 @@ release_1_3,sign-off of release 1.3 (make signoff from a clean checkout of 45632
 flow_2_0_a,release 2.0 work-tree build to GDS with the first spare plan (708 spares; flow logs only; not signed off),,,,,,
 flow_2_0_b,release 2.0 work-tree build to GDS with the spare plan after the review (867 spares; routed -0.231 ns before the final stage; flow logs only; not signed off),,,,0,0,
 flow_2_0_c,release 2.0 work-tree build to GDS with tie nets named apart from their tie cells and a 0.35 ns setup margin in the ECO stage (sign-off checks rtl structure crossings equiv parasitics power ir gatesim slack clocks electrical passed; its pins moved from release 1.3's so not the release),0.342,0.000,0.072,0,0,
+flow_2_0_d,release 2.0 work-tree build with the pins of release 1.3 (sign-off 29 passed and goals failed: cell_area_um2 1215262 over 1215000; hold cells 1169 over 1100; project power check cannot build; not the release),0.369,0.000,0.085,0,0,1215262

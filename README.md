@@ -11,9 +11,11 @@ built flat on IHP SG13G2 at 122.88 MHz with seven single-port SRAM macros.
 
 ![layout of the final database: macros, cell density, pins by edge and the grid](runs/layout.png)
 
-The picture is drawn from the final database of run `release_1_2`, release 1.2, by
-flow/layout_picture.py (`make pictures`), and runs/density.png shows its placement density.
-Release 2.0 keeps that outline, the macro places and the pins. The specification is
+The picture is drawn from the final database of the work-tree build flow_2_0_d, release 2.0's
+candidate (not signed off; runs/flow_2_0.rst), by flow/layout_picture.py (`make pictures`), and
+runs/density.png shows its placement density; runs/spares.png marks its spare cells (`make
+spare-picture`). Release 2.0 keeps release 1.2's outline, macro places and pins (release 1.2's
+pictures are at its commit, 740d5d6). The specification is
 doc/spec.rst, the ports and registers doc/interface.rst, the design review doc/design_review.rst,
 the hand-off to the chip and decoder teams doc/integration.rst and the release notes
 doc/release.rst. Runs that decided something are recorded in runs/ (runs/runs.csv and one .rst
@@ -50,25 +52,25 @@ fast corners.
 | target | release 1.3 (release_1_3) | release 2.0 | check |
 |---|---|---|---|
 | window of 40 users within 25,600 cycles, result within 51,200 cycles of the last chip | 24,244 and 50,044 cycles | 24,244 and 50,044 cycles on the RTL | bench `test=workload` |
-| results bit-exact against the model | 17 of 17 runs on the RTL, the twelve on both netlists | 12 of 12 runs on the RTL with the five realignment cases inside; netlists (2.0 run pending) | bench, gatesim |
+| results bit-exact against the model | 17 of 17 runs on the RTL, the twelve on both netlists | 12 of 12 runs on the RTL with the five realignment cases inside; both netlists, 12 of 12 from four initial states (flow_2_0_d) | bench, gatesim |
 | coverage of the design's twelve runs, at least 99.4% of lines and 98.0% of branches | 99.1%, 97.3% (99.4%, 98.4% with the five extra runs) | 99.58%, 98.93% | coverage |
-| mutants caught, 30 of 30 and 20 of 20 in control logic | 29 of 30 over all modules in the release draw (30 of 30 and 20 of 20 with the five extra runs) | 30 of 30, 20 of 20 in the recording draw (mutant 93 proven equivalent); release draw (2.0 run pending) | mutants |
-| func setup at slow of at least +0.30 ns | +0.048 ns | (2.0 run pending) | slack |
-| setup and hold in `func` and `shift` at every corner with OCV | func setup +0.048 / +1.705 / +2.642 ns, hold +0.166 / +0.093 / +0.027 ns (slow, typical, fast) | (2.0 run pending) | slack |
-| port budgets, slew, capacitance and fanout | met | (2.0 run pending) | slack, electrical |
-| registers on ports near the mean clock arrival (`clk` 0.5 ns, `apb_pclk` 0.6 ns) | 0.284 and 0.176 ns | (2.0 run pending) | clocks |
-| static IR drop within the block's 1% (12 mV) | 0.45 mV | (2.0 run pending) | ir |
-| idle at most 15% and 10 users at most 40% of full-load cell power (runs `idle`, `users10`, `workload`) | 11.5%, 34.6% at slow | (2.0 run pending) | scripts/power_ratio.py |
-| idle cell power at most 5.4 mW, full load at most 47.89 mW | 5.16 mW, 44.93 mW | (2.0 run pending) | scripts/power_ratio.py |
-| hold-repair cells at most 1,100 | not recorded (988 in release 1.2) | (2.0 run pending) | scripts/cell_breakdown.py |
-| scan-enable tree at most 19,000 um² | not recorded (13,563 um² in release 1.2) | (2.0 run pending) | scripts/cell_breakdown.py |
-| cell area at most 1,215,000 um², spare cells included | 1,198,039 um² | (2.0 run pending) | goals |
-| no port register moved by the final ECO stage | 0 (no cell moved) | (2.0 run pending) | flow/port_skew.tcl in the ECO stage |
-| 85% of flops behind clock gates | 96.3% (10,941 of 11,364) | (2.0 run pending) | scripts/gating_share.py |
-| six scan chains in a shift simulation | 1,893 to 1,898 flops | (2.0 run pending) | scripts/scan_shift.py |
-| no control output unknown after reset | 44,231 samples known from cycle 41 on the RTL and the final netlist | 44,231 samples known from cycle 41 on the RTL; netlists (2.0 run pending) | scripts/xcheck.py |
-| DRC and LVS clean | 0 markers, pass | (2.0 run pending) | drc, lvs |
-| die area at most 3,455,000 um², outline and pins of release 1.3 | 3,454,440 um², release 1.2's LEF | (2.0 run pending) | goals, `make check-lef-release` |
+| mutants caught, 30 of 30 and 20 of 20 in control logic | 29 of 30 over all modules in the release draw (30 of 30 and 20 of 20 with the five extra runs) | 30 of 30, 20 of 20 in the recording draw (mutant 93 proven equivalent) and in flow_2_0_d's run | mutants |
+| func setup at slow of at least +0.30 ns | +0.048 ns | +0.369 ns (flow_2_0_d) | slack |
+| setup and hold in `func` and `shift` at every corner with OCV | func setup +0.048 / +1.705 / +2.642 ns, hold +0.166 / +0.093 / +0.027 ns (slow, typical, fast) | func setup +0.369 / +1.942 / +2.747 ns, hold +0.230 / +0.142 / +0.085 ns; shift met (flow_2_0_d) | slack |
+| port budgets, slew, capacitance and fanout | met | met (flow_2_0_d) | slack, electrical |
+| registers on ports near the mean clock arrival (`clk` 0.5 ns, `apb_pclk` 0.6 ns) | 0.284 and 0.176 ns | 0.209 and 0.166 ns (flow_2_0_d) | clocks |
+| static IR drop within the block's 1% (12 mV) | 0.45 mV | 0.45 mV (flow_2_0_d) | ir |
+| idle at most 15% and 10 users at most 40% of full-load cell power (runs `idle`, `users10`, `workload`) | 11.5%, 34.6% at slow | not measured: the check's gate-level build stops in Verilator (runs/flow_2_0.rst) | scripts/power_ratio.py |
+| idle cell power at most 5.4 mW, full load at most 47.89 mW | 5.16 mW, 44.93 mW | not measured (as above) | scripts/power_ratio.py |
+| hold-repair cells at most 1,100 | not recorded (988 in release 1.2) | **missed**: 1,169 (flow_2_0_d; 831 in flow_2_0_c) | scripts/cell_breakdown.py |
+| scan-enable tree at most 19,000 um² | not recorded (13,563 um² in release 1.2) | 15,301 um² (flow_2_0_d) | scripts/cell_breakdown.py |
+| cell area at most 1,215,000 um², spare cells included | 1,198,039 um² | **missed**: 1,215,262 um² (flow_2_0_d, goals fails) | goals |
+| no port register moved by the final ECO stage | 0 (no cell moved) | 0 (flow_2_0_d: no clock pin moved) | flow/port_skew.tcl in the ECO stage |
+| 85% of flops behind clock gates | 96.3% (10,941 of 11,364) | 96.1% (10,941 of 11,382 with the 18 spares; flow_2_0_d) | scripts/gating_share.py |
+| six scan chains in a shift simulation | 1,893 to 1,898 flops | 1,894 flops each (flow_2_0_d) | scripts/scan_shift.py |
+| no control output unknown after reset | 44,231 samples known from cycle 41 on the RTL and the final netlist | 44,231 samples known from cycle 41 on the RTL and both netlists (flow_2_0_d) | scripts/xcheck.py |
+| DRC and LVS clean | 0 markers, pass (flow_2_0_d) | drc, lvs |
+| die area at most 3,455,000 um², outline and pins of release 1.3 | 3,454,440 um², release 1.2's LEF | 3,454,440 um², LEF equal to release 1.3's (flow_2_0_d) | goals, `make check-lef-release` |
 
 The figures of release 2.0 on the RTL come from the sign-off command's design, bench, coverage
 and mutants checks and the four-state check on the RTL of 74f053e (runs/rtl_freeze.rst). The
@@ -115,20 +117,24 @@ of c576473 in run `signoff_release` repeated its database byte for byte.
 
 ## Status
 
-Release 2.0 is not signed off yet. Two work-tree builds reached GDS (runs/flow_2_0.rst), and
-the second, with the spare plan after the design review, is the candidate. Neither has been
-through the sign-off command, and its clean `make signoff SIGNOFF_ARGS=--record NUM_THREADS=8`
-and release run have not been made: (2.0 run pending).
+Release 2.0 is not signed off. Its candidate is the work-tree build flow_2_0_d (flow of commit
+7e4ecb1, views committed at a05f939), recorded in runs/flow_2_0.rst. The 2.0 column of the
+table above gives its figures; they come from a work-tree run of the sign-off command
+(`make signoff-run`), not from a clean `make signoff`, which has not been made for 2.0.
 
 Open and listed:
 
-- The candidate's sign-off timing group passes (slack, clocks, electrical), but func setup at
-  slow is +0.242 ns on an APB queue gate enable, 0.058 ns short of the +0.30 ns bar
-  (runs/flow_2_0.rst).
+- The sign-off command fails goals on flow_2_0_d: `cell_area_um2` 1,215,262 um² against the goal
+  of 1,215,000 um². Every other check of the command passed (29), setup at slow +0.369 ns.
+- Hold-repair cells are 1,169 against 1,100 (first attempt). 1,058 of them sit on paths between
+  the branches of different clock gates; the tree that flow_2_0_d built, with the pins placed
+  where release 1.3 had them, spreads the gate branches wider than flow_2_0_c's (runs/flow_2_0.rst).
+- The project's power check cannot build its gate-level bench: Verilator 5.046 stops with an
+  internal error at the bench's loop over a run's cases when the bench is traced. The power
+  ratios and the idle and full-load cell power of 2.0 are therefore not measured.
 - Four serious review findings stay open (doc/design_review.rst): no trial metal change has been
-  made on the base (R20-12 and R20-14), a revision change of the ID touches Via1 and Metal2
-  rather than one layer (R20-13), and the timing cost of placing the spares after global
-  placement was not measured (R20-5).
+  made on the base (R20-12 and R20-14), and a revision change of the ID touches Via1 and Metal2
+  rather than one layer (R20-13). R20-5 is measured at placement only.
 
 - 20 of the RTL comparison's 36,103 compare points in release 1.2 rested on 20,000 random cycles
   instead of a proof (runs/equiv_points.rst). The one-option synthesis change that makes them
