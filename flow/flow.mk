@@ -22,7 +22,12 @@ PLACE_DENSITY ?= 0.60
 PIN_REGISTER_PADDING_SITES ?= 6
 PIN_REGISTER_BAND_UM ?= 60
 SCAN_CHAINS ?= 6
-SCAN_WINDOW_UM ?= 100
+
+# Within a window the chain keeps the flops of one clock gate together. A shift path between two
+# gates' branches carries their skew, and build flow_2_0_d spent 0.25 tree-stage hold cells
+# on each of its 1,270 crossings. Windows of 400 um cut the crossings to about 680 for 10% more
+# scan wire (runs/flow_2_0.rst).
+SCAN_WINDOW_UM ?= 400
 
 export NUM_THREADS FLOW_BUILD FILELIST PLATFORM_DIR SRAM_DIR SRAM_MACROS SDC_FUNC SDC_SHIFT \
 	CLOCK_PERIOD_NS DIE_WIDTH_UM DIE_HEIGHT_UM CORE_MARGIN_UM MACRO_SPACING_UM MACRO_HALO_UM SAMPLE_GAP_UM \

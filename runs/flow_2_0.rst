@@ -1,15 +1,15 @@
 Release 2.0 builds in the work tree (flow_2_0)
 ==============================================
 
-Four builds of release 2.0 ran from the RTL of record (74f053e) to GDS in the work tree at 8
+Five builds of release 2.0 ran from the RTL of record (74f053e) to GDS in the work tree at 8
 threads, ``make flow-final NUM_THREADS=8``. The first two are described first; the third
-(flow_2_0_c) and the fourth (flow_2_0_d), which the release's clean run repeats, follow in
-sections of their own with the causes that the earlier builds' runs showed.
+(flow_2_0_c), the fourth (flow_2_0_d) and the fifth (flow_2_0_e), which the release's clean run
+repeats, follow in sections of their own with the causes that the earlier builds' runs showed.
 
 The first build (flow_2_0_a, flow of commit 4687c31) carried the first spare plan, 708 spares in
 23 clusters. The second (flow_2_0_b, build/flow2 of commit d60c143, the spare plan after the
-design review, 867 spares in 29 clusters and 258 tie cells) is the one that the release's clean
-run will repeat. Both routed with the minimum-step rule from the first detailed route: 0
+design review, 867 spares in 29 clusters and 258 tie cells) carries the spare plan that the
+later builds keep. Both routed with the minimum-step rule from the first detailed route: 0
 violations after the router's iterations and one antenna round, about 30 minutes at 8 threads
 (a trial on release 1.2's global route at 4 threads took 47 minutes and also ended at 0).
 
@@ -257,7 +257,7 @@ flow_2_0_c's:
      - 1,878 cells, 13,668 um2
      - 2,099 cells, 15,301 um2
 
-The release run repeats flow_2_0_d. Its hold cells, 1,169, miss the power and area job's bar of
+Its hold cells, 1,169, miss the power and area job's bar of
 1,100 (first attempt). scripts/hold_paths.tcl and scripts/hold_cause.py (commands of
 runs/hold_cause.rst, two sessions at a time, 2 threads each) on both builds:
 
@@ -338,3 +338,132 @@ Two faults of the project's own scripts were found on the way and fixed:
   stopped in the tree stage; stages 2_floorplan to 7_placed had been overwritten at 6 threads,
   and the final database was kept (copy with its sum). The flow was started again at 8 threads.
   ``make signoff`` runs everything at one thread count, so the clean run does not meet this.
+
+The power check on flow_2_0_d
+-----------------------------
+
+The bench now starts a case's APB clock and master under ``join_any`` beside ``drive_core``, in
+place of ``join_none`` (commit 2ac6470). The case still ends when ``drive_core`` returns, and the
+APB processes still start when it first waits. Verilator 5.046 misplaces the trace-activity
+assignment ahead of the first wait of a traced ``join_none`` branch, which is what stopped the
+gate-level build. The twelve runs on the RTL gave the same logs before and after the change,
+also with ``+apb_trace``, and the sign-off command's bench and coverage checks passed on it
+(coverage 99.58% of lines, 98.93% of branches, as at the RTL freeze).
+
+``make check-power`` then ran on a copy of flow_2_0_d's final database (4 threads; gate-level
+build 149 s, whole check about 4 minutes), and ``make check-power-bad`` passed:
+
+.. code-block:: text
+
+   run        corner    sequential  combinational     clock     cells    macros   ratio
+   idle       slow         1.873mW        0.057mW   3.516mW   5.446mW   0.023mW   12.0%
+   users10    slow         9.084mW        1.360mW   5.463mW  15.907mW   1.027mW   35.0%
+   workload   slow        28.938mW        5.252mW  11.282mW  45.470mW  12.148mW  100.0%
+   POWER PASS idle 12.0% of workload at slow (5.45 of 45.47 mW, limit 15%), typical 12.2%
+   POWER PASS users10 35.0% of workload at slow (15.91 of 45.47 mW, limit 40%), typical 35.1%
+
+Idle cell power, 5.446 mW, is over the power and area job's 5.4 mW. Against release 1.2 (5.120
+mW) the clock tree ahead of the gates draws 3.280 mW against 3.048 mW and the ungated registers
+1.570 mW against 1.481 mW, which hold the 18 spare flip-flops' clock pins.
+
+The fifth build (flow_2_0_e)
+----------------------------
+
+Two causes of flow_2_0_d's skew between gate branches were examined on its final database, and
+one of them led to a flow change.
+
+**Scan order across branches.** 407 of flow_2_0_d's 448 hold cells at scan inputs sat on shift
+paths between two gates' branches. scripts/hold_cause.py counted 1,270 such crossings on the
+chains, at 0.25 tree-stage hold cells each. A short script (scratch folder, not kept) ran the
+stitch stage's ordering on flow_2_0_d's flop places for several window widths. Its 100 um
+result, 1,291 crossings, is within 2% of the count on the database:
+
+==============  =========  ==========
+window (um)     crossings  scan wire
+==============  =========  ==========
+100             1,291      264 mm
+200             908        274 mm
+300             777        284 mm
+400             679        290 mm
+one window      403        352 mm
+==============  =========  ==========
+
+``SCAN_WINDOW_UM`` is now 400 (flow/flow.mk), for about 26 mm more scan wire, 0.8% of the
+block's 3.3 m of signal wire. A single window would halve the crossings again at three times the
+extra wire, with chains running the length of the die.
+
+**Clock arrival on placement estimates.** On flow_2_0_d's final database, scripts/hold_paths.tcl
+timed every register's clock at slow on placement estimates, as the tree stage does, and on the
+extracted parasitics. The mean arrival of a gate's branch reads 0.109 ns later on the estimates
+on average, with a spread of 0.064 ns (one standard deviation) from branch to branch. The spread
+follows the distance from the ``clk`` pin on the west edge (correlation -0.68). The far branches
+(``u_detect``, ``u_fht``, ``u_lane``, at x from 1,800 to 2,750 um) read up to 0.22 ns late, and
+the branches near the pin agree within 0.06 ns. The tree stage balances on these estimates, so it
+leaves the far branches early once routed. A path report of one far register showed the
+difference in the trunk: its eight sg13g2_buf_8 stages read 0.118 ns later on the estimate, 6
+to 27 ps a stage, with 25% more load.
+
+The clock wire figures are not the cause. Extraction gives clock nets 2.63 kOhm/mm and 0.172
+fF/um at slow on average (1.66 kOhm/mm and 0.163 fF/um on nets over 200 um), against the
+platform's 2.49 kOhm/mm and 0.145 fF/um. Four settings of ``set_wire_rc -clock`` on the same
+database moved the mean and left the spread:
+
+=========================  ===========  ===========
+clock wire R, C per um     mean drift   spread (sd)
+=========================  ===========  ===========
+2.49e-3, 1.45e-4 (flow)    -0.109 ns    0.064 ns
+2.63e-3, 1.72e-4           -0.341 ns    0.064 ns
+1.66e-3, 1.63e-4           -0.168 ns    0.062 ns
+0.80e-3, 1.45e-4           +0.052 ns    0.065 ns
+1.20e-3, 1.20e-4           +0.205 ns    0.071 ns
+=========================  ===========  ===========
+
+So the flow's clock wire figures are kept. The distance-dependent part is not explained, and it
+is listed as open. Balancing the branches on extracted arrivals would need a routed block, and
+this was not tried.
+
+flow_2_0_e ran from the floorplan stage to GDS at 8 threads, ``make flow-final NUM_THREADS=8``,
+in about 70 minutes (20:24 to 21:33 UTC). Stages up to placement repeat flow_2_0_d's inputs.
+Detailed route had 0 violations after one antenna round, and the ECO route had 0 violations.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - figure (flow logs and scripts/cell_breakdown.py, slow corner unless named)
+     - flow_2_0_d
+     - flow_2_0_e
+   * - placed cells at 7_placed, setup with ideal clocks
+     - 54,546, +0.094 ns
+     - 54,553, +0.11 ns
+   * - setup after the tree stage, after global route (ns)
+     - +0.16, -0.00
+     - +0.15, +0.02
+   * - routed block before the ECO stage, setup slow / hold fast (ns)
+     - +0.205 / +0.006
+     - +0.291 / -0.019
+   * - nets routed again by the ECO stage
+     - 944
+     - 785
+   * - func setup slow / hold fast, final, extracted (ns)
+     - +0.369 / +0.085
+     - +0.350 / +0.073
+   * - hold cells (tree stage, ECO functional, ECO shift)
+     - 1,169 (706, 353, 110)
+     - 933 (548, 277, 108)
+   * - hold cells at scan inputs (SCD)
+     - 424
+     - 213
+   * - placed cells, final
+     - 60,913
+     - 60,688
+   * - cell area (make check-spares)
+     - 1,215,262 um2
+     - 1,211,459 um2
+   * - scan-enable tree
+     - 2,099 cells, 15,301 um2
+     - 2,099 cells, 15,301 um2
+
+The hold cells (933) and the cell area meet their bars. The balancing buffers, 1,116, and the
+scan-enable tree are as in flow_2_0_d, because the tree stage sees the same placement of every
+cell other than the scan nets. flow_2_0_e is the build that the release's clean run repeats.
