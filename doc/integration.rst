@@ -14,17 +14,18 @@ Hoarfrost-PIC specification and the Hoarfrost-PIC interface specification.
 
 The hand-off of release 2.0 comes from its final database, which ``make
 signoff`` builds from the RTL in a clean checkout and signs off. Its run is
-(2.0 run pending). Every view is rebuilt from that database by ``make views``.
-The figures below that come from views are marked "views of release_1_2" and
-are those of release 1.2, run ``release_1_2``, whose final database was built at
-8 threads by the flow of commit c7ebc2d with one net routed again by the ECO
-(commit 740d5d6, runs/drc_notch.rst). The sign-off command gave SIGNOFF PASS on
-it, and the project's checks passed on the same database, the power ratios
-included (idle 11.4% and 10 users 34.6% of full load at the slow corner). Its
-views are those committed under views/ at commit 740d5d6, and figures of the
-sign-off command are those of its run on the same database
-(runs/release_1_2.rst). The figures of release 2.0 replace them once its views
-are built (2.0 run pending). Pins, outline and obstructions stay as given
+``release_2_0``, ``make signoff SIGNOFF_ARGS=--record NUM_THREADS=8`` in a clean
+checkout of commit 9b71f38 (runs/release_2_0.rst). Every view is rebuilt from
+that database by ``make views``. The flow of the same commit built the same
+database in the work tree at 8 threads (build flow_2_0_e, runs/flow_2_0.rst),
+and its views are those committed under views/ at commit 9b71f38. The figures
+below that come from views are marked "views of release_2_0" and are those of
+this database. Figures of the sign-off command come from its run on the same
+database in the work tree (``signoff run signoff/pic.toml --record``), which
+gave ``SIGNOFF PASS pic: 30 passed`` and wrote its figures to runs/signoff.csv.
+The project's power-ratio check on this database gave idle 12.0% and 10 users
+35.0% of full load at the slow corner, estimates from zero-delay activity. Pins,
+outline and obstructions are those of releases 1.2 and 1.3 and stay as given
 here.
 
 Release 2.0
@@ -40,8 +41,15 @@ What does not change:
 * the pins with their layers, shapes, positions and order, the outline, the
   obstructions and the places and orientations of the seven macros (``make
   check-lef-release`` compares the abstract with release 1.3's),
-* the arcs of the timing models, which stand on the same ports in both modes,
+* the pins and timing arcs of the four timing models,
 * the register map and the soft stream's record format.
+
+Each timing model of release 2.0 (views at commit 9b71f38) was compared with
+the model of the same mode and corner of release 1.2 (views at commit 740d5d6)
+and of release 1.3 (views/eco/ at commit 5408cba). All three have the same
+pins, buses and supply pins with the same directions, and the same timing arcs,
+taken as pin, related pin, timing type and sense: 288 arcs in each ``func``
+model and 292 in each ``shift`` model. Only the values of the arcs differ.
 
 What changes:
 
@@ -60,9 +68,15 @@ What changes:
   metal and via layers alone, so that the chip's base masks stay as they are
   and the pins and outline hold. The spare flip-flops hang on the ``clk`` and
   ``apb_pclk`` trees without a clock gate and are on no scan chain, so the scan description does
-  not list them (Hoarfrost-PIC specification, section Spare cells).
+  not list them (Hoarfrost-PIC specification, section Spare cells). The spares
+  and their 258 tie cells take 10,434.6 um2 of the 1,211,458.6 um2 of cell area
+  in the 60,688 placed cells of the final database (scripts/cell_breakdown.py
+  and ``make check-spares`` on build flow_2_0_e).
+* The scan chains are ordered in windows of 400 um in place of 100 um, so the
+  order of the flops, the chain lengths and the chain that holds the lockup
+  latches change (section Test and scan).
 * Every view is rebuilt. The clock insertion, the port delays of the hand-off
-  SDC files, the values of the timing models, the chain lengths, the
+  SDC files, the values of the timing models, the scan description, the
   parasitics and the sums of the GDS and netlists are those of the new
   database.
 
@@ -109,11 +123,11 @@ Supplies).
      - 42 straps each
      - the height of the core
 
-The positions are those of the LEF of the views of release_1_2, which is the LEF
-of release 1.0 (run ``signoff_release``) unchanged and the LEF of release 1.3.
-``make check-lef-release`` holds release 2.0's abstract to it. The flow
-places the pins again in every run, so the LEF of the delivered database is the
-reference.
+The positions are those of the LEF of the views of release_2_0, which is the
+same file as the LEF of release 1.0 (run ``signoff_release``), release 1.2 and
+release 1.3. The flow places every signal pin where release 1.3's abstract has
+it and stops if a pin lies elsewhere, and ``make check-lef-release`` holds the
+abstract of each build to release 1.3's. It passed on the release 2.0 database.
 
 .. list-table::
    :header-rows: 1
@@ -245,7 +259,7 @@ Outline
    :widths: 30 70
 
    * - Item
-     - Value (views of release_1_2)
+     - Value (views of release_2_0)
    * - die
      - 3,195.36 x 1,081.08 um, origin at the south-west corner
    * - core
@@ -294,27 +308,28 @@ direction. Setup uncertainty is 0.25 ns and hold uncertainty 0.05 ns for each
 clock in both modes, and the constraints apply 5% on-chip variation to cells and
 wires, early and late. Sign-off timed both modes at the slow, typical and fast
 corners with extracted parasitics. The worst slacks below are the sign-off
-command's figures of run ``release_1_2``:
+command's figures from its run on the release 2.0 database in the work tree
+(build flow_2_0_e):
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Worst slack, run ``release_1_2``
+   * - Worst slack, sign-off of flow_2_0_e
      - Setup (ns)
      - Hold (ns)
    * - ``func``, slow
-     - 0.421
-     - 0.163
+     - 0.350
+     - 0.228
    * - ``func``, fast
-     - 2.821
-     - 0.052
+     - 2.741
+     - 0.073
    * - ``shift``, slow
-     - 14.123
-     - 0.163
+     - 14.614
+     - 0.228
    * - ``shift``, fast
-     - 18.685
-     - 0.052
+     - 18.758
+     - 0.073
 
 The worst ``shift`` setup path at slow runs from ``scan_en`` to the SCE pin of a
 clock gate, because the scan-enable tree is built for slew and fanout and is not
@@ -322,9 +337,9 @@ sized up.
 
 The sign-off clocks check of the same run bounds the spread of clock arrival
 over the registers that face the ports. In ``func`` at the slow corner the worst
-of the 121 ``clk`` port registers, ``u_ring.read_pin[2]``, lies 0.231 ns from
+of the 125 ``clk`` port registers, ``u_lane.walsh_before``, lies 0.203 ns from
 their mean arrival (limit 0.5 ns), and the worst of the 84 ``apb_pclk`` port
-registers 0.175 ns (limit 0.6 ns).
+registers 0.169 ns (limit 0.6 ns).
 
 Insertion delay
 ---------------
@@ -346,27 +361,27 @@ over every register of the clock:
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Arrival after the clock pin (views of release_1_2)
+   * - Arrival after the clock pin (views of release_2_0)
      - Slow (ns)
      - Fast (ns)
    * - ``clk`` registers, mean
-     - 3.711
-     - 1.521
+     - 3.953
+     - 1.616
    * - ``apb_pclk`` registers, mean
-     - 3.889
-     - 1.614
+     - 4.131
+     - 1.716
    * - SRAM clock pins (``A_CLK`` of the seven macros)
-     - 2.552 to 3.030
-     - 1.046 to 1.217
+     - 2.699 to 3.205
+     - 1.098 to 1.323
    * - SRAM lead on the ``clk`` register mean
-     - 0.825 to 1.025
-     - 0.362 to 0.420
+     - 0.901 to 1.112
+     - 0.356 to 0.461
    * - Liberty ``clk`` arcs, min and max (rise)
-     - 2.686 and 4.126
-     - 1.101 and 1.692
+     - 2.841 and 4.638
+     - 1.156 and 1.876
    * - Liberty ``apb_pclk`` arcs, min and max (rise)
-     - 3.715 and 4.257
-     - 1.538 and 1.752
+     - 3.961 and 4.527
+     - 1.652 and 1.872
 
 The Liberty models carry the insertion as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs on ``clk`` and ``apb_pclk``, nominal like every
@@ -380,12 +395,12 @@ Skew between the clocks in shift
 --------------------------------
 
 In the shift mode both clock pins carry the chip's one test clock, because scan
-chain 4 passes from ``clk`` flops to ``apb_pclk`` flops and back. The chip may
+chain 5 passes from ``clk`` flops to ``apb_pclk`` flops and back. The chip may
 deliver ``clk`` and ``apb_pclk`` up to 0.20 ns apart at the block's pins, in
 either order. The shift constraints model this as uncertainty between the two
 clocks, 0.45 ns for setup and 0.25 ns for hold, which is 0.20 ns on top of each
 clock's own 0.25 ns and 0.05 ns, and the ``shift`` slacks of section Clocks
-include it. The lockup latches of chain 4 hold the shift data across the change
+include it. The lockup latches of chain 5 hold the shift data across the change
 of clock, and the project's scan check shifts every chain with ``apb_pclk``
 10 ns early and 10 ns late as well as in phase.
 
@@ -447,7 +462,7 @@ Test and scan
 The block has full scan in six chains, each from ``scan_in[i]`` to
 ``scan_out[i]`` on the west edge. Each chain covers a horizontal band of flops,
 east along its lower half and back west along its upper half, in windows of
-100 um in x, and inside a window the flops of one clock gate follow each other.
+400 um in x, and inside a window the flops of one clock gate follow each other.
 The scan views give the order. ``test_mode`` is
 static and ``scan_en`` selects the scan input of every flop and opens every
 clock gate through its SCE pin.
@@ -505,28 +520,21 @@ shift, capture and the enable's own transitions are all timed.
      - Flops
      - Lockup latches
      - Note
-   * - 0
-     - 1,894
+   * - 0 to 4
+     - 1,894 each
      - 0
      -
-   * - 1, 2, 3
-     - 1,893 each
-     - 0
-     -
-   * - 4
-     - 1,893
-     - 2
-     - ``scan_lockup_4_0`` (gated by ``clk``) where the chain enters the 96
-       ``apb_pclk`` flops, and ``scan_lockup_4_1`` (gated by ``apb_pclk``)
-       where it leaves them
    * - 5
-     - 1,893
-     - 0
-     -
+     - 1,894
+     - 2
+     - ``scan_lockup_5_0`` (gated by ``clk``) where the chain enters the 96
+       ``apb_pclk`` flops, and ``scan_lockup_5_1`` (gated by ``apb_pclk``)
+       where it leaves them
 
-The chain lengths are those of the views of release_1_2, which trace the
-chains in the final database and hold them against the stitching's report. A
-load or unload takes as many shift cycles as the longest chain, 1,894.
+The chain lengths are those of the views of release_2_0, which trace the
+chains in the final database and hold them against the stitching's report.
+The six chains hold 11,364 flops. A load or unload takes as many shift cycles
+as the longest chain, 1,894.
 Both lockup latches are sg13g2_dllrq_1, transparent while their clock is low.
 No chain ends on the first stage of a synchronizer, and no such stage feeds a
 lockup latch.
@@ -559,13 +567,15 @@ The static drop limit is 3% of the supply on each rail. The drops of the chip
 grid and of the block add, so the limit is split. The block's share is 1%
 (12 mV of 1.20 V) from its TopMetal1 pins to any cell or SRAM supply pin, and the
 chip grid has 2% (24 mV) up to those pins. Sign-off's static drop analysis of
-run ``release_1_2`` gives 0.395 mV (0.033%) on VDD and 0.450 mV (0.038%) on VSS,
-and its power check gives 40.45 mW for the ``workload`` run at the typical
-corner, averaged over the whole run with its configuration. The drop
-analysis takes the supplies as ideal at all 42 strap pins of each rail, along
-their whole length, so it measures the block's share alone and assumes the feed
-described above. Fed only at the north and south ends, each
-strap would add about 1.2 mV (Hoarfrost-PIC specification, section Power grid).
+the release 2.0 database in the work tree (build flow_2_0_e) gives 0.450 mV
+(0.0375%) on VDD and 0.457 mV (0.0381%) on VSS, and the power check of the same
+run gives 41.03 mW for the ``workload`` run at the typical corner, averaged over
+the whole run with its configuration. The power figure is an estimate, because
+its activity comes from a simulation without cell delays. The drop analysis
+takes the supplies as ideal at all 42 strap pins of each rail, along their whole
+length, so it measures the block's share alone and assumes the feed described
+above. Fed only at the north and south ends, each strap would add about 1.2 mV
+(Hoarfrost-PIC specification, section Power grid).
 
 Density and fill are the chip's. The block holds filler cells in its rows but
 no metal fill. Sign-off's DRC of the block did not check density, and the SRAMs
@@ -656,79 +666,79 @@ names the reference pin and its arrivals.
    :header-rows: 1
    :widths: 28 18 18 18 18
 
-   * - Port delay (ns), views of release_1_2
+   * - Port delay (ns), views of release_2_0
      - ``func`` slow
      - ``func`` fast
      - ``shift`` slow
      - ``shift`` fast
    * - samples, input ``-max``
-     - 7.197
-     - 4.897
-     - 19.896
-     - 17.597
+     - 7.451
+     - 4.997
+     - 20.151
+     - 17.697
    * - ``soft_ready``, input ``-max``
-     - 7.596
-     - 5.297
-     - 19.896
-     - 17.597
+     - 7.851
+     - 5.397
+     - 20.151
+     - 17.697
    * - ``rst_n``, ``scan_in``, ``scan_en``, input ``-max``
-     - 7.965
-     - 5.666
-     - 19.896
-     - 17.597
+     - 8.220
+     - 5.766
+     - 20.151
+     - 17.697
    * - other ``clk`` inputs, ``-min``
-     - 3.525
-     - 1.445
-     - 3.525
-     - 1.445
+     - 3.755
+     - 1.536
+     - 3.755
+     - 1.536
    * - soft stream, output ``-max``
-     - 0.175
-     - 2.255
-     - 12.475
-     - 14.555
+     - -0.055
+     - 2.164
+     - 12.245
+     - 14.464
    * - ``scan_out``, output ``-max``
-     - 0.544
-     - 2.624
-     - 12.475
-     - 14.555
+     - 0.314
+     - 2.533
+     - 12.245
+     - 14.464
    * - ``clk`` outputs, ``-min``
-     - -3.897
-     - -1.597
-     - -3.897
-     - -1.597
+     - -4.151
+     - -1.697
+     - -4.151
+     - -1.697
    * - APB inputs and ``apb_presetn``, ``-max``
-     - 14.074
-     - 11.694
-     - 20.074
-     - 17.694
+     - 14.310
+     - 11.791
+     - 20.310
+     - 17.791
    * - APB inputs and ``apb_presetn``, ``-min``
-     - 3.686
-     - 1.533
-     - 3.686
-     - 1.533
+     - 3.900
+     - 1.620
+     - 3.900
+     - 1.620
    * - APB outputs and ``irq``, ``-max``
-     - 6.314
-     - 8.467
-     - 12.314
-     - 14.467
+     - 6.101
+     - 8.380
+     - 12.101
+     - 14.380
    * - APB outputs and ``irq``, ``-min``
-     - -4.074
-     - -1.694
-     - -4.074
-     - -1.694
+     - -4.310
+     - -1.791
+     - -4.310
+     - -1.791
    * - ``clk`` reference arrival, early and late
-     - 3.525, 3.896
-     - 1.445, 1.597
-     - 3.525, 3.896
-     - 1.445, 1.597
+     - 3.755, 4.151
+     - 1.536, 1.697
+     - 3.755, 4.151
+     - 1.536, 1.697
    * - ``apb_pclk`` reference arrival, early and late
-     - 3.686, 4.074
-     - 1.533, 1.694
-     - 3.686, 4.074
-     - 1.533, 1.694
+     - 3.900, 4.310
+     - 1.620, 1.791
+     - 3.900, 4.310
+     - 1.620, 1.791
 
-The figures are the SDC's four-decimal values rounded to three; the ``clk``
-reference arrival at slow is 3.8965 ns late, which the SDC header gives as 3.896.
+The figures are the SDC's four-decimal values rounded to three, halves away
+from zero, which agrees with the reference arrivals in the SDC headers.
 
 The chip times its own paths to and from the block's pins against these
 figures, measured from the clock edge at the block's clock pin. A chip path into
@@ -761,17 +771,18 @@ carry the block's own 5% on-chip variation. ``write_timing_model`` sets the
 constraints' derates aside, so scripts/liberty_ocv.py adds to each setup and
 hold value the slack that the input loses to the derates, measured in the same
 session from a zero input delay on the related clock. Its note at the head of
-each model gives the largest adders (up to 0.477 ns of setup and 0.276 ns of
-hold at slow, 0.179 ns and 0.112 ns at fast, each on ``scan_en`` in a ``shift``
-model). A chip derate on cell checks
+each model gives the largest adders. In the views of release_2_0 they reach
+0.435 ns of setup and 0.309 ns of hold at slow, and 0.163 ns and 0.127 ns at
+fast, each on ``scan_en`` in a ``shift`` model. A chip derate on cell checks
 (``set_timing_derate -cell_check``) would count the block's variation twice, so
 the chip must not apply one to these models.
 
 The input hold values include the block's insertion. Timed with its data
 launched from the edge at the block's clock pin, as in the read-back of ``make
-views``, an input shows a hold slack of about minus the insertion (-3.50 ns at
-slow and -1.39 ns at fast in ``func``, the worst of each read-back) until the chip's tree, balanced as in
-section Insertion delay, is in.
+views``, an input shows a hold slack of about minus the insertion until the
+chip's tree, balanced as in section Insertion delay, is in. The worst of each
+read-back of the views of release_2_0 in ``func`` is -3.64 ns at slow and
+-1.46 ns at fast.
 
 Parasitics
 ----------
@@ -780,8 +791,8 @@ Both SPEF files are extracted from the final database by OpenRCX with the kit's
 rules for OpenROAD (IHP_rcx_patterns.rules), which are nominal. As sign-off
 defines its corners, the slow SPEF takes that capacitance times 1.12 and the
 fast SPEF times 0.88, coupling and ground capacitance alike, and resistance is
-not scaled. The views of release_1_2 hold 645.7 pF at slow and
-507.3 pF at fast.
+not scaled. The views of release_2_0 hold 680.8 pF at slow and
+535.0 pF at fast.
 
 Checks
 ------
@@ -799,8 +810,8 @@ layers, the GDS with the LEF, and the scan DEF and chain list with the netlist
 and the stitching. ``make check-views-bad`` gives it seven bad views, each of
 which must fail its own item.
 
-Running ``check-views`` and ``check-views-bad`` on the views of release_1_2 gave
-``VIEWS PASS (0 failed)`` and ``PASS every bad view was rejected``:
+Running ``check-views`` on the views of release_2_0 in the work tree gave
+``VIEWS PASS (0 failed)``:
 
 .. list-table::
    :header-rows: 1
@@ -821,23 +832,25 @@ Running ``check-views`` and ``check-views-bad`` on the views of release_1_2 gave
        labels
    * - spef
      - pass
-     - 645.7 pF at slow and 507.3 pF at fast, 1.1200 and 0.8800 times the
-       576.5 pF of the flow's nominal extraction, resistance 10.552 Mohm at both
+     - 680.8 pF at slow and 535.0 pF at fast, 1.1200 and 0.8800 times the
+       607.9 pF of the flow's nominal extraction, resistance 10.901 Mohm at both
    * - scan
      - pass
-     - 8 DEF chains in 6 scan chains of 1,894 and 5 x 1,893 flops, 2 lockup
-       latches, every cell in the netlist
+     - 8 DEF chains in 6 scan chains of 1,894 flops, 2 lockup latches, every
+       cell in the netlist
    * - sdc
      - pass
      - each of the four files loads on ``pic_top.v`` with no unmatched object,
        601 port queries in ``func`` and 600 in ``shift``
    * - liberty
      - pass
-     - 32 comparisons (eight per model), worst difference 0.9 ps against 20 ps,
+     - 32 comparisons (eight per model), worst difference 0.6 ps against 20 ps,
        and no constrained flat path at a port without arcs
-   * - bad views
-     - rejected
-     - each of the seven bad views failed its own item
+
+``check-views-bad`` was not run on these views in the work tree, so no result
+of it is given here for release 2.0. Its last run there, on the views of the
+earlier build flow_2_0_d, rejected each of the seven bad views. Run
+``release_2_0`` runs it on the views of release_2_0.
 
 Checksums
 ---------
@@ -915,21 +928,21 @@ Constraints):
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Against the ``clk`` pin (ns), views of release_1_2
+   * - Against the ``clk`` pin (ns), views of release_2_0
      - Slow
      - Fast
    * - ``soft_valid``, ``soft_data``, output ``-max``
-     - 0.175
-     - 2.255
+     - -0.055
+     - 2.164
    * - ``soft_valid``, ``soft_data``, output ``-min``
-     - -3.897
-     - -1.597
+     - -4.151
+     - -1.697
    * - ``soft_ready``, input ``-max``
-     - 7.596
-     - 5.297
+     - 7.851
+     - 5.397
    * - ``soft_ready``, input ``-min``
-     - 3.525
-     - 1.445
+     - 3.755
+     - 1.536
 
 The delay from ``soft_data`` to the decoder's registers plus their setup, less
 their clock arrival after the edge at the block's ``clk`` pin, must not exceed
@@ -990,7 +1003,8 @@ Hand-off checklist
 ==================
 
 Each item below is given with the run or check that shows it. The release run
-is that of release 2.0, (2.0 run pending). Acceptance is for the receiving team.
+is that of release 2.0, run ``release_2_0``. Acceptance is for the receiving
+team.
 
 Chip team
 ---------

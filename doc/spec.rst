@@ -1460,6 +1460,12 @@ estimates from the Liberty models.
      - In the tree stage of release 2.0's first build (8_cts_v1.odb, with 15
        spare flip-flops on ``clk``), two sg13g2_buf_8 drive a spare flip-flop
        alone and eight further leaf nets carry a spare with other sinks.
+   * - idle power, measured
+     - In the final database of build flow_2_0_e the 18 spare flip-flops draw
+       0.068 mW at slow in the idle run (``make check-power``, per-cell power
+       on zero-delay activity, an estimate), 1.2% of the idle cell power. No
+       clock buffer there drives spare flip-flops alone. The longer leaf
+       wires that reach the spare clusters were not measured apart.
    * - clock gating share
      - 18 more registers without a gate. On release 1.3's count the share
        becomes 10,941 of 11,382 flip-flops, 96.1%.
