@@ -776,14 +776,16 @@ buffer tree is therefore the one that placement repair builds for slew and
 fanout, and it is not sized up. The ECO removes both exceptions before its
 shift-mode hold repair, and sign-off times ``scan_en`` in ``shift`` only.
 
-Full scan uses six chains of 1,893 or 1,894 flops (11,359 in all), balanced in
+Full scan uses six chains of 1,894 flops (11,364 in all), balanced in
 length. Each chain takes a horizontal band of flops and runs east along the
 lower half of the band and back west along the upper half, so that it starts
 and ends near the scan ports. Along each half band it passes through windows of
-100 um in x (``SCAN_WINDOW_UM``), and inside a window the flops of one clock
+400 um in x (``SCAN_WINDOW_UM``), and inside a window the flops of one clock
 gate follow each other. Most shift paths therefore join two flops of one branch
-of the clock tree, whose clocks arrive together and need no hold delay. Chain 4
-has two lockup latches
+of the clock tree, whose clocks arrive together and need no hold delay. In
+release 2.0 the chains cross from one gate's branch to another 677 times,
+against 1,270 with 100 um windows, for about 10% more scan wire
+(runs/flow_2_0.rst). Chain 5 has two lockup latches
 (sg13g2_dllrq_1) where it enters and leaves the ``apb_pclk`` flops, and no chain
 ends on the first stage of a synchronizer.
 

@@ -430,7 +430,8 @@ Detailed route had 0 violations after one antenna round, and the ECO route had 0
    :header-rows: 1
    :widths: 50 25 25
 
-   * - figure (flow logs and scripts/cell_breakdown.py, slow corner unless named)
+   * - figure (flow logs, scripts/cell_breakdown.py and a short odb script that follows the
+       chains, slow corner unless named)
      - flow_2_0_d
      - flow_2_0_e
    * - placed cells at 7_placed, setup with ideal clocks
@@ -451,6 +452,9 @@ Detailed route had 0 violations after one antenna round, and the ECO route had 0
    * - hold cells (tree stage, ECO functional, ECO shift)
      - 1,169 (706, 353, 110)
      - 933 (548, 277, 108)
+   * - scan links between two gates' branches, of 11,356
+     - 1,270
+     - 677
    * - hold cells at scan inputs (SCD)
      - 424
      - 213
