@@ -36,3 +36,5 @@ flow_2_0_a,release 2.0 work-tree build to GDS with the first spare plan (708 spa
 flow_2_0_b,release 2.0 work-tree build to GDS with the spare plan after the review (867 spares; routed -0.231 ns before the final stage; flow logs only; not signed off),,,,0,0,
 flow_2_0_c,release 2.0 work-tree build to GDS with tie nets named apart from their tie cells and a 0.35 ns setup margin in the ECO stage (sign-off checks rtl structure crossings equiv parasitics power ir gatesim slack clocks electrical passed; its pins moved from release 1.3's so not the release),0.342,0.000,0.072,0,0,
 flow_2_0_d,release 2.0 work-tree build with the pins of release 1.3 (sign-off 29 passed and goals failed: cell_area_um2 1215262 over 1215000; hold cells 1169 over 1100; project power check cannot build; not the release),0.369,0.000,0.085,0,0,1215262
+flow_2_0_e,release 2.0 work-tree build with scan windows of 400 um (sign-off --record 30 passed; hold cells 933; the database of release_2_0),0.350,0.000,0.073,0,0,1211459
+release_2_0,release 2.0 make signoff from a clean checkout of 9b71f38 (SIGNOFF PASS 29 and every project check passed; database the same file as flow_2_0_e; release run passed; idle cell power 5.46 mW over 5.4 so not declared),0.350,0.000,0.073,0,0,1211459

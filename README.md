@@ -11,8 +11,8 @@ built flat on IHP SG13G2 at 122.88 MHz with seven single-port SRAM macros.
 
 ![layout of the final database: macros, cell density, pins by edge and the grid](runs/layout.png)
 
-The picture is drawn from the final database of the work-tree build flow_2_0_d, release 2.0's
-candidate (not signed off; runs/flow_2_0.rst), by flow/layout_picture.py (`make pictures`), and
+The picture is drawn from the final database of release 2.0, run `release_2_0` (the work-tree
+build flow_2_0_e of commit 9b71f38 is the same database; runs/release_2_0.rst), by flow/layout_picture.py (`make pictures`), and
 runs/density.png shows its placement density; runs/spares.png marks its spare cells (`make
 spare-picture`). Release 2.0 keeps release 1.2's outline, macro places and pins (release 1.2's
 pictures are at its commit, 740d5d6). The specification is
@@ -52,25 +52,25 @@ fast corners.
 | target | release 1.3 (release_1_3) | release 2.0 | check |
 |---|---|---|---|
 | window of 40 users within 25,600 cycles, result within 51,200 cycles of the last chip | 24,244 and 50,044 cycles | 24,244 and 50,044 cycles on the RTL | bench `test=workload` |
-| results bit-exact against the model | 17 of 17 runs on the RTL, the twelve on both netlists | 12 of 12 runs on the RTL with the five realignment cases inside; both netlists, 12 of 12 from four initial states (flow_2_0_d) | bench, gatesim |
+| results bit-exact against the model | 17 of 17 runs on the RTL, the twelve on both netlists | 12 of 12 runs on the RTL with the five realignment cases inside; both netlists, 12 of 12 from four initial states (release_2_0) | bench, gatesim |
 | coverage of the design's twelve runs, at least 99.4% of lines and 98.0% of branches | 99.1%, 97.3% (99.4%, 98.4% with the five extra runs) | 99.58%, 98.93% | coverage |
-| mutants caught, 30 of 30 and 20 of 20 in control logic | 29 of 30 over all modules in the release draw (30 of 30 and 20 of 20 with the five extra runs) | 30 of 30, 20 of 20 in the recording draw (mutant 93 proven equivalent) and in flow_2_0_d's run | mutants |
-| func setup at slow of at least +0.30 ns | +0.048 ns | +0.369 ns (flow_2_0_d) | slack |
-| setup and hold in `func` and `shift` at every corner with OCV | func setup +0.048 / +1.705 / +2.642 ns, hold +0.166 / +0.093 / +0.027 ns (slow, typical, fast) | func setup +0.369 / +1.942 / +2.747 ns, hold +0.230 / +0.142 / +0.085 ns; shift met (flow_2_0_d) | slack |
-| port budgets, slew, capacitance and fanout | met | met (flow_2_0_d) | slack, electrical |
-| registers on ports near the mean clock arrival (`clk` 0.5 ns, `apb_pclk` 0.6 ns) | 0.284 and 0.176 ns | 0.209 and 0.166 ns (flow_2_0_d) | clocks |
-| static IR drop within the block's 1% (12 mV) | 0.45 mV | 0.45 mV (flow_2_0_d) | ir |
-| idle at most 15% and 10 users at most 40% of full-load cell power (runs `idle`, `users10`, `workload`) | 11.5%, 34.6% at slow | not measured: the check's gate-level build stops in Verilator (runs/flow_2_0.rst) | scripts/power_ratio.py |
-| idle cell power at most 5.4 mW, full load at most 47.89 mW | 5.16 mW, 44.93 mW | not measured (as above) | scripts/power_ratio.py |
-| hold-repair cells at most 1,100 | not recorded (988 in release 1.2) | **missed**: 1,169 (flow_2_0_d; 831 in flow_2_0_c) | scripts/cell_breakdown.py |
-| scan-enable tree at most 19,000 um² | not recorded (13,563 um² in release 1.2) | 15,301 um² (flow_2_0_d) | scripts/cell_breakdown.py |
-| cell area at most 1,215,000 um², spare cells included | 1,198,039 um² | **missed**: 1,215,262 um² (flow_2_0_d, goals fails) | goals |
-| no port register moved by the final ECO stage | 0 (no cell moved) | 0 (flow_2_0_d: no clock pin moved) | flow/port_skew.tcl in the ECO stage |
-| 85% of flops behind clock gates | 96.3% (10,941 of 11,364) | 96.1% (10,941 of 11,382 with the 18 spares; flow_2_0_d) | scripts/gating_share.py |
-| six scan chains in a shift simulation | 1,893 to 1,898 flops | 1,894 flops each (flow_2_0_d) | scripts/scan_shift.py |
-| no control output unknown after reset | 44,231 samples known from cycle 41 on the RTL and the final netlist | 44,231 samples known from cycle 41 on the RTL and both netlists (flow_2_0_d) | scripts/xcheck.py |
-| DRC and LVS clean | 0 markers, pass (flow_2_0_d) | drc, lvs |
-| die area at most 3,455,000 um², outline and pins of release 1.3 | 3,454,440 um², release 1.2's LEF | 3,454,440 um², LEF equal to release 1.3's (flow_2_0_d) | goals, `make check-lef-release` |
+| mutants caught, 30 of 30 and 20 of 20 in control logic | 29 of 30 over all modules in the release draw (30 of 30 and 20 of 20 with the five extra runs) | 30 of 30, 20 of 20 in the recording draw (mutant 93 proven equivalent) and in run release_2_0 | mutants |
+| func setup at slow of at least +0.30 ns | +0.048 ns | +0.350 ns (release_2_0) | slack |
+| setup and hold in `func` and `shift` at every corner with OCV | func setup +0.048 / +1.705 / +2.642 ns, hold +0.166 / +0.093 / +0.027 ns (slow, typical, fast) | func setup +0.350 / +1.929 / +2.741 ns, hold +0.228 / +0.151 / +0.073 ns; shift met (release_2_0) | slack |
+| port budgets, slew, capacitance and fanout | met | met (release_2_0) | slack, electrical |
+| registers on ports near the mean clock arrival (`clk` 0.5 ns, `apb_pclk` 0.6 ns) | 0.284 and 0.176 ns | 0.203 and 0.169 ns (release_2_0) | clocks |
+| static IR drop within the block's 1% (12 mV) | 0.45 mV | 0.46 mV (release_2_0) | ir |
+| idle at most 15% and 10 users at most 40% of full-load cell power (runs `idle`, `users10`, `workload`) | 11.5%, 34.6% at slow | 12.0%, 35.0% at slow (release_2_0) | scripts/power_ratio.py |
+| idle cell power at most 5.4 mW, full load at most 47.89 mW | 5.16 mW, 44.93 mW | **missed**: 5.46 mW; full load 45.45 mW (release_2_0) | scripts/power_ratio.py |
+| hold-repair cells at most 1,100 | not recorded (988 in release 1.2) | 933 (release_2_0; 1,169 in flow_2_0_d) | scripts/cell_breakdown.py |
+| scan-enable tree at most 19,000 um² | not recorded (13,563 um² in release 1.2) | 15,301 um² (release_2_0) | scripts/cell_breakdown.py |
+| cell area at most 1,215,000 um², spare cells included | 1,198,039 um² | 1,211,459 um² (release_2_0) | goals |
+| no port register moved by the final ECO stage | 0 (no cell moved) | 0 (release_2_0: no clock pin moved) | flow/port_skew.tcl in the ECO stage |
+| 85% of flops behind clock gates | 96.3% (10,941 of 11,364) | 96.1% (10,941 of 11,382 with the 18 spares; release_2_0) | scripts/gating_share.py |
+| six scan chains in a shift simulation | 1,893 to 1,898 flops | 1,894 flops each (release_2_0) | scripts/scan_shift.py |
+| no control output unknown after reset | 44,231 samples known from cycle 41 on the RTL and the final netlist | 44,231 samples known from cycle 41 on the RTL and both netlists (release_2_0) | scripts/xcheck.py |
+| DRC and LVS clean | 0 markers, pass | 0 markers, pass (release_2_0) | drc, lvs |
+| die area at most 3,455,000 um², outline and pins of release 1.3 | 3,454,440 um², release 1.2's LEF | 3,454,440 um², LEF equal to release 1.3's (release_2_0) | goals, `make check-lef-release` |
 
 The figures of release 2.0 on the RTL come from the sign-off command's design, bench, coverage
 and mutants checks and the four-state check on the RTL of 74f053e (runs/rtl_freeze.rst). The
@@ -103,7 +103,7 @@ release bars.
 
 | release | database | commit to check out | what `make signoff` does there |
 |---|---|---|---|
-| 2.0 | (2.0 run pending) | this tree's release commit | the flow from the RTL to GDS and views, the sign-off run, the project's checks and the comparison of the abstract with release 1.3's |
+| 2.0 | final database of run `release_2_0` (not declared) | 9b71f38 | the flow from the RTL to GDS and views, the sign-off run, the project's checks and the comparison of the abstract with release 1.3's |
 | 1.3 | ECO database of run `release_1_3` | 5408cba (flow of 45632f8) | rebuilds release 1.2 byte for byte and signs it off, then builds the ECO on it with its views and signs it off; `make flow-final views` then `make eco-final eco-views` give the databases alone |
 | 1.2 | final database of run `release_1_2` | 740d5d6 | the flow to GDS and views and the sign-off; the commits of release 1.3 rebuild the same database byte for byte |
 | 1.1 | final database of run `signoff_1_1` | ec0e922 | the flow of 54e3495 to GDS and views and the sign-off |
@@ -117,29 +117,30 @@ of c576473 in run `signoff_release` repeated its database byte for byte.
 
 ## Status
 
-Release 2.0 is not signed off. Its candidate is the work-tree build flow_2_0_d (flow of commit
-7e4ecb1, views committed at a05f939), recorded in runs/flow_2_0.rst. The 2.0 column of the
-table above gives its figures; they come from a work-tree run of the sign-off command
-(`make signoff-run`), not from a clean `make signoff`, which has not been made for 2.0.
+Release 2.0's database is signed off and not declared. The clean run `release_2_0` (`make
+signoff SIGNOFF_ARGS=--record NUM_THREADS=8` in a clean checkout of 9b71f38) gave SIGNOFF PASS,
+and every project, view, floorplan, abstract and spare check after it passed; `signoff run
+signoff/pic.toml --release` passed on the same database (runs/release_2_0.rst). The 2.0 column
+of the table above gives its figures.
 
 Open and listed:
 
-- The sign-off command fails goals on flow_2_0_d: `cell_area_um2` 1,215,262 um² against the goal
-  of 1,215,000 um². Every other check of the command passed (29), setup at slow +0.369 ns.
-- Hold-repair cells are 1,169 against 1,100 (first attempt). 1,058 of them sit on paths between
-  the branches of different clock gates; the tree that flow_2_0_d built, with the pins placed
-  where release 1.3 had them, spreads the gate branches wider than flow_2_0_c's (runs/flow_2_0.rst).
-- The project's power check cannot build its gate-level bench: Verilator 5.046 stops with an
-  internal error at the bench's loop over a run's cases when the bench is traced. The power
-  ratios and the idle and full-load cell power of 2.0 are therefore not measured.
+- Idle standard-cell power is 5.46 mW at slow against at most 5.4 mW (release 1.3: 5.16 mW),
+  so release 2.0 is not declared. No fix has been tried yet. Against release 1.3 the spare
+  flip-flops add 0.068 mW, the ungated registers' subtree 0.080 mW, the long-wire clock buffers
+  0.115 mW and the tree stage's four port-skew buffers 0.054 mW (doc/release.rst).
+- The tree stage balances the clock gates' branches on placement estimates, which read the
+  branches far from the `clk` pin up to 0.22 ns late against extraction; the cause is not found
+  (runs/flow_2_0.rst). Hold cells (933) meet their bar after the scan order change.
 - Four serious review findings stay open (doc/design_review.rst): no trial metal change has been
   made on the base (R20-12 and R20-14), and a revision change of the ID touches Via1 and Metal2
   rather than one layer (R20-13). R20-5 is measured at placement only.
 
-- 20 of the RTL comparison's 36,103 compare points in release 1.2 rested on 20,000 random cycles
-  instead of a proof (runs/equiv_points.rst). The one-option synthesis change that makes them
-  prove (read_slang `--keep-hierarchy`) took 1,117 hold cells in release 1.2, over the 1,100 of
-  release 1.1, and the flow of this tree does not use it. `make equiv-points` proved the 24
+- 20 of the RTL comparison's 36,103 compare points in release 1.2, and 20 of 36,118 in
+  release 2.0, rest on 20,000 random cycles instead of a proof (runs/equiv_points.rst). The
+  one-option synthesis change that makes them prove (read_slang `--keep-hierarchy`) took 1,117
+  hold cells in release 1.2, over the 1,100 of release 1.1, and the flow of this tree does not
+  use it. `make equiv-points` proved the 24
   register bits behind those points with the project's own miter in release 1.2 (outside CI).
 - A second mutant draw on the RTL of dda8624 (`--seed 2`) caught 26 of 30 over all modules and
   20 of 20 in control logic. Its four survivors lie outside the units that release 2.0 changes

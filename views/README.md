@@ -7,7 +7,7 @@ doc/integration.rst describes each view and how the chip uses it.
 
 The views of release 2.0 are rebuilt by `make views` from release 2.0's final database, the
 database that `make signoff` builds and signs off in a clean checkout of this tree. Their
-run is (2.0 run pending). The abstract keeps release 1.3's outline and pins with their shapes and
+run is `release_2_0` (commit 9b71f38, runs/release_2_0.rst). The abstract keeps release 1.3's outline and pins with their shapes and
 order, which `make check-lef-release` checks against tests/cases/lef_1_3/pic_top.lef. The scan
 DEF lists no spare flip-flop, because the spares are placed after scan stitching and are on no
 chain. The SHA-256 sums of the views that are not committed are in doc/release.rst.
