@@ -506,6 +506,7 @@ class PicModel:
         self.period = 3
         self.index = 0
         self.next_k = None
+        self.k0_waiting = False
         self.window = None
         self.slot_requested = False
         self.last_end_high = -1
@@ -668,8 +669,12 @@ class PicModel:
             self.late_sweeps = None
 
     def restart_numbering(self):
+        """Window k0 is chosen from D at the restart. Events wait for a ring word of the new
+        numbering, and until k0's event a slot lowers D no further than the multiple of 512 that
+        k0 was chosen from, so k0 reads no sample from before the roll."""
         self.next_k = (128 * self.period - (self.active["delay"] >> 9)) % 512
         self.newest_word = None
+        self.k0_waiting = True
 
     def target(self, k):
         return (SYMBOL_SAMPLES * k + self.active["delay"] + 1024) % EXT_MOD
@@ -680,6 +685,7 @@ class PicModel:
             if (self.newest_word - self.target(k)) % EXT_MOD >= EXT_MOD // 2:
                 return
             self.next_k = (k + 1) % 512
+            self.k0_waiting = False
             self.event(time, k)
 
     # events and windows
@@ -798,7 +804,10 @@ class PicModel:
         if self.delay_target > self.active["delay"]:
             self.active["delay"] = self.delay_target
         else:
-            self.active["delay"] = max(self.delay_target, self.active["delay"] - 8)
+            lowered = max(self.delay_target, self.active["delay"] - 8)
+            if self.k0_waiting:
+                lowered = max(lowered, self.active["delay"] & ~511)
+            self.active["delay"] = lowered
         self.slot_requested = False
         self.check_events(time)
 

@@ -21,6 +21,7 @@ module pic_apb (
   output logic [3:0]  cfg_backoff,
   output logic        cfg_stages,
   output logic [11:0] cfg_delay,
+  input  logic        delay_hold,
   output logic [4:0]  cfg_scale,
   output logic        cfg_order_sel,
 
@@ -612,22 +613,32 @@ module pic_apb (
 
   // active settings and the window delay step
   // Lowering D is limited to 8 half-chips per slot so that the next window
-  // start is never already behind the ring when the slot ends.
+  // start is never already behind the ring when the slot ends. Between a
+  // realignment and the event of its window k0, D is lowered no further
+  // than the multiple of 512 that k0 was chosen from.
   logic        active_clk;
   logic [11:0] delay_target;
   logic [11:0] delay_goal;
   logic [11:0] delay_gap;
+  logic [11:0] delay_step;
+  logic [11:0] delay_floor;
   logic [11:0] delay_next;
 
   always_comb begin
     delay_goal = commit_apply ? delay_written : delay_target;
     delay_gap = cfg_delay - delay_goal;
+    delay_floor = {cfg_delay[11:9], 9'd0};
     if (delay_goal >= cfg_delay) begin
-      delay_next = delay_goal;
+      delay_step = delay_goal;
     end else if (delay_gap > 12'd8) begin
-      delay_next = cfg_delay - 12'd8;
+      delay_step = cfg_delay - 12'd8;
     end else begin
-      delay_next = delay_goal;
+      delay_step = delay_goal;
+    end
+    if (delay_hold && (delay_step < delay_floor)) begin
+      delay_next = delay_floor;
+    end else begin
+      delay_next = delay_step;
     end
   end
 

@@ -21,7 +21,9 @@ module pic_ring (
   input  logic [1:0][9:0]       rmw_wr_word,
   input  logic [1:0][63:0]      rmw_wr_data,
   input  logic                  rmw_wr_block,
-  output logic [17:0]           ring_written_n
+  input  logic                  pn_realign,
+  output logic [17:0]           ring_written_n,
+  output logic                  ring_fresh
 );
 
   // ingest queue with a head per antenna
@@ -308,6 +310,23 @@ module pic_ring (
       ring_written_n <= '0;
     end else begin
       ring_written_n <= {queue_tag[done[1:0]], 2'b11};
+    end
+  end
+
+  // the written mark counts in the current numbering once the first word
+  // queued after the last realignment is written. a realignment roll
+  // completes no word, so the tail then points at that word's entry.
+  logic [2:0] fresh_entry;
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      fresh_entry <= '0;
+      ring_fresh <= 1'b0;
+    end else if (pn_realign) begin
+      fresh_entry <= tail;
+      ring_fresh <= 1'b0;
+    end else if (mark_load && (done == fresh_entry)) begin
+      ring_fresh <= 1'b1;
     end
   end
 

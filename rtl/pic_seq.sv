@@ -4,12 +4,14 @@ module pic_seq (
   input  logic                  scan_en,
   input  logic                  core_block,
   input  logic [17:0]           ring_written_n,
+  input  logic                  ring_fresh,
   input  logic [1:0]            pn_period,
   input  logic                  pn_known,
   input  logic                  pn_realign,
   input  logic                  cfg_en,
   input  logic                  cfg_stages,
   input  logic [11:0]           cfg_delay,
+  output logic                  delay_hold,
   input  logic                  cfg_order_sel,
   input  logic                  commit_req,
   output logic                  commit_grant,
@@ -92,6 +94,7 @@ module pic_seq (
   logic        fire;
   logic        start;
   logic        running;
+  logic        first_wait;
 
   assign target = {next_k, 9'd0} + {6'd0, cfg_delay} + 18'd1024;
   assign behind = (18'(ring_written_n - target) >= 18'h20000);
@@ -107,9 +110,15 @@ module pic_seq (
   assign win_discard = win_cut || (running && discard);
 
   // an event that lands in a commit slot, or in the cycle that opens one,
-  // waits for the slot to close
-  assign fire = numbering && !behind && !restart && (phase != SLOT)
+  // waits for the slot to close. after a realignment the written mark is
+  // compared only once it holds a word of the new numbering.
+  assign fire = numbering && ring_fresh && !behind && !restart && (phase != SLOT)
               && !((phase == IDLE) && commit_req);
+
+  // window k0 was chosen from D[11:9] at the restart, so until its event a
+  // slot lowers D no further than that multiple of 512, and k0 reads no
+  // sample from before the roll
+  assign delay_hold = restart || first_wait;
   assign start = fire && cfg_en && !running;
 
   always_ff @(posedge clk or negedge core_rst_n) begin
@@ -123,8 +132,14 @@ module pic_seq (
       ev_overrun <= 1'b0;
       win_k <= '0;
       discard <= 1'b0;
+      first_wait <= 1'b0;
     end else begin
       discard <= win_discard;
+      if (restart) begin
+        first_wait <= 1'b1;
+      end else if (fire) begin
+        first_wait <= 1'b0;
+      end
       evt <= fire;
       evt_start <= start;
       evt_init <= restart;

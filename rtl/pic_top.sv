@@ -113,6 +113,7 @@ module pic_top #(
   logic [1:0][9:0]       rmw_wr_word;
   logic [1:0][63:0]      rmw_wr_data;
   logic [17:0]           ring_written_n;
+  logic                  ring_fresh;
   logic                  win_running;
   logic                  win_cut;
   logic                  win_discard;
@@ -140,7 +141,9 @@ module pic_top #(
     .rmw_wr_block   (win_discard),
     .rmw_wr_word    (rmw_wr_word),
     .rmw_wr_data    (rmw_wr_data),
-    .ring_written_n (ring_written_n)
+    .pn_realign     (pn_realign),
+    .ring_written_n (ring_written_n),
+    .ring_fresh     (ring_fresh)
   );
 
   // active configuration and bridge ports
@@ -148,6 +151,7 @@ module pic_top #(
   logic [3:0]  cfg_backoff;
   logic        cfg_stages;
   logic [11:0] cfg_delay;
+  logic        delay_hold;
   logic [4:0]  cfg_scale;
   logic        cfg_order_sel;
   logic        commit_req;
@@ -221,12 +225,14 @@ module pic_top #(
     .scan_en                (scan_en),
     .core_block             (core_block),
     .ring_written_n         (ring_written_n),
+    .ring_fresh             (ring_fresh),
     .pn_period              (pn_period),
     .pn_known               (pn_known),
     .pn_realign             (pn_realign),
     .cfg_en                 (cfg_en),
     .cfg_stages             (cfg_stages),
     .cfg_delay              (cfg_delay),
+    .delay_hold             (delay_hold),
     .cfg_order_sel          (cfg_order_sel),
     .commit_req             (commit_req),
     .commit_grant           (commit_grant),
@@ -507,6 +513,7 @@ module pic_top #(
     .cfg_backoff            (cfg_backoff),
     .cfg_stages             (cfg_stages),
     .cfg_delay              (cfg_delay),
+    .delay_hold             (delay_hold),
     .cfg_scale              (cfg_scale),
     .cfg_order_sel          (cfg_order_sel),
     .commit_req             (commit_req),
