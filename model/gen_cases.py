@@ -1329,6 +1329,134 @@ def check_late_write_back(run):
         raise pm.ModelError("%s: records after the cut do not depend on the blocked write-back" % run.name)
 
 
+def seq_value(k, delay, phase=0):
+    return k | (phase << 9) | (1 << 11) | (delay << 16)
+
+
+# The model gives SEQ's phase as 1 while any window runs, so a read that checks every field
+# falls between windows or in S1.
+SEQ_FIELDS = 0x0FFF0FFF
+NO_ERRORS = pm.ST_OVERRUN | pm.ST_DROPPED | pm.ST_RANGE | pm.ST_REALIGN
+
+
+def run_realign_burst():
+    # Window k0 after three realignments, the last two on consecutive samples, must wait for its
+    # own target word, count no overrun and send the model's records.
+    run = new_run("realign_burst", 119, 6, 291, 3.0, [(pm.REG_SCALE, 8)])
+    # No armed long code can reach window k0 of the third roll, so the stream has none, and
+    # every window then decodes.
+    run.longcode = st.LongCode(0)
+    setup(run)
+    script = run.script
+    e0 = event(run, 0)
+
+    # Three realignment rolls between windows. One ring word of period 1 is written before the
+    # second roll, and the third comes on the next sample, so the newest written word is two
+    # periods behind window 384 and its index lies below the target's.
+    roll = run.line_after(e0 + 8000)
+    rolls = [roll, roll + 4, roll + 5]
+    for period, line in enumerate(rolls, start=1):
+        realign(run, run.cycle_of(line), period)
+    k0 = (384 - (run.delay >> 9)) % 512
+    start = event(run, k0, roll=rolls[-1], period=3)
+
+    # window 0 stays the last started until k0's own word is written
+    last = run.cycle_of(rolls[-1])
+    script.read(last + 1000, pm.REG_SEQ, want=seq_value(0, run.delay), mask=SEQ_FIELDS, timed=True)
+    script.read(start - 180, pm.REG_SEQ, want=seq_value(0, run.delay), mask=SEQ_FIELDS, timed=True)
+    script.read(start + 300, pm.REG_SEQ, want=seq_value(k0, run.delay, 1), mask=SEQ_FIELDS, timed=True)
+
+    # after the latest end of k0, no overrun
+    script.read(start + 9000, pm.REG_STATUS, want=pm.ST_REALIGN, mask=NO_ERRORS, timed=True)
+    script.read(script.free(), pm.REG_COUNT, want=0, timed=True)
+    finish(run, start)
+    run.checks.append(lambda r: check_started(r, [0, k0]))
+    run.checks.append(lambda r: check_stale_mark(r, rolls, k0))
+    return run
+
+
+def check_stale_mark(run, rolls, k0):
+    """The last ring word written before the third roll must pass k0's target when the
+    numbering is ignored, and no word may be completed between the last two rolls."""
+    newest = 65536 + (rolls[1] - rolls[0]) // 4 * 4 - 1
+    target = (pm.SYMBOL_SAMPLES * k0 + run.delay + 1024) % pm.EXT_MOD
+    if rolls[2] - rolls[1] >= 4 or (newest - target) % pm.EXT_MOD >= pm.EXT_MOD // 2:
+        raise pm.ModelError("%s: word %d does not pass the target %d of window %d"
+                            % (run.name, newest, target, k0))
+
+
+def run_realign_delay():
+    # A realignment cuts the window whose slot lowers D across a multiple of 512. Window k0 must
+    # run on the held D, read only samples from after the roll and send the model's records.
+    delay = 3 * 512 + 3
+    earliest = 3 * 512 - 5
+    run = new_run("realign_delay", 120, 6, delay, 3.0, [(pm.REG_SCALE, 8)],
+                  spread=earliest + 511 - delay)
+    # no armed long code reaches windows 509 and 125, so the stream has none
+    run.longcode = st.LongCode(0)
+    first = (0 - (delay >> 9)) % 512
+    k0 = (128 - (delay >> 9)) % 512
+    held = delay & ~511
+
+    # user 0 gets a new earliest path, 5 half-chips below the multiple of 512 under D
+    run.users[0].paths.append(st.Path(0, earliest, run.random_gain(3.0)))
+    setup(run, first=first)
+    script = run.script
+    first_event = event(run, first)
+
+    # finger 0 moves to the new path and D is lowered in S1, and the roll cuts the window
+    moved = set_finger(run, 0, delay=earliest)
+    script.write(first_event + 300, table_lo(0), moved & 0xFFFFFFFF, timed=True)
+    script.write(script.free(), table_hi(0), moved >> 32, timed=True)
+    script.write(script.free(), pm.REG_DELAY, earliest, timed=True)
+    script.write(script.free(), pm.REG_COMMIT, 1, timed=True)
+    cut = run.cycle_of(run.line_after(first_event + 1200))
+    roll = realign(run, cut, 1)
+    start = event(run, k0, delay=held, roll=roll, period=1)
+
+    # The cut window's slot and a requested one both stop D at the multiple of 512, so window
+    # k0 skips finger 0 and flags RANGE.
+    script.read(cut + 8000, pm.REG_SEQ, want=seq_value(first, held), mask=SEQ_FIELDS, timed=True)
+    script.read(script.free(), pm.REG_COMMIT, want=0, timed=True)
+    run.commit_and_wait(script.free(), timed=True)
+    script.read(0, pm.REG_SEQ, want=seq_value(first, held), mask=SEQ_FIELDS)
+    script.read(0, pm.REG_STATUS, want=pm.ST_REALIGN, mask=NO_ERRORS)
+    script.read(start + 300, pm.REG_SEQ, want=seq_value(k0, held, 1), mask=SEQ_FIELDS, timed=True)
+
+    # k0's slot then takes the rest of the step
+    script.read(start + 9000, pm.REG_SEQ, want=seq_value(k0, earliest), mask=SEQ_FIELDS, timed=True)
+    script.read(script.free(), pm.REG_STATUS, want=pm.ST_REALIGN | pm.ST_RANGE, mask=NO_ERRORS, timed=True)
+    script.read(script.free(), pm.REG_COUNT, want=0, timed=True)
+    run.cut_checks = [CUT_NONE_SENT]
+    finish(run, start)
+    run.checks.append(lambda r: check_cut_run(r, made=0, held=0))
+    run.checks.append(lambda r: check_started(r, [first, k0]))
+    run.checks.append(lambda r: check_config(r, "delay", [delay, held]))
+    run.checks.append(check_delay_hold)
+    return run
+
+
+class UnheldDelay(pm.PicModel):
+    """The model with D left free to fall below k0's multiple of 512 after a realignment."""
+
+    def restart_numbering(self):
+        super().restart_numbering()
+        self.k0_waiting = False
+
+
+def check_delay_hold(run):
+    """Without the hold, window k0 must read samples from before the roll."""
+    model = UnheldDelay()
+    lines = [dict(line) for line in run.script.lines]
+    try:
+        model.simulate(SAMPLE0, run.samples, lines, run.control, run.end_cycle)
+    except pm.ModelError as error:
+        if "written before the realignment" in str(error):
+            return
+        raise
+    raise pm.ModelError("%s: window k0 reads only new samples without the hold on D" % run.name)
+
+
 def run_drain():
     # Only users 32 to 39 are enabled, with one finger each, and D = 3608 makes the windows
     # 505 to 511, so that the queued records carry the high bits of the user and symbol fields.
@@ -1386,6 +1514,8 @@ RUNS = {
     "realign_next": run_realign_next,
     "realign_slot": run_realign_slot,
     "realign_drop": run_realign_drop,
+    "realign_burst": run_realign_burst,
+    "realign_delay": run_realign_delay,
     "drain": run_drain,
 }
 
