@@ -457,11 +457,15 @@ each serious one has a bench run of the patched copy (``make eco-bench``).
      - serious
      - D is lowered past a multiple of 512 between the roll and the start of
        k0, so k0 starts before the roll and reads old samples.
-     - Stated as a limit of both releases: k0's records are then not defined,
-       and software writes no lower DELAY until a window runs after the roll.
-       The model refuses such a run.
-     - model refusal (``make model-test`` with eco/model.patch)
-     - Listed. Release 1.2 behaves the same.
+     - From the roll until k0's event a commit slot lowers D no further than
+       the multiple of 512 (D[11:9] x 512) from which k0 was chosen, and the
+       rest of the step continues in later slots. k0 then reads only samples
+       taken after the roll, whenever the lower DELAY was written, and the
+       model follows the same rule.
+     - ``realign_delay`` (in run ``table_update``), a realignment in the
+       window whose commit slot steps D across a multiple of 512, which fails
+       on the RTL before commit 874d251
+     - Passes on the RTL.
    * - R3-3
      - serious
      - The drop count around the cut could not be verified, so a design that

@@ -956,11 +956,11 @@ Stream across resets
 
 A core reset (``rst_n`` low) blocks ``soft_valid`` three ``clk`` edges after
 ``rst_n`` falls, and ``soft_valid`` falls on the next edge. A record presented
-at that moment is withdrawn without a transfer, and the queue is cleared with
-the rest of the core. While the core is in reset ``soft_valid`` is 0 and
-samples are dropped. After the reset no record leaves before the first window
-that starts after the first PN roll, because the PN phase is unknown until
-then.
+at that edge is transferred if ``soft_ready`` is 1, and otherwise withdrawn
+without a transfer. The queue is cleared with the rest of the core. While the
+core is in reset ``soft_valid`` is 0 and samples are dropped. After the reset no
+record leaves before the first window that starts after the first PN roll,
+because the PN phase is unknown until then.
 
 An APB reset alone (``apb_presetn`` low) resets only the APB side of the bridge.
 The core keeps running, and windows and records go on unchanged.

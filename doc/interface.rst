@@ -147,10 +147,13 @@ After that, every sample raises the 16-bit index by one, and the index wraps to 
 after 65,535 with the period raised by one. A roll on the sample that would have
 index 0 anyway confirms the phase. A roll on any other sample is a PN
 realignment: STATUS.REALIGN is set, the sample gets index 0 of the next period,
-and window numbering restarts from it as after the first roll. A window that is
-running at a realignment runs to its end, but from the second edge after the
-roll sample it sends no record and writes nothing back to the ring (section
-Realignment during a window).
+and window numbering restarts from it as after the first roll. No start event
+fires until the ring word that holds samples 0 to 3 of the new period has been
+written, so that rolls in close succession never start a window on samples of
+an earlier numbering. A window that is running at a
+realignment runs to its end, but from the second edge after the roll sample it
+sends no record and writes nothing back to the ring (section Realignment during
+a window).
 
 Result output
 =============
@@ -399,8 +402,8 @@ same cycle as the clearing write leaves the bit set. The events are:
    * - Bit
      - Set when
    * - OVERRUN
-     - a start event arrives while a window is running, and the window is
-       skipped
+     - a start event arrives with EN at 1 while a window is running, and the
+       window is skipped
    * - DROPPED
      - a record finds the result queue full
    * - RANGE
@@ -415,8 +418,8 @@ same cycle as the clearing write leaves the bit set. The events are:
 
 ``irq`` is 1 while any STATUS bit and its IRQ_EN bit are both 1, or while
 BRIDGE.LOST and BRIDGE[1] are both 1. It is driven from an APB-domain flop, and
-the core part passes a two-flop synchronizer, so ``irq`` follows a STATUS change
-within a few ``apb_pclk`` cycles.
+the core part passes a core flop and a two-flop synchronizer, so ``irq`` follows
+within 4 ``apb_pclk`` cycles of a change of STATUS or IRQ_EN.
 
 Context table
 =============
@@ -487,9 +490,9 @@ Commit
 ------
 
 Writing COMMIT[0] = 1 makes a commit pending. COMMIT[0] = 0 is accepted and has
-no effect. The next commit slot applies, in one slot and in this order, every
-queued entry (in queue order) to the context SRAM, every shadowed register, and
-one D step. STATUS.COMMIT_DONE is then set and COMMIT[0] reads 0. While the
+no effect while no commit is pending. The next commit slot applies, in one slot
+and in this order, every queued entry (in queue order) to the context SRAM,
+every shadowed register, and one D step. STATUS.COMMIT_DONE is then set and COMMIT[0] reads 0. While the
 commit is pending, writes of shadowed registers, table words and COMMIT are
 refused. Writes of CTRL, STATUS, IRQ_EN, LC_LO, LC_HI and BRIDGE are accepted at
 any time.
@@ -500,12 +503,20 @@ requested slot opens within 64 ``clk`` cycles of the COMMIT write reaching the
 core, without samples or a PN roll. A start event that arrives during a commit
 slot waits for the slot to end, and the window then starts.
 
-The active D moves towards the written D once per slot. A larger value is taken
-at once. A smaller value is approached by at most 8 half-chips per slot, and every
-later slot, requested or not, lowers it by up to 8 more until it arrives, so that
-each window start moves earlier by at most 400 cycles. With EN at 0, slots open
-only on request, so each COMMIT lowers D by up to 8. SEQ[27:16] shows the active
-D.
+The active D moves towards the committed DELAY once per slot. A larger value is
+taken at once. A smaller value is approached by at most 8 half-chips per slot,
+and every later slot, requested or not, lowers it by up to 8 more until it
+arrives, so that each window start moves earlier by at most 400 cycles. With EN
+at 0, slots open only on request, so each COMMIT lowers D by up to 8. SEQ[27:16]
+shows the active D.
+
+From a roll that restarts the window numbering (the first roll or a
+realignment) until the first start event after it, a slot lowers D no further
+than the multiple of 512 at or below the active D (D[11:9] x 512). The rest of
+the step continues in the slots after that event. The first window of the new
+numbering is chosen from D[11:9] at the roll, and the limit keeps it from
+reading samples taken before the roll (Hoarfrost-PIC specification, section
+Rates and the window).
 
 CTRL.EN is not shadowed. It is read at each start event, so a write takes effect
 at the next event, and a running window always completes with its commit slot.
@@ -559,9 +570,9 @@ Where requests meet
    * - A STATUS clear against the event that sets the same bit
      - The bit stays set.
    * - An arming write of LC_HI near a PN roll
-     - The order is free. A roll within about 200 ``clk`` cycles of the write may
-       or may not select the period, so software keeps arming writes clear of
-       rolls.
+     - The order is free. A roll taken between the setup phase of the arming
+       write and its completion may or may not select the period. An earlier
+       roll does not, and a later one does.
    * - An ingest write against a lane read of the same ring SRAM
      - Ingest wins and the lane waits a cycle. The lane never reads a word that
        ingest is writing, since a window touches only samples before its start
@@ -586,6 +597,11 @@ Where requests meet
    * - DELAY lowered by more than 8 half-chips
      - The active D steps down by 8 per slot. Until it has passed a finger's
        delay, that finger is out of range, skipped and flagged with RANGE.
+   * - A PN realignment while D steps down
+     - D stops at the multiple of 512 at or below it until the first start
+       event of the new numbering, and then steps on (section Commit). A
+       finger below the held D is out of range in that first window, skipped
+       and flagged with RANGE.
    * - CTRL.EN cleared while a window runs
      - The window completes with its slot. No window starts until EN is 1 again.
        A pending commit is still served.
@@ -607,12 +623,16 @@ contents, including every entry that a commit slot wrote before the reset.
 
 The reset takes effect in two steps inside the block. Three ``clk`` edges after
 ``rst_n`` falls every SRAM write is blocked and ``soft_valid`` falls on the next
-edge, and sixteen cycles later the core is cleared. A record presented at that
-moment is withdrawn without a transfer. A commit slot in progress stops between
-two entries. The entries written are the first ones in queue order, the others
-keep their old contents, and no other entry changes, so every entry in the SRAM
-is wholly old or wholly new. Where the slot stops depends on when ``rst_n``
-falls, within the synchronizer's uncertainty.
+edge, and sixteen cycles later the core is cleared. A record presented at the
+edge at which ``soft_valid`` falls is transferred if ``soft_ready`` is 1, and
+otherwise withdrawn without a transfer. A sample presented at the first or
+second ``clk`` edge after ``rst_n`` falls is still taken, within the
+synchronizer's uncertainty, and a roll on it cuts a running window as usual.
+Later samples are dropped. A commit slot in progress stops between two entries.
+The entries written are the first ones in queue order, the others keep their old
+contents, and no other entry changes, so every entry in the SRAM is wholly old
+or wholly new. Where the slot stops depends on when ``rst_n`` falls, within the
+synchronizer's uncertainty.
 ``rst_n`` must stay low for at least 24 ``clk`` cycles with ``clk`` running.
 
 While the core is in reset the ports behave as follows:
@@ -726,9 +746,7 @@ window numbering has restarted from the new roll, and the long code is armed
 again for the next period.
 
 Window k0, the first after a realignment, is chosen from the active D at the
-roll. If the active D then falls past a multiple of 512 before k0 starts, by a
-lowering written before or after the roll, k0 starts before the roll sample and
-reads samples from before it, and its records are not defined. Release 1.2
-behaves the same. Software therefore writes no lower DELAY from STATUS.REALIGN
-until SEQ shows a window running, and a realignment during a step-down of D
-leaves k0 undefined.
+roll. A lower DELAY, written before or after the roll, is applied as usual,
+except that D stops at the multiple of 512 at or below it until k0's start
+event (section Commit). k0 therefore reads only samples taken after the roll,
+and DELAY may be written at any time around a realignment.

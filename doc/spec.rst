@@ -57,11 +57,21 @@ Event numbering starts when the PN phase becomes known, at the first roll or at
 a realignment roll of period P. The first event is k0 = (128P - (D >> 9)) mod 512,
 the first window whose earliest sample 512k + D is not before the roll. Events
 then fire in order k0, k0 + 1 and so on, whether processing is enabled or not.
+Two rules hold from the roll until k0's event:
+
+* No event fires until the newest ring word is one of the new numbering, from
+  the word that holds samples 0 to 3 of period P on. An older word can lie two
+  periods or more behind T, where the comparison above would read it as current.
+* A commit slot lowers D no further than (D >> 9) x 512, the multiple of 512 at
+  or below the active D, so D never falls below the multiple from which k0 was
+  chosen. The rest of the step continues in the slots after k0's event. A finger
+  below the held D is out of range in k0, which skips it and sets STATUS.RANGE.
+
 At an event:
 
 * With CTRL.EN = 1 and no window running, window k starts.
-* With a window running, window k is skipped. No results leave for symbol k,
-  STATUS.OVERRUN is set and the overrun count rises by one.
+* With CTRL.EN = 1 and a window running, window k is skipped. No results leave
+  for symbol k, STATUS.OVERRUN is set and the overrun count rises by one.
 * With CTRL.EN = 0, nothing starts and nothing is flagged.
 
 The long code advances at every event in all three cases.
@@ -72,27 +82,26 @@ commit slot. With the stage count at 1 only S1 runs, and its records leave. The
 ring is changed in place, so R of window k also cancels part of the samples that
 window k+1 reads, and the model follows the same order.
 
-A realignment roll can arrive while a window runs. In release 1.3 that window is
-cut two edges after the roll sample is taken (doc/interface.rst, section
-Realignment during a window). It runs its remaining phases with unchanged
-timing, but its records are discarded and its R writes no word back to the
-ring. The write-back has to stop because ingest writes the ring at the new
-numbering from the roll on. The window's span lies at the old addresses, and a
-sweep over words that ingest has already rewritten would subtract the old
-window's interference from new samples.
+A realignment roll can arrive while a window runs. That window is cut two edges
+after the roll sample is taken (interface specification, section Realignment
+during a window). It runs its remaining phases with unchanged timing, but its
+records are discarded and its R writes no word back to the ring. The write-back
+has to stop because ingest writes the ring at the new numbering from the roll
+on. The window's span lies at the old addresses, and a sweep over words that
+ingest has already rewritten would subtract the old window's interference from
+new samples.
 
 The ring then stays correct for every later window. A write-back in the two
 edges before the cut reaches only old words, because the first word of the new
 numbering is written at least 120 cycles after the roll. After the cut the
 window writes nothing, however long it still runs. The first window after the
-realignment, k0, touches samples from 512k0 + D on, which lie at or after the
-roll (section Rates and the window), and it starts only once ingest has written
-sample 512k0 + D + 1024. Every sample that it reads has therefore been written
-by ingest after the roll, and only R of k0 and later windows writes these
-samples again, as in normal operation. This holds while D is not lowered past a
-multiple of 512 between the roll and the start of k0. Otherwise k0 starts
-before the roll and reads samples from before it, as in release 1.2
-(doc/interface.rst, section After BRIDGE.LOST or a PN realignment).
+realignment, k0, touches samples from 512k0 + D on. D stays at or above the
+multiple of 512 from which k0 was chosen, so these samples lie at or after the
+roll, whether a lower D was written before or after it. k0 starts only once
+ingest has written, in the new numbering, the word that holds sample
+512k0 + D + 1024. Every sample that it reads has therefore been written by
+ingest after the roll, and only R of k0 and later windows writes these samples
+again, as in normal operation.
 
 The write-back is blocked at the ring SRAMs' write-enable pin registers, for R's
 write cycles only. The blocked cycle remains an SRAM access, as a read that

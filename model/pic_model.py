@@ -410,7 +410,15 @@ def window_estimate(outcome, stages):
     per_user = []
     for user in sorted(outcome["by_user"]):
         per_user.append((user, 4 + 66 * len(outcome["by_user"][user])))
-    detect = 200 + sum(cycles for _, cycles in per_user)
+    # the fetch reads every table entry, one in four cycles, so a detection phase takes at
+    # least 640 cycles, and disabled entries ahead of a user's first finger delay that user
+    # and every later one
+    detect = 640
+    work = 0
+    for user, cycles in reversed(per_user):
+        work += cycles
+        first = min(finger["number"] for finger in outcome["by_user"][user])
+        detect = max(detect, 200 + 4 * first + work)
     regen = 0
     if stages == 2:
         for antenna in (0, 1):

@@ -15,8 +15,8 @@ lint_off -rule UNUSEDSIGNAL -file "*/pic_sync.sv" -match "*rst_n*"
 // the sequencer drains on the busy levels and leaves the per-user pulse unused
 lint_off -rule UNUSEDSIGNAL -file "*/pic_seq.sv" -match "*det_user_done*"
 
-// the core reset is also sampled by the bridge's reset synchronizer
-lint_off -rule SYNCASYNCNET -file "*/pic_top.sv" -match "*core_rst_n*"
+// rst_n is sampled by u_rst_sync and passes to core_rst_n in test mode
+lint_off -rule SYNCASYNCNET -file "*/pic_top.sv" -match "*rst_n*"
 
 // elaboration guard for LANES, read by nothing
 lint_off -rule UNUSEDSIGNAL -file "*/pic_top.sv" -match "*lanes_guard*"

@@ -39,8 +39,8 @@ reason = "scan chains are stitched after placement and reuse the RTL's scan port
 
 [[allow]]
 what = "latch"
-names = ["scan_lockup_*"]
-reason = "lockup latches where scan chain 4 enters and leaves the apb_pclk flops"
+names = ["scan_lockup_4_0", "scan_lockup_4_1"]
+reason = "the two lockup latches of scan chain 4, where it enters and leaves the apb_pclk flops"
 
 
 [[allow]]
@@ -67,7 +67,7 @@ reason = "read data and error are held in core flops while the acknowledge is up
 [[crossing]]
 scheme = "static"
 from = ["test_mode"]
-reason = "test_mode is 0 in functional operation and 1 in scan; it only selects the reset bypass of the APB reset synchronizer"
+reason = "test_mode is 0 in functional operation and 1 in scan. It selects the bypass of the APB reset synchronizer (apb_rst_n = test_mode ? apb_presetn : apb_reset_sync in pic_apb) and the core reset in pic_top (core_rst_n = test_mode ? rst_n : ~reset_q), which bypasses the whole core reset sequence, so both rest on test_mode being static"
 
 # release 1.1: area recovered in the clock, hold and scan-enable trees
 [[goal]]
