@@ -116,6 +116,12 @@ if {1} {
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN_NS) -repair_tns 100 -verbose
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS) -verbose
 
+  # The hold repair can take a path that ends at clock gates below the setup margin, even when
+  # given that margin: it put a 0.56 ns delay cell on the soft_ready input for 0.02 ns of hold
+  # at fast and left the output queue's slot gates at +0.177 ns. A second setup repair, which
+  # removes no buffer and so keeps every hold cell, sizes such a path back.
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN_NS) -repair_tns 100 -skip_buffer_removal -verbose
+
   # shift mode
   # In scan shift both clocks run at 40 ns and are timed as one, so the paths between clk and
   # apb_pclk get a hold check that the functional constraints leave out. Their exceptions
