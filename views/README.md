@@ -5,9 +5,9 @@ build/views/, and `make views-text` copies these into views/. The sign-off comma
 check compares each with the one that `make views` builds (signoff/pic.toml, `[[rebuilt]]`).
 doc/integration.rst describes each view and how the chip uses it.
 
-The views of release 2.0 are rebuilt by `make views` from release 2.0's final database, the
-database that `make signoff` builds and signs off in a clean checkout of this tree. Their
-run is `release_2_0` (commit 9b71f38, runs/release_2_0.rst). The abstract keeps release 1.3's outline and pins with their shapes and
+The views of release 2.1 are rebuilt by `make views` from release 2.1's final database, the
+database that `make flow-final` builds from this tree and `make signoff` signs off. Their run
+is `release_2_1` (flow of commit 8f89cfc, runs/release_2_1.rst). The abstract keeps release 1.3's outline and pins with their shapes and
 order, which `make check-lef-release` checks against tests/cases/lef_1_3/pic_top.lef. The scan
 DEF lists no spare flip-flop, because the spares are placed after scan stitching and are on no
 chain. The SHA-256 sums of the views that are not committed are in doc/release.rst.
@@ -29,6 +29,7 @@ The views of earlier releases stay at their commits, and their sums are in doc/r
 
 | release | run | views |
 |---|---|---|
+| 2.0 | `release_2_0` | views/ at commit 126db6f (made by make at 9b71f38) |
 | 1.3 | `release_1_3` | views/eco/ at commit 5408cba (made by make at 45632f8) |
 | 1.2 | `release_1_2` | views/ at commit 740d5d6 |
 | 1.1 | `signoff_1_1` | views/ at commit ec0e922 |
