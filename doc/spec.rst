@@ -18,11 +18,11 @@ follows it, cancellation is partial through a backoff factor common to all
 users, and users are time-multiplexed through one shared lane.
 
 The block is built flat on IHP SG13G2 at 122.88 MHz with one lane
-(``LANES`` = 1). It holds seven single-port SRAM macros and, at legal placement,
-52,880 standard cells, 71% over the target of about 31,000 (section Units). That
-count is taken from the legally placed database (7_placed.odb) of run
-release_1_2, release 1.2, built by the flow of commit 740d5d6 (the same placed
-database as release 1.1's), with fill excluded and the macros left out.
+(``LANES`` = 1). It holds seven single-port SRAM macros and 60,046 placed
+standard cells, against the requirements' block of about 31,000 placed cells,
+which it misses (section Units). That count is taken from the final database of
+run release_2_1, built by the flow of commit 8f89cfc, with fill excluded and the
+macros left out.
 
 Ports, registers, the result record and the rules for configuration changes are
 given in the interface specification (Hoarfrost-PIC interface).
@@ -400,27 +400,24 @@ totals given below the table are measured.
        wrappers
      -
 
-The estimates add to about 28,500 synthesized cells and 0.70 mm² of cell area,
-and the plan's figure of about 31,000 placed cells rested on them. The frozen RTL
-synthesizes to 45,851 standard cells besides the seven macros, with 0.89 mm² in
-the slow Liberty, 11,359 flops (62.6% of that area) and 146 clock gates, at
-``LANES`` = 1, the smallest choice. The size is that measured figure, not the
-estimate: the final database of run release_1_2 holds 58,837 placed cells
-(58,840 in release 1.1, run signoff_1_1, and 59,642 in release 1.0, run
-signoff_release). The back end adds the clock tree (4,569 cells, 837 of them
-balance buffers behind the gates), the scan-enable tree (1,863 cells,
-13,563 um²), hold cells (988), and the other placement and repair buffers, ties
-and antenna diodes, as scripts/cell_breakdown.py counts them. Of the hold cells,
-493 come from the clock-tree stage and 495 from the ECO (378 for the functional
-mode and 117 for the shift mode), and 315 of them delay scan inputs (SCD), 309
-functional data inputs, 298 SRAM inputs and 66 other pins. The ECO also inserts
-four repair buffers and eight antenna diodes.
-runs/cell_breakdown.rst gives the breakdown of release 1.0 by unit, with each
+The estimates add to about 28,500 synthesized cells and 0.70 mm² of cell area.
+The requirements ask for a block of about 31,000 placed cells, and the block
+misses that figure. The RTL of release 2.1 synthesizes to 46,066 standard cells
+besides the seven macros, with 0.89 mm² in the slow Liberty, 11,369 flops and
+146 clock gates, at ``LANES`` = 1, the smallest choice. The final database of run
+release_2_1 holds 60,046 placed cells, as scripts/cell_breakdown.py counts them.
+The back end adds the clock tree (4,486 cells, 792 of them balance buffers
+behind the gates), the scan-enable tree (1,877 cells, 13,695 um²), the core
+reset tree (195), hold cells (775), the split ties, the port, placement and
+repair buffers and the antenna diodes, and the base holds 867 spare cells with
+258 ties. Of the hold cells, 421 come from the clock-tree stage and 354 from
+the ECO (246 for the functional mode and 108 for the shift mode), and 153 of
+them delay scan inputs (SCD), 249 functional data inputs, 326 SRAM inputs and
+47 other pins. runs/cell_breakdown.rst gives the breakdown by unit, with each
 unit's flops against the state that this specification requires, and by flow
-stage. About
-2,700 of the flops are staging registers and an ingest queue beyond that state,
-and removing them would save an estimated 5,000 placed cells, far from the plan's
-figure.
+stage. About 2,700 of the flops are staging registers and an ingest queue
+beyond that state, and removing them would save an estimated 5,000 placed
+cells, far from the requirements' figure. signoff/pending lists the miss.
 
 Only ``LANES`` = 1 is built. ``LANES`` = 2 would give each lane its own context
 and finger store (nine macros), put the lanes on opposite antennas, double the
@@ -785,7 +782,7 @@ buffer tree is therefore the one that placement repair builds for slew and
 fanout, and it is not sized up. The ECO removes both exceptions before its
 shift-mode hold repair, and sign-off times ``scan_en`` in ``shift`` only.
 
-Full scan uses six chains of 1,894 flops (11,364 in all), balanced in
+Full scan uses six chains of 1,894 or 1,895 flops (11,369 in all), balanced in
 length. Each chain takes a horizontal band of flops and runs east along the
 lower half of the band and back west along the upper half, so that it starts
 and ends near the scan ports. Along each half band it passes through windows of
@@ -794,7 +791,7 @@ gate follow each other. Most shift paths therefore join two flops of one branch
 of the clock tree, whose clocks arrive together and need no hold delay. In
 release 2.0 the chains cross from one gate's branch to another 677 times,
 against 1,270 with 100 um windows, for about 10% more scan wire
-(runs/flow_2_0.rst). Chain 5 has two lockup latches
+(runs/flow_2_0.rst). In release 2.1 chain 4 has the two lockup latches
 (sg13g2_dllrq_1) where it enters and leaves the ``apb_pclk`` flops, and no chain
 ends on the first stage of a synchronizer.
 
@@ -964,9 +961,8 @@ that no cell is stranded there. In the placed database no cell lies closer than
 12.22 um to a macro. The middle band runs from y = 202.68 to 878.40 um
 (676 um high). The macros and halos leave 1,344,875 sites (2.44 mm²) for cells.
 Measured against that free area rather than the core, the synthesized cells fill
-37% of it, and the placed cells of run release_1_2 45% at legal placement and
-49% in the final database (51% in release 1.0). This is a fifth basis beside those of the table under
-Outline.
+37% of it, and the placed cells of run release_2_1 49% in the final database
+(1.205 mm²). This is a fifth basis beside those of the table under Outline.
 
 The registers that drive SRAM inputs and the registers that capture SRAM outputs
 are found from each macro's pins before global placement and packed by the global

@@ -102,3 +102,18 @@ The gate-level runs, the structure, equivalence and crossings checks and the tim
 ``soft_ready`` path on the routed database belong to release 2.0's sign-off run and were not
 part of the freeze. The rule above stands: a later RTL change needs a reason from a report, a
 review or a failing test, and is recorded in runs/ with that reason and its commit.
+
+Release 2.1
+-----------
+
+The freeze is renewed for release 2.1 at commit 874d251. Its reason is a failing test: with
+two or more realignment rolls and no ring word between them, or with a realignment in the
+window whose slot lowers D across a multiple of 512, window k0 read samples from before the
+roll (runs/realign_mend.rst, whose cases ``realign_burst`` and ``realign_delay`` fail on the
+RTL of 126db6f). The change touches ``pic_ring`` (the flag ``ring_fresh``), ``pic_seq`` (no
+event without it, and ``delay_hold`` until k0's event) and ``pic_apb`` (the D step's floor while
+it is held).
+
+The size requirement stays unmet. The requirements ask for a block of about 31,000 placed
+cells. The RTL of 874d251 synthesizes to 46,073 cells, and the count at each release is listed
+in signoff/pending as a miss against that figure, not as an estimate.
