@@ -12,73 +12,82 @@ The decoder team receives the soft stream, which carries six soft metrics per
 user and symbol. The function and the register map are given in the
 Hoarfrost-PIC specification and the Hoarfrost-PIC interface specification.
 
-The hand-off of release 2.0 comes from its final database, which ``make
-signoff`` builds from the RTL in a clean checkout and signs off. Its run is
-``release_2_0``, ``make signoff SIGNOFF_ARGS=--record NUM_THREADS=8`` in a clean
-checkout of commit 9b71f38 (runs/release_2_0.rst). Every view is rebuilt from
-that database by ``make views``. The flow of the same commit built the same
-database in the work tree at 8 threads (build flow_2_0_e, runs/flow_2_0.rst),
-and its views are those committed under views/ at commit 9b71f38. The figures
-below that come from views are marked "views of release_2_0" and are those of
-this database. Figures of the sign-off command come from its run on the same
-database in the work tree (``signoff run signoff/pic.toml --record``), which
-gave ``SIGNOFF PASS pic: 30 passed`` and wrote its figures to runs/signoff.csv.
-The project's power-ratio check on this database gave idle 12.0% and 10 users
-35.0% of full load at the slow corner, estimates from zero-delay activity. Pins,
-outline and obstructions are those of releases 1.2 and 1.3 and stay as given
-here.
+The hand-off of release 2.1 comes from its final database, which the flow of
+commit 8f89cfc built from the RTL in the work tree (run ``release_2_1``,
+runs/release_2_1.rst). Every view is rebuilt from that database by ``make
+views``, and the LEF, timing models, SDC files and scan DEF are those committed
+under views/ at commit c402af8. The figures below that come from views are
+marked "views of release_2_1". The sign-off command's run on the same database
+in the work tree (``signoff run signoff/pic.toml --record``) gave SIGNOFF PASS,
+and the slack, clock-spread, static-drop and power figures of sections Clocks
+and Supplies are its figures. The project's power-ratio check on this database gave idle
+11.7% and 10 users 34.8% of full load at the slow corner, estimates from
+zero-delay activity. Pins, outline and obstructions are those of releases 1.2,
+1.3 and 2.0 and stay as given here.
 
-Release 2.0
+Release 2.1
 ===========
 
-Release 2.0 is a new base of the block with the function of release 1.3. The
-chip can take it in place of release 1.2 or 1.3 without a change of its
-floorplan.
+Release 2.1 is release 2.0 with one change of function, in the first window
+after a PN realignment. It is a new layout built from the RTL by the flow, not a
+change made on release 2.0's layout. The chip can take it in place of release
+2.0, 1.3 or 1.2 without a change of its floorplan.
 
 What does not change:
 
 * the ports, their directions, widths, clocks and budgets,
 * the pins with their layers, shapes, positions and order, the outline, the
-  obstructions and the places and orientations of the seven macros (``make
-  check-lef-release`` compares the abstract with release 1.3's),
+  obstructions and the places and orientations of the seven macros (the LEF is
+  the same file as release 2.0's, and ``make check-lef-release`` compares it
+  with release 1.3's),
 * the pins and timing arcs of the four timing models,
-* the register map and the soft stream's record format.
+* ID (0x50494333), the register map and the soft stream's record format.
 
-Each timing model of release 2.0 (views at commit 9b71f38) was compared with
-the model of the same mode and corner of release 1.2 (views at commit 740d5d6)
-and of release 1.3 (views/eco/ at commit 5408cba). All three have the same
-pins, buses and supply pins with the same directions, and the same timing arcs,
-taken as pin, related pin, timing type and sense: 288 arcs in each ``func``
-model and 292 in each ``shift`` model. Only the values of the arcs differ.
+Each timing model of release 2.1 (views at commit c402af8) was compared with the
+model of the same mode and corner of release 2.0 (views at commit 126db6f). Both
+have the same pins, buses and supply pins with the same directions, and the same
+timing arcs, taken as pin, related pin, timing type and sense: 288 arcs in each
+``func`` model and 292 in each ``shift`` model. Only the values of the arcs
+differ. Release 2.0's models were compared in the same way with those of
+release 1.2 (views at commit 740d5d6) and release 1.3 (views/eco/ at commit
+5408cba), with the same result.
 
 What changes:
 
-* The function of release 1.3 is in the RTL of record. At a PN realignment the
-  decoder sees release 1.3's behaviour (section Stream at a PN realignment).
-* ID reads 0x50494333. Its low byte, the revision, is taken from eight pairs of
-  tie cells placed side by side, one tie-high and one tie-low cell for each bit.
-  A later revision made in metal alone moves the bits that change to the other
-  cell of their pair, at Via1 and Metal2 next to the pairs, so that software
-  reads the new revision (Hoarfrost-PIC specification, section
-  Metal-programmable ID).
-* The base layers hold 867 spare cells in 29 clusters: gates of drive 1, buffers,
-  delay cells, clock gates, antenna diodes and 18 scan flip-flops with reset (15 on
-  ``clk``, 3 on ``apb_pclk``), with every input tied and every output open. A later
-  change of the function of release 1.3's size can use them by changes to the
-  metal and via layers alone, so that the chip's base masks stay as they are
-  and the pins and outline hold. The spare flip-flops hang on the ``clk`` and
-  ``apb_pclk`` trees without a clock gate and are on no scan chain, so the scan description does
-  not list them (Hoarfrost-PIC specification, section Spare cells). The spares
-  and their 258 tie cells take 10,434.6 um2 of the 1,211,458.6 um2 of cell area
-  in the 60,688 placed cells of the final database (scripts/cell_breakdown.py
-  and ``make check-spares`` on build flow_2_0_e).
-* The scan chains are ordered in windows of 400 um in place of 100 um, so the
-  order of the flops, the chain lengths and the chain that holds the lockup
-  latches change (section Test and scan).
-* Every view is rebuilt. The clock insertion, the port delays of the hand-off
+* The first window after a PN realignment reads only samples taken after the
+  roll. Its start event waits until ingest has written a ring word of the new
+  numbering. From the roll until that event, a commit slot lowers the window
+  delay D no further than D[11:9] x 512, and a finger whose delay lies below the
+  held D is out of range in that window, so it is skipped and sets STATUS.RANGE
+  (section Stream at a PN realignment).
+* Every view is rebuilt from the new database, and the LEF comes out byte for
+  byte as release 2.0's. The clock insertion, the port delays of the hand-off
   SDC files, the values of the timing models, the scan description, the
-  parasitics and the sums of the GDS and netlists are those of the new
-  database.
+  parasitics and the sums of the GDS, SPEF files and netlists are new.
+* The final stage of the flow repairs setup a second time after its hold
+  repair. The second repair keeps every hold cell and sizes the paths that the
+  hold repair slowed, such as the output queue's slot gates, back to the
+  stage's 0.35 ns setup margin (flow/eco.tcl).
+* Chains 0 to 4 hold 1,895 flops and chain 5 holds 1,894. The two lockup
+  latches are on chain 4, in place of chain 5 (section Test and scan).
+
+As in release 2.0, the revision byte of ID is taken from eight pairs of tie
+cells placed side by side, one tie-high and one tie-low cell for each bit. A
+later revision made in metal alone moves the bits that change to the other cell
+of their pair, at Via1 and Metal2 next to the pairs, so that software reads the
+new revision (Hoarfrost-PIC specification, section Metal-programmable ID).
+
+The base layers hold 867 spare cells in 29 clusters: gates of drive 1, buffers,
+delay cells, clock gates, antenna diodes and 18 scan flip-flops with reset (15 on
+``clk``, 3 on ``apb_pclk``), with every input tied and every output open. A later
+change of the function of release 1.3's size can use them by changes to the
+metal and via layers alone, so that the chip's base masks stay as they are and
+the pins and outline hold. The spare flip-flops hang on the ``clk`` and
+``apb_pclk`` trees without a clock gate and are on no scan chain, so the scan
+description does not list them (Hoarfrost-PIC specification, section Spare
+cells). The spares and their 258 tie cells take 10,434.6 um2 of the
+1,205,298.7 um2 of cell area in the 60,046 placed cells of the final database
+(scripts/cell_breakdown.py and ``make check-spares``).
 
 Pins
 ====
@@ -123,11 +132,11 @@ Supplies).
      - 42 straps each
      - the height of the core
 
-The positions are those of the LEF of the views of release_2_0, which is the
-same file as the LEF of release 1.0 (run ``signoff_release``), release 1.2 and
-release 1.3. The flow places every signal pin where release 1.3's abstract has
-it and stops if a pin lies elsewhere, and ``make check-lef-release`` holds the
-abstract of each build to release 1.3's. It passed on the release 2.0 database.
+The positions are those of the LEF of the views of release_2_1, which is the
+same file as the LEF of release 1.0 (run ``signoff_release``) and of releases
+1.2, 1.3 and 2.0. The flow places every signal pin where release 1.3's abstract
+has it and stops if a pin lies elsewhere, and ``make check-lef-release`` holds
+the abstract of each build to release 1.3's. It passed on the release 2.1 database.
 
 .. list-table::
    :header-rows: 1
@@ -259,7 +268,7 @@ Outline
    :widths: 30 70
 
    * - Item
-     - Value (views of release_2_0)
+     - Value (views of release_2_1)
    * - die
      - 3,195.36 x 1,081.08 um, origin at the south-west corner
    * - core
@@ -308,38 +317,34 @@ direction. Setup uncertainty is 0.25 ns and hold uncertainty 0.05 ns for each
 clock in both modes, and the constraints apply 5% on-chip variation to cells and
 wires, early and late. Sign-off timed both modes at the slow, typical and fast
 corners with extracted parasitics. The worst slacks below are the sign-off
-command's figures from its run on the release 2.0 database in the work tree
-(build flow_2_0_e):
+command's figures from its run on the release 2.1 database (run
+``release_2_1``):
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Worst slack, sign-off of flow_2_0_e
+   * - Worst slack, sign-off of release_2_1
      - Setup (ns)
      - Hold (ns)
    * - ``func``, slow
-     - 0.350
-     - 0.228
+     - 0.363
+     - 0.227
    * - ``func``, fast
-     - 2.741
-     - 0.073
+     - 2.678
+     - 0.083
    * - ``shift``, slow
-     - 14.614
-     - 0.228
+     - 14.252
+     - 0.227
    * - ``shift``, fast
-     - 18.758
-     - 0.073
-
-The worst ``shift`` setup path at slow runs from ``scan_en`` to the SCE pin of a
-clock gate, because the scan-enable tree is built for slew and fanout and is not
-sized up.
+     - 18.766
+     - 0.083
 
 The sign-off clocks check of the same run bounds the spread of clock arrival
 over the registers that face the ports. In ``func`` at the slow corner the worst
-of the 125 ``clk`` port registers, ``u_lane.walsh_before``, lies 0.203 ns from
-their mean arrival (limit 0.5 ns), and the worst of the 84 ``apb_pclk`` port
-registers 0.169 ns (limit 0.6 ns).
+of the 125 ``clk`` port registers, ``ing_data0[61]``, lies 0.171 ns from their
+mean arrival (limit 0.5 ns), and the worst of the 84 ``apb_pclk`` port
+registers, ``u_apb.lost``, 0.107 ns (limit 0.6 ns).
 
 Insertion delay
 ---------------
@@ -361,27 +366,27 @@ over every register of the clock:
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Arrival after the clock pin (views of release_2_0)
+   * - Arrival after the clock pin (views of release_2_1)
      - Slow (ns)
      - Fast (ns)
    * - ``clk`` registers, mean
-     - 3.953
-     - 1.616
+     - 3.532
+     - 1.449
    * - ``apb_pclk`` registers, mean
-     - 4.131
-     - 1.716
+     - 3.669
+     - 1.525
    * - SRAM clock pins (``A_CLK`` of the seven macros)
-     - 2.699 to 3.205
-     - 1.098 to 1.323
+     - 2.310 to 2.818
+     - 0.963 to 1.140
    * - SRAM lead on the ``clk`` register mean
-     - 0.901 to 1.112
-     - 0.356 to 0.461
+     - 0.849 to 1.101
+     - 0.363 to 0.435
    * - Liberty ``clk`` arcs, min and max (rise)
-     - 2.841 and 4.638
-     - 1.156 and 1.876
+     - 2.431 and 4.012
+     - 1.014 and 1.641
    * - Liberty ``apb_pclk`` arcs, min and max (rise)
-     - 3.961 and 4.527
-     - 1.652 and 1.872
+     - 3.562 and 4.071
+     - 1.481 and 1.682
 
 The Liberty models carry the insertion as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs on ``clk`` and ``apb_pclk``, nominal like every
@@ -395,12 +400,12 @@ Skew between the clocks in shift
 --------------------------------
 
 In the shift mode both clock pins carry the chip's one test clock, because scan
-chain 5 passes from ``clk`` flops to ``apb_pclk`` flops and back. The chip may
+chain 4 passes from ``clk`` flops to ``apb_pclk`` flops and back. The chip may
 deliver ``clk`` and ``apb_pclk`` up to 0.20 ns apart at the block's pins, in
 either order. The shift constraints model this as uncertainty between the two
 clocks, 0.45 ns for setup and 0.25 ns for hold, which is 0.20 ns on top of each
 clock's own 0.25 ns and 0.05 ns, and the ``shift`` slacks of section Clocks
-include it. The lockup latches of chain 5 hold the shift data across the change
+include it. The lockup latches of chain 4 hold the shift data across the change
 of clock, and the project's scan check shifts every chain with ``apb_pclk``
 10 ns early and 10 ns late as well as in phase.
 
@@ -520,21 +525,25 @@ shift, capture and the enable's own transitions are all timed.
      - Flops
      - Lockup latches
      - Note
-   * - 0 to 4
-     - 1,894 each
+   * - 0 to 3
+     - 1,895 each
      - 0
      -
+   * - 4
+     - 1,895
+     - 2
+     - ``scan_lockup_4_0`` (gated by ``clk``) where the chain enters the 96
+       ``apb_pclk`` flops, and ``scan_lockup_4_1`` (gated by ``apb_pclk``)
+       where it leaves them
    * - 5
      - 1,894
-     - 2
-     - ``scan_lockup_5_0`` (gated by ``clk``) where the chain enters the 96
-       ``apb_pclk`` flops, and ``scan_lockup_5_1`` (gated by ``apb_pclk``)
-       where it leaves them
+     - 0
+     -
 
-The chain lengths are those of the views of release_2_0, which trace the
+The chain lengths are those of the views of release_2_1, which trace the
 chains in the final database and hold them against the stitching's report.
-The six chains hold 11,364 flops. A load or unload takes as many shift cycles
-as the longest chain, 1,894.
+The six chains hold 11,369 flops. A load or unload takes as many shift cycles
+as the longest chain, 1,895.
 Both lockup latches are sg13g2_dllrq_1, transparent while their clock is low.
 No chain ends on the first stage of a synchronizer, and no such stage feeds a
 lockup latch.
@@ -567,9 +576,9 @@ The static drop limit is 3% of the supply on each rail. The drops of the chip
 grid and of the block add, so the limit is split. The block's share is 1%
 (12 mV of 1.20 V) from its TopMetal1 pins to any cell or SRAM supply pin, and the
 chip grid has 2% (24 mV) up to those pins. Sign-off's static drop analysis of
-the release 2.0 database in the work tree (build flow_2_0_e) gives 0.450 mV
-(0.0375%) on VDD and 0.457 mV (0.0381%) on VSS, and the power check of the same
-run gives 41.03 mW for the ``workload`` run at the typical corner, averaged over
+the release 2.1 database (run ``release_2_1``) gives 0.403 mV (0.0336%) on VDD
+and 0.439 mV (0.0366%) on VSS, and the power check of the same run gives
+40.72 mW for the ``workload`` run at the typical corner, averaged over
 the whole run with its configuration. The power figure is an estimate, because
 its activity comes from a simulation without cell delays. The drop analysis
 takes the supplies as ideal at all 42 strap pins of each rail, along their whole
@@ -666,76 +675,76 @@ names the reference pin and its arrivals.
    :header-rows: 1
    :widths: 28 18 18 18 18
 
-   * - Port delay (ns), views of release_2_0
+   * - Port delay (ns), views of release_2_1
      - ``func`` slow
      - ``func`` fast
      - ``shift`` slow
      - ``shift`` fast
    * - samples, input ``-max``
-     - 7.451
-     - 4.997
-     - 20.151
-     - 17.697
+     - 7.008
+     - 4.821
+     - 19.708
+     - 17.521
    * - ``soft_ready``, input ``-max``
-     - 7.851
-     - 5.397
-     - 20.151
-     - 17.697
+     - 7.408
+     - 5.221
+     - 19.708
+     - 17.521
    * - ``rst_n``, ``scan_in``, ``scan_en``, input ``-max``
-     - 8.220
-     - 5.766
-     - 20.151
-     - 17.697
+     - 7.777
+     - 5.590
+     - 19.708
+     - 17.521
    * - other ``clk`` inputs, ``-min``
-     - 3.755
-     - 1.536
-     - 3.755
-     - 1.536
+     - 3.355
+     - 1.376
+     - 3.355
+     - 1.376
    * - soft stream, output ``-max``
-     - -0.055
-     - 2.164
-     - 12.245
-     - 14.464
+     - 0.345
+     - 2.324
+     - 12.645
+     - 14.624
    * - ``scan_out``, output ``-max``
-     - 0.314
-     - 2.533
-     - 12.245
-     - 14.464
+     - 0.714
+     - 2.693
+     - 12.645
+     - 14.624
    * - ``clk`` outputs, ``-min``
-     - -4.151
-     - -1.697
-     - -4.151
-     - -1.697
+     - -3.708
+     - -1.521
+     - -3.708
+     - -1.521
    * - APB inputs and ``apb_presetn``, ``-max``
-     - 14.310
-     - 11.791
-     - 20.310
-     - 17.791
+     - 13.839
+     - 11.598
+     - 19.839
+     - 17.598
    * - APB inputs and ``apb_presetn``, ``-min``
-     - 3.900
-     - 1.620
-     - 3.900
-     - 1.620
+     - 3.474
+     - 1.446
+     - 3.474
+     - 1.446
    * - APB outputs and ``irq``, ``-max``
-     - 6.101
-     - 8.380
-     - 12.101
-     - 14.380
+     - 6.526
+     - 8.554
+     - 12.526
+     - 14.554
    * - APB outputs and ``irq``, ``-min``
-     - -4.310
-     - -1.791
-     - -4.310
-     - -1.791
+     - -3.839
+     - -1.598
+     - -3.839
+     - -1.598
    * - ``clk`` reference arrival, early and late
-     - 3.755, 4.151
-     - 1.536, 1.697
-     - 3.755, 4.151
-     - 1.536, 1.697
+     - 3.355, 3.708
+     - 1.376, 1.521
+     - 3.355, 3.708
+     - 1.376, 1.521
    * - ``apb_pclk`` reference arrival, early and late
-     - 3.900, 4.310
-     - 1.620, 1.791
-     - 3.900, 4.310
-     - 1.620, 1.791
+     - 3.474, 3.839
+     - 1.446, 1.598
+     - 3.474, 3.839
+     - 1.446, 1.598
 
 The figures are the SDC's four-decimal values rounded to three, halves away
 from zero, which agrees with the reference arrivals in the SDC headers.
@@ -771,8 +780,8 @@ carry the block's own 5% on-chip variation. ``write_timing_model`` sets the
 constraints' derates aside, so scripts/liberty_ocv.py adds to each setup and
 hold value the slack that the input loses to the derates, measured in the same
 session from a zero input delay on the related clock. Its note at the head of
-each model gives the largest adders. In the views of release_2_0 they reach
-0.435 ns of setup and 0.309 ns of hold at slow, and 0.163 ns and 0.127 ns at
+each model gives the largest adders. In the views of release_2_1 they reach
+0.577 ns of setup and 0.305 ns of hold at slow, and 0.226 ns and 0.123 ns at
 fast, each on ``scan_en`` in a ``shift`` model. A chip derate on cell checks
 (``set_timing_derate -cell_check``) would count the block's variation twice, so
 the chip must not apply one to these models.
@@ -781,8 +790,8 @@ The input hold values include the block's insertion. Timed with its data
 launched from the edge at the block's clock pin, as in the read-back of ``make
 views``, an input shows a hold slack of about minus the insertion until the
 chip's tree, balanced as in section Insertion delay, is in. The worst of each
-read-back of the views of release_2_0 in ``func`` is -3.64 ns at slow and
--1.46 ns at fast.
+read-back of the views of release_2_1 in ``func`` is -3.26 ns at slow and
+-1.32 ns at fast.
 
 Parasitics
 ----------
@@ -791,8 +800,8 @@ Both SPEF files are extracted from the final database by OpenRCX with the kit's
 rules for OpenROAD (IHP_rcx_patterns.rules), which are nominal. As sign-off
 defines its corners, the slow SPEF takes that capacitance times 1.12 and the
 fast SPEF times 0.88, coupling and ground capacitance alike, and resistance is
-not scaled. The views of release_2_0 hold 680.8 pF at slow and
-535.0 pF at fast.
+not scaled. The views of release_2_1 hold 660.9 pF at slow and
+519.2 pF at fast.
 
 Checks
 ------
@@ -810,7 +819,7 @@ layers, the GDS with the LEF, and the scan DEF and chain list with the netlist
 and the stitching. ``make check-views-bad`` gives it seven bad views, each of
 which must fail its own item.
 
-Running ``check-views`` on the views of release_2_0 in the work tree gave
+Running ``check-views`` on the views of release_2_1 in the work tree gave
 ``VIEWS PASS (0 failed)``:
 
 .. list-table::
@@ -832,12 +841,12 @@ Running ``check-views`` on the views of release_2_0 in the work tree gave
        labels
    * - spef
      - pass
-     - 680.8 pF at slow and 535.0 pF at fast, 1.1200 and 0.8800 times the
-       607.9 pF of the flow's nominal extraction, resistance 10.901 Mohm at both
+     - 660.9 pF at slow and 519.2 pF at fast, 1.1200 and 0.8800 times the
+       590.0 pF of the flow's nominal extraction, resistance 10.779 Mohm at both
    * - scan
      - pass
-     - 8 DEF chains in 6 scan chains of 1,894 flops, 2 lockup latches, every
-       cell in the netlist
+     - 8 DEF chains in 6 scan chains of 1,895 flops (chains 0 to 4) and
+       1,894 flops (chain 5), 2 lockup latches, every cell in the netlist
    * - sdc
      - pass
      - each of the four files loads on ``pic_top.v`` with no unmatched object,
@@ -847,10 +856,8 @@ Running ``check-views`` on the views of release_2_0 in the work tree gave
      - 32 comparisons (eight per model), worst difference 0.6 ps against 20 ps,
        and no constrained flat path at a port without arcs
 
-``check-views-bad`` was not run on these views in the work tree, so no result
-of it is given here for release 2.0. Its last run there, on the views of the
-earlier build flow_2_0_d, rejected each of the seven bad views. Run
-``release_2_0`` runs it on the views of release_2_0.
+``check-views-bad`` on the same views rejected each of the seven bad views
+(``PASS every bad view was rejected``).
 
 Checksums
 ---------
@@ -928,21 +935,21 @@ Constraints):
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Against the ``clk`` pin (ns), views of release_2_0
+   * - Against the ``clk`` pin (ns), views of release_2_1
      - Slow
      - Fast
    * - ``soft_valid``, ``soft_data``, output ``-max``
-     - -0.055
-     - 2.164
+     - 0.345
+     - 2.324
    * - ``soft_valid``, ``soft_data``, output ``-min``
-     - -4.151
-     - -1.697
+     - -3.708
+     - -1.521
    * - ``soft_ready``, input ``-max``
-     - 7.851
-     - 5.397
+     - 7.408
+     - 5.221
    * - ``soft_ready``, input ``-min``
-     - 3.755
-     - 1.536
+     - 3.355
+     - 1.376
 
 The delay from ``soft_data`` to the decoder's registers plus their setup, less
 their clock arrival after the edge at the block's ``clk`` pin, must not exceed
@@ -968,7 +975,7 @@ The core keeps running, and windows and records go on unchanged.
 Stream at a PN realignment
 --------------------------
 
-In releases 1.3 and 2.0 a PN realignment cuts the window that is running. Two
+A PN realignment cuts the window that is running, as in releases 1.3 and 2.0. Two
 ``clk`` edges after the edge that takes the roll sample, the window's records that
 still wait in the block are removed, and its later records are never sent. A
 record of that window already on ``soft_data`` is withdrawn without a transfer
@@ -980,14 +987,36 @@ numbering restarted. Release 1.2 sends such records, and their contents are not
 defined (Hoarfrost-PIC interface specification, section Realignment during a
 window).
 
-The first window after the realignment can give other records in releases 1.3
-and 2.0 than in release 1.2, because release 1.2 lets the cut window write back
-into ring samples that the later window reads. The records of releases 1.3 and
-2.0 are the correct ones.
+The first window after the realignment, k0, reads only samples that ingest
+wrote after the roll. No start event fires until ingest has written a ring word
+of the new numbering, and until k0's event a commit slot lowers the window delay
+D no further than D[11:9] x 512. A finger whose delay lies below the held D is
+out of range in k0. It is skipped and sets STATUS.RANGE, so k0's records leave
+that finger out, and a user with no other active finger sends no record for k0.
+A lower D is reached in the slots after k0's event (Hoarfrost-PIC
+specification, section Rates and the window).
 
-Software tells the releases apart by ID, which reads 0x50494333 in release 2.0,
-0x50494332 in release 1.3 and 0x50494331 in release 1.2. No port, pin, register
-address or field changes between the three releases.
+Release 2.0 breaks this rule in two cases, and the decoder sees both
+(runs/realign_mend.rst):
+
+* After two or more realignments with no ring word written between them, k0
+  can start at once on samples of an earlier numbering, and the events after it
+  fire on consecutive cycles as overruns until a word of the new numbering is
+  written. k0's records are wrong, and the skipped windows send none.
+* After a realignment in a window whose commit slot lowers D across a multiple
+  of 512, k0 starts on samples taken before the roll, and its records are
+  wrong.
+
+Release 2.1 sends the correct records in both cases, and outside them it behaves
+as release 2.0. The first window after the realignment can also give other
+records in releases 1.3, 2.0 and 2.1 than in release 1.2, because release 1.2
+lets the cut window write back into ring samples that the later window reads.
+The records of the later releases are the correct ones.
+
+ID reads 0x50494333 in releases 2.0 and 2.1, 0x50494332 in release 1.3 and
+0x50494331 in release 1.2, so software can tell release 2.1 from releases 1.2
+and 1.3 by ID but not from release 2.0. No port, pin, register address or field
+changes between the four releases.
 
 Release 1.3's views are under views/eco/ at its commits (run ``release_1_3``,
 runs/release_1_3.rst). The LEF is the same file as release 1.2's, so pins,
@@ -1003,8 +1032,8 @@ Hand-off checklist
 ==================
 
 Each item below is given with the run or check that shows it. The release run
-is that of release 2.0, run ``release_2_0``. Acceptance is for the receiving
-team.
+is run ``release_2_1``, the sign-off command and the project's checks on the
+release 2.1 database. Acceptance is for the receiving team.
 
 Chip team
 ---------
@@ -1068,8 +1097,10 @@ Decoder team
    * - Stream at a PN realignment
      - release 1.3's five realignment cases, played by the runs
        ``backpressure``, ``pnroll``, ``table_update`` and ``overrun`` in the same
-       checks (runs/bench_2_0.rst); ``make queue-equiv`` proves the result queue
-       equal to release 1.3's
+       checks (runs/bench_2_0.rst), with the cases ``realign_burst`` in run
+       ``pnroll`` and ``realign_delay`` in run ``table_update`` for the first
+       window after a realignment (runs/realign_mend.rst); ``make queue-equiv``
+       proves the result queue equal to release 1.3's
    * - Stream after a core reset and after an APB reset
      - bench runs ``core_reset`` and ``apb_reset`` in the same checks; the
        project's four-state check (``soft_valid`` known after reset) in the

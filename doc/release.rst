@@ -2,6 +2,143 @@
 Hoarfrost-PIC release notes
 ==============================
 
+Release 2.1
+===========
+
+Release 2.1 is release 2.0 with the first window after a PN realignment mended, built as a new
+layout from the RTL by the flow of this tree. Release 2.0's database was signed off but the
+release was not declared, and release 2.1 replaces it. The outline, the macro places, the pins
+with their shapes and order, the LEF, the ID (0x50494333) and the register map are those of
+release 2.0.
+
+Release 2.1's database is signed off in run ``release_2_1``: ``signoff run signoff/pic.toml
+--record`` on the final database of the flow of commit 8f89cfc in the work tree gave SIGNOFF
+PASS (30 passed), and the project's checks passed on it (runs/release_2_1.rst). A clean
+checkout of 8f89cfc rebuilt the same database and GDS byte for byte. ``make signoff`` was not run
+in a clean checkout, and ``signoff run --release`` was not run on this database. Every target of
+the table below is met except the size of about 31,000 placed cells.
+
+Changes
+-------
+
+* RTL. Start events after a realignment wait for a ring word of the new numbering
+  (``ring_fresh`` in ``pic_ring``), and from the restart until the first event after it a
+  commit slot lowers D no further than D[11:9] x 512 (``delay_hold`` from ``pic_seq`` to the D
+  step in ``pic_apb``). A finger below the held D is out of range in that window, which skips
+  it and sets RANGE. Two rolls with no ring word between them, or a realignment in the window
+  whose slot lowers D across a multiple of 512, made that window read samples from before the
+  roll in release 2.0. The RTL is frozen at 874d251 (runs/rtl_freeze.rst, runs/realign_mend.rst).
+* Model and bench. The model follows both rules. The cases ``realign_burst`` (in run
+  ``pnroll``) and ``realign_delay`` (in run ``table_update``) fail on release 2.0's RTL and pass
+  on 2.1's. The model's estimate of a detection phase gains its floors, so that every measured
+  window lies within 75% to 115% of it; the committed cases are unchanged.
+* ECO stage. A second setup repair follows the functional hold repair and removes no buffer
+  (flow/eco.tcl). On the first build the hold repair had put a 0.56 ns delay cell on the
+  ``soft_ready`` input and left +0.177 ns of setup at slow (runs/release_2_1.rst).
+* Sign-off configuration. The latch waiver names the two lockup latches, ``scan_lockup_4_0``
+  and ``scan_lockup_4_1`` of chain 4, and the reasons of the ``test_mode`` crossing and of the
+  lint waiver on ``rst_n`` name what they cover. signoff/pending lists the size requirement as
+  missed.
+
+Commits: 874d251 (RTL and model), 775817c (bench cases), 8b11fb2 (documents and waivers),
+8f89cfc (ECO stage), c402af8 (views) and the commit that records runs/signoff.csv. Runs:
+``realign_mend`` (runs/realign_mend.rst) and ``release_2_1`` (runs/release_2_1.rst).
+
+Release 2.1's database is the final database of run ``release_2_1``, whose pic_final.odb has
+the SHA-256 sum 9a009859be047a4f5271c364072c6614507f8ab6e99fe37394a571ad28bc466b. The sums of
+the views that are not committed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - File
+     - SHA-256
+   * - ``pic_top.gds``
+     - 8f9081de33808f4fe92d2a6f0c7e49173c021a72b15cc950a2a657f18392a808
+   * - ``pic_top_slow.spef``
+     - 42804f819b7ba4e9aa8d49d505f9853815f18e7da353f7308504e9eb5fd368a9
+   * - ``pic_top_fast.spef``
+     - f045cc129bedd01be3413868df2be76a49ef0be4ce1d2da6d4439dff55c7596c
+   * - ``pic_top.v``
+     - 1e22060e6408b76ae7cfb93c77da575a8dd2c58182cb36f62908701aa8ea6270
+   * - ``pic_top_pg.v``
+     - 3ffb7b8ca051f468de601f138e294e25eeb50974d7d22100c89d2129f71585bd
+
+The SPEF files carry their extraction date and differ from these sums in that line only.
+
+Figures
+-------
+
+Slow corner unless named. Coverage and mutants count the design's twelve runs, and the power
+figures rest on zero-delay activity and are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - 2.0 (release_2_0)
+     - 2.1 (release_2_1)
+   * - placed cells, synthesized cells (about 31,000 placed asked)
+     - 60,688, 46,027
+     - 60,046, 46,066 (**missed**)
+   * - cell area (``cell_area_um2``), at most 1,215,000 um2
+     - 1,211,459 um2
+     - 1,205,299 um²
+   * - func setup slow, at least +0.30 ns, and hold fast
+     - +0.350, +0.073 ns
+     - +0.363, +0.083 ns
+   * - port skew ``clk`` and ``apb_pclk`` at slow (sign-off)
+     - 0.203, 0.169 ns
+     - 0.171 and 0.107 ns
+   * - clock skew (``clock_skew_ns``)
+     - 1.023 ns
+     - 0.804 ns
+   * - idle, 10 users of full load
+     - 12.0%, 35.0%
+     - 11.7%, 34.8%
+   * - idle standard-cell power, at most 5.4 mW
+     - 5.46 mW, **missed**
+     - 5.29 mW
+   * - full-load standard-cell power, at most 47.89 mW
+     - 45.45 mW
+     - 45.13 mW
+   * - hold-repair cells, at most 1,100
+     - 933
+     - 775
+   * - scan-enable tree area, at most 19,000 um2
+     - 15,301 um2
+     - 13,695 um2
+   * - flip-flops behind clock gates
+     - 96.1% of 11,382
+     - 96.1% of 11,387
+   * - scan chains
+     - 6, 1,894 each
+     - 6, 1,894 to 1,895
+   * - coverage, lines and branches
+     - 99.58%, 98.93%
+     - 99.58%, 98.94%
+   * - mutants caught in the recording draw, all and control
+     - 30 of 30, 20 of 20
+     - 30 of 30, 20 of 20
+   * - DRC markers, LVS
+     - 0, pass
+     - 0 markers, pass
+
+Open in release 2.1, each listed with its figure:
+
+* The requirements ask for about 31,000 placed cells. Release 2.1 holds 60,046 placed cells and
+  46,066 synthesized cells at ``LANES`` = 1 (signoff/pending, runs/cell_breakdown.rst).
+* The model's bound on a record's time fails behind disabled table entries, by up to 697
+  cycles (runs/realign_mend.rst).
+* 20 of the RTL comparison's 36,133 compare points rest on 20,000 random cycles, as in earlier releases (runs/equiv_points.rst).
+* The second mutant draw of release 2.0 (``--seed 2``, 26 of 30 and 20 of 20) has not been
+  repeated on 2.1's RTL.
+* The power ratios rest on zero-delay activity, and DRC and LVS read the SRAMs as black boxes
+  with no density check.
+
+
 Release 2.0
 ===========
 

@@ -38,3 +38,5 @@ flow_2_0_c,release 2.0 work-tree build to GDS with tie nets named apart from the
 flow_2_0_d,release 2.0 work-tree build with the pins of release 1.3 (sign-off 29 passed and goals failed: cell_area_um2 1215262 over 1215000; hold cells 1169 over 1100; project power check cannot build; not the release),0.369,0.000,0.085,0,0,1215262
 flow_2_0_e,release 2.0 work-tree build with scan windows of 400 um (sign-off --record 30 passed; hold cells 933; the database of release_2_0),0.350,0.000,0.073,0,0,1211459
 release_2_0,release 2.0 make signoff from a clean checkout of 9b71f38 (SIGNOFF PASS 29 and every project check passed; database the same file as flow_2_0_e; release run passed; idle cell power 5.46 mW over 5.4 so not declared),0.350,0.000,0.073,0,0,1211459
+realign_mend,bench cases realign_burst and realign_delay fail on the RTL of 126db6f and pass on 874d251 (bench 12 of 12; coverage 99.585% and 98.944%; mutants 30 of 30 and 20 of 20),,,,,,
+release_2_1,release 2.1 work-tree build of the flow of 8f89cfc (build c; build a of 874d251 had +0.177 ns); signoff --record SIGNOFF PASS 30 and every project check passed; a clean checkout rebuilt the same database and GDS,0.363,0.000,0.083,0,0,1205299

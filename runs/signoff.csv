@@ -1,19 +1,19 @@
 name,figure,value
 pic,bench_latency_cycles,50044
 pic,bench_window_cycles,24244
-pic,cell_area_um2,1.21146e+06
+pic,cell_area_um2,1.2053e+06
 pic,core_area_um2,3.36063e+06
 pic,die_area_um2,3.45444e+06
 pic,excepted_endpoints,166
 pic,exceptions,7
-pic,hold_slack_ns,0.07329
+pic,hold_slack_ns,0.082691
 pic,max_delays_ns,8
 pic,period_ns,8.138
-pic,power_mw,41.032
-pic,setup_slack_ns,0.349866
-pic,synth_cells,46027
-pic,timed_endpoints,60489
-pic,wire_length_um,3.76214e+06
+pic,power_mw,40.7186
+pic,setup_slack_ns,0.362533
+pic,synth_cells,46066
+pic,timed_endpoints,60524
+pic,wire_length_um,3.67133e+06
 pic_eco,bench_latency_cycles,50044
 pic_eco,bench_window_cycles,24244
 pic_eco,cell_area_um2,1.19804e+06

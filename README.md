@@ -11,74 +11,84 @@ built flat on IHP SG13G2 at 122.88 MHz with seven single-port SRAM macros.
 
 ![layout of the final database: macros, cell density, pins by edge and the grid](runs/layout.png)
 
-The picture is drawn from the final database of release 2.0, run `release_2_0` (the work-tree
-build flow_2_0_e of commit 9b71f38 is the same database; runs/release_2_0.rst), by flow/layout_picture.py (`make pictures`), and
+The picture is drawn from the final database of release 2.1, run `release_2_1` (flow of commit
+8f89cfc; runs/release_2_1.rst), by flow/layout_picture.py (`make pictures`), and
 runs/density.png shows its placement density; runs/spares.png marks its spare cells (`make
-spare-picture`). Release 2.0 keeps release 1.2's outline, macro places and pins (release 1.2's
+spare-picture`). Release 2.1 keeps release 1.2's outline, macro places and pins (release 1.2's
 pictures are at its commit, 740d5d6). The specification is
 doc/spec.rst, the ports and registers doc/interface.rst, the design review doc/design_review.rst,
 the hand-off to the chip and decoder teams doc/integration.rst and the release notes
 doc/release.rst. Runs that decided something are recorded in runs/ (runs/runs.csv and one .rst
 each).
 
-## Release 2.0
+## Release 2.1
 
-Release 2.0 is a new base of the block, built from the RTL by the flow of this tree. It carries
-the function of release 1.3 in the RTL of record: at a PN realignment the running window is
-cut, its queued records are removed and its regeneration writes nothing back to the ring
-(doc/interface.rst, section Realignment during a window). The output queue forms its next state
-from registers for both values of `soft_ready`, and the port only selects between the two, so
-its path is as short as in release 1.2. The RTL is frozen at commit 74f053e
-(runs/rtl_freeze.rst).
+Release 2.1 is release 2.0 with the first window after a PN realignment mended. Two legal
+inputs made that window read samples from before the roll: two or more realignments with no
+ring word written between them, and a realignment in the window whose commit slot lowers D
+across a multiple of 512. Start events now wait for a ring word of the new numbering, and
+until the first event after the roll a slot lowers D no further than the multiple of 512 from
+which that window was chosen (doc/spec.rst, section Rates and the window). The bench cases
+`realign_burst` and `realign_delay` fail on release 2.0's RTL and pass on 2.1's
+(runs/realign_mend.rst). The RTL is frozen at commit 874d251 (runs/rtl_freeze.rst).
 
-ID reads 0x50494333. Its low byte comes from eight pairs of tie cells placed side by side, so
-that a later revision is renumbered in metal (doc/spec.rst, section Metal-programmable ID). The
-base layers hold 867 spare cells in 29 clusters for changes made in metal alone (doc/spec.rst,
-section Spare cells). The minimum-step rule of runs/minstep_rule.rst is part of the base route
-from its first detailed route, so no script routes a named net again. The outline, the macro
-places and the pins with their shapes and order are those of releases 1.2 and 1.3, and
-`make check-lef-release` compares the abstract with release 1.3's. The bench plays release 1.3's
-five realignment cases inside the design's own twelve runs (runs/bench_2_0.rst).
+Release 2.0's content is unchanged otherwise. It carries the function of release 1.3 in the
+RTL of record: at a PN realignment the running window is cut, its queued records are removed and
+its regeneration writes nothing back to the ring (doc/interface.rst, section Realignment during
+a window). The output queue forms its next state from registers for both values of
+`soft_ready`, and the port only selects between the two. ID reads 0x50494333. Its low byte
+comes from eight pairs of tie cells placed side by side, so that a later revision is renumbered
+in metal (doc/spec.rst, section Metal-programmable ID). The base layers hold 867 spare cells in
+29 clusters for changes made in metal alone (doc/spec.rst, section Spare cells). The
+minimum-step rule of runs/minstep_rule.rst is part of the base route from its first detailed
+route. The outline, the macro places and the pins with their shapes and order are those of
+releases 1.2 and 1.3, and `make check-lef-release` compares the abstract with release 1.3's.
+
+Release 2.1 is a new layout from the RTL, not an ECO on release 2.0's database. Its placement
+and clock tree differ from 2.0's, and the flow's last stage now repairs setup once more after
+its hold repair (runs/release_2_1.rst). No ECO or metal-change script of an earlier release is
+in this tree: release 1.3's patches stay at its commits (README section How each release is
+rebuilt).
 
 ## Targets
 
-Release 2.0 is held to every target of the specification at the bars and with the methods of
-release 1.2, and to the added bars of the table (func setup, the power and area targets,
-coverage and mutants). Release 1.3's figures are those of run `release_1_3`
-(runs/release_1_3.rst). Release 2.0's come from its clean `make signoff` with the project's
-checks on the same database. Sign-off runs in modes `func` and `shift` at the slow, typical and
-fast corners.
+Release 2.1 is held to every target of the specification at the bars and with the methods of
+release 1.2, and to the added bars of release 2.0 (func setup, the power and area targets,
+coverage and mutants). Release 2.0's figures are those of run `release_2_0`
+(runs/release_2_0.rst). Release 2.1's come from the sign-off command's recording run and the
+project's checks on the final database of run `release_2_1` (runs/release_2_1.rst). Sign-off
+runs in modes `func` and `shift` at the slow, typical and fast corners.
 
-| target | release 1.3 (release_1_3) | release 2.0 | check |
+| target | release 2.0 (release_2_0) | release 2.1 (release_2_1) | check |
 |---|---|---|---|
+| a block of about 31,000 placed cells plus seven SRAM macros | 60,688 placed, 46,027 synthesized | **missed**: 60,046 placed, 46,066 synthesized | scripts/cell_breakdown.py, size |
 | window of 40 users within 25,600 cycles, result within 51,200 cycles of the last chip | 24,244 and 50,044 cycles | 24,244 and 50,044 cycles on the RTL | bench `test=workload` |
-| results bit-exact against the model | 17 of 17 runs on the RTL, the twelve on both netlists | 12 of 12 runs on the RTL with the five realignment cases inside; both netlists, 12 of 12 from four initial states (release_2_0) | bench, gatesim |
-| coverage of the design's twelve runs, at least 99.4% of lines and 98.0% of branches | 99.1%, 97.3% (99.4%, 98.4% with the five extra runs) | 99.58%, 98.93% | coverage |
-| mutants caught, 30 of 30 and 20 of 20 in control logic | 29 of 30 over all modules in the release draw (30 of 30 and 20 of 20 with the five extra runs) | 30 of 30, 20 of 20 in the recording draw (mutant 93 proven equivalent) and in run release_2_0 | mutants |
-| func setup at slow of at least +0.30 ns | +0.048 ns | +0.350 ns (release_2_0) | slack |
-| setup and hold in `func` and `shift` at every corner with OCV | func setup +0.048 / +1.705 / +2.642 ns, hold +0.166 / +0.093 / +0.027 ns (slow, typical, fast) | func setup +0.350 / +1.929 / +2.741 ns, hold +0.228 / +0.151 / +0.073 ns; shift met (release_2_0) | slack |
-| port budgets, slew, capacitance and fanout | met | met (release_2_0) | slack, electrical |
-| registers on ports near the mean clock arrival (`clk` 0.5 ns, `apb_pclk` 0.6 ns) | 0.284 and 0.176 ns | 0.203 and 0.169 ns (release_2_0) | clocks |
-| static IR drop within the block's 1% (12 mV) | 0.45 mV | 0.46 mV (release_2_0) | ir |
-| idle at most 15% and 10 users at most 40% of full-load cell power (runs `idle`, `users10`, `workload`) | 11.5%, 34.6% at slow | 12.0%, 35.0% at slow (release_2_0) | scripts/power_ratio.py |
-| idle cell power at most 5.4 mW, full load at most 47.89 mW | 5.16 mW, 44.93 mW | **missed**: 5.46 mW; full load 45.45 mW (release_2_0) | scripts/power_ratio.py |
-| hold-repair cells at most 1,100 | not recorded (988 in release 1.2) | 933 (release_2_0; 1,169 in flow_2_0_d) | scripts/cell_breakdown.py |
-| scan-enable tree at most 19,000 um² | not recorded (13,563 um² in release 1.2) | 15,301 um² (release_2_0) | scripts/cell_breakdown.py |
-| cell area at most 1,215,000 um², spare cells included | 1,198,039 um² | 1,211,459 um² (release_2_0) | goals |
-| no port register moved by the final ECO stage | 0 (no cell moved) | 0 (release_2_0: no clock pin moved) | flow/port_skew.tcl in the ECO stage |
-| 85% of flops behind clock gates | 96.3% (10,941 of 11,364) | 96.1% (10,941 of 11,382 with the 18 spares; release_2_0) | scripts/gating_share.py |
-| six scan chains in a shift simulation | 1,893 to 1,898 flops | 1,894 flops each (release_2_0) | scripts/scan_shift.py |
-| no control output unknown after reset | 44,231 samples known from cycle 41 on the RTL and the final netlist | 44,231 samples known from cycle 41 on the RTL and both netlists (release_2_0) | scripts/xcheck.py |
-| DRC and LVS clean | 0 markers, pass | 0 markers, pass (release_2_0) | drc, lvs |
-| die area at most 3,455,000 um², outline and pins of release 1.3 | 3,454,440 um², release 1.2's LEF | 3,454,440 um², LEF equal to release 1.3's (release_2_0) | goals, `make check-lef-release` |
+| results bit-exact against the model | 12 of 12 runs on the RTL with the five realignment cases inside; both netlists | 12 of 12 runs on the RTL with seven realignment cases inside; both netlists, 12 of 12 | bench, gatesim |
+| coverage of the design's twelve runs, at least 99.4% of lines and 98.0% of branches | 99.58%, 98.93% | 99.58%, 98.94% | coverage |
+| mutants caught, 30 of 30 and 20 of 20 in control logic | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | mutants |
+| func setup at slow of at least +0.30 ns | +0.350 ns | +0.363 ns | slack |
+| setup and hold in `func` and `shift` at every corner with OCV | func setup +0.350 / +1.929 / +2.741 ns, hold +0.228 / +0.151 / +0.073 ns (slow, typical, fast); shift met | func setup +0.363 / +1.844 / +2.678 ns, hold +0.227 / +0.157 / +0.083 ns; shift setup +14.25 ns at slow, hold as func | slack |
+| port budgets, slew, capacitance and fanout | met | met | slack, electrical |
+| registers on ports near the mean clock arrival (`clk` 0.5 ns, `apb_pclk` 0.6 ns) | 0.203 and 0.169 ns | 0.171 and 0.107 ns | clocks |
+| static IR drop within the block's 1% (12 mV) | 0.46 mV | 0.44 mV | ir |
+| idle at most 15% and 10 users at most 40% of full-load cell power (runs `idle`, `users10`, `workload`) | 12.0%, 35.0% at slow | 11.7%, 34.8% at slow | scripts/power_ratio.py |
+| idle cell power at most 5.4 mW, full load at most 47.89 mW | **missed**: 5.46 mW; full load 45.45 mW | 5.29 mW; full load 45.13 mW | scripts/power_ratio.py |
+| hold-repair cells at most 1,100 | 933 | 775 | scripts/cell_breakdown.py |
+| scan-enable tree at most 19,000 um² | 15,301 um² | 13,695 um² | scripts/cell_breakdown.py |
+| cell area at most 1,215,000 um², spare cells included | 1,211,459 um² | 1,205,299 um² | goals |
+| no port register moved by the final ECO stage | 0 | 0 (no clock pin moved) | flow/port_skew.tcl in the ECO stage |
+| 85% of flops behind clock gates | 96.1% (10,941 of 11,382) | 96.1% (10,941 of 11,387 with the 18 spares) | scripts/gating_share.py |
+| six scan chains in a shift simulation | 1,894 flops each | 1,894 to 1,895 flops, 11,369 in all | scripts/scan_shift.py |
+| no control output unknown after reset | 44,231 samples known from cycle 41 on the RTL and both netlists | the same | scripts/xcheck.py |
+| DRC and LVS clean | 0 markers, pass | 0 markers, pass | drc, lvs |
+| die area at most 3,455,000 um², outline and pins of release 1.3 | 3,454,440 um², LEF equal to release 1.3's | 3,454,440 um², LEF equal to release 1.3's | goals, `make check-lef-release` |
 
-The figures of release 2.0 on the RTL come from the sign-off command's design, bench, coverage
-and mutants checks and the four-state check on the RTL of 74f053e (runs/rtl_freeze.rst). The
-power figures rest on zero-delay activity of the final netlist and are estimates. The DRC
-counts the kit's main and extra rule decks with the SRAMs as black boxes and does not check
-density, since fill and density belong to the chip. The drop is the block's own, with the
-supplies taken as ideal at all 42 TopMetal1 strap pins of each rail (doc/integration.rst,
-section Supplies).
+The figures of release 2.1 on the RTL come from the sign-off command's design, bench, coverage
+and mutants checks and the four-state check on the RTL of 874d251. The power figures rest on
+zero-delay activity of the final netlist and are estimates. The DRC counts the kit's main and
+extra rule decks with the SRAMs as black boxes and does not check density, since fill and
+density belong to the chip. The drop is the block's own, with the supplies taken as ideal at
+all 42 TopMetal1 strap pins of each rail (doc/integration.rst, section Supplies).
 
 ## Earlier releases
 
@@ -95,6 +105,12 @@ eco/ and its own sign-off configuration signoff/pic_eco.toml, and was signed off
 `soft_ready` path), and its route changed 6,015 nets for 421 cells. eco/, signoff/pic_eco.toml
 and views/eco/ stay at release 1.3's commits.
 
+Release 2.0 was a new base built from the RTL with release 1.3's function, spare cells and a
+metal-programmable ID (run `release_2_0`, runs/release_2_0.rst). Its database was signed off
+but the release was not declared, because idle standard-cell power was 5.46 mW against at most
+5.4 mW, and the first window after a PN realignment could read samples from before the roll.
+Release 2.1 replaces it.
+
 ## How each release is rebuilt
 
 Each release is rebuilt by `make signoff NUM_THREADS=8` in a clean checkout of its commit.
@@ -103,6 +119,7 @@ release bars.
 
 | release | database | commit to check out | what `make signoff` does there |
 |---|---|---|---|
+| 2.1 | final database of run `release_2_1` | the latest commit (flow of 8f89cfc) | the flow from the RTL to GDS and views, the sign-off run, the project's checks and the comparison of the abstract with release 1.3's |
 | 2.0 | final database of run `release_2_0` (not declared) | 9b71f38 | the flow from the RTL to GDS and views, the sign-off run, the project's checks and the comparison of the abstract with release 1.3's |
 | 1.3 | ECO database of run `release_1_3` | 5408cba (flow of 45632f8) | rebuilds release 1.2 byte for byte and signs it off, then builds the ECO on it with its views and signs it off; `make flow-final views` then `make eco-final eco-views` give the databases alone |
 | 1.2 | final database of run `release_1_2` | 740d5d6 | the flow to GDS and views and the sign-off; the commits of release 1.3 rebuild the same database byte for byte |
@@ -117,27 +134,26 @@ of c576473 in run `signoff_release` repeated its database byte for byte.
 
 ## Status
 
-Release 2.0's database is signed off and not declared. The clean run `release_2_0` (`make
-signoff SIGNOFF_ARGS=--record NUM_THREADS=8` in a clean checkout of 9b71f38) gave SIGNOFF PASS,
-and every project, view, floorplan, abstract and spare check after it passed; `signoff run
-signoff/pic.toml --release` passed on the same database (runs/release_2_0.rst). The 2.0 column
-of the table above gives its figures.
+Release 2.1 is signed off in run `release_2_1`: `signoff run signoff/pic.toml --record` on its final database in the work tree gave SIGNOFF PASS with 30 checks passed (DRC 0 markers, LVS pass), and runs/signoff.csv holds its figures. The project's checks, the
+views' checks, the floorplan, SRAM-pin, abstract and spare checks passed on the same database
+(runs/release_2_1.rst). A clean checkout of 8f89cfc rebuilt the same database and GDS byte for byte. `make signoff` was not run in a clean checkout, and `signoff run --release` was not run on this database. The 2.1 column of the table above gives its figures.
 
 Open and listed:
 
-- Idle standard-cell power is 5.46 mW at slow against at most 5.4 mW (release 1.3: 5.16 mW),
-  so release 2.0 is not declared. No fix has been tried yet. Against release 1.3 the spare
-  flip-flops add 0.068 mW, the ungated registers' subtree 0.080 mW, the long-wire clock buffers
-  0.115 mW and the tree stage's four port-skew buffers 0.054 mW (doc/release.rst).
+- The requirements ask for a block of about 31,000 placed cells. Release 2.1 holds 60,046
+  placed cells and 46,066 synthesized cells at `LANES` = 1, the smallest choice, so the size
+  requirement is missed (signoff/pending, row `placed_cells`; runs/cell_breakdown.rst).
+- The model's bound on when a record reaches the result queue (115% of its estimate) does not
+  hold for users behind disabled table entries: a record came up to 697 cycles after it on the
+  RTL (runs/realign_mend.rst). The model does not allow for it yet.
 - The tree stage balances the clock gates' branches on placement estimates, which read the
   branches far from the `clk` pin up to 0.22 ns late against extraction; the cause is not found
-  (runs/flow_2_0.rst). Hold cells (933) meet their bar after the scan order change.
+  (runs/flow_2_0.rst). It was not measured again on release 2.1's tree.
 - Four serious review findings stay open (doc/design_review.rst): no trial metal change has been
   made on the base (R20-12 and R20-14), and a revision change of the ID touches Via1 and Metal2
   rather than one layer (R20-13). R20-5 is measured at placement only.
-
 - 20 of the RTL comparison's 36,103 compare points in release 1.2, and 20 of 36,118 in
-  release 2.0, rest on 20,000 random cycles instead of a proof (runs/equiv_points.rst). The
+  release 2.0, rest on 20,000 random cycles instead of a proof (20 of 36,133 in release 2.1) (runs/equiv_points.rst). The
   one-option synthesis change that makes them prove (read_slang `--keep-hierarchy`) took 1,117
   hold cells in release 1.2, over the 1,100 of release 1.1, and the flow of this tree does not
   use it. `make equiv-points` proved the 24
@@ -213,7 +229,7 @@ line `N passed, N failed`.
 | `make queue-equiv` | proves the result queue equal to release 1.3's by k-induction (`make queue-equiv-bad` must fail) |
 | `make pictures PICTURES_RUN=name` | runs/layout.png and runs/density.png from the final database |
 | `make spare-picture PICTURES_RUN=name` | checks the spare cells of the final database against flow/spares.csv and draws runs/spares.png |
-| `make signoff` | release 2.0 from a clean build to GDS and its views, the sign-off run, the project's checks, the views', floorplan, SRAM-pin and abstract checks (`SIGNOFF_ARGS=--record` renews runs/signoff.csv) |
+| `make signoff` | release 2.1 from a clean build to GDS and its views, the sign-off run, the project's checks, the views', floorplan, SRAM-pin and abstract checks (`SIGNOFF_ARGS=--record` renews runs/signoff.csv) |
 | `make equiv-points` | the project's own proof of the 24 register bits whose 20 compare points the sign-off `rtl` check left to random cycles in release 1.2 (outside CI, `make equiv-points-bad` must fail) |
 | `make mutant-survivor` | `pic_cancel` beside the copy with the surviving mutation, 8 seeds of 5,000,000 cycles, after a variant that must differ (outside CI) |
 | `make mutant-proof` | the k-induction proof that the pair is equivalent (about 17 minutes, `make mutant-proof-bad` must fail on the variant) |
